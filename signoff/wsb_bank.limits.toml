@@ -1,0 +1,40 @@
+# wsb_bank: the partition, hardened once and placed eight times
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[corner]]
+name = "SS"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc = "min"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.176
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.010, 0.035]
