@@ -8,6 +8,7 @@
     "rtl/bank_alloc.sv",
     "rtl/bank_store.sv",
     "rtl/bank_intake.sv",
+    "rtl/bank_rle_position.sv",
     "rtl/bank_child.sv",
     "rtl/wsb_bank.sv"
   ],
@@ -27,12 +28,16 @@
   "bench": {
     "top": "tenby_wsb_tb",
     "files": [
+      "rtl/wsb_skid.sv",
       "rtl/wsb_ingress.sv",
       "rtl/wsb_desc_queue.sv",
       "rtl/wsb_dispatch.sv",
       "rtl/wsb_spine.sv",
+      "rtl/wsb_reset.sv",
+      "rtl/wsb_status.sv",
       "rtl/wsb_regs.sv",
       "rtl/tenby_wsb.sv",
+      "tb/pe_row_model.sv",
       "tb/tenby_wsb_tb.sv"
     ],
     "inc": [],

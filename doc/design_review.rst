@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete
+cases through it. Each finding below has its failing case, the fix that is now in the plan and
+the interface, and the bench run (``+test=NAME``) or build target that covers it. R1 to R7 came
+from the first review of the plan. R8 to R11 came from a second set of cases, worked through
+the clock gating, the child's read control and the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 33 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An all-zero 256-row bitmap tile. Its first word completes 16 rows, but a child holds only
+       8 credits, so with credits checked at the read the word is never read and the tile's
+       granules and slot never come back. Checked at the read, credits also stay out about 8
+       cycles and cap a child at 0.6 to 0.84 rows per cycle.
+     - high
+     - The align stage spends one credit per row and stalls without one. Reads wait only for
+       window room and rows. The 8-cycle rule runs from a read to the first row its word
+       completes, with credits in hand, and registers load, and so clock, only when the
+       pipeline advances.
+     - ``credits`` (all-zero bitmap and long-run run-length tiles), ``workload`` (row rate with
+       credits returned after 0 to 3 cycles)
+   * - R2
+     - Both children of a partition expand half-density tiles (0.625 of the store port) while
+       the next 80-beat tile is written at one beat in two. Reads get half the port, so each
+       child runs at 0.8 rows per cycle for 160 cycles. Dense rows can never reach one row per
+       cycle for two children.
+     - high
+     - Writes go at one beat in four while both children hold segments, one in two with one,
+       and every cycle with none. The plan gives the row size (12 bytes) up to which one row per
+       cycle holds and the lower rates of dense and run-length tiles.
+     - ``workload`` (row rate while writes run), ``dense`` (rate against the plan's figure)
+   * - R3
+     - Partial load with all-ones masks. The stalled child keeps winning the rotating pointer
+       and takes three 20-granule tiles (60 of 64), so its sibling gets nothing. Once every
+       partition is in this state the head descriptor fits nowhere and all sixteen children
+       idle.
+     - high
+     - The dispatcher picks the allowed child holding the fewest segments, each child is capped
+       at 32 granules, and a tile is capped at 128 beats (32 granules).
+     - ``partial`` (every unstalled child keeps writing rows)
+   * - R4
+     - A write in the first cycle after ``ahb_hresetn`` rises. A two-flop synchronizer would
+       keep the registers in reset for two more edges, so the write is lost with an OKAY
+       response.
+     - high
+     - The fabric side uses ``ahb_hresetn`` directly as a synchronous reset, since AHB releases
+       it synchronously. Only its copy in ``core_clk`` is synchronized.
+     - ``fabric_reset`` (write and read in the first two cycles after the release), ``ahb``
+   * - R5
+     - The core is held in reset for 850 cycles while the fabric runs. The core side of the
+       status handshake sends nothing, so a status read says the core is out of reset, and after
+       the reset the core's control copy is at its default while the fabric reads enabled.
+     - medium
+     - The core's reset state reaches ``ahb_hclk`` through a synchronizer of its own. While it
+       is set, accesses complete in the fabric registers alone, and when it clears one handshake
+       carries the current control into the core.
+     - ``core_reset`` (status read during the reset, traffic right after it)
+   * - R6
+     - Sixteen children need 160 bytes per cycle at half density and the stream brings 32.
+       Stores preloaded with three tiles each leave half the children idle after 256 cycles, so
+       the full-load window was not feasible as described.
+     - medium
+     - The workload stores one tile per child first, then streams small tiles rotated over the
+       partitions while all sixteen expand. The row rate and the power window are measured
+       there with the writes running. The plan states the stream-bound rate.
+     - ``workload`` (``FIGURE child_rows_per_kcycle``, ``FIGURE lanes`` and the window bounds)
+   * - R7
+     - With a 50 um checkerboard of bumps each rail's bumps are 70.7 um apart. Scaled from
+       recorded ASAP7 figures, the SRAMs alone give about 1.9% of top drop at 1.25 times full
+       load, against the top's first share of 2.0%, before any standard-cell power.
+     - medium
+     - The 3% is shared as 0.5% partition and 2.5% top (0.4% and 2.0% at full load). Each bump
+       goes to sign-off as its pad footprint on M9, and the M8 and M9 straps are widened as
+       needed.
+     - the drop check of ``make signoff`` at both levels, and the project's sum of the two at
+       1.25 times full load
+   * - R8
+     - The partition's root gate closes while PE credits are still outstanding. Credit pulses
+       that arrive behind the closed gate are lost, and the child hangs on its next tile.
+     - high
+     - The credit counters and their entry flops are clocked by the partition's ungated clock.
+     - ``credits`` (credits returned 20 or more cycles after the partition goes idle)
+   * - R9
+     - Reading ahead by free window bytes alone on a sparse tile. A new word waits behind up to
+       15 all-zero rows already in the window, so its first row reaches the port well past 8
+       cycles after its read.
+     - high
+     - The read sequencer bounds the rows that stand ahead of a word as well as the free window
+       bytes, and an assertion in the child checks the bound. Status: both are in the RTL, but
+       no run has yet shown the bound to hold for every tile.
+     - the assertion in ``bank_child``, run in every test, with ``credits`` and ``dense``
+   * - R10
+     - A core reset alone, in mid-traffic. The global buffer continues its current tile, so
+       later tiles pair with the wrong descriptors, and the PE rows return credits for rows
+       written before the reset, which are then counted twice.
+     - high
+     - The interface requires both neighbours to restart. The global buffer resumes with a new
+       descriptor and that tile's first beat. Each PE row frees its entries and drops its
+       outstanding credits during the reset.
+     - ``core_reset``
+   * - R11
+     - ``ENABLE`` = 0, then a core reset alone. The core's control copy returns to its default
+       (enabled) until the handshake arrives, so the disabled cluster takes tiles just after the
+       reset.
+     - medium
+     - The ready outputs stay low after a core reset until the control handshake has delivered
+       the fabric's current ``CTRL``.
+     - ``core_reset`` (``ENABLE`` = 0 written before the reset, no descriptor taken after it)

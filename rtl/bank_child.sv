@@ -1,0 +1,988 @@
+// Child decompressor: expands the segments of one child into 16-byte rows for its PE row.
+// The read sequencer walks each segment's granule list and reads a store word into a window of
+// two words whenever the window has room and the rows ahead of the word are few enough for the
+// word's first row to reach the port within 8 cycles of the read. Each cycle an aligned view of
+// the window at the head feeds the bitmap or run-length crossbar straight into the output register.
+module bank_child
+  import wsb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 rst_n,
+
+  input  logic                 push,
+  input  logic [5:0]           push_granule,
+  input  logic                 push_format,
+  input  logic                 push_fp8,
+  input  logic [8:0]           push_rows,
+  input  logic [7:0]           push_beats,
+  input  logic [9:0]           push_base,
+  input  logic [7:0]           push_tag,
+  input  logic                 push_abort,
+
+  output logic                 read_request,
+  output logic [7:0]           read_address,
+  input  logic                 read_grant,
+  input  logic [WORD_BITS-1:0] read_data,
+
+  output logic                 release_valid,
+  output logic [5:0]           release_granule,
+  output logic [5:0]           link_address,
+  input  logic [5:0]           link_data,
+
+  input  logic                 credit_return,
+
+  output logic                 finish_slot,
+  output logic                 finish_done,
+  output logic                 finish_error,
+  output logic                 finish_overrun,
+  output logic [7:0]           finish_tag,
+
+  output logic                 pe_row_valid,
+  output logic                 pe_row_last,
+  output logic                 pe_row_fp8,
+  output logic [9:0]           pe_row_addr,
+  output logic [127:0]         pe_row_data,
+
+  output logic                 busy
+);
+
+  localparam int L = LANES;
+  localparam int VIEW_BYTES = 18;
+  localparam int WINDOW_BYTES = 2 * WORD_BYTES;
+
+  // Rows that may stand ahead of a word when it is granted. A bitmap word can be aligned 2 cycles
+  // after its grant and a run-length word 4, a row reaches the port 2 cycles after it is aligned,
+  // and moving to the next segment costs one cycle. Below 16 lanes a row takes two cycles.
+  localparam int BITMAP_LIMIT = (L == 16) ? 6 : 2;
+  localparam int RLE_LIMIT = (L == 16) ? 6 : 2;
+  localparam int NEXT_SEGMENT_LIMIT = (L == 16) ? 5 : 2;
+
+  function automatic logic [4:0] count16(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i + 1]);
+    end
+    return 5'(octets[0]) + 5'(octets[1]);
+  endfunction
+
+  function automatic logic [6:0] count64(input logic [63:0] bits);
+    return 7'(count16(bits[15:0])) + 7'(count16(bits[31:16]))
+         + 7'(count16(bits[47:32])) + 7'(count16(bits[63:48]));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // segment queue
+
+  logic [3:0]      queue_valid;
+  logic [1:0]      queue_write;
+  logic [5:0]      queue_granule [4];
+  logic            queue_format [4];
+  logic            queue_fp8 [4];
+  logic [8:0]      queue_rows [4];
+  logic [7:0]      queue_beats [4];
+  logic [9:0]      queue_base [4];
+  logic [7:0]      queue_tag [4];
+  logic            queue_abort [4];
+  logic [8:0]      queue_start [4];
+
+  logic            pop;
+  logic [1:0]      align_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 2'd0;
+    end else if (push) begin
+      queue_write <= queue_write + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 4'd0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (push && queue_write == 2'(e)) begin
+          queue_valid[e] <= 1'b1;
+        end else if (pop && align_index == 2'(e)) begin
+          queue_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (push && queue_write == 2'(e)) begin
+        queue_granule[e] <= push_granule;
+        queue_format[e] <= push_format;
+        queue_fp8[e] <= push_fp8;
+        queue_rows[e] <= push_rows;
+        queue_beats[e] <= push_beats;
+        queue_base[e] <= push_base;
+        queue_tag[e] <= push_tag;
+        queue_abort[e] <= push_abort;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // read sequencer
+
+  logic [1:0]  read_index;
+  logic        read_loaded;
+  logic [5:0]  read_granule;
+  logic [1:0]  read_word;
+  logic [7:0]  read_words_left;
+  logic [5:0]  read_granules_left;
+  logic        read_walk;
+  logic        read_first;
+  logic        read_rle;
+  logic [8:0]  tail_word;
+  logic        request;
+
+  logic        read_load;
+  logic        granted;
+  logic        granule_end;
+  logic        walk_release;
+  logic        read_finish;
+  logic        stop_reads;
+  logic        want_read;
+
+  // align state used by the sequencer
+  logic        align_active;
+  logic        align_done;
+  logic        align_rle;
+  logic [8:0]  align_rows;
+  logic [8:0]  rows_done;
+  logic [13:0] head;
+
+  assign read_load = !read_loaded && queue_valid[read_index]
+                  && (read_index == align_index || read_index == align_index + 2'd1);
+  assign granted = request && read_grant;
+  assign granule_end = read_word == 2'd3 || read_words_left == 8'd1;
+  assign walk_release = read_loaded && read_walk;
+  assign read_finish = (walk_release && read_granules_left == 6'd1)
+                    || (granted && read_words_left == 8'd1);
+  assign stop_reads = read_loaded && !read_walk && align_active && align_done
+                   && read_index == align_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= 2'd0;
+      read_loaded <= 1'b0;
+      read_granule <= 6'd0;
+      read_word <= 2'd0;
+      read_words_left <= 8'd0;
+      read_granules_left <= 6'd0;
+      read_walk <= 1'b0;
+      read_first <= 1'b0;
+      read_rle <= 1'b0;
+    end else if (read_load) begin
+      read_loaded <= 1'b1;
+      read_granule <= queue_granule[read_index];
+      read_word <= 2'd0;
+      read_words_left <= queue_beats[read_index];
+      read_granules_left <= 6'((9'(queue_beats[read_index]) + 9'd3) >> 2);
+      read_walk <= queue_abort[read_index];
+      read_first <= 1'b1;
+      read_rle <= queue_format[read_index];
+    end else if (read_finish) begin
+      read_loaded <= 1'b0;
+      read_index <= read_index + 2'd1;
+    end else if (walk_release) begin
+      read_granule <= link_data;
+      read_granules_left <= read_granules_left - 6'd1;
+    end else if (granted) begin
+      read_word <= read_word + 2'd1;
+      read_words_left <= read_words_left - 8'd1;
+      read_first <= 1'b0;
+      if (granule_end) begin
+        read_granule <= link_data;
+        read_granules_left <= read_granules_left - 6'd1;
+      end
+    end else if (stop_reads) begin
+      read_walk <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      queue_start[read_index] <= tail_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_word <= 9'd0;
+    end else if (granted) begin
+      tail_word <= tail_word + 9'd1;
+    end
+  end
+
+  // A request is dropped for one cycle after each grant, so the decision below always sees the
+  // tail of the words already granted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else if (request) begin
+      request <= !read_grant && !stop_reads;
+    end else begin
+      request <= want_read;
+    end
+  end
+
+  assign read_request = request;
+  assign read_address = {read_granule, read_word};
+  assign link_address = read_granule;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_granule <= 6'd0;
+    end else begin
+      release_valid <= walk_release || (granted && granule_end);
+      if (walk_release || (granted && granule_end)) begin
+        release_granule <= read_granule;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // window of two store words
+
+  logic                           land;
+  logic                           land_first;
+  logic                           land_rle;
+  logic [8:0]                     fill_word;
+  logic [8:0]                     fill_position_word;
+  logic [1:0][WORD_BITS-1:0]      window;
+  logic [31:0][12:0]              window_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land <= 1'b0;
+      land_first <= 1'b0;
+      land_rle <= 1'b0;
+    end else begin
+      land <= granted;
+      if (granted) begin
+        land_first <= read_first;
+        land_rle <= read_rle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      window[fill_word[0]] <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_word <= 9'd0;
+    end else if (land) begin
+      fill_word <= fill_word + 9'd1;
+    end
+  end
+
+  // run-length output positions, two cycles after landing
+  logic               position_start;
+  logic               position_start_first;
+  logic               position_start_rle;
+  logic               position_start_slot;
+  logic               position_done;
+  logic               position_done_rle;
+  logic               position_done_slot;
+  logic [15:0][12:0]  position_value;
+  logic [12:0]        position_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position_start <= 1'b0;
+      position_start_first <= 1'b0;
+      position_start_rle <= 1'b0;
+      position_start_slot <= 1'b0;
+    end else begin
+      position_start <= land;
+      if (land) begin
+        position_start_first <= land_first;
+        position_start_rle <= land_rle;
+        position_start_slot <= fill_word[0];
+      end
+    end
+  end
+
+  bank_rle_position u_position (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(position_start),
+    .start_first(position_start_first),
+    .start_rle(position_start_rle),
+    .start_slot(position_start_slot),
+    .word(window[position_start_slot]),
+    .done(position_done),
+    .done_rle(position_done_rle),
+    .done_slot(position_done_slot),
+    .position(position_value),
+    .total(position_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (position_done && position_done_rle) begin
+      window_position[16*position_done_slot +: 16] <= position_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_position_word <= 9'd0;
+    end else if (position_done) begin
+      fill_position_word <= fill_position_word + 9'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // align: one bitmap record, or one run-length row, per cycle (two chunks below 16 lanes)
+
+  logic        align_fp8;
+  logic        align_abort;
+  logic [9:0]  align_base;
+  logic [7:0]  align_tag;
+  logic [8:0]  segment_start;
+  logic [13:0] segment_end;
+  logic        row_open;
+  logic        chunk;
+  logic [4:0]  record_rest;
+  logic        stop_check;
+  logic        error_underrun;
+  logic        error_overrun;
+  logic [3:0]  credits;
+
+  logic               align_load;
+  logic [1:0]         load_index;
+  logic               go;
+  logic [13:0]        consumed;
+  logic signed [13:0] fill_distance;
+  logic signed [13:0] end_distance;
+  logic signed [13:0] available;
+  logic               data_complete;
+  logic               position_complete;
+  logic [8:0]         end_gap;
+
+  always_comb begin
+    fill_distance = signed'({fill_word, 5'd0} - head);
+    end_distance = signed'(segment_end - head);
+    available = (fill_distance < end_distance) ? fill_distance : end_distance;
+    data_complete = fill_distance >= end_distance;
+    end_gap = segment_end[13:5] - fill_position_word;
+    position_complete = end_gap == 9'd0 || end_gap[8];
+  end
+
+  function automatic logic [7:0] window_byte(input logic [5:0] index);
+    return window[index[5]][8*index[4:0] +: 8];
+  endfunction
+
+  // Record sizes come from per-byte popcounts, so the record loop runs through a narrow
+  // multiplexer instead of the byte rotator.
+  logic [WINDOW_BYTES-1:0][3:0] byte_count;
+  logic [3:0]                   mask_low_count;
+  logic [3:0]                   mask_high_count;
+  logic [4:0]                   record_size;
+  logic [4:0]                   low_size;
+  logic [4:0]                   bitmap_consumed;
+  logic                         bitmap_ready;
+  logic                         bitmap_row_complete;
+  logic                         bitmap_underrun;
+
+  always_comb begin
+    for (int x = 0; x < WINDOW_BYTES; x++) begin
+      byte_count[x] = 4'(count16({8'd0, window[x / WORD_BYTES][8*(x % WORD_BYTES) +: 8]}));
+    end
+    mask_low_count = byte_count[head[5:0]];
+    mask_high_count = byte_count[6'(head[5:0] + 6'd1)];
+    record_size = 5'd2 + 5'(mask_low_count) + 5'(mask_high_count);
+
+    if (L == 8) begin
+      low_size = 5'd2 + 5'(mask_low_count);
+    end else if (L < 16) begin
+      low_size = 5'd2 + 5'(mask_low_count)
+               + count16({8'd0, window_byte(6'(head[5:0] + 6'd1)) & 8'((1 << (L - 8)) - 1)});
+    end else begin
+      low_size = record_size;
+    end
+
+    // The mask is trusted only once its two bytes are in, which also keeps unknown window
+    // bytes out of the control logic in four-state simulation.
+    if (L == 16 || !chunk) begin
+      bitmap_ready = available >= 14'sd2 && available >= signed'(14'(record_size));
+    end else begin
+      bitmap_ready = 1'b1;
+    end
+    if (L == 16) begin
+      bitmap_consumed = record_size;
+      bitmap_row_complete = 1'b1;
+    end else if (!chunk) begin
+      bitmap_consumed = low_size;
+      bitmap_row_complete = 1'b0;
+    end else begin
+      bitmap_consumed = record_rest;
+      bitmap_row_complete = 1'b1;
+    end
+    bitmap_underrun = !bitmap_ready && data_complete;
+  end
+
+  // Run-length pairs are judged where they stand in the window. Output positions rise along
+  // the tile, so a pair of an earlier row can never match the current row, and only words
+  // of the current segment need to be told apart from older ones.
+  logic [1:0][8:0]  slot_word;
+  logic [1:0]       slot_live;
+  logic [3:0]       chunk_lane;
+  logic [31:0]      pair_take;
+  logic [31:0]      pair_closes;
+  logic [31:0]      pair_last_lane;
+  logic [5:0]       rle_count;
+  logic             rle_ready;
+  logic             rle_row_complete;
+  logic             rle_by_beyond;
+  logic             rle_underrun;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [8:0] from_start;
+      logic [8:0] to_end;
+      slot_word[s] = (fill_position_word[0] != 1'(s)) ? fill_position_word - 9'd1
+                                                       : fill_position_word - 9'd2;
+      from_start = slot_word[s] - segment_start;
+      to_end = segment_end[13:5] - slot_word[s];
+      slot_live[s] = !from_start[8] && !to_end[8] && to_end != 9'd0;
+    end
+
+    chunk_lane = (L == 16 || chunk) ? 4'd15 : 4'(L - 1);
+    for (int p = 0; p < 32; p++) begin
+      logic [12:0] position;
+      logic        in_chunk;
+      position = window_position[p];
+      in_chunk = L == 16 || (chunk ? position[3:0] >= 4'(L) : position[3:0] < 4'(L));
+      pair_take[p] = slot_live[p / 16] && position[12:4] == rows_done && in_chunk;
+      pair_closes[p] = slot_live[p / 16] && position >= {rows_done, chunk_lane};
+      pair_last_lane[p] = pair_take[p] && position[3:0] == 4'd15;
+    end
+
+    rle_count = 6'(count16(pair_take[15:0])) + 6'(count16(pair_take[31:16]));
+    rle_ready = |pair_closes;
+    rle_row_complete = rle_ready && (L == 16 || chunk);
+    rle_by_beyond = !(|pair_last_lane);
+    rle_underrun = !rle_ready && position_complete;
+  end
+
+  // the run-length head follows the last pair taken
+  logic [1:0]       slot_any;
+  logic [1:0][3:0]  slot_last;
+  logic             later_slot;
+  logic             head_slot;
+  logic [13:0]      rle_head;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_any[s] = |pair_take[16*s +: 16];
+      slot_last[s] = 4'd0;
+      for (int i = 0; i < 16; i++) begin
+        if (pair_take[16*s + i]) begin
+          slot_last[s] = 4'(i);
+        end
+      end
+    end
+    later_slot = fill_position_word[0] ^ 1'b1;
+    head_slot = slot_any[later_slot] ? later_slot : !later_slot;
+    rle_head = {slot_word[head_slot], slot_last[head_slot], 1'b0} + 14'd2;
+  end
+
+  // advance
+  logic        ready;
+  logic        row_complete;
+  logic        underrun;
+  logic        final_row;
+  logic [8:0]  rows_left;
+  logic [13:0] head_after;
+
+  assign ready = align_rle ? rle_ready : bitmap_ready;
+  assign row_complete = align_rle ? rle_row_complete : bitmap_row_complete;
+  assign underrun = align_active && !align_done && !ready
+                 && (align_rle ? rle_underrun : bitmap_underrun);
+  assign go = align_active && !align_done && ready && (row_open || credits != 4'd0);
+  assign consumed = align_rle ? 14'({rle_count, 1'b0}) : 14'(bitmap_consumed);
+  assign head_after = !align_rle ? head + 14'(bitmap_consumed)
+                    : (rle_count != 6'd0) ? rle_head : head;
+  assign final_row = row_complete && rows_done == align_rows - 9'd1;
+  assign rows_left = (align_active && !align_done) ? align_rows - rows_done : 9'd0;
+
+  assign pop = align_active && align_done && read_index != align_index;
+  assign load_index = pop ? align_index + 2'd1 : align_index;
+  assign align_load = (!align_active || pop) && queue_valid[load_index]
+                   && (read_index != load_index || read_loaded);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_active <= 1'b0;
+      align_index <= 2'd0;
+    end else begin
+      if (pop) begin
+        align_index <= align_index + 2'd1;
+      end
+      if (align_load) begin
+        align_active <= 1'b1;
+      end else if (pop) begin
+        align_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 14'd0;
+    end else if (align_load) begin
+      head <= {queue_start[load_index], 5'd0};
+    end else if (go) begin
+      head <= align_rle ? head_after : head + consumed;
+    end
+  end
+
+  // Once parsing stops, the head marks the end of the bytes parsed, and any later beat of the
+  // segment is an overrun. The check runs in the next cycle, off the record loop, and may meet
+  // the segment's finish.
+  logic [13:0] stop_last;
+  logic [8:0]  stop_word_gap;
+
+  assign stop_last = head - 14'd1;
+  assign stop_word_gap = segment_end[13:5] - stop_last[13:5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_done <= 1'b0;
+      align_rle <= 1'b0;
+      align_abort <= 1'b0;
+      align_rows <= 9'd0;
+      segment_start <= 9'd0;
+      segment_end <= 14'd0;
+      rows_done <= 9'd0;
+      row_open <= 1'b0;
+      chunk <= 1'b0;
+      stop_check <= 1'b0;
+      error_underrun <= 1'b0;
+      error_overrun <= 1'b0;
+    end else if (align_load) begin
+      align_done <= queue_abort[load_index];
+      align_rle <= queue_format[load_index];
+      align_abort <= queue_abort[load_index];
+      align_rows <= queue_rows[load_index];
+      segment_start <= queue_start[load_index];
+      segment_end <= {queue_start[load_index] + 9'(queue_beats[load_index]), 5'd0};
+      rows_done <= 9'd0;
+      row_open <= 1'b0;
+      chunk <= 1'b0;
+      stop_check <= 1'b0;
+      error_underrun <= 1'b0;
+      error_overrun <= 1'b0;
+    end else if (stop_check) begin
+      stop_check <= 1'b0;
+      if (stop_word_gap >= 9'd2) begin
+        error_overrun <= 1'b1;
+      end
+    end else if (go) begin
+      if (row_complete) begin
+        rows_done <= rows_done + 9'd1;
+        row_open <= 1'b0;
+        chunk <= 1'b0;
+      end else begin
+        row_open <= 1'b1;
+        chunk <= 1'b1;
+      end
+      if (final_row) begin
+        align_done <= 1'b1;
+        if (align_rle && rle_by_beyond) begin
+          error_overrun <= 1'b1;
+        end else begin
+          stop_check <= 1'b1;
+        end
+      end
+    end else if (underrun) begin
+      align_done <= 1'b1;
+      error_underrun <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (align_load) begin
+      align_fp8 <= queue_fp8[load_index];
+      align_base <= queue_base[load_index];
+      align_tag <= queue_tag[load_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && !chunk) begin
+      record_rest <= record_size - low_size;
+    end
+  end
+
+  logic overrun;
+
+  assign overrun = error_overrun || (stop_check && stop_word_gap >= 9'd2);
+  assign finish_slot = pop;
+  assign finish_done = pop && !align_abort && !error_underrun && !overrun;
+  assign finish_error = pop && (error_underrun || overrun);
+  assign finish_overrun = overrun;
+  assign finish_tag = align_tag;
+
+  // ---------------------------------------------------------------------------------------
+  // read decision
+
+  logic [1:0][31:0] zero_byte;
+  logic [31:0]      from_head;
+  logic [8:0]       landed_words;
+  logic [8:0]       requested_words;
+  logic [5:0]       head_zeros;
+  logic [5:0]       next_zeros;
+  logic [6:0]       zero_count;
+  logic [13:0]      ahead_distance;
+  logic [6:0]       ahead_bytes;
+  logic [4:0]       head_record;
+  logic [8:0]       record_bound;
+  logic [8:0]       rows_bound;
+  logic [8:0]       rle_rows_ahead;
+  logic             bitmap_allow;
+  logic             rle_allow;
+  logic             same_segment;
+  logic             next_allow;
+  logic             room;
+  logic [8:0]       room_after_words;
+  logic             room_after;
+
+  // Bytes ahead of the head that are not in the window yet count as zero.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int x = 0; x < WORD_BYTES; x++) begin
+        zero_byte[s][x] = window[s][8*x +: 8] == 8'd0;
+      end
+    end
+    for (int x = 0; x < WORD_BYTES; x++) begin
+      from_head[x] = 5'(x) >= head[4:0];
+    end
+
+    landed_words = fill_word - head[13:5];
+    requested_words = tail_word - head[13:5];
+    room = requested_words[8] || requested_words <= 9'd1;
+    head_zeros = 6'(count16(zero_byte[head[5]][15:0] & from_head[15:0]))
+               + 6'(count16(zero_byte[head[5]][31:16] & from_head[31:16]));
+    next_zeros = 6'(count16(zero_byte[!head[5]][15:0])) + 6'(count16(zero_byte[!head[5]][31:16]));
+
+    zero_count = 7'd0;
+    if (requested_words != 9'd0 && !requested_words[8]) begin
+      if (landed_words != 9'd0 && !landed_words[8]) begin
+        zero_count = 7'(head_zeros);
+      end else begin
+        zero_count = 7'd32 - 7'(head[4:0]);
+      end
+      if (requested_words >= 9'd2) begin
+        zero_count = zero_count + ((landed_words >= 9'd2 && !landed_words[8]) ? 7'(next_zeros) : 7'd32);
+      end
+    end
+
+    ahead_distance = {tail_word, 5'd0} - head;
+    ahead_bytes = ahead_distance[13] ? 7'd0
+                : (ahead_distance > 14'd64) ? 7'd64 : ahead_distance[6:0];
+  end
+
+  // A record of 2 bytes has two zero mask bytes and one of 3 bytes has one, so every record
+  // accounts for at least 4 in its bytes plus its zero bytes. The records ahead of the tail are
+  // therefore at most a quarter of the bytes ahead plus the zero bytes among them. The record at
+  // the head is known once its mask is in the window.
+  always_comb begin
+    head_record = chunk ? record_rest : record_size;
+    if (available >= 14'sd2 && 7'(head_record) > ahead_bytes) begin
+      record_bound = 9'd0;
+    end else if (available >= 14'sd2) begin
+      record_bound = 9'd1 + ((9'(ahead_bytes) - 9'(head_record) + 9'(zero_count)) >> 2);
+    end else begin
+      record_bound = (9'(ahead_bytes) + 9'(zero_count)) >> 2;
+    end
+    rows_bound = (record_bound < rows_left) ? record_bound : rows_left;
+
+    // A record that leaves the align stage now is behind the head by the time a request made
+    // now is granted, so the decision may count one record fewer and take the new head.
+    room_after_words = tail_word - head_after[13:5];
+    room_after = room_after_words[8] || room_after_words <= 9'd1;
+    if (go && row_complete) begin
+      bitmap_allow = rows_bound <= 9'(BITMAP_LIMIT + 1) && room_after;
+    end else begin
+      bitmap_allow = rows_bound <= 9'(BITMAP_LIMIT) && room;
+    end
+
+    rle_rows_ahead = (position_total[12:4] > rows_done) ? position_total[12:4] - rows_done : 9'd0;
+    rle_allow = fill_position_word == tail_word && rle_rows_ahead <= 9'(RLE_LIMIT) && room;
+
+    same_segment = align_active && read_index == align_index;
+    next_allow = rows_left <= 9'(NEXT_SEGMENT_LIMIT) && room
+              && (align_rle ? fill_position_word == tail_word : fill_word == tail_word);
+
+    want_read = read_loaded && !read_walk && !stop_reads
+             && (read_first ? same_segment && room || next_allow
+                            : same_segment && (align_rle ? rle_allow : bitmap_allow));
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // row stage: crossbar into the output register
+
+  logic         row_valid;
+  logic         row_rle;
+  logic         row_chunk;
+  logic         row_first;
+  logic         row_complete_q;
+  logic         row_final;
+  logic [9:0]   row_address;
+  logic         row_fp8;
+  logic [5:0]   row_head;
+  logic [31:0]  row_take;
+  logic [15:0]  row_mask;
+  logic [15:0]  mask_hold;
+  logic [15:0]  record_mask;
+
+  // The mask is taken at the align stage, so the prefix counts need not wait for the rotator.
+  assign record_mask = {window_byte(6'(head[5:0] + 6'd1)), window_byte(head[5:0])};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      row_rle <= align_rle;
+      row_chunk <= chunk;
+      row_first <= !row_open;
+      row_complete_q <= row_complete;
+      row_final <= final_row;
+      row_address <= align_base + 10'(rows_done);
+      row_fp8 <= align_fp8;
+      row_head <= head[5:0];
+      row_mask <= record_mask;
+      row_take <= pair_take;
+    end
+  end
+
+  logic [WINDOW_BYTES-1:0][7:0] rotate [7];
+  logic [VIEW_BYTES-1:0][7:0]   view;
+  logic [15:0]                  lane_mask;
+  logic [1:0]                   lane_offset;
+  logic [L:0][4:0]              lane_prefix;
+  logic [L-1:0][7:0]            bitmap_lane;
+  logic [127:0]                 bitmap_data;
+  logic [15:0][7:0]             rle_lane;
+  logic [127:0]                 rle_data;
+  logic [127:0]                 row_data;
+
+  always_comb begin
+    rotate[6] = window;
+    for (int b = 5; b >= 0; b--) begin
+      for (int x = 0; x < WINDOW_BYTES; x++) begin
+        rotate[b][x] = row_head[b] ? rotate[b + 1][(x + (1 << b)) % WINDOW_BYTES] : rotate[b + 1][x];
+      end
+    end
+    for (int j = 0; j < VIEW_BYTES; j++) begin
+      view[j] = rotate[0][j];
+    end
+    lane_mask = row_chunk ? 16'(32'(mask_hold) >> L) : row_mask;
+    lane_offset = row_chunk ? 2'd0 : 2'd2;
+
+    // prefix counts of the mask, by doubling spans
+    lane_prefix = '0;
+    for (int j = 0; j < L; j++) begin
+      lane_prefix[j + 1] = 5'(lane_mask[j]);
+    end
+    for (int span = 1; span < L; span = span * 2) begin
+      for (int j = L; j > span; j--) begin
+        lane_prefix[j] = lane_prefix[j] + lane_prefix[j - span];
+      end
+    end
+
+    for (int j = 0; j < L; j++) begin
+      bitmap_lane[j] = lane_mask[j] ? view[5'(lane_offset) + lane_prefix[j]] : 8'd0;
+    end
+
+    if (row_chunk) begin
+      bitmap_data = pe_row_data;
+      for (int j = 0; j < 16 - L; j++) begin
+        bitmap_data[8*(L + j) +: 8] = bitmap_lane[j];
+      end
+    end else begin
+      bitmap_data = '0;
+      for (int j = 0; j < L; j++) begin
+        bitmap_data[8*j +: 8] = bitmap_lane[j];
+      end
+    end
+
+    for (int b = 0; b < 16; b++) begin
+      rle_lane[b] = 8'd0;
+      for (int p = 0; p < 32; p++) begin
+        if (row_take[p] && window_position[p][3:0] == 4'(b)) begin
+          rle_lane[b] = rle_lane[b] | window[p / 16][16*(p % 16) + 8 +: 8];
+        end
+      end
+    end
+    rle_data = row_first ? rle_lane : (pe_row_data | rle_lane);
+
+    row_data = row_rle ? rle_data : bitmap_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid && !row_rle && !row_chunk) begin
+      mask_hold <= row_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pe_row_valid <= 1'b0;
+      pe_row_last <= 1'b0;
+      pe_row_fp8 <= 1'b0;
+      pe_row_addr <= 10'd0;
+    end else begin
+      pe_row_valid <= row_valid && row_complete_q;
+      if (row_valid) begin
+        pe_row_last <= row_final;
+        pe_row_fp8 <= row_fp8;
+        pe_row_addr <= row_address;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      pe_row_data <= row_data;
+    end
+  end
+
+  // PE credits, on the ungated clock so that no returned credit is lost
+  logic spend;
+
+  assign spend = go && !row_open;
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      credits <= 4'(PE_CREDITS);
+    end else if (spend && !credit_return) begin
+      credits <= credits - 4'd1;
+    end else if (!spend && credit_return && credits != 4'(PE_CREDITS)) begin
+      credits <= credits + 4'd1;
+    end
+  end
+
+  assign busy = (|queue_valid) || request || land || position_start || position_done
+             || row_valid || pe_row_valid || release_valid;
+
+  // ---------------------------------------------------------------------------------------
+  // With credits in hand, the first row that a store word completes is at the port at most
+  // 8 cycles after the word's read was granted. This bookkeeping feeds the assertion alone.
+
+  logic [31:0]      bound_cycle;
+  logic [3:0][13:0] bound_start;
+  logic [3:0][31:0] bound_grant;
+  logic [3:0]       bound_stalled;
+  logic [2:0]       bound_count;
+  logic [13:0]      bound_need;
+  logic             bound_miss;
+
+  always_comb begin
+    bound_need = head + consumed;
+    if (align_rle) begin
+      logic signed [13:0] nearest;
+      nearest = 14'sh1fff;
+      for (int p = 0; p < 32; p++) begin
+        logic signed [13:0] distance;
+        distance = signed'({slot_word[p / 16], 4'(p % 16), 1'b0} + 14'd2 - head);
+        if (pair_closes[p] && distance < nearest) begin
+          nearest = distance;
+        end
+      end
+      bound_need = head + nearest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_cycle <= 32'd0;
+      bound_count <= 3'd0;
+      bound_stalled <= 4'd0;
+      bound_miss <= 1'b0;
+    end else begin
+      logic [3:0][13:0] start;
+      logic [3:0][31:0] grant;
+      logic [3:0]       stalled;
+      int               count;
+
+      start = bound_start;
+      grant = bound_grant;
+      stalled = bound_stalled;
+      count = int'(bound_count);
+      bound_miss <= 1'b0;
+
+      // words whose first row leaves the align stage now, to reach the port in two cycles
+      for (int pass = 0; pass < 3; pass++) begin
+        if (count > 0 && go && row_complete && signed'(start[0] - bound_need) < 0) begin
+          if (!stalled[0] && bound_cycle + 32'd2 - grant[0] > 32'd8) begin
+            bound_miss <= 1'b1;
+          end
+          start = start >> 14;
+          grant = grant >> 32;
+          stalled = stalled >> 1;
+          count = count - 1;
+        end
+      end
+
+      // words of a finished segment complete no row
+      for (int pass = 0; pass < 4; pass++) begin
+        if (count > 0 && align_load && signed'(start[0] - {queue_start[load_index], 5'd0}) < 0) begin
+          start = start >> 14;
+          grant = grant >> 32;
+          stalled = stalled >> 1;
+          count = count - 1;
+        end
+      end
+
+      if (granted && count < 4) begin
+        start[count] = {tail_word, 5'd0};
+        grant[count] = bound_cycle;
+        stalled[count] = 1'b0;
+        count = count + 1;
+      end
+
+      if (align_active && !align_done && ready && !row_open && credits == 4'd0) begin
+        stalled = 4'b1111;
+      end
+
+      bound_cycle <= bound_cycle + 32'd1;
+      bound_start <= start;
+      bound_grant <= grant;
+      bound_stalled <= stalled;
+      bound_count <= 3'(count);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !bound_miss);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(granted && bound_count == 3'd4));
+
+endmodule
