@@ -36,7 +36,9 @@ the clock gating, the child's read control and the resets.
      - high
      - Writes go at one beat in four while both children hold segments, one in two with one,
        and every cycle with none. The plan gives the row size (12 bytes) up to which one row per
-       cycle holds and the lower rates of dense and run-length tiles.
+       cycle holds and the lower rates of dense and run-length tiles. Status: the child's window
+       of two words holds these rates only for rows up to about 10 bytes, and the plan asks for
+       three.
      - ``workload`` (row rate while writes run), ``dense`` (rate against the plan's figure)
    * - R3
      - Partial load with all-ones masks. The stalled child keeps winning the rotating pointer
@@ -78,7 +80,7 @@ the clock gating, the child's read control and the resets.
        recorded ASAP7 figures, the SRAMs alone give about 1.9% of top drop at 1.25 times full
        load, against the top's first share of 2.0%, before any standard-cell power.
      - medium
-     - The 3% is shared as 0.5% partition and 2.5% top (0.4% and 2.0% at full load). Each bump
+     - The 3% is split as 0.5% partition and 2.5% top (0.4% and 2.0% at full load). Each bump
        goes to sign-off as its pad footprint on M9, and the M8 and M9 straps are widened as
        needed.
      - the drop check of ``make signoff`` at both levels, and the project's sum of the two at
@@ -95,8 +97,10 @@ the clock gating, the child's read control and the resets.
        cycles after its read.
      - high
      - The read sequencer bounds the rows that stand ahead of a word as well as the free window
-       bytes, and an assertion in the child checks the bound. Status: both are in the RTL, but
-       no run has yet shown the bound to hold for every tile.
+       bytes, and an assertion in the child checks the bound. Status: the assertion has not
+       fired in randomized partition runs of both formats at 8 and 16 lanes, where words reached
+       the port 3 to 7 cycles after their grant. Those runs are not part of the bench, and no
+       run shows the bound for every tile.
      - the assertion in ``bank_child``, run in every test, with ``credits`` and ``dense``
    * - R10
      - A core reset alone, in mid-traffic. The global buffer continues its current tile, so

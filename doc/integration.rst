@@ -145,4 +145,6 @@ In particular these have not been run or measured:
 * the static drop of each level and the sum of the two,
 * DRC and LVS of both levels, and the scan shift simulation through every chain,
 * the 8-cycle read-to-row bound for every tile, which depends on the partition's read control,
+* the row rates of dense bitmap and run-length tiles, which the current byte window does not
+  reach,
 * the PE-edge pin order, which the PE-array owner has not yet confirmed.

@@ -343,11 +343,10 @@ Return path
 ``ret_gran``, ``ret_slot``, ``ret_done`` and ``ret_err`` are one-cycle pulses, one for each
 event, and ``ret_err_over`` and ``ret_err_tag`` are read only with ``ret_err``. A child releases at most one granule a
 cycle, and it releases every granule of a segment once the segment's last word has been read
-(or at once, for an aborted segment). For one segment, ``ret_slot`` comes in the cycle of its
-last ``ret_gran`` or later. ``ret_done`` comes in the same cycle as that segment's
-``ret_slot``. ``ret_err`` comes once for a segment with a content error, no later than its
-``ret_slot``, and such a segment has no ``ret_done``. An aborted segment gives ``ret_gran``
-and ``ret_slot`` only.
+(or at once, for an aborted segment). ``ret_done`` or ``ret_err`` comes in the same cycle as
+the segment's ``ret_slot``, and an aborted segment has neither. The order of a segment's
+``ret_gran`` pulses against its ``ret_slot`` is free, because the dispatcher counts granules
+and slots apart.
 
 Segment store and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

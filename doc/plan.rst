@@ -165,12 +165,26 @@ run-length, half density         16           0.75                   1          
 run-length, fully dense          32           0.38                   0.5                     0.5
 ===============================  ===========  =====================  ======================  ==================
 
-The figures are rows per cycle per child. The dense run of the bench measures the fully dense
-case while the next tiles are written, and its rate must reach the predicted figure. The
-cluster as a whole is bounded by the stream, at 32 bytes a cycle, which is 3.2 half-density
-rows a cycle over a long run. Sixteen children need 160 bytes
-a cycle, so the full-load workload first stores one tile for every child and then streams small
-tiles rotated over the eight partitions while all sixteen expand. The workload run measures the
+The figures are rows per cycle per child, and they are what the store port allows. A child
+reaches them only if its byte window covers the read loop. From the cycle in which the window
+has room for a word to the cycle the word lands there are about 3 cycles without contention
+(request, grant, SRAM), and up to 2 more while the sibling and the writes take the port. A
+window holding one word beyond the one being parsed (64 bytes in all) keeps a child fed only
+while it uses at most 32 / 3, or about 10 bytes a cycle, which is exactly a half-density bitmap
+row with no contention. One row per cycle on 12-byte rows under contention needs 32 + 5 x 12 =
+92 bytes, so the window must hold three words.
+
+The RTL as it stands has a window of two words, and it reads a run-length word only after the
+previous one has been aligned, so that a long run can never break the 8-cycle bound. Until
+these change, dense bitmap and run-length tiles run well below the table, and half-density
+bitmap tiles are close to the 0.9 rows per cycle that the workload must reach. The dense run
+of the bench prints its rate as ``FIGURE dense_rows_per_kcycle`` to compare with the table, and
+no run measures the run-length rate yet.
+
+The cluster as a whole is bounded by the stream, at 32 bytes a cycle, which is 3.2
+half-density rows a cycle over a long run. Sixteen children need 160 bytes a cycle, so the
+full-load workload first stores one tile for every child and then streams small tiles
+rotated over the eight partitions while all sixteen expand. The workload run measures the
 row rate in that window, prints it as ``FIGURE child_rows_per_kcycle`` with ``FIGURE lanes``,
 and prints the window's bounds for the power analysis. The specification's goal is at least
 0.9 rows per cycle per child at 16 lanes.
@@ -192,7 +206,9 @@ core at 53%                    (2,970 + 2,809) / 0.53 = 10,900 um2
 outline at 4:1                 209 x 52.2 um, so about 210 x 52 um
 =============================  ===============================================
 
-The cell figure is an estimate, and the first synthesis of the full partition fixes it. The
+The cell figure is an estimate, and the first synthesis of the full partition fixes it. A
+trial synthesis of the RTL as it stands, outside the flow, gave about 33,000 cells and
+4,000 um2, which would make the core about 12,800 um2 and the outline about 227 x 57 um. The
 sign-off configuration plans for up to 44,000 partition cells, twice the estimate. At that
 count the cells take 5,940 um2, the core grows to about 16,500 um2 and the outline to about
 257 x 64 um, which widens the band above the macros to 22 um. The flow snaps the outline to
@@ -202,7 +218,7 @@ The spine pins and ``core_clk`` sit on the south edge, and the PE row pins on th
 child 0 on the west half and child 1 on the east half. The macros stand upright in a row
 against the south edge, as two mirrored pairs (MY on the west, R0 on the east of each pair).
 Each macro has all its pins on one 42 um side on M4, so the pins of a pair face each other
-across a shared channel about 10 um wide, where the address and data fan out and the hold
+across a common channel about 10 um wide, where the address and data fan out and the hold
 buffers of the macro inputs go. A pair is then 43.4 um wide. From west to east the strip holds
 child 0's control and unpack logic (about 51 um), the first pair, the intake, allocator and
 arbiter (about 20 um), the second pair, and child 1's logic. The macros block M1 to M4 only,
@@ -253,9 +269,9 @@ spine stages at the top. Every gate's test enable is moved onto ``scan_en`` by t
 so shift clocks reach every flop.
 
 Gating near the root of a long, thin tree is a timing risk, because the gate sees the clock
-earlier than the leaves do. The root gate's enable therefore comes from two registers only, the
-wake entry flop and a busy register placed beside the gate, so its path is one OR gate and a
-short wire. The busy register keeps the gate open one cycle longer than the work that set it.
+earlier than the leaves do. The root gate's enable therefore comes from three registers only,
+the reset and wake entry flops and a busy register placed beside the gate, so its path is one
+OR gate and a short wire. The busy register keeps the gate open one cycle longer than the work that set it.
 The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that
 feed and read them.
 
@@ -291,8 +307,8 @@ Partition port budgets
 
 Every spine input comes from a register of the top's spine stage in the same column, and every
 return output goes to such a register. Each side of the boundary is therefore one register and
-a run of wire. The top's side is the longer one: its stage sits in the band and fans each bit
-out to two partitions, up to about 130 um away, under the power straps. The partition's side is
+a run of wire. The top's side is the longer one, since its stage sits in the band and fans each
+bit out to two partitions, up to about 130 um away, under the power straps. The partition's side is
 a buffer and at most about 60 um to its entry or exit register. We give the top 700 ps and the
 partition the rest of the 1141 ps usable period, 441 ps.
 
@@ -320,11 +336,11 @@ The specification's budgets are for standard-cell power at TT, with the SRAMs le
 ================================  =================================================================
 Load                              Budget
 ================================  =================================================================
-full load                         reference: all sixteen children expand half-density bitmap tiles
-                                  while every segment store takes writes
-idle                              at most 15% of full load: clocks running, no tile queued
-partial load                      at most 70% of full load: one child per partition stalled by
-                                  its PE row
+full load                         the reference, with all sixteen children expanding half-density
+                                  bitmap tiles while every segment store takes writes
+idle                              at most 15% of full load, with clocks running and no tile queued
+partial load                      at most 70% of full load, with one child per partition stalled
+                                  by its PE row
 ================================  =================================================================
 
 Each figure comes from the routed netlist of both levels with the activity of one bench run:
@@ -342,7 +358,7 @@ IR drop
 -------
 
 The specification allows 3% static drop per rail at 1.25 times full-load power. The partition
-and top drops add, so the limit is shared:
+and top drops add, so the limit is split between them:
 
 =========  ========================  ====================
 Level      At 1.25 x full load       At full load
@@ -385,12 +401,13 @@ Vt mix
 
 LVT is the base library, so flops, clock buffers and most logic are LVT. The partition flow
 may also use RVT and SLVT, and the top uses LVT and RVT. SLVT is kept for timing repair on the
-partition's tightest loops (the allocator, the align stage and the crossbar), and the
+partition's tightest stages (the allocator loop and the align and crossbar cycle), and the
 specification allows at most 25% of cells in SLVT. The count is taken on each routed netlist.
 
 RTL freeze
 ----------
 
 The RTL is not frozen yet. The outline and scan chain lengths above stay estimates until the
-first synthesis of the full partition, and the port budgets and floorplan figures join the
-locked limits at freeze.
+first synthesis of the full partition in the flow, and the outline joins the specification's
+limits at freeze. Before then the child's byte window and run-length read-ahead are expected to
+change, as described under row rates.

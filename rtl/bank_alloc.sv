@@ -85,17 +85,11 @@ module bank_alloc
 
   // The dispatcher holds the granule credits, so a request always finds a free granule and
   // a granule is never released twice.
-  property request_finds_granule;
-    @(posedge clk) disable iff (!rst_n) alloc_request |-> (|merged);
-  endproperty
-  assert property (request_finds_granule);
+  assert property (@(posedge clk) disable iff (!rst_n) !alloc_request || (|merged));
 
-  property release_of_held_granule;
-    @(posedge clk) disable iff (!rst_n)
-      (!release_valid[0] || !free_map[release_granule[0]])
-      && (!release_valid[1] || !free_map[release_granule[1]])
-      && (!(&release_valid) || release_granule[0] != release_granule[1]);
-  endproperty
-  assert property (release_of_held_granule);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!release_valid[0] || !free_map[release_granule[0]])
+    && (!release_valid[1] || !free_map[release_granule[1]])
+    && (!(&release_valid) || release_granule[0] != release_granule[1]));
 
 endmodule

@@ -1,8 +1,9 @@
 // Child decompressor: expands the segments of one child into 16-byte rows for its PE row.
-// The read sequencer walks each segment's granule list and reads a store word into a window of
-// two words whenever the window has room and the rows ahead of the word are few enough for the
-// word's first row to reach the port within 8 cycles of the read. Each cycle an aligned view of
-// the window at the head feeds the bitmap or run-length crossbar straight into the output register.
+// The read sequencer walks a segment's granule list and reads the next store word into a window
+// of two words only when the rows ahead of it are few enough for its first row to reach the port
+// within 8 cycles of the read. The align stage takes one bitmap record or one run-length row a
+// cycle and spends a PE credit on it, and two more stages rotate it out of the window and send it
+// through the crossbar into the output register.
 module bank_child
   import wsb_pkg::*;
 (
@@ -52,11 +53,11 @@ module bank_child
   localparam int WINDOW_BYTES = 2 * WORD_BYTES;
 
   // Rows that may stand ahead of a word when it is granted. A bitmap word can be aligned 2 cycles
-  // after its grant and a run-length word 4, a row reaches the port 2 cycles after it is aligned,
+  // after its grant and a run-length word 4, a row reaches the port 3 cycles after it is aligned,
   // and moving to the next segment costs one cycle. Below 16 lanes a row takes two cycles.
-  localparam int BITMAP_LIMIT = (L == 16) ? 6 : 2;
-  localparam int RLE_LIMIT = (L == 16) ? 6 : 2;
-  localparam int NEXT_SEGMENT_LIMIT = (L == 16) ? 5 : 2;
+  localparam int BITMAP_LIMIT = (L == 16) ? 5 : 2;
+  localparam int RLE_LIMIT = (L == 16) ? 5 : 2;
+  localparam int NEXT_SEGMENT_LIMIT = (L == 16) ? 4 : 1;
 
   function automatic logic [4:0] count16(input logic [15:0] bits);
     logic [7:0][1:0] pairs;
@@ -74,12 +75,6 @@ module bank_child
     return 5'(octets[0]) + 5'(octets[1]);
   endfunction
 
-  function automatic logic [6:0] count64(input logic [63:0] bits);
-    return 7'(count16(bits[15:0])) + 7'(count16(bits[31:16]))
-         + 7'(count16(bits[47:32])) + 7'(count16(bits[63:48]));
-  endfunction
-
-  // ---------------------------------------------------------------------------------------
   // segment queue
 
   logic [3:0]      queue_valid;
@@ -134,7 +129,6 @@ module bank_child
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // read sequencer
 
   logic [1:0]  read_index;
@@ -256,16 +250,17 @@ module bank_child
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // window of two store words
 
-  logic                           land;
-  logic                           land_first;
-  logic                           land_rle;
-  logic [8:0]                     fill_word;
-  logic [8:0]                     fill_position_word;
-  logic [1:0][WORD_BITS-1:0]      window;
-  logic [31:0][12:0]              window_position;
+  logic                      land;
+  logic                      land_first;
+  logic                      land_rle;
+  logic [8:0]                fill_word;
+  logic [8:0]                fill_position_word;
+  logic [1:0][WORD_BITS-1:0] window;
+  logic [2*WORD_BITS-1:0]    window_bits;
+  logic [31:0][12:0]         window_position;
+  logic [8:0]                hold_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,11 +282,21 @@ module bank_child
     end
   end
 
+  assign window_bits = window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_word <= 9'd0;
     end else if (land) begin
       fill_word <= fill_word + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_word <= 9'd0;
+    end else begin
+      hold_word <= head[13:5];
     end
   end
 
@@ -339,7 +344,9 @@ module bank_child
 
   always_ff @(posedge clk) begin
     if (position_done && position_done_rle) begin
-      window_position[16*position_done_slot +: 16] <= position_value;
+      for (int i = 0; i < 16; i++) begin
+        window_position[16*position_done_slot + i] <= position_value[i];
+      end
     end
   end
 
@@ -351,7 +358,6 @@ module bank_child
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // align: one bitmap record, or one run-length row, per cycle (two chunks below 16 lanes)
 
   logic        align_fp8;
@@ -359,6 +365,7 @@ module bank_child
   logic [9:0]  align_base;
   logic [7:0]  align_tag;
   logic [8:0]  segment_start;
+  logic [8:0]  segment_beats;
   logic [13:0] segment_end;
   logic        row_open;
   logic        chunk;
@@ -388,36 +395,52 @@ module bank_child
     position_complete = end_gap == 9'd0 || end_gap[8];
   end
 
-  function automatic logic [7:0] window_byte(input logic [5:0] index);
-    return window[index[5]][8*index[4:0] +: 8];
+  // Record sizes for a record starting at each window byte are worked out as words land,
+  // so the record loop only has to pick one. The entry for the last byte of a word needs the
+  // first byte of the next word and is finished when that word lands.
+  function automatic logic [4:0] size_at(input logic [7:0] first, input logic [7:0] second);
+    return 5'd2 + count16({8'd0, first}) + count16({8'd0, second});
   endfunction
 
-  // Record sizes come from per-byte popcounts, so the record loop runs through a narrow
-  // multiplexer instead of the byte rotator.
-  logic [WINDOW_BYTES-1:0][3:0] byte_count;
-  logic [3:0]                   mask_low_count;
-  logic [3:0]                   mask_high_count;
-  logic [4:0]                   record_size;
-  logic [4:0]                   low_size;
-  logic [4:0]                   bitmap_consumed;
-  logic                         bitmap_ready;
-  logic                         bitmap_row_complete;
-  logic                         bitmap_underrun;
+  function automatic logic [4:0] low_size_at(input logic [7:0] first, input logic [7:0] second);
+    return 5'd2 + count16({8'd0, first}) + count16({8'd0, second & 8'((1 << (L - 8)) - 1)});
+  endfunction
+
+  logic [WINDOW_BYTES-1:0][4:0] size_table;
+  logic [WINDOW_BYTES-1:0][4:0] low_table;
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      for (int x = 0; x < WORD_BYTES; x++) begin
+        logic [7:0] next_byte;
+        next_byte = (x < WORD_BYTES - 1) ? read_data[8*(x + 1) +: 8]
+                  : window_bits[WORD_BITS * !fill_word[0] +: 8];
+        size_table[WORD_BYTES * fill_word[0] + x] <= size_at(read_data[8*x +: 8], next_byte);
+        low_table[WORD_BYTES * fill_word[0] + x] <= low_size_at(read_data[8*x +: 8], next_byte);
+      end
+      size_table[WORD_BYTES * !fill_word[0] + WORD_BYTES - 1]
+        <= size_at(window_bits[WORD_BITS * !fill_word[0] + WORD_BITS - 8 +: 8], read_data[7:0]);
+      low_table[WORD_BYTES * !fill_word[0] + WORD_BYTES - 1]
+        <= low_size_at(window_bits[WORD_BITS * !fill_word[0] + WORD_BITS - 8 +: 8], read_data[7:0]);
+    end
+  end
+
+  logic [63:0] head_select;
+  logic [4:0]  record_size;
+  logic [4:0]  low_size;
+  logic [4:0] bitmap_consumed;
+  logic       bitmap_ready;
+  logic       bitmap_row_complete;
+  logic       bitmap_underrun;
 
   always_comb begin
+    record_size = 5'd0;
+    low_size = 5'd0;
     for (int x = 0; x < WINDOW_BYTES; x++) begin
-      byte_count[x] = 4'(count16({8'd0, window[x / WORD_BYTES][8*(x % WORD_BYTES) +: 8]}));
+      record_size = record_size | ({5{head_select[x]}} & size_table[x]);
+      low_size = low_size | ({5{head_select[x]}} & low_table[x]);
     end
-    mask_low_count = byte_count[head[5:0]];
-    mask_high_count = byte_count[6'(head[5:0] + 6'd1)];
-    record_size = 5'd2 + 5'(mask_low_count) + 5'(mask_high_count);
-
-    if (L == 8) begin
-      low_size = 5'd2 + 5'(mask_low_count);
-    end else if (L < 16) begin
-      low_size = 5'd2 + 5'(mask_low_count)
-               + count16({8'd0, window_byte(6'(head[5:0] + 6'd1)) & 8'((1 << (L - 8)) - 1)});
-    end else begin
+    if (L == 16) begin
       low_size = record_size;
     end
 
@@ -441,11 +464,47 @@ module bank_child
     bitmap_underrun = !bitmap_ready && data_complete;
   end
 
+  // Each slot remembers which word its output positions belong to, and whether that word is
+  // part of the segment being aligned. Both are settled off the row loop.
+  function automatic logic word_in_segment(input logic [8:0] word, input logic [8:0] start,
+                                           input logic [8:0] beats);
+    logic [8:0] from_start;
+    from_start = word - start;
+    return !from_start[8] && from_start < beats;
+  endfunction
+
+  logic [1:0][8:0] slot_word;
+  logic [1:0]      slot_rle;
+  logic [1:0]      slot_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_word <= '0;
+      slot_rle <= 2'b00;
+      slot_live <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic       arrive;
+        logic [8:0] word;
+        logic       rle;
+        arrive = position_done && position_done_slot == 1'(s);
+        word = arrive ? fill_position_word : slot_word[s];
+        rle = arrive ? position_done_rle : slot_rle[s];
+        slot_word[s] <= word;
+        slot_rle[s] <= rle;
+        if (align_load) begin
+          slot_live[s] <= rle && word_in_segment(word, queue_start[load_index],
+                                                 9'(queue_beats[load_index]));
+        end else if (arrive) begin
+          slot_live[s] <= rle && word_in_segment(word, segment_start, segment_beats);
+        end
+      end
+    end
+  end
+
   // Run-length pairs are judged where they stand in the window. Output positions rise along
   // the tile, so a pair of an earlier row can never match the current row, and only words
   // of the current segment need to be told apart from older ones.
-  logic [1:0][8:0]  slot_word;
-  logic [1:0]       slot_live;
   logic [3:0]       chunk_lane;
   logic [31:0]      pair_take;
   logic [31:0]      pair_closes;
@@ -457,16 +516,6 @@ module bank_child
   logic             rle_underrun;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      logic [8:0] from_start;
-      logic [8:0] to_end;
-      slot_word[s] = (fill_position_word[0] != 1'(s)) ? fill_position_word - 9'd1
-                                                       : fill_position_word - 9'd2;
-      from_start = slot_word[s] - segment_start;
-      to_end = segment_end[13:5] - slot_word[s];
-      slot_live[s] = !from_start[8] && !to_end[8] && to_end != 9'd0;
-    end
-
     chunk_lane = (L == 16 || chunk) ? 4'd15 : 4'(L - 1);
     for (int p = 0; p < 32; p++) begin
       logic [12:0] position;
@@ -521,7 +570,14 @@ module bank_child
                  && (align_rle ? rle_underrun : bitmap_underrun);
   assign go = align_active && !align_done && ready && (row_open || credits != 4'd0);
   assign consumed = align_rle ? 14'({rle_count, 1'b0}) : 14'(bitmap_consumed);
-  assign head_after = !align_rle ? head + 14'(bitmap_consumed)
+
+  // The byte offset is added on its own and the word position takes only the carry.
+  logic [5:0]  bitmap_low;
+  logic [13:0] bitmap_head;
+
+  assign bitmap_low = {1'b0, head[4:0]} + {1'b0, bitmap_consumed};
+  assign bitmap_head = {bitmap_low[5] ? head[13:5] + 9'd1 : head[13:5], bitmap_low[4:0]};
+  assign head_after = !align_rle ? bitmap_head
                     : (rle_count != 6'd0) ? rle_head : head;
   assign final_row = row_complete && rows_done == align_rows - 9'd1;
   assign rows_left = (align_active && !align_done) ? align_rows - rows_done : 9'd0;
@@ -553,7 +609,19 @@ module bank_child
     end else if (align_load) begin
       head <= {queue_start[load_index], 5'd0};
     end else if (go) begin
-      head <= align_rle ? head_after : head + consumed;
+      head <= head_after;
+    end
+  end
+
+  // The window offset of the head is also kept one-hot. The record loop selects its size with
+  // it, which spares the binary head bits a large fanout tree on the loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= 64'd1;
+    end else if (align_load) begin
+      head_select <= 64'd1 << {queue_start[load_index][0], 5'd0};
+    end else if (go) begin
+      head_select <= 64'd1 << head_after[5:0];
     end
   end
 
@@ -573,6 +641,7 @@ module bank_child
       align_abort <= 1'b0;
       align_rows <= 9'd0;
       segment_start <= 9'd0;
+      segment_beats <= 9'd0;
       segment_end <= 14'd0;
       rows_done <= 9'd0;
       row_open <= 1'b0;
@@ -586,6 +655,7 @@ module bank_child
       align_abort <= queue_abort[load_index];
       align_rows <= queue_rows[load_index];
       segment_start <= queue_start[load_index];
+      segment_beats <= 9'(queue_beats[load_index]);
       segment_end <= {queue_start[load_index] + 9'(queue_beats[load_index]), 5'd0};
       rows_done <= 9'd0;
       row_open <= 1'b0;
@@ -644,10 +714,9 @@ module bank_child
   assign finish_overrun = overrun;
   assign finish_tag = align_tag;
 
-  // ---------------------------------------------------------------------------------------
   // read decision
 
-  logic [1:0][31:0] zero_byte;
+  logic [63:0]      zero_byte;
   logic [31:0]      from_head;
   logic [8:0]       landed_words;
   logic [8:0]       requested_words;
@@ -657,9 +726,11 @@ module bank_child
   logic [13:0]      ahead_distance;
   logic [6:0]       ahead_bytes;
   logic [4:0]       head_record;
-  logic [8:0]       record_bound;
-  logic [8:0]       rows_bound;
-  logic [8:0]       rle_rows_ahead;
+  logic             head_known;
+  logic             head_beyond;
+  logic [8:0]       all_sum;
+  logic             fits_now;
+  logic             fits_after;
   logic             bitmap_allow;
   logic             rle_allow;
   logic             same_segment;
@@ -668,23 +739,48 @@ module bank_child
   logic [8:0]       room_after_words;
   logic             room_after;
 
-  // Bytes ahead of the head that are not in the window yet count as zero.
+  // Zero bytes are counted per slot: a whole word as it lands, and the head word from the head
+  // of the last cycle, which is never less than from the head of this one. A word not yet in
+  // its slot counts as all zero. This keeps the adder chain out of the request path.
+  logic [1:0][5:0]  slot_zeros;
+  logic [1:0][5:0]  word_zeros;
+  logic [8:0]       counted_fill;
+  logic [31:0]      landing_zero;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int x = 0; x < WORD_BYTES; x++) begin
-        zero_byte[s][x] = window[s][8*x +: 8] == 8'd0;
+        zero_byte[WORD_BYTES*s + x] = window_bits[WORD_BITS*s + 8*x +: 8] == 8'd0;
       end
     end
     for (int x = 0; x < WORD_BYTES; x++) begin
       from_head[x] = 5'(x) >= head[4:0];
+      landing_zero[x] = read_data[8*x +: 8] == 8'd0;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      logic [31:0] counted;
+      counted = zero_byte[WORD_BYTES*s +: WORD_BYTES] & from_head;
+      slot_zeros[s] <= 6'(count16(counted[15:0])) + 6'(count16(counted[31:16]));
+    end
+    counted_fill <= fill_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      word_zeros[fill_word[0]] <= 6'(count16(landing_zero[15:0])) + 6'(count16(landing_zero[31:16]));
+    end
+  end
+
+  always_comb begin
     landed_words = fill_word - head[13:5];
     requested_words = tail_word - head[13:5];
     room = requested_words[8] || requested_words <= 9'd1;
-    head_zeros = 6'(count16(zero_byte[head[5]][15:0] & from_head[15:0]))
-               + 6'(count16(zero_byte[head[5]][31:16] & from_head[31:16]));
-    next_zeros = 6'(count16(zero_byte[!head[5]][15:0])) + 6'(count16(zero_byte[!head[5]][31:16]));
+    head_zeros = (counted_fill == head[13:5] || hold_word != head[13:5]) ? word_zeros[head[5]]
+                                                                         : slot_zeros[head[5]];
+    next_zeros = word_zeros[!head[5]];
 
     zero_count = 7'd0;
     if (requested_words != 9'd0 && !requested_words[8]) begin
@@ -706,30 +802,33 @@ module bank_child
   // A record of 2 bytes has two zero mask bytes and one of 3 bytes has one, so every record
   // accounts for at least 4 in its bytes plus its zero bytes. The records ahead of the tail are
   // therefore at most a quarter of the bytes ahead plus the zero bytes among them. The record at
-  // the head is known once its mask is in the window.
+  // the head is known once its mask is in the window, and none is complete when it runs past the
+  // tail. Each test below is that bound, or the rows left, against a limit.
   always_comb begin
     head_record = chunk ? record_rest : record_size;
-    if (available >= 14'sd2 && 7'(head_record) > ahead_bytes) begin
-      record_bound = 9'd0;
-    end else if (available >= 14'sd2) begin
-      record_bound = 9'd1 + ((9'(ahead_bytes) - 9'(head_record) + 9'(zero_count)) >> 2);
-    end else begin
-      record_bound = (9'(ahead_bytes) + 9'(zero_count)) >> 2;
-    end
-    rows_bound = (record_bound < rows_left) ? record_bound : rows_left;
+    head_known = available >= 14'sd2;
+    head_beyond = 7'(head_record) > ahead_bytes;
+    all_sum = 9'(ahead_bytes) + 9'(zero_count);
+
+    fits_now = rows_left <= 9'(BITMAP_LIMIT)
+            || (head_known ? head_beyond || all_sum <= 9'(head_record) + 9'(4 * BITMAP_LIMIT - 1)
+                           : all_sum <= 9'(4 * BITMAP_LIMIT + 3));
+    fits_after = rows_left <= 9'(BITMAP_LIMIT + 1)
+              || (head_known ? head_beyond || all_sum <= 9'(head_record) + 9'(4 * BITMAP_LIMIT + 3)
+                             : all_sum <= 9'(4 * BITMAP_LIMIT + 7));
 
     // A record that leaves the align stage now is behind the head by the time a request made
     // now is granted, so the decision may count one record fewer and take the new head.
-    room_after_words = tail_word - head_after[13:5];
+    room_after_words = tail_word - bitmap_head[13:5];
     room_after = room_after_words[8] || room_after_words <= 9'd1;
     if (go && row_complete) begin
-      bitmap_allow = rows_bound <= 9'(BITMAP_LIMIT + 1) && room_after;
+      bitmap_allow = fits_after && room_after;
     end else begin
-      bitmap_allow = rows_bound <= 9'(BITMAP_LIMIT) && room;
+      bitmap_allow = fits_now && room;
     end
 
-    rle_rows_ahead = (position_total[12:4] > rows_done) ? position_total[12:4] - rows_done : 9'd0;
-    rle_allow = fill_position_word == tail_word && rle_rows_ahead <= 9'(RLE_LIMIT) && room;
+    rle_allow = fill_position_word == tail_word && room
+             && position_total[12:4] <= rows_done + 9'(RLE_LIMIT);
 
     same_segment = align_active && read_index == align_index;
     next_allow = rows_left <= 9'(NEXT_SEGMENT_LIMIT) && room
@@ -740,8 +839,8 @@ module bank_child
                             : same_segment && (align_rle ? rle_allow : bitmap_allow));
   end
 
-  // ---------------------------------------------------------------------------------------
-  // row stage: crossbar into the output register
+  // row stages: the record is rotated out of the window, then sent through the crossbar into
+  // the output register
 
   logic         row_valid;
   logic         row_rle;
@@ -753,12 +852,6 @@ module bank_child
   logic         row_fp8;
   logic [5:0]   row_head;
   logic [31:0]  row_take;
-  logic [15:0]  row_mask;
-  logic [15:0]  mask_hold;
-  logic [15:0]  record_mask;
-
-  // The mask is taken at the align stage, so the prefix counts need not wait for the rotator.
-  assign record_mask = {window_byte(6'(head[5:0] + 6'd1)), window_byte(head[5:0])};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -778,21 +871,11 @@ module bank_child
       row_address <= align_base + 10'(rows_done);
       row_fp8 <= align_fp8;
       row_head <= head[5:0];
-      row_mask <= record_mask;
       row_take <= pair_take;
     end
   end
 
   logic [WINDOW_BYTES-1:0][7:0] rotate [7];
-  logic [VIEW_BYTES-1:0][7:0]   view;
-  logic [15:0]                  lane_mask;
-  logic [1:0]                   lane_offset;
-  logic [L:0][4:0]              lane_prefix;
-  logic [L-1:0][7:0]            bitmap_lane;
-  logic [127:0]                 bitmap_data;
-  logic [15:0][7:0]             rle_lane;
-  logic [127:0]                 rle_data;
-  logic [127:0]                 row_data;
 
   always_comb begin
     rotate[6] = window;
@@ -801,20 +884,74 @@ module bank_child
         rotate[b][x] = row_head[b] ? rotate[b + 1][(x + (1 << b)) % WINDOW_BYTES] : rotate[b + 1][x];
       end
     end
-    for (int j = 0; j < VIEW_BYTES; j++) begin
-      view[j] = rotate[0][j];
+  end
+
+  logic                       lane_valid;
+  logic                       lane_rle;
+  logic                       lane_chunk;
+  logic                       lane_first;
+  logic                       lane_complete;
+  logic                       lane_final;
+  logic [9:0]                 lane_address;
+  logic                       lane_fp8;
+  logic [31:0]                lane_take;
+  logic [VIEW_BYTES-1:0][7:0] view;
+  logic [15:0]                mask_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= row_valid;
     end
-    lane_mask = row_chunk ? 16'(32'(mask_hold) >> L) : row_mask;
-    lane_offset = row_chunk ? 2'd0 : 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      lane_rle <= row_rle;
+      lane_chunk <= row_chunk;
+      lane_first <= row_first;
+      lane_complete <= row_complete_q;
+      lane_final <= row_final;
+      lane_address <= row_address;
+      lane_fp8 <= row_fp8;
+      lane_take <= row_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid && !row_rle) begin
+      for (int j = 0; j < VIEW_BYTES; j++) begin
+        view[j] <= rotate[0][j];
+      end
+    end
+  end
+
+  logic [15:0]         view_mask;
+  logic [15:0]         lane_mask;
+  logic [1:0]          lane_offset;
+  logic [L:0][4:0]     lane_prefix;
+  logic [L-1:0][7:0]   bitmap_lane;
+  logic [127:0]        bitmap_data;
+  logic [15:0][7:0]    rle_lane;
+  logic [127:0]        rle_data;
+  logic [127:0]        row_data;
+
+  always_comb begin
+    view_mask = {view[1], view[0]};
+    lane_mask = lane_chunk ? 16'(32'(mask_hold) >> L) : view_mask;
+    lane_offset = lane_chunk ? 2'd0 : 2'd2;
 
     // prefix counts of the mask, by doubling spans
     lane_prefix = '0;
     for (int j = 0; j < L; j++) begin
       lane_prefix[j + 1] = 5'(lane_mask[j]);
     end
-    for (int span = 1; span < L; span = span * 2) begin
-      for (int j = L; j > span; j--) begin
-        lane_prefix[j] = lane_prefix[j] + lane_prefix[j - span];
+    for (int level = 0; level < 4; level++) begin
+      for (int j = L; j > 0; j--) begin
+        if (j > (1 << level)) begin
+          lane_prefix[j] = lane_prefix[j] + lane_prefix[j - (1 << level)];
+        end
       end
     end
 
@@ -822,7 +959,7 @@ module bank_child
       bitmap_lane[j] = lane_mask[j] ? view[5'(lane_offset) + lane_prefix[j]] : 8'd0;
     end
 
-    if (row_chunk) begin
+    if (lane_chunk) begin
       bitmap_data = pe_row_data;
       for (int j = 0; j < 16 - L; j++) begin
         bitmap_data[8*(L + j) +: 8] = bitmap_lane[j];
@@ -837,19 +974,21 @@ module bank_child
     for (int b = 0; b < 16; b++) begin
       rle_lane[b] = 8'd0;
       for (int p = 0; p < 32; p++) begin
-        if (row_take[p] && window_position[p][3:0] == 4'(b)) begin
-          rle_lane[b] = rle_lane[b] | window[p / 16][16*(p % 16) + 8 +: 8];
+        logic [12:0] position;
+        position = window_position[p];
+        if (lane_take[p] && position[3:0] == 4'(b)) begin
+          rle_lane[b] = rle_lane[b] | window_bits[16*p + 8 +: 8];
         end
       end
     end
-    rle_data = row_first ? rle_lane : (pe_row_data | rle_lane);
+    rle_data = lane_first ? rle_lane : (pe_row_data | rle_lane);
 
-    row_data = row_rle ? rle_data : bitmap_data;
+    row_data = lane_rle ? rle_data : bitmap_data;
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && !row_rle && !row_chunk) begin
-      mask_hold <= row_mask;
+    if (lane_valid && !lane_rle && !lane_chunk) begin
+      mask_hold <= view_mask;
     end
   end
 
@@ -860,17 +999,17 @@ module bank_child
       pe_row_fp8 <= 1'b0;
       pe_row_addr <= 10'd0;
     end else begin
-      pe_row_valid <= row_valid && row_complete_q;
-      if (row_valid) begin
-        pe_row_last <= row_final;
-        pe_row_fp8 <= row_fp8;
-        pe_row_addr <= row_address;
+      pe_row_valid <= lane_valid && lane_complete;
+      if (lane_valid) begin
+        pe_row_last <= lane_final;
+        pe_row_fp8 <= lane_fp8;
+        pe_row_addr <= lane_address;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
+    if (lane_valid) begin
       pe_row_data <= row_data;
     end
   end
@@ -891,9 +1030,8 @@ module bank_child
   end
 
   assign busy = (|queue_valid) || request || land || position_start || position_done
-             || row_valid || pe_row_valid || release_valid;
+             || row_valid || lane_valid || pe_row_valid || release_valid;
 
-  // ---------------------------------------------------------------------------------------
   // With credits in hand, the first row that a store word completes is at the port at most
   // 8 cycles after the word's read was granted. This bookkeeping feeds the assertion alone.
 
@@ -903,22 +1041,19 @@ module bank_child
   logic [3:0]       bound_stalled;
   logic [2:0]       bound_count;
   logic [13:0]      bound_need;
+  logic signed [13:0] bound_nearest;
   logic             bound_miss;
 
   always_comb begin
-    bound_need = head + consumed;
-    if (align_rle) begin
-      logic signed [13:0] nearest;
-      nearest = 14'sh1fff;
-      for (int p = 0; p < 32; p++) begin
-        logic signed [13:0] distance;
-        distance = signed'({slot_word[p / 16], 4'(p % 16), 1'b0} + 14'd2 - head);
-        if (pair_closes[p] && distance < nearest) begin
-          nearest = distance;
-        end
+    bound_nearest = 14'sh1fff;
+    for (int p = 0; p < 32; p++) begin
+      logic signed [13:0] distance;
+      distance = signed'({slot_word[p / 16], 4'(p % 16), 1'b0} + 14'd2 - head);
+      if (pair_closes[p] && distance < bound_nearest) begin
+        bound_nearest = distance;
       end
-      bound_need = head + nearest;
     end
+    bound_need = align_rle ? head + bound_nearest : head + consumed;
   end
 
   always_ff @(posedge clk) begin
@@ -939,10 +1074,10 @@ module bank_child
       count = int'(bound_count);
       bound_miss <= 1'b0;
 
-      // words whose first row leaves the align stage now, to reach the port in two cycles
+      // words whose first row leaves the align stage now, to reach the port in three cycles
       for (int pass = 0; pass < 3; pass++) begin
         if (count > 0 && go && row_complete && signed'(start[0] - bound_need) < 0) begin
-          if (!stalled[0] && bound_cycle + 32'd2 - grant[0] > 32'd8) begin
+          if (!stalled[0] && bound_cycle + 32'd3 - grant[0] > 32'd8) begin
             bound_miss <= 1'b1;
           end
           start = start >> 14;

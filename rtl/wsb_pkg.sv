@@ -1,7 +1,7 @@
 package wsb_pkg;
 
   // sizing
-  parameter int LANES = 16;
+  parameter int LANES = 8;
 
   // cluster shape
   parameter int PARTITIONS = 8;

@@ -16,6 +16,20 @@ lef = "build/wsb_bank/views/wsb_bank.lef"
 gds = "build/wsb_bank/results/6_final.gds"
 lib = { slow = "build/wsb_bank/views/wsb_bank_SS.lib", typical = "build/wsb_bank/views/wsb_bank_TT.lib", fast = "build/wsb_bank/views/wsb_bank_FF.lib" }
 
+# Scan ports have no functional budget in the specification; they are held to a half cycle in
+# func and to 2 ns in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tenby_wsb_func.sdc"]

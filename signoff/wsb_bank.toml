@@ -10,6 +10,39 @@ gds = "build/wsb_bank/results/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Port budgets from the top's spine stages: a spine input leaves a top register in the same
+# column and a return output lands in one, so 700 ps of the cycle stay outside the partition.
+[[timing.port]]
+name = ["pe_row_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["pe_row_*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["spine_*", "core_rst_n", "test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["ret_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wsb_bank_func.sdc"]

@@ -3,6 +3,7 @@ module pe_row_model (
   input  logic clk,
   input  int   child,
   input  logic flush,
+  input  logic spurious,
   input  logic row_valid,
   input  logic [1:0] mode,
   output logic credit,
@@ -23,6 +24,7 @@ module pe_row_model (
   localparam int QUIET_CYCLES = 8;
 
   logic credit_next;
+  logic credit_counts;
   longint cycle;
   longint due [ENTRIES];
   int pending;
@@ -32,6 +34,7 @@ module pe_row_model (
   initial begin
     credit = 1'b0;
     credit_next = 1'b0;
+    credit_counts = 1'b0;
     held = 8;
     violations = 0;
     cycle = 0;
@@ -43,18 +46,20 @@ module pe_row_model (
   end
 
   always @(posedge clk) begin
+    automatic int next_held = held;
+    automatic int next_pending = pending;
+    automatic logic send = 1'b0;
+
     cycle <= cycle + 1;
     credit_next = 1'b0;
+    credit_counts <= 1'b0;
 
     if (flush) begin
       held <= 8;
       pending <= 0;
       quiet <= 0;
+      credit_next = spurious;
     end else begin
-      automatic int next_held = held;
-      automatic int next_pending = pending;
-      automatic logic send = 1'b0;
-
       // row spends a credit
       if (row_valid) begin
         if (next_held <= 0) begin
@@ -95,9 +100,11 @@ module pe_row_model (
         next_pending--;
       end
 
-      // A pulse counts from the cycle after the one that carries it.
-      credit_next = send;
-      held <= next_held + (credit ? 1 : 0);
+      // A pulse counts from the cycle after the one that carries it. A pulse with every
+      // credit already back is a fault of the PE row, which the child must ignore.
+      credit_next = send || (spurious && next_held == 8 && !credit_counts);
+      credit_counts <= send;
+      held <= next_held + (credit_counts ? 1 : 0);
       pending <= next_pending;
     end
   end

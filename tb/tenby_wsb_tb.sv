@@ -14,7 +14,9 @@ module tenby_wsb_tb;
   localparam logic [1:0] CREDIT_NEVER = 2'd3;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
 
   localparam logic [31:0] ID_VALUE = {16'h5753, 8'(wsb_pkg::LANES), 8'h01};
 
@@ -34,6 +36,10 @@ module tenby_wsb_tb;
   // CTRL takes effect in the core within 8 fabric cycles of the write, and the readies are
   // registered, so ENABLE = 0 stops transfers only after this many core cycles.
   localparam int ENABLE_LAG = 30;
+
+  // With work in hand, some row or transfer must happen within this many cycles, even with
+  // credits returned 20 to 40 cycles late. A stalled cluster then fails fast.
+  localparam int PROGRESS_LIMIT = 2000;
 
   // STATUS.CORE_RESET reads 1 from 4 fabric cycles after core_rst_n falls.
   localparam int STATUS_RESET_LAG = 15;
@@ -107,11 +113,14 @@ module tenby_wsb_tb;
     .scan_out(scan_out)
   );
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // single slave on the bus, except when the bench plays another slave's wait state
+  logic other_slave_wait;
+
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
 
   // PE rows
   logic pe_flush;
+  logic spurious_credit;
   logic [1:0] credit_mode [CHILDREN];
   int credit_held [CHILDREN];
   int credit_violations [CHILDREN];
@@ -121,6 +130,7 @@ module tenby_wsb_tb;
       .clk(core_clk),
       .child(child),
       .flush(pe_flush),
+      .spurious(spurious_credit),
       .row_valid(pe_row_valid[child]),
       .mode(credit_mode[child]),
       .credit(pe_row_credit[child]),
@@ -235,6 +245,7 @@ module tenby_wsb_tb;
   longint child_last_row_cycle [CHILDREN];
   longint child_max_gap [CHILDREN];
   bit row_seen_now;
+  longint last_activity_cycle;
 
   // core reset tracking
   int reset_phase;
@@ -275,6 +286,7 @@ module tenby_wsb_tb;
   bit partial_window_open;
 
   // AHB transfer list
+  logic xfer_select [XFER_CAPACITY];
   logic xfer_write [XFER_CAPACITY];
   logic [11:0] xfer_addr [XFER_CAPACITY];
   logic [2:0] xfer_size [XFER_CAPACITY];
@@ -356,6 +368,8 @@ module tenby_wsb_tb;
     scan_en = 1'b0;
     scan_in = '0;
     pe_flush = 1'b1;
+    spurious_credit = 1'b0;
+    other_slave_wait = 1'b0;
     desc_valid_next = 1'b0;
     desc_data_next = '0;
     tile_valid_next = 1'b0;
@@ -409,6 +423,7 @@ module tenby_wsb_tb;
       child_resumed[child] = 1'b0;
     end
     row_seen_now = 1'b0;
+    last_activity_cycle = 0;
 
     reset_phase = 0;
     reset_edge_cycle = 0;
@@ -517,8 +532,14 @@ module tenby_wsb_tb;
       report_error("a tile beat was accepted while the core was in reset or CTRL.ENABLE was 0");
     end
     if (beat_offer_injected) begin
+      if (!injected_accepted) begin
+        report_error("the beat of the injected tile was taken before its descriptor");
+      end
       inject_beat_pending = 1'b0;
       return;
+    end
+    if (!tile_accepted[beat_tile]) begin
+      report_error($sformatf("a beat of tile %0d was taken before its descriptor", beat_tile));
     end
     if (beat_pos == 0) begin
       beat_accept_cycle[beat_tile] = core_cycle;
@@ -601,6 +622,7 @@ module tenby_wsb_tb;
     if (credit_release_cycle >= 0 && core_cycle > credit_release_cycle) begin
       child_resumed[child] = 1'b1;
     end
+
     // match the first row of a tile
     if (child_tile[child] < 0) begin
       tile = -1;
@@ -682,6 +704,9 @@ module tenby_wsb_tb;
     end
 
     // handshakes
+    if ((gbuf_desc_valid && gbuf_desc_ready) || (gbuf_tile_valid && gbuf_tile_ready) || pe_row_valid != 0) begin
+      last_activity_cycle = core_cycle;
+    end
     if (gbuf_desc_valid && gbuf_desc_ready) begin
       take_descriptor();
       desc_offering = 1'b0;
@@ -833,8 +858,9 @@ module tenby_wsb_tb;
   endfunction
 
   // checks that hold for every read, whatever the traffic
-  function automatic void check_read(logic [11:0] address, logic [31:0] data);
+  function automatic void check_read(logic [11:0] byte_address, logic [31:0] data);
     int slot;
+    logic [11:0] address = {byte_address[11:2], 2'b00};
     case (address)
       wsb_pkg::REG_CTRL: begin
         if (data != {30'd0, ctrl_model}) begin
@@ -899,7 +925,7 @@ module tenby_wsb_tb;
 
   function automatic void complete_transfer(int index);
     bit word = xfer_size[index] == 3'd2;
-    bit active = xfer_trans[index] == TRANS_NONSEQ;
+    bit active = xfer_select[index] && xfer_trans[index][1];
     if (active && !word) begin
       if (xfer_waits[index] != 1 || !xfer_first_resp[index] || !xfer_resp[index]) begin
         report_error($sformatf("size %0d access at %h: expected the two-cycle ERROR response, saw %0d wait cycles, hresp %b then %b",
@@ -915,7 +941,7 @@ module tenby_wsb_tb;
       return;
     end
     if (xfer_write[index]) begin
-      if (xfer_addr[index] == wsb_pkg::REG_CTRL) begin
+      if (xfer_addr[index][11:2] == wsb_pkg::REG_CTRL[11:2]) begin
         ctrl_model = xfer_wdata[index][1:0];
         ctrl_change_cycle = core_cycle;
       end
@@ -959,7 +985,7 @@ module tenby_wsb_tb;
     logic [31:0] write_data = '0;
     while (done < count) begin
       if (address_index < 0 && next < count) begin
-        ahb_hsel = 1'b1;
+        ahb_hsel = xfer_select[next];
         ahb_htrans = xfer_trans[next];
         ahb_haddr = xfer_addr[next];
         ahb_hwrite = xfer_write[next];
@@ -1010,12 +1036,23 @@ module tenby_wsb_tb;
   endtask
 
   function automatic void set_transfer(int index, logic write, logic [11:0] address, logic [31:0] data, logic [2:0] size, logic [1:0] trans);
+    xfer_select[index] = 1'b1;
     xfer_write[index] = write;
     xfer_addr[index] = address;
     xfer_wdata[index] = data;
     xfer_size[index] = size;
     xfer_trans[index] = trans;
   endfunction
+
+  // A spurious credit pulse on every child for a few cycles
+  task automatic spurious_credits();
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS * 1ns);
+    spurious_credit = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #(CORE_DRIVE_NS * 1ns);
+    spurious_credit = 1'b0;
+  endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     ahb_cycle();
@@ -1038,7 +1075,7 @@ module tenby_wsb_tb;
     end
   endtask
 
-  // Polls until the register reads the value; the fabric copies lag the core by a few cycles.
+  // Polls until the register reads the value, because the fabric copies lag the core.
   task automatic expect_eventually(input logic [11:0] address, input logic [31:0] expected, input int tries, input string what);
     logic [31:0] data;
     for (int attempt = 0; attempt < tries; attempt++) begin
@@ -1089,8 +1126,9 @@ module tenby_wsb_tb;
   task automatic wait_rows_done(input int limit, input int timeout_cycles, input bit poll);
     longint start = core_cycle;
     while (!stream_done(limit) || rows_outstanding()) begin
-      if (core_cycle - start > timeout_cycles) begin
-        report_error($sformatf("tiles still open after %0d cycles (descriptors %0d, beats of tile %0d)", timeout_cycles, desc_next, beat_tile));
+      if (core_cycle - start > timeout_cycles || core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
+        report_error($sformatf("tiles still open, no progress for %0d cycles (descriptors %0d, beats of tile %0d)",
+                               core_cycle - last_activity_cycle, desc_next, beat_tile));
         list_open_tiles();
         finish_run();
       end
@@ -1298,7 +1336,7 @@ module tenby_wsb_tb;
       for (int child = 0; child < CHILDREN; child++) begin
         stored &= credit_held[child] == 0;
       end
-      if (core_cycle > 20000) begin
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
         report_error("the preload tiles were never all stored");
         list_open_tiles();
         finish_run();
@@ -1312,7 +1350,7 @@ module tenby_wsb_tb;
     open_streams(tile_count);
 
     while (window_end_cycle < 0) begin
-      if (core_cycle > credit_release_cycle + 4000) begin
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
         report_error("no preload tile completed after the credits were released");
         finish_run();
       end
@@ -1381,7 +1419,7 @@ module tenby_wsb_tb;
       for (int child = 1; child < CHILDREN; child += 2) begin
         stalled &= credit_held[child] == 0;
       end
-      if (core_cycle > 20000) begin
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
         report_error("the odd children never all stalled");
         finish_run();
       end
@@ -1396,7 +1434,7 @@ module tenby_wsb_tb;
     partial_window_open = 1'b1;
 
     while (!stream_done(tile_count)) begin
-      if (core_cycle > 30000) begin
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
         report_error("the partial-load stream never finished");
         finish_run();
       end
@@ -1472,6 +1510,8 @@ module tenby_wsb_tb;
     final_checks($sformatf("%s end", test_name));
   endtask
 
+  // Each tile counts from its first row to its last, so that the rate leaves out the time a
+  // child waits for its next tile.
   task automatic run_dense();
     longint rows;
     longint cycles;
@@ -1502,6 +1542,8 @@ module tenby_wsb_tb;
 
     // One tile at a time with long returns, so that the last credits of each tile come back
     // while its partition is idle and its root clock gate is closed.
+    wait_core_cycles(8);
+    spurious_credits();
     set_credit_mode(CREDIT_LONG);
     for (int tile = half; tile < tile_count; tile++) begin
       open_streams(tile + 1);
@@ -1536,6 +1578,7 @@ module tenby_wsb_tb;
 
       // the record keeps the first error until it is cleared
       seen++;
+      $display("errors: tile %0d, kind %0d, tag %h", tile, error_kind(tile), tile_tag(tile));
       if (owner < 0) begin
         owner = tile;
       end
@@ -1585,12 +1628,14 @@ module tenby_wsb_tb;
     reset_cluster(32);
     wait_cluster_ready(2000);
 
-    // reset in mid-traffic
+    // A long reset in mid-traffic, with the fabric reading STATUS all through it
     wait_mid_traffic(12);
     assert_core_reset();
     check_during_core_reset("first core reset");
-    while (core_cycle < reset_edge_cycle + 60) begin
-      @(posedge core_clk);
+    spurious_credits();
+    while (core_cycle < reset_edge_cycle + 850) begin
+      repeat (40) @(posedge ahb_hclk);
+      expect_read(wsb_pkg::REG_STATUS, 32'h1, "during a long core reset");
     end
     release_core_reset();
     wait_cluster_ready(2000);
@@ -1622,7 +1667,7 @@ module tenby_wsb_tb;
     final_checks("core_reset end");
   endtask
 
-  // Fabric reset in mid-traffic; the core must keep expanding through it
+  // Fabric reset in mid-traffic, through which the core must keep expanding
   task automatic fabric_reset(input int min_tiles, output int rows_during);
     longint rows_before;
     wait_mid_traffic(min_tiles);
@@ -1809,26 +1854,49 @@ module tenby_wsb_tb;
     ahb_write(wsb_pkg::REG_CTRL, 32'hFFFF_FFFD);
     expect_read(wsb_pkg::REG_CTRL, 32'h1, "CTRL");
 
-    // only word accesses; idle transfers do nothing
+    // only word accesses, no effect from idle or busy transfers
     ahb_cycle();
     set_transfer(0, 1'b1, wsb_pkg::REG_CTRL, 32'h0, 3'd0, TRANS_NONSEQ);
     set_transfer(1, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd1, TRANS_NONSEQ);
     set_transfer(2, 1'b1, wsb_pkg::REG_CTRL, 32'h2, 3'd1, TRANS_NONSEQ);
     set_transfer(3, 1'b1, wsb_pkg::REG_CTRL, 32'h0, 3'd3, TRANS_NONSEQ);
     set_transfer(4, 1'b1, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_IDLE);
-    set_transfer(5, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_NONSEQ);
-    ahb_issue(6);
-    if (xfer_rdata[5] != 32'h1) begin
-      report_error($sformatf("CTRL reads %h after byte, halfword, doubleword and idle writes", xfer_rdata[5]));
+    set_transfer(5, 1'b1, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_BUSY);
+    set_transfer(6, 1'b1, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_NONSEQ);
+    xfer_select[6] = 1'b0;
+    set_transfer(7, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_NONSEQ);
+    ahb_issue(8);
+    if (xfer_rdata[7] != 32'h1) begin
+      report_error($sformatf("CTRL reads %h after byte, halfword, doubleword, idle, busy and unselected writes", xfer_rdata[7]));
     end
+
+    // a transfer started while another slave holds hready low is not taken
+    ahb_cycle();
+    other_slave_wait = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = TRANS_NONSEQ;
+    ahb_haddr = wsb_pkg::REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_cycle();
+    other_slave_wait = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwdata = 32'h0;
+    ahb_cycle();
+    ahb_hwdata = 32'h0;
+    expect_read(wsb_pkg::REG_CTRL, 32'h1, "CTRL after a transfer with hready low");
+
+    // the two low address bits are ignored
+    expect_read(wsb_pkg::REG_ID | 12'h3, ID_VALUE, "ID at offset 0x01B");
 
     // back-to-back transfers
     ahb_cycle();
     set_transfer(0, 1'b1, wsb_pkg::REG_CTRL, 32'h3, 3'd2, TRANS_NONSEQ);
     set_transfer(1, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_NONSEQ);
     set_transfer(2, 1'b1, wsb_pkg::REG_CTRL, 32'h1, 3'd2, TRANS_NONSEQ);
-    set_transfer(3, 1'b0, wsb_pkg::REG_ID, 32'h0, 3'd2, TRANS_NONSEQ);
-    set_transfer(4, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_NONSEQ);
+    set_transfer(3, 1'b0, wsb_pkg::REG_ID, 32'h0, 3'd2, TRANS_SEQ);
+    set_transfer(4, 1'b0, wsb_pkg::REG_CTRL, 32'h0, 3'd2, TRANS_SEQ);
     ahb_issue(5);
     if (xfer_rdata[1] != 32'h3 || xfer_rdata[4] != 32'h1) begin
       report_error($sformatf("back-to-back CTRL reads %h and %h, expected 3 and 1", xfer_rdata[1], xfer_rdata[4]));

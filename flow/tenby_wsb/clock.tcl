@@ -1,0 +1,10 @@
+# After the tree: port budgets count from the built tree, so the SDC is read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
+global_connect
+check_supplies

@@ -1,0 +1,74 @@
+# ORFS design configuration for the tenby_wsb top
+
+export PLATFORM = asap7
+export DESIGN_NAME = tenby_wsb
+export DESIGN_NICKNAME = tenby_wsb
+
+# sources
+# The partition is a hardened macro here, a black box taken from its Liberty view, so its RTL and
+# the SRAM wrapper stay out.
+TOP_RTL_PARTITION = $(wildcard $(TOP_ROOT)/rtl/bank_*.sv) $(TOP_ROOT)/rtl/wsb_bank.sv $(TOP_ROOT)/rtl/wsb_sram_256x64.sv
+export VERILOG_FILES ?= $(TOP_ROOT)/rtl/wsb_pkg.sv \
+  $(filter-out $(TOP_ROOT)/rtl/wsb_pkg.sv $(TOP_RTL_PARTITION),$(wildcard $(TOP_ROOT)/rtl/*.sv))
+export ADDITIONAL_LIBS = $(WSB_BANK_LIB_SS)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_ROOT)/constraints/tenby_wsb_func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# libraries: LVT first, so flops, taps, ties and clock buffers are LVT; the partition's views
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(WSB_BANK_LEF)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WSB_BANK_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WSB_BANK_LIB_FF)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(WSB_BANK_LIB_TT)
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/tenby_wsb/setup.tcl
+
+# synthesis
+export SYNTH_SCRIPT = $(TOP_ROOT)/flow/lib/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export SYNTH_MAP_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L ENA:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SE
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+# The outline comes from the partition's LEF (outline.tcl). floorplan.tcl places the eight
+# partitions and every port, and scan.tcl swaps in the scan flops.
+-include $(TOP_OUTLINE_MK)
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export FOOTPRINT_TCL = $(TOP_ROOT)/flow/tenby_wsb/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tenby_wsb/scan.tcl
+# Half the channel (TOP_CHANNEL) on each side, so no rows, taps or cells remain between partitions.
+export POST_MACRO_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/spine.tcl
+export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_ROOT)/flow/tenby_wsb/pdn.tcl
+export POST_PDN_TCL = $(TOP_ROOT)/flow/tenby_wsb/pdn_check.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+# Routability mode stalled near an overflow of 0.55 here. Its estimate spreads each net over its
+# bounding box, and the 2,272 PE ports are zero-width drops from the cluster edge to the partition
+# pin straight behind them, so the PE strips read as congested while they route as straight M5
+# runs. Congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/stitch.tcl
+export POST_RESIZE_TCL = $(TOP_ROOT)/flow/tenby_wsb/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# reports
+export SKIP_REPORT_METRICS = 1

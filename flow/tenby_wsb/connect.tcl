@@ -1,0 +1,3 @@
+# Port and repair buffers added since the grid was built get their supplies here
+global_connect
+check_supplies

@@ -1,0 +1,58 @@
+# Top power grid: rails, M5/M6 over the top's own rows, M7 over everything, M8 and M9 for the bumps
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump grid
+# Bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard. Every bump column
+# gets an M9 pair (VDD west, VSS east) inside the bump's 16 um pad, so each bump lands on its own
+# net's strap and each rail's bumps are 70.7 um apart.
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set bump_pitch 50.0
+set bump_columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor($die_height / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set m9_width 6.0
+set m9_spacing 2.0
+# pdngen counts a strap's offset from the core edge to its centre line
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m9_offset [expr {$bump_x0 - ($m9_width + $m9_spacing) / 2 - $core_left}]
+
+# standard cell grid
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -starts_with POWER \
+  -offset $m9_offset -extend_to_boundary
+
+# Via arrays between M6 and M7 need a wider cut pitch than pdngen picks (V6 spacing), and so do
+# those between M8 and M9.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+# A partition brings its grid up to its M6 straps, and the top's M7 straps drop vias onto them.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells wsb_bank \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+set ::bump_sites {}
+for {set column 0} {$column < $bump_columns} {incr column} {
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    lappend ::bump_sites [list $net [expr {$bump_x0 + $column * $bump_pitch}] [expr {$bump_y0 + $row * $bump_pitch}]]
+  }
+}

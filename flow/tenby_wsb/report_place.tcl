@@ -1,0 +1,51 @@
+# Top's own paths at SS: into and out of the partitions and along the spine, and a picture
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(REPORT_DB)
+read_sdc $::env(REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set paths $::env(REPORT_DIR)/place_top_paths.txt
+set banks [get_cells -filter "ref_name == wsb_bank"]
+set spine [get_cells -quiet u_spine.*]
+set groups [list \
+  "into the partitions" [list -to [get_pins -of_objects $banks -filter "direction == input"]] \
+  "out of the partitions" [list -from $banks] \
+  "from the spine registers" [list -from $spine] \
+  "into the spine registers" [list -to $spine] \
+  "from the ports" [list -from [all_inputs]] \
+  "to the ports" [list -to [all_outputs]]]
+set file [open $paths w]
+close $file
+foreach {title options} $groups {
+  set file [open $paths a]
+  puts $file "\n==== $title"
+  close $file
+  if {[llength [lindex $options 1]] == 0} {
+    continue
+  }
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 {*}$options >> $paths
+}
+
+# pictures: the whole cluster as placement density, the west end as cells
+# Display controls act only inside the GUI's own event loop, so the pictures are taken in gui::show.
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 0
+  save_image -resolution 0.6 $::env(REPORT_DIR)/placed.png
+
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+  save_image -area [list 0 0 120 $die_top] -resolution 0.1 $::env(REPORT_DIR)/placed_west.png
+} false

@@ -1,0 +1,126 @@
+# tenby_wsb top on ORFS: synthesis, floorplan, placement and clock tree
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK := $(TOP_ROOT)/build/tenby_wsb
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_REPORTS := $(TOP_WORK)/reports
+TOP_RESULTS := $(TOP_WORK)/results/asap7/tenby_wsb/base
+TOP_FLOW := $(TOP_ROOT)/flow/tenby_wsb
+TOP_THREADS ?= 4
+
+# partition views
+WSB_BANK_VIEWS ?= $(TOP_ROOT)/build/wsb_bank/views
+WSB_BANK_LEF ?= $(WSB_BANK_VIEWS)/wsb_bank.lef
+WSB_BANK_LIB_SS ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.lib
+WSB_BANK_LIB_TT ?= $(WSB_BANK_VIEWS)/wsb_bank_TT.lib
+WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
+
+# outline sizes (um), derived in the plan
+TOP_WEST_WIDTH ?= 36
+TOP_SPINE_HEIGHT ?= 27.0
+TOP_CHANNEL ?= 8.64
+TOP_EDGE ?= 1.08
+TOP_PE_STRIP ?= 2.16
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless make is told here.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_ROOT=$(TOP_ROOT) \
+  WSB_BANK_LEF=$(WSB_BANK_LEF) WSB_BANK_LIB_SS=$(WSB_BANK_LIB_SS) WSB_BANK_LIB_TT=$(WSB_BANK_LIB_TT) \
+  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
+  TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP)
+
+TOP_RTL := $(filter-out $(TOP_ROOT)/rtl/bank_% $(TOP_ROOT)/rtl/wsb_bank.sv $(TOP_ROOT)/rtl/wsb_sram_256x64.sv, \
+  $(wildcard $(TOP_ROOT)/rtl/*.sv))
+
+# Hash stamps: a stage's .sum holds the digest of its inputs and is rewritten only when that
+# digest changes, so a stage reruns on a change of content and never on a touched file.
+define top_digest
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-cts top-check top-clean top-force
+
+$(TOP_STAMPS)/synth.sum: top-force
+	$(call top_digest,$(TOP_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(TOP_FLOW)/config.mk \
+	  $(TOP_ROOT)/flow/lib/synth.tcl $(WSB_BANK_LIB_SS),$(TOP_DONT_USE))
+
+$(TOP_WORK)/synth.v: $(TOP_STAMPS)/synth.sum
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$' $(TOP_WORK)/logs/asap7/tenby_wsb/base/1_synth.log
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	mkdir -p $(TOP_REPORTS)
+	cp $(TOP_WORK)/reports/asap7/tenby_wsb/base/synth_stat.txt $(TOP_REPORTS)/synth_stat.txt
+
+top-synth: $(TOP_WORK)/synth.v
+
+$(TOP_STAMPS)/floorplan.sum: $(TOP_WORK)/synth.v top-force
+	$(call top_digest,$(TOP_WORK)/synth.v $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.tcl \
+	  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/spine.tcl \
+	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_ROOT)/flow/lib/checks.tcl $(TOP_ROOT)/flow/lib/scan.tcl \
+	  $(WSB_BANK_LEF) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF), \
+	  $(TOP_WEST_WIDTH) $(TOP_SPINE_HEIGHT) $(TOP_CHANNEL) $(TOP_EDGE) $(TOP_PE_STRIP))
+
+$(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef WSB_BANK_LEF=$(WSB_BANK_LEF) \
+	  TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
+	  TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP) \
+	  openroad -no_init -exit -threads 1 $(TOP_FLOW)/outline.tcl
+	$(TOP_ORFS) do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+top-floorplan: $(TOP_WORK)/floorplan.odb
+
+$(TOP_STAMPS)/place.sum: $(TOP_WORK)/floorplan.odb top-force
+	$(call top_digest,$(TOP_WORK)/floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/stitch.tcl \
+	  $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/connect.tcl,)
+
+$(TOP_WORK)/placed.odb: $(TOP_STAMPS)/place.sum
+	$(TOP_ORFS) do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# key lines, the top's worst paths and a picture
+$(TOP_STAMPS)/place_report.sum: $(TOP_WORK)/placed.odb top-force
+	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_ROOT)/flow/lib/report.tcl $(TOP_FLOW)/report_place.tcl \
+	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,)
+
+$(TOP_REPORTS)/place.txt: $(TOP_STAMPS)/place_report.sum
+	mkdir -p $(TOP_REPORTS)
+	for script in $(TOP_ROOT)/flow/lib/report.tcl $(TOP_FLOW)/report_place.tcl; do \
+	  QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=report_$$(basename $$script .tcl) \
+	    REPORT_DB=$(TOP_WORK)/placed.odb REPORT_SDC=$(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	    REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=place || exit 1; \
+	done
+
+top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
+
+$(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
+	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/clock.tcl \
+	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,)
+
+$(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_cts \
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/4_cts.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=cts
+
+top-cts: $(TOP_WORK)/cts.odb
+
+# Stop conditions on the placed top: unmatched names and unconstrained paths in either SDC,
+# illegal or off-track partitions, loose supplies
+top-check: $(TOP_WORK)/placed.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_DB=$(TOP_WORK)/placed.odb \
+	  CHECK_TIMED_SDCS=$(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	  CHECK_READ_SDCS=$(TOP_ROOT)/constraints/tenby_wsb_shift.sdc
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+top-force:

@@ -1,0 +1,131 @@
+# wsb_bank partition flow on ORFS. Each stage is stamped with a hash of its
+# inputs and of the stage before it, so it reruns when their content changes.
+
+BANK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+FLOW_HOME ?= /opt/orfs/flow
+BANK_THREADS ?= 4
+BANK_WORK := build/wsb_bank
+BANK_STAMPS := $(BANK_WORK)/stamps
+BANK_RESULTS := $(BANK_WORK)/results/asap7/wsb_bank/base
+BANK_LOGS := $(BANK_WORK)/logs/asap7/wsb_bank/base
+BANK_SUMMARY := $(BANK_WORK)/reports
+
+BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb_sync.sv) \
+	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
+BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# One ORFS run at a time in the work folder, since its stages share files.
+BANK_ORFS = mkdir -p $(BANK_WORK) && flock $(BANK_WORK)/.lock env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/wsb_bank/config.mk) \
+	WORK_HOME=$(abspath $(BANK_WORK)) NUM_CORES=$(BANK_THREADS) \
+	DONT_USE_CELLS='$(BANK_DONT_USE)' BANK_RTL='$(abspath $(BANK_RTL))'
+
+# Stage keys. The settings in config.mk are grouped by stage in flow order, so
+# a stage hashes them up to the start of the next stage's group.
+bank_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
+bank_settings = $(shell sed '/^# $(1)$$/,$$d' flow/wsb_bank/config.mk | sha256sum | cut -c1-16)
+BANK_KEY_synth := $(call bank_key,$(BANK_RTL) flow/lib/synth.tcl flow/wsb_bank/flow.sdc \
+	constraints/wsb_bank_func.sdc,\
+	$(BANK_DONT_USE) $(call bank_settings,floorplan))
+BANK_KEY_floorplan := $(call bank_key,flow/wsb_bank/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl \
+	$(addprefix flow/wsb_bank/,outline.tcl floorplan.tcl scan.tcl pdn.tcl supplies.tcl),\
+	$(BANK_KEY_synth) $(call bank_settings,placement))
+BANK_KEY_place := $(call bank_key,flow/wsb_bank/pins.tcl flow/wsb_bank/stitch.tcl,\
+	$(BANK_KEY_floorplan) $(call bank_settings,clock tree))
+BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
+BANK_KEY_grt := $(call bank_key,/dev/null,$(BANK_KEY_cts) $(call bank_settings,end))
+BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_place))
+
+BANK_STAGES := synth floorplan place cts grt views
+bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
+bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*)
+bank_done = mkdir -p $(BANK_STAMPS) && touch $@
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-views bank-report \
+	bank-report-cts bank-check ci-bank-place bank-clean
+
+bank-synth: $(call bank_stamp,synth)
+bank-floorplan: $(call bank_stamp,floorplan)
+bank-place: $(call bank_stamp,place)
+bank-cts: $(call bank_stamp,cts)
+bank-grt: $(call bank_stamp,grt)
+bank-views: $(call bank_stamp,views)
+
+# A name in the SDC that matches nothing is only a warning in OpenSTA, so the
+# synthesis stage fails on it here.
+$(call bank_stamp,synth):
+	@$(call bank_clear,1)
+	$(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$' $(BANK_LOGS)/1_synth.log
+	grep -E '^ +[0-9]+ +\S+ +cells$$' $(BANK_WORK)/reports/asap7/wsb_bank/base/synth_stat.txt
+	@$(bank_done)
+
+$(call bank_stamp,floorplan): | $(call bank_stamp,synth)
+	@$(call bank_clear,2)
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/wsb_bank/outline.tcl) RUN_LOG_NAME_STEM=2_0_outline \
+		BANK_OUTLINE=$(abspath $(BANK_WORK)/outline.txt)
+	$(BANK_ORFS) do-floorplan DIE_AREA="$$(sed -n 1p $(BANK_WORK)/outline.txt)" \
+		CORE_AREA="$$(sed -n 2p $(BANK_WORK)/outline.txt)"
+	@$(bank_done)
+
+$(call bank_stamp,place): | $(call bank_stamp,floorplan)
+	@$(call bank_clear,3)
+	$(BANK_ORFS) do-place
+	@$(bank_done)
+
+$(call bank_stamp,cts): | $(call bank_stamp,place)
+	@$(call bank_clear,4)
+	$(BANK_ORFS) do-cts
+	@$(bank_done)
+
+$(call bank_stamp,grt): | $(call bank_stamp,cts)
+	@$(call bank_clear,5)
+	$(BANK_ORFS) do-5_1_grt
+	@$(bank_done)
+
+# Abstract views for the top: a LEF from the placed database and one Liberty
+# model per corner, each in a session of its own.
+$(call bank_stamp,views): | $(call bank_stamp,place)
+	@rm -f $(BANK_STAMPS)/views.*
+	mkdir -p $(BANK_WORK)/views
+	sed '/set_driving_cell/d' constraints/wsb_bank_func.sdc > $(BANK_WORK)/views/wsb_bank_views.sdc
+	for corner in SS TT FF; do \
+		$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DB=$(abspath $(BANK_RESULTS)/3_place.odb) \
+			VIEW_SDC=$(abspath $(BANK_WORK)/views/wsb_bank_views.sdc) \
+			VIEW_DIR=$(abspath $(BANK_WORK)/views) || exit 1; \
+	done
+	@$(bank_done)
+
+# Summary lines, worst paths and a picture of a stage's database
+bank_report = $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report.tcl) RUN_LOG_NAME_STEM=report_$(1) \
+		REPORT_DB=$(abspath $(BANK_RESULTS)/$(2).odb) REPORT_SDC=$(abspath $(BANK_RESULTS)/$(2).sdc) \
+		REPORT_DIR=$(abspath $(BANK_SUMMARY)) REPORT_STAGE=$(1) REPORT_KEY=$(BANK_KEY_$(1)) && \
+	REPORT_DB=$(BANK_RESULTS)/$(2).odb REPORT_IMAGE=$(BANK_SUMMARY)/$(1).png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/lib/image.tcl > $(BANK_LOGS)/image_$(1).log
+
+bank-report: bank-place
+	mkdir -p $(BANK_SUMMARY)
+	$(call bank_report,place,3_place)
+
+bank-report-cts: bank-cts
+	mkdir -p $(BANK_SUMMARY)
+	$(call bank_report,cts,4_cts)
+
+bank-check: bank-place
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
+		CHECK_DB=$(abspath $(BANK_RESULTS)/3_place.odb) \
+		CHECK_TIMED_SDCS='$(abspath flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc)' \
+		CHECK_READ_SDCS='$(abspath constraints/wsb_bank_shift.sdc)'
+	openroad -python scripts/check_floorplan.py $(BANK_RESULTS)/3_place.odb flow/wsb_bank/config.mk
+
+ci-bank-place: bank-check
+
+bank-clean:
+	rm -rf $(BANK_WORK)
+
+.DEFAULT_GOAL := $(BANK_DEFAULT_GOAL)
