@@ -30,5 +30,13 @@ mutants:
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/wsb_bank.function
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/tenby_wsb.function
 
--include flow/wsb_bank/wsb_bank.mk
--include flow/tenby_wsb/tenby_wsb.mk
+# early constraint checks on the placed partition and the synthesized top
+early: bank-place bank-views top-synth
+	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --early $(BANK_RESULTS)/3_place.odb --out $(CHECKS)/wsb_bank.early
+	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --early build/tenby_wsb/synth.v --out $(CHECKS)/tenby_wsb.early
+
+# what CI runs on every landing
+ci: model-test cases-check mutants ci-bank-place early
+
+include flow/wsb_bank/wsb_bank.mk
+include flow/tenby_wsb/tenby_wsb.mk

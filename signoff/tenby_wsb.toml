@@ -3,9 +3,9 @@ include = "signoff/tenby_wsb.limits.toml"
 design = "designs/tenby_wsb.json"
 
 [files]
-synth = "build/tenby_wsb/results/1_synth.v"
-odb = "build/tenby_wsb/results/6_final.odb"
-gds = "build/tenby_wsb/results/6_final.gds"
+synth = "build/tenby_wsb/synth.v"
+odb = "build/tenby_wsb/results/asap7/tenby_wsb/base/6_final.odb"
+gds = "build/tenby_wsb/results/asap7/tenby_wsb/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,7 +13,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "wsb_bank"
 lef = "build/wsb_bank/views/wsb_bank.lef"
-gds = "build/wsb_bank/results/6_final.gds"
+gds = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds"
 lib = { slow = "build/wsb_bank/views/wsb_bank_SS.lib", typical = "build/wsb_bank/views/wsb_bank_TT.lib", fast = "build/wsb_bank/views/wsb_bank_FF.lib" }
 
 # Scan ports have no functional budget in the specification; they are held to a half cycle in

@@ -3,9 +3,9 @@ include = "signoff/wsb_bank.limits.toml"
 design = "designs/wsb_bank.json"
 
 [files]
-synth = "build/wsb_bank/results/1_synth.v"
-odb = "build/wsb_bank/results/6_final.odb"
-gds = "build/wsb_bank/results/6_final.gds"
+synth = "build/wsb_bank/results/asap7/wsb_bank/base/1_2_yosys.v"
+odb = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.odb"
+gds = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

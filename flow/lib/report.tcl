@@ -10,7 +10,13 @@ set_wire_rc -clock -layer M5
 if {$::env(REPORT_STAGE) in {cts grt route final}} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A fresh session may hold no routing guides, and then falls back to placement.
+set parasitics placement
+if {$::env(REPORT_STAGE) eq "grt" && ![catch {estimate_parasitics -global_routing}]} {
+  set parasitics "global routing"
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,7 +63,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cells [dict get $counts cells]
 
-puts $out "Stage: $stage"
+puts $out "Stage: $stage, parasitics from $parasitics"
 if {[info exists ::env(REPORT_KEY)]} {
   puts $out "Inputs: $::env(REPORT_KEY)"
 }

@@ -105,9 +105,12 @@ proc scan_drop_tie {net} {
 }
 
 # Stitch the scan flops into chains by location. The flops are split west to
-# east into equal chains, and each chain runs through upright strips, up one and
-# down the next. A chain must not end on a synchronizer's first stage, since
-# its scan_out would then be sampled by a foreign clock domain.
+# east into equal chains. Within a chain, flops on one clock net stay together,
+# so that few links cross between gated branches of the tree, whose skew would
+# otherwise cost hold buffers. Each group runs through upright strips, up one and
+# down the next, and the groups follow each other from west to east. A chain
+# must not end on a synchronizer's first stage, since its scan_out would then be
+# sampled by a foreign clock domain.
 proc scan_stitch {in_ports out_ports strip_width avoid_end} {
   set block [ord::get_db_block]
   set flops {}
@@ -118,22 +121,36 @@ proc scan_stitch {in_ports out_ports strip_width avoid_end} {
   }
   set chains [llength $in_ports]
   set total [llength $flops]
-  set flops [lsort -integer -index 0 $flops]
+  set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
   set strip [expr {round($strip_width * [$block getDbUnitsPerMicron])}]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set members {}
+    set groups [dict create]
     foreach flop [lrange $flops $first $last] {
-      lassign $flop x y inst
-      set column [expr {$x / $strip}]
-      set key [expr {$column % 2 ? -$y : $y}]
-      lappend members [list $column $key [$inst getName] $inst]
+      dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
     }
+    set ranked {}
+    dict for {net members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {$sum / [llength $members]}] [$net getName] $members]
+    }
+
     set order {}
-    foreach member [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $members]]] {
-      lappend order [lindex $member 3]
+    foreach group [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+      set keyed {}
+      foreach member [lindex $group 2] {
+        lassign $member x y inst
+        set column [expr {$x / $strip}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] [$inst getName] $inst]
+      }
+      foreach member [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend order [lindex $member 3]
+      }
     }
 
     if {[string match $avoid_end [[lindex $order end] getName]] && [llength $order] > 1} {
@@ -146,7 +163,7 @@ proc scan_stitch {in_ports out_ports strip_width avoid_end} {
       set previous [scan_output_net $inst]
     }
     scan_drive_port [lindex $out_ports $chain] $previous
-    puts "Scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "Scan: chain $chain has [llength $order] flops on [dict size $groups] clock nets, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
 }
 

@@ -9,6 +9,9 @@ foreach lib $::env($libraries) {
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {$::env(VIEW_STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # The model carries the block's own clock latency, not the source's.

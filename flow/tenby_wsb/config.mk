@@ -15,7 +15,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_ROOT)/constraints/tenby_wsb_func.sdc
 export TOP_SDC = $(SDC_FILE)
 
-# libraries: LVT first, so flops, taps, ties and clock buffers are LVT; the partition's views
+# libraries: LVT first (flops, taps, ties and clock buffers), then the partition's views
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(WSB_BANK_LEF)
@@ -39,14 +39,15 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # floorplan
 # The outline comes from the partition's LEF (outline.tcl). floorplan.tcl places the eight
-# partitions and every port, and scan.tcl swaps in the scan flops.
+# partitions and every port, scan.tcl swaps in the scan flops, and spine.tcl keeps the spine
+# stages at their columns.
 -include $(TOP_OUTLINE_MK)
 export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 export FOOTPRINT_TCL = $(TOP_ROOT)/flow/tenby_wsb/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tenby_wsb/scan.tcl
-# Half the channel (TOP_CHANNEL) on each side, so no rows, taps or cells remain between partitions.
 export POST_MACRO_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/spine.tcl
+# Half the channel (TOP_CHANNEL) on each side, so no rows, taps or cells remain between partitions.
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_ROOT)/flow/tenby_wsb/pdn.tcl
@@ -68,6 +69,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
+# Hold is repaired 15 ps past zero, to leave room for the gap between the partition's views and
+# flat timing, and for routed parasitics.
 export HOLD_SLACK_MARGIN = 15
 
 # reports

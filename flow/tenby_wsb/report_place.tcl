@@ -20,6 +20,9 @@ set groups [list \
   "to the ports" [list -to [all_outputs]]]
 set file [open $paths w]
 close $file
+set summary [open $::env(REPORT_DIR)/place_top.txt w]
+set die [[ord::get_db_block] getDieArea]
+puts $summary [format "Die: %.3f x %.3f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 foreach {title options} $groups {
   set file [open $paths a]
   puts $file "\n==== $title"
@@ -28,7 +31,11 @@ foreach {title options} $groups {
     continue
   }
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 {*}$options >> $paths
+  set worst [lindex [find_timing_paths -path_delay max {*}$options] 0]
+  puts $summary [format "Worst setup slack %s: %.1f ps (%s)" $title \
+    [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 }
+close $summary
 
 # pictures: the whole cluster as placement density, the west end as cells
 # Display controls act only inside the GUI's own event loop, so the pictures are taken in gui::show.

@@ -7,3 +7,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+# new clock, repair and hold buffers
+global_connect
+check_supplies

@@ -65,6 +65,8 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/supplies.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/clock.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/supplies.tcl

@@ -32,10 +32,16 @@ set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 # multiple of the M4 pitch, so that MX copies at the top keep the macro pins on
 # their tracks.
 set row 0.27
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row))}]
-set rows [expr {max($rows, int(ceil(($macro_height + 5.0) / $row)))}]
+set ideal [expr {sqrt($core_area / $aspect) / $row}]
+set rows [expr {int(floor($ideal))}]
 while {($rows + 2) % 8 != 4} {
-  incr rows
+  incr rows -1
+}
+if {$ideal - $rows > 4} {
+  incr rows 8
+}
+while {$rows * $row < $macro_height + 5.0} {
+  incr rows 8
 }
 set height [expr {$rows * $row}]
 

@@ -14,6 +14,11 @@ BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb
 	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
 BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
 
+# Views come from the placed database, with an ideal clock, until the tree is
+# wanted in them (BANK_VIEW_STAGE=cts).
+BANK_VIEW_STAGE ?= place
+BANK_VIEW_DB = $(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place)
+
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -38,7 +43,7 @@ BANK_KEY_place := $(call bank_key,flow/wsb_bank/pins.tcl flow/wsb_bank/stitch.tc
 	$(BANK_KEY_floorplan) $(call bank_settings,clock tree))
 BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
 BANK_KEY_grt := $(call bank_key,/dev/null,$(BANK_KEY_cts) $(call bank_settings,end))
-BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_place))
+BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
 BANK_STAGES := synth floorplan place cts grt views
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
@@ -46,7 +51,7 @@ bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STA
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-views bank-report \
-	bank-report-cts bank-check ci-bank-place bank-clean
+	bank-report-cts bank-report-grt bank-check ci-bank-place bank-clean
 
 bank-synth: $(call bank_stamp,synth)
 bank-floorplan: $(call bank_stamp,floorplan)
@@ -87,16 +92,16 @@ $(call bank_stamp,grt): | $(call bank_stamp,cts)
 	$(BANK_ORFS) do-5_1_grt
 	@$(bank_done)
 
-# Abstract views for the top: a LEF from the placed database and one Liberty
-# model per corner, each in a session of its own.
-$(call bank_stamp,views): | $(call bank_stamp,place)
+# Abstract views for the top: a LEF and one Liberty model per corner, each
+# corner in a session of its own.
+$(call bank_stamp,views): | $(call bank_stamp,$(BANK_VIEW_STAGE))
 	@rm -f $(BANK_STAMPS)/views.*
 	mkdir -p $(BANK_WORK)/views
 	sed '/set_driving_cell/d' constraints/wsb_bank_func.sdc > $(BANK_WORK)/views/wsb_bank_views.sdc
 	for corner in SS TT FF; do \
 		$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DB=$(abspath $(BANK_RESULTS)/3_place.odb) \
-			VIEW_SDC=$(abspath $(BANK_WORK)/views/wsb_bank_views.sdc) \
+			VIEW_CORNER=$$corner VIEW_DB=$(abspath $(BANK_RESULTS)/$(BANK_VIEW_DB).odb) \
+			VIEW_SDC=$(abspath $(BANK_WORK)/views/wsb_bank_views.sdc) VIEW_STAGE=$(BANK_VIEW_STAGE) \
 			VIEW_DIR=$(abspath $(BANK_WORK)/views) || exit 1; \
 	done
 	@$(bank_done)
@@ -115,6 +120,10 @@ bank-report: bank-place
 bank-report-cts: bank-cts
 	mkdir -p $(BANK_SUMMARY)
 	$(call bank_report,cts,4_cts)
+
+bank-report-grt: bank-grt
+	mkdir -p $(BANK_SUMMARY)
+	$(call bank_report,grt,5_1_grt)
 
 bank-check: bank-place
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
