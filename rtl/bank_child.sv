@@ -1,9 +1,9 @@
 // Child decompressor: expands the segments of one child into 16-byte rows for its PE row.
 // The read sequencer walks a segment's granule list and reads the next store word into a window
 // of two words only when the rows ahead of it are few enough for its first row to reach the port
-// within 8 cycles of the read. The align stage takes one bitmap record or one run-length row a
-// cycle and spends a PE credit on it, and two more stages rotate it out of the window and send it
-// through the crossbar into the output register.
+// within 8 cycles of the read. The align stage takes one chunk of LANES output bytes a cycle and
+// spends a PE credit on the first chunk of each row. Two more stages rotate the record out of the
+// window and send it through the crossbar into the output register.
 module bank_child
   import wsb_pkg::*;
 (
@@ -52,10 +52,9 @@ module bank_child
   localparam int VIEW_BYTES = 18;
   localparam int WINDOW_BYTES = 2 * WORD_BYTES;
 
-  // Rows that may stand ahead of a word when it is granted. A bitmap word can be aligned 2 cycles
-  // after its grant and a run-length word 4, a row reaches the port 3 cycles after it is aligned,
-  // and moving to the next segment costs one cycle. Below 16 lanes a row takes two cycles.
-  localparam int BITMAP_LIMIT = (L == 16) ? 5 : 2;
+  // Rows that may stand ahead of a word when it is granted. A run-length word can be aligned
+  // 4 cycles after its grant, a row reaches the port 3 cycles after it is aligned, and moving to
+  // the next segment costs one cycle. Below 16 lanes a row takes two cycles.
   localparam int RLE_LIMIT = (L == 16) ? 5 : 2;
   localparam int NEXT_SEGMENT_LIMIT = (L == 16) ? 4 : 1;
 
@@ -244,9 +243,7 @@ module bank_child
       release_granule <= 6'd0;
     end else begin
       release_valid <= walk_release || (granted && granule_end);
-      if (walk_release || (granted && granule_end)) begin
-        release_granule <= read_granule;
-      end
+      release_granule <= read_granule;
     end
   end
 
@@ -260,7 +257,6 @@ module bank_child
   logic [1:0][WORD_BITS-1:0] window;
   logic [2*WORD_BITS-1:0]    window_bits;
   logic [31:0][12:0]         window_position;
-  logic [8:0]                hold_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,14 +285,6 @@ module bank_child
       fill_word <= 9'd0;
     end else if (land) begin
       fill_word <= fill_word + 9'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_word <= 9'd0;
-    end else begin
-      hold_word <= head[13:5];
     end
   end
 
@@ -369,7 +357,6 @@ module bank_child
   logic [13:0] segment_end;
   logic        row_open;
   logic        chunk;
-  logic [4:0]  record_rest;
   logic        stop_check;
   logic        error_underrun;
   logic        error_overrun;
@@ -378,7 +365,6 @@ module bank_child
   logic               align_load;
   logic [1:0]         load_index;
   logic               go;
-  logic [13:0]        consumed;
   logic signed [13:0] fill_distance;
   logic signed [13:0] end_distance;
   logic signed [13:0] available;
@@ -402,12 +388,7 @@ module bank_child
     return 5'd2 + count16({8'd0, first}) + count16({8'd0, second});
   endfunction
 
-  function automatic logic [4:0] low_size_at(input logic [7:0] first, input logic [7:0] second);
-    return 5'd2 + count16({8'd0, first}) + count16({8'd0, second & 8'((1 << (L - 8)) - 1)});
-  endfunction
-
   logic [WINDOW_BYTES-1:0][4:0] size_table;
-  logic [WINDOW_BYTES-1:0][4:0] low_table;
 
   always_ff @(posedge clk) begin
     if (land) begin
@@ -416,32 +397,23 @@ module bank_child
         next_byte = (x < WORD_BYTES - 1) ? read_data[8*(x + 1) +: 8]
                   : window_bits[WORD_BITS * !fill_word[0] +: 8];
         size_table[WORD_BYTES * fill_word[0] + x] <= size_at(read_data[8*x +: 8], next_byte);
-        low_table[WORD_BYTES * fill_word[0] + x] <= low_size_at(read_data[8*x +: 8], next_byte);
       end
       size_table[WORD_BYTES * !fill_word[0] + WORD_BYTES - 1]
         <= size_at(window_bits[WORD_BITS * !fill_word[0] + WORD_BITS - 8 +: 8], read_data[7:0]);
-      low_table[WORD_BYTES * !fill_word[0] + WORD_BYTES - 1]
-        <= low_size_at(window_bits[WORD_BITS * !fill_word[0] + WORD_BITS - 8 +: 8], read_data[7:0]);
     end
   end
 
   logic [63:0] head_select;
   logic [4:0]  record_size;
-  logic [4:0]  low_size;
-  logic [4:0] bitmap_consumed;
+  logic [4:0]  bitmap_consumed;
   logic       bitmap_ready;
   logic       bitmap_row_complete;
   logic       bitmap_underrun;
 
   always_comb begin
     record_size = 5'd0;
-    low_size = 5'd0;
     for (int x = 0; x < WINDOW_BYTES; x++) begin
       record_size = record_size | ({5{head_select[x]}} & size_table[x]);
-      low_size = low_size | ({5{head_select[x]}} & low_table[x]);
-    end
-    if (L == 16) begin
-      low_size = record_size;
     end
 
     // The mask is trusted only once its two bytes are in, which also keeps unknown window
@@ -451,16 +423,11 @@ module bank_child
     end else begin
       bitmap_ready = 1'b1;
     end
-    if (L == 16) begin
-      bitmap_consumed = record_size;
-      bitmap_row_complete = 1'b1;
-    end else if (!chunk) begin
-      bitmap_consumed = low_size;
-      bitmap_row_complete = 1'b0;
-    end else begin
-      bitmap_consumed = record_rest;
-      bitmap_row_complete = 1'b1;
-    end
+
+    // Below 16 lanes the head passes the whole record on its first chunk, and the second chunk
+    // is taken from the view that already holds the record.
+    bitmap_consumed = (L == 16 || !chunk) ? record_size : 5'd0;
+    bitmap_row_complete = L == 16 || chunk;
     bitmap_underrun = !bitmap_ready && data_complete;
   end
 
@@ -507,9 +474,8 @@ module bank_child
   // of the current segment need to be told apart from older ones.
   logic [3:0]       chunk_lane;
   logic [31:0]      pair_take;
-  logic [31:0]      pair_closes;
+  logic [1:0]       slot_closes;
   logic [31:0]      pair_last_lane;
-  logic [5:0]       rle_count;
   logic             rle_ready;
   logic             rle_row_complete;
   logic             rle_by_beyond;
@@ -523,12 +489,15 @@ module bank_child
       position = window_position[p];
       in_chunk = L == 16 || (chunk ? position[3:0] >= 4'(L) : position[3:0] < 4'(L));
       pair_take[p] = slot_live[p / 16] && position[12:4] == rows_done && in_chunk;
-      pair_closes[p] = slot_live[p / 16] && position >= {rows_done, chunk_lane};
       pair_last_lane[p] = pair_take[p] && position[3:0] == 4'd15;
     end
 
-    rle_count = 6'(count16(pair_take[15:0])) + 6'(count16(pair_take[31:16]));
-    rle_ready = |pair_closes;
+    // Positions rise along a word, so its last pair tells whether any pair of the word reaches
+    // the end of the chunk.
+    for (int s = 0; s < 2; s++) begin
+      slot_closes[s] = slot_live[s] && window_position[16*s + 15] >= {rows_done, chunk_lane};
+    end
+    rle_ready = |slot_closes;
     rle_row_complete = rle_ready && (L == 16 || chunk);
     rle_by_beyond = !(|pair_last_lane);
     rle_underrun = !rle_ready && position_complete;
@@ -569,7 +538,6 @@ module bank_child
   assign underrun = align_active && !align_done && !ready
                  && (align_rle ? rle_underrun : bitmap_underrun);
   assign go = align_active && !align_done && ready && (row_open || credits != 4'd0);
-  assign consumed = align_rle ? 14'({rle_count, 1'b0}) : 14'(bitmap_consumed);
 
   // The byte offset is added on its own and the word position takes only the carry.
   logic [5:0]  bitmap_low;
@@ -578,7 +546,7 @@ module bank_child
   assign bitmap_low = {1'b0, head[4:0]} + {1'b0, bitmap_consumed};
   assign bitmap_head = {bitmap_low[5] ? head[13:5] + 9'd1 : head[13:5], bitmap_low[4:0]};
   assign head_after = !align_rle ? bitmap_head
-                    : (rle_count != 6'd0) ? rle_head : head;
+                    : (|slot_any) ? rle_head : head;
   assign final_row = row_complete && rows_done == align_rows - 9'd1;
   assign rows_left = (align_active && !align_done) ? align_rows - rows_done : 9'd0;
 
@@ -699,12 +667,6 @@ module bank_child
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go && !chunk) begin
-      record_rest <= record_size - low_size;
-    end
-  end
-
   logic overrun;
 
   assign overrun = error_overrun || (stop_check && stop_word_gap >= 9'd2);
@@ -714,118 +676,61 @@ module bank_child
   assign finish_overrun = overrun;
   assign finish_tag = align_tag;
 
+  // Bitmap records ahead of the tail are counted by a scan pointer that runs ahead of the head
+  // at one record a cycle, over the same size table. Once it stops on a record that the landed
+  // words do not complete, the records between the head and the scan pointer are exactly those
+  // that stand ahead of the next word.
+  logic [13:0] scan;
+  logic [8:0]  scan_rows;
+  logic [4:0]  scan_size;
+  logic signed [13:0] scan_fill;
+  logic signed [13:0] scan_end;
+  logic        scan_step;
+  logic [13:0] scan_next;
+
+  always_comb begin
+    scan_size = size_table[scan[5:0]];
+    scan_fill = signed'({fill_word, 5'd0} - scan);
+    scan_end = signed'(segment_end - scan);
+    scan_step = align_active && !align_rle && scan_rows != align_rows
+             && scan_fill >= 14'sd2 && scan_fill >= signed'(14'(scan_size))
+             && scan_end >= 14'sd2 && scan_end >= signed'(14'(scan_size));
+    scan_next = scan + 14'(scan_size);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan <= 14'd0;
+      scan_rows <= 9'd0;
+    end else if (align_load) begin
+      scan <= {queue_start[load_index], 5'd0};
+      scan_rows <= 9'd0;
+    end else if (scan_step) begin
+      scan <= scan_next;
+      scan_rows <= scan_rows + 9'd1;
+    end
+  end
+
   // read decision
 
-  logic [63:0]      zero_byte;
-  logic [31:0]      from_head;
-  logic [8:0]       landed_words;
-  logic [8:0]       requested_words;
-  logic [5:0]       head_zeros;
-  logic [5:0]       next_zeros;
-  logic [6:0]       zero_count;
-  logic [13:0]      ahead_distance;
-  logic [6:0]       ahead_bytes;
-  logic [4:0]       head_record;
-  logic             head_known;
-  logic             head_beyond;
-  logic [8:0]       all_sum;
-  logic             fits_now;
-  logic             fits_after;
-  logic             bitmap_allow;
-  logic             rle_allow;
-  logic             same_segment;
-  logic             next_allow;
-  logic             room;
-  logic [8:0]       room_after_words;
-  logic             room_after;
+  localparam int CHUNKS = (L == 16) ? 1 : 2;
 
-  // Zero bytes are counted per slot: a whole word as it lands, and the head word from the head
-  // of the last cycle, which is never less than from the head of this one. A word not yet in
-  // its slot counts as all zero. This keeps the adder chain out of the request path.
-  logic [1:0][5:0]  slot_zeros;
-  logic [1:0][5:0]  word_zeros;
-  logic [8:0]       counted_fill;
-  logic [31:0]      landing_zero;
+  logic [8:0]  requested_words;
+  logic        room;
+  logic [9:0]  work_ahead;
+  logic        bitmap_allow;
+  logic        rle_allow;
+  logic        same_segment;
+  logic        next_allow;
 
+  // The last chunk of the first row that a word completes must leave the align stage within
+  // 5 cycles of the grant, so at most 6 - CHUNKS cycles of align work may stand ahead of it.
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int x = 0; x < WORD_BYTES; x++) begin
-        zero_byte[WORD_BYTES*s + x] = window_bits[WORD_BITS*s + 8*x +: 8] == 8'd0;
-      end
-    end
-    for (int x = 0; x < WORD_BYTES; x++) begin
-      from_head[x] = 5'(x) >= head[4:0];
-      landing_zero[x] = read_data[8*x +: 8] == 8'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      logic [31:0] counted;
-      counted = zero_byte[WORD_BYTES*s +: WORD_BYTES] & from_head;
-      slot_zeros[s] <= 6'(count16(counted[15:0])) + 6'(count16(counted[31:16]));
-    end
-    counted_fill <= fill_word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (land) begin
-      word_zeros[fill_word[0]] <= 6'(count16(landing_zero[15:0])) + 6'(count16(landing_zero[31:16]));
-    end
-  end
-
-  always_comb begin
-    landed_words = fill_word - head[13:5];
     requested_words = tail_word - head[13:5];
     room = requested_words[8] || requested_words <= 9'd1;
-    head_zeros = (counted_fill == head[13:5] || hold_word != head[13:5]) ? word_zeros[head[5]]
-                                                                         : slot_zeros[head[5]];
-    next_zeros = word_zeros[!head[5]];
-
-    zero_count = 7'd0;
-    if (requested_words != 9'd0 && !requested_words[8]) begin
-      if (landed_words != 9'd0 && !landed_words[8]) begin
-        zero_count = 7'(head_zeros);
-      end else begin
-        zero_count = 7'd32 - 7'(head[4:0]);
-      end
-      if (requested_words >= 9'd2) begin
-        zero_count = zero_count + ((landed_words >= 9'd2 && !landed_words[8]) ? 7'(next_zeros) : 7'd32);
-      end
-    end
-
-    ahead_distance = {tail_word, 5'd0} - head;
-    ahead_bytes = ahead_distance[13] ? 7'd0
-                : (ahead_distance > 14'd64) ? 7'd64 : ahead_distance[6:0];
-  end
-
-  // A record of 2 bytes has two zero mask bytes and one of 3 bytes has one, so every record
-  // accounts for at least 4 in its bytes plus its zero bytes. The records ahead of the tail are
-  // therefore at most a quarter of the bytes ahead plus the zero bytes among them. The record at
-  // the head is known once its mask is in the window, and none is complete when it runs past the
-  // tail. Each test below is that bound, or the rows left, against a limit.
-  always_comb begin
-    head_record = chunk ? record_rest : record_size;
-    head_known = available >= 14'sd2;
-    head_beyond = 7'(head_record) > ahead_bytes;
-    all_sum = 9'(ahead_bytes) + 9'(zero_count);
-
-    fits_now = rows_left <= 9'(BITMAP_LIMIT)
-            || (head_known ? head_beyond || all_sum <= 9'(head_record) + 9'(4 * BITMAP_LIMIT - 1)
-                           : all_sum <= 9'(4 * BITMAP_LIMIT + 3));
-    fits_after = rows_left <= 9'(BITMAP_LIMIT + 1)
-              || (head_known ? head_beyond || all_sum <= 9'(head_record) + 9'(4 * BITMAP_LIMIT + 3)
-                             : all_sum <= 9'(4 * BITMAP_LIMIT + 7));
-
-    // A record that leaves the align stage now is behind the head by the time a request made
-    // now is granted, so the decision may count one record fewer and take the new head.
-    room_after_words = tail_word - bitmap_head[13:5];
-    room_after = room_after_words[8] || room_after_words <= 9'd1;
-    if (go && row_complete) begin
-      bitmap_allow = fits_after && room_after;
-    end else begin
-      bitmap_allow = fits_now && room;
-    end
+    work_ahead = 10'(CHUNKS) * 10'(scan_rows - rows_done) - 10'(chunk);
+    bitmap_allow = room && fill_word == tail_word && !scan_step
+                && work_ahead <= 10'(6 - CHUNKS);
 
     rle_allow = fill_position_word == tail_word && room
              && position_total[12:4] <= rows_done + 9'(RLE_LIMIT);
@@ -845,7 +750,6 @@ module bank_child
   logic         row_valid;
   logic         row_rle;
   logic         row_chunk;
-  logic         row_first;
   logic         row_complete_q;
   logic         row_final;
   logic [9:0]   row_address;
@@ -865,7 +769,6 @@ module bank_child
     if (go) begin
       row_rle <= align_rle;
       row_chunk <= chunk;
-      row_first <= !row_open;
       row_complete_q <= row_complete;
       row_final <= final_row;
       row_address <= align_base + 10'(rows_done);
@@ -889,14 +792,12 @@ module bank_child
   logic                       lane_valid;
   logic                       lane_rle;
   logic                       lane_chunk;
-  logic                       lane_first;
   logic                       lane_complete;
   logic                       lane_final;
   logic [9:0]                 lane_address;
   logic                       lane_fp8;
   logic [31:0]                lane_take;
   logic [VIEW_BYTES-1:0][7:0] view;
-  logic [15:0]                mask_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -910,7 +811,6 @@ module bank_child
     if (row_valid) begin
       lane_rle <= row_rle;
       lane_chunk <= row_chunk;
-      lane_first <= row_first;
       lane_complete <= row_complete_q;
       lane_final <= row_final;
       lane_address <= row_address;
@@ -920,7 +820,7 @@ module bank_child
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && !row_rle) begin
+    if (row_valid && !row_rle && !row_chunk) begin
       for (int j = 0; j < VIEW_BYTES; j++) begin
         view[j] <= rotate[0][j];
       end
@@ -929,18 +829,17 @@ module bank_child
 
   logic [15:0]         view_mask;
   logic [15:0]         lane_mask;
-  logic [1:0]          lane_offset;
+  logic [4:0]          lane_offset;
   logic [L:0][4:0]     lane_prefix;
   logic [L-1:0][7:0]   bitmap_lane;
-  logic [127:0]        bitmap_data;
-  logic [15:0][7:0]    rle_lane;
-  logic [127:0]        rle_data;
+  logic [L-1:0][7:0]   rle_lane;
+  logic [L-1:0][7:0]   lane_byte;
   logic [127:0]        row_data;
 
   always_comb begin
     view_mask = {view[1], view[0]};
-    lane_mask = lane_chunk ? 16'(32'(mask_hold) >> L) : view_mask;
-    lane_offset = lane_chunk ? 2'd0 : 2'd2;
+    lane_mask = lane_chunk ? 16'(32'(view_mask) >> L) : view_mask;
+    lane_offset = lane_chunk ? 5'd2 + count16(view_mask & 16'((1 << L) - 1)) : 5'd2;
 
     // prefix counts of the mask, by doubling spans
     lane_prefix = '0;
@@ -956,39 +855,32 @@ module bank_child
     end
 
     for (int j = 0; j < L; j++) begin
-      bitmap_lane[j] = lane_mask[j] ? view[5'(lane_offset) + lane_prefix[j]] : 8'd0;
+      bitmap_lane[j] = lane_mask[j] ? view[lane_offset + lane_prefix[j]] : 8'd0;
+    end
+
+    // run-length values land on the lane of their output position within the chunk
+    for (int j = 0; j < L; j++) begin
+      rle_lane[j] = 8'd0;
+      for (int p = 0; p < 32; p++) begin
+        logic [3:0] lane;
+        lane = window_position[p][3:0];
+        if (lane_take[p] && lane == (lane_chunk ? 4'(L + j) : 4'(j))) begin
+          rle_lane[j] = rle_lane[j] | window_bits[16*p + 8 +: 8];
+        end
+      end
+      lane_byte[j] = lane_rle ? rle_lane[j] : bitmap_lane[j];
     end
 
     if (lane_chunk) begin
-      bitmap_data = pe_row_data;
+      row_data = pe_row_data;
       for (int j = 0; j < 16 - L; j++) begin
-        bitmap_data[8*(L + j) +: 8] = bitmap_lane[j];
+        row_data[8*(L + j) +: 8] = lane_byte[j];
       end
     end else begin
-      bitmap_data = '0;
+      row_data = '0;
       for (int j = 0; j < L; j++) begin
-        bitmap_data[8*j +: 8] = bitmap_lane[j];
+        row_data[8*j +: 8] = lane_byte[j];
       end
-    end
-
-    for (int b = 0; b < 16; b++) begin
-      rle_lane[b] = 8'd0;
-      for (int p = 0; p < 32; p++) begin
-        logic [12:0] position;
-        position = window_position[p];
-        if (lane_take[p] && position[3:0] == 4'(b)) begin
-          rle_lane[b] = rle_lane[b] | window_bits[16*p + 8 +: 8];
-        end
-      end
-    end
-    rle_data = lane_first ? rle_lane : (pe_row_data | rle_lane);
-
-    row_data = lane_rle ? rle_data : bitmap_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (lane_valid && !lane_rle && !lane_chunk) begin
-      mask_hold <= view_mask;
     end
   end
 
@@ -1049,11 +941,12 @@ module bank_child
     for (int p = 0; p < 32; p++) begin
       logic signed [13:0] distance;
       distance = signed'({slot_word[p / 16], 4'(p % 16), 1'b0} + 14'd2 - head);
-      if (pair_closes[p] && distance < bound_nearest) begin
+      if (slot_live[p / 16] && window_position[p] >= {rows_done, chunk_lane}
+          && distance < bound_nearest) begin
         bound_nearest = distance;
       end
     end
-    bound_need = align_rle ? head + bound_nearest : head + consumed;
+    bound_need = align_rle ? head + bound_nearest : head + 14'(bitmap_consumed);
   end
 
   always_ff @(posedge clk) begin
