@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 cases through it. Each finding below has its failing case, the fix that is now in the plan and
 the interface, and the bench run (``+test=NAME``) or build target that covers it. R1 to R7 came
 from the first review of the plan. R8 to R11 came from a second set of cases, worked through
-the clock gating, the child's read control and the resets.
+the clock gating, the child's read control and the resets. R12 came from the first synthesis
+of the full partition and from the bench's row rate, and the change it led to (``LANES`` = 8)
+has not yet been reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +37,15 @@ the clock gating, the child's read control and the resets.
        cycle for two children.
      - high
      - Writes go at one beat in four while both children hold segments, one in two with one,
-       and every cycle with none. The plan gives the row size (12 bytes) up to which one row per
-       cycle holds and the lower rates of dense and run-length tiles. Status: the child's window
-       of two words holds these rates only for rows up to about 10 bytes, and the plan asks for
-       three.
-     - ``workload`` (row rate while writes run), ``dense`` (rate against the plan's figure)
+       and every cycle with none. The plan derives the rates of each kind of tile. Status: with
+       ``LANES`` = 8 a child needs only half a row's bytes a cycle. In the workload each child
+       writes 499 rows per 1,000 cycles while writes run, 0.998 of its lane rate. Dense tiles
+       reach 358 rows per 1,000 cycles, held back by the two-word window, and half-density
+       run-length tiles about 0.29 rows a cycle, held back by the run-length read loop of one
+       word in 5 cycles.
+     - ``workload`` (``FIGURE child_rows_per_kcycle``, judged against the goal by sign-off),
+       ``dense`` (``FIGURE dense_rows_per_kcycle``, printed only). No run measures the
+       run-length rate.
    * - R3
      - Partial load with all-ones masks. The stalled child keeps winning the rotating pointer
        and takes three 20-granule tiles (60 of 64), so its sibling gets nothing. Once every
@@ -96,12 +102,14 @@ the clock gating, the child's read control and the resets.
        15 all-zero rows already in the window, so its first row reaches the port well past 8
        cycles after its read.
      - high
-     - The read sequencer bounds the rows that stand ahead of a word as well as the free window
-       bytes, and an assertion in the child checks the bound. Status: the assertion has not
-       fired in randomized partition runs of both formats at 8 and 16 lanes, where words reached
-       the port 3 to 7 cycles after their grant. Those runs are not part of the bench, and no
-       run shows the bound for every tile.
-     - the assertion in ``bank_child``, run in every test, with ``credits`` and ``dense``
+     - A scan pointer over the record sizes counts the rows ahead of the next word exactly, and
+       the word is read only while they take at most 6 - CHUNKS align cycles (2 rows at 8
+       lanes). A run-length word waits for the positions of the words before it. An assertion
+       in the child checks the bound. Status: the assertion is compiled into the sign-off bench
+       build and has not fired in any of its eleven runs. A trial build with the limit loosened
+       by 3 cycles makes it fire. It covers the bench's traffic, not every possible tile, and
+       the mutant check reads the RTL without it.
+     - the assertion in ``bank_child``, in every bench run, with ``credits`` and ``dense``
    * - R10
      - A core reset alone, in mid-traffic. The global buffer continues its current tile, so
        later tiles pair with the wrong descriptors, and the PE rows return credits for rows
@@ -119,3 +127,15 @@ the clock gating, the child's read control and the resets.
      - The ready outputs stay low after a core reset until the control handshake has delivered
        the fabric's current ``CTRL``.
      - ``core_reset`` (``ENABLE`` = 0 written before the reset, no descriptor taken after it)
+   * - R12
+     - The plan's 16 lanes in a partition of 22,000 cells. The first synthesis of the full
+       partition gave 48,605 cells at 16 lanes, more than twice the estimate, which the planned
+       210 x 52 um outline cannot hold. At 16 lanes the read control that holds the 8-cycle
+       bound also leaves a child at 515 rows per 1,000 cycles in the workload, below the goal.
+     - high
+     - ``LANES`` = 8, the accepted value whose count (44,296 at the first synthesis, 40,405
+       now) comes nearest the estimate. A row takes two cycles, and the goal is normalized by
+       16 / ``LANES``. The outline is derived from the synthesized count, now a core of
+       249.696 x 63.18 um. Status: the goal holds, at 0.998.
+     - ``workload`` (``FIGURE lanes`` and ``FIGURE child_rows_per_kcycle``), the partition
+       flow's synthesis and its floorplan check in CI

@@ -1,20 +1,25 @@
 Integration notes
 =================
 
-A tenby-wsb cluster is one hard block of about 930 x 130 um that sits between the global
-buffer of its tensor-core group and the sixteen PE rows it feeds. These notes give what chip
-integration needs to place it, connect it and bring it out of reset. The behaviour at every
-port is specified in the interface document, and the sizes and budgets are derived in the plan.
+A tenby-wsb cluster is one hard block that sits between the global buffer of its tensor-core
+group and the sixteen PE rows it feeds. Its outline follows the partition's. The top was last
+placed at 1,146.1 x 169.6 um around an earlier partition view, and with the partition as it
+now synthesizes the same rules give about 1,063 x 161 um. These notes give what chip
+integration needs to place the cluster, connect it and bring it out of reset. The behaviour at
+every port is specified in the interface document, and the sizes and budgets are derived in the
+plan.
 
 Boundary
 --------
 
-The global buffer streams, the AHB port, the clocks, the resets and the test ports all enter on
-the west edge, on M4. The PE row ports leave on the north edge (children 0 to 7) and the south
-edge (children 8 to 15), on M5. Signals inside the cluster use M2 to M7, and M8 and M9 carry
-power only, so the integrator's grid lands on the M9 straps. The bumps are on a 50 um grid with
-VDD and VSS in a checkerboard, and the cluster's drop analysis assumes each bump as its pad
-footprint on M9.
+The global buffer streams, the AHB port, the clocks, the resets, ``test_mode``, ``scan_en``
+and the top's own scan chains (16 to 18) enter on the west edge, on M4 at every fourth track.
+The PE row ports leave on the north edge (children 0 to 7) and the south edge (children 8 to
+15), on M5. The scan ports of the partitions' chains (0 to 15) are on the same edges, each in
+line with its partition's scan pins. Signals inside the cluster use M2 to M7, and M8 and M9
+carry power only, so the integrator's grid lands on the M9 straps. The bumps are on a 50 um grid
+with VDD and VSS in a checkerboard, and the cluster's drop analysis feeds each bump at three
+points within its pad on its own rail's M9 strap.
 
 The port budgets that the cluster is built to are those of the specification:
 
@@ -29,6 +34,13 @@ Ports                                    Direction   Delay outside
 =======================================  ==========  ====================
 
 Each input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and each output to load 10 fF.
+
+Every connected port of the cluster other than the two clocks has a buffer of its own
+(``BUFx2_ASAP7_75t_L``), because the sign-off electrical check wants a buffer or pad at every
+port that switches. The 2,272 PE ports are among them, and their buffers sit in a 2.16 um strip
+between each partition row and the cluster edge. The partition is timed to the same 470 ps at
+its own PE pins, so its PE paths must keep enough slack for that buffer and its short drop.
+Flat timing of the cluster checks the two together.
 
 Clocks and resets
 -----------------
@@ -73,7 +85,8 @@ stays disabled after it.
 PE-edge pin order
 -----------------
 
-This order is offered to the PE-array owner. It has not been confirmed yet.
+The flows build the PE edges in the order below. It is offered to the PE-array owner and has
+not been confirmed yet.
 
 Within one child, from west to east:
 
@@ -88,9 +101,13 @@ Order  Pins
 6      ``pe_row_data`` bits 0 to 127
 =====  ====================================
 
-Each partition has child 0 on the west half of its PE edge and child 1 on the east half, 142
-pins each at a pitch of about 0.74 um. The partition's PE pins connect straight to the
-cluster's, with each cluster pin in line with the partition pin behind it.
+Each partition has child 0 on the west half of its north edge and child 1 on the east half.
+A child's 142 pins are spread evenly over its half, 2 um in from each end, and each is snapped
+to an M5 track (0.048 um pitch). The pitch is (W / 2 - 4 um) / 141 for a partition W wide,
+about 0.86 um at the present width of 249.696 um.
+
+At the top each PE port stands on the cluster edge exactly in line with the partition pin
+behind it, on M5, so the order and pitch of the cluster's PE edges are those of the partitions.
 
 =============  =============  =============================================
 Cluster edge   Partitions     Children, from west to east
@@ -100,9 +117,11 @@ south          4, 5, 6, 7     8, 9, 10, 11, 12, 13, 14, 15
 =============  =============  =============================================
 
 The south row is placed mirrored about the x axis (MX), so it keeps the same west-to-east order
-on the cluster's south edge. Child c uses bit c of ``pe_row_valid``, ``pe_row_last``,
-``pe_row_fp8`` and ``pe_row_credit``, bits ``[c*10 +: 10]`` of ``pe_row_addr`` and bits
-``[c*128 +: 128]`` of ``pe_row_data``.
+on the cluster's south edge. The ports of the partitions' scan chains (0 to 15) also stand on
+these edges, among the PE pins, each on the free M5 track nearest its partition's scan pin.
+Child c uses bit c of ``pe_row_valid``, ``pe_row_last``, ``pe_row_fp8`` and
+``pe_row_credit``, bits ``[c*10 +: 10]`` of ``pe_row_addr`` and bits ``[c*128 +: 128]`` of
+``pe_row_data``.
 
 Scan
 ----
@@ -112,39 +131,55 @@ Scan is full, with mux-D flops, and is stitched by the flow, so the RTL ties eve
 10 ns. ``test_mode`` bypasses the reset synchronizers, and every clock gate is forced open by
 ``scan_en``. In functional mode both inputs must be held low.
 
-====================  ==============================================  ===========
-Chain                 Flops                                           Clock
-====================  ==============================================  ===========
-``2p`` and ``2p+1``   partition p, its chains 0 and 1 (p = 0 to 7)    ``core_clk``
-16 and 17             the top's ``core_clk`` flops                    ``core_clk``
-18                    the top's ``ahb_hclk`` flops                    ``ahb_hclk``
-====================  ==============================================  ===========
+====================  ==============================================  =============  ============
+Chain                 Flops                                           Length         Clock
+====================  ==============================================  =============  ============
+``2p`` and ``2p+1``   partition p, its chains 0 and 1 (p = 0 to 7)    2,863 each     ``core_clk``
+16 and 17             the top's ``core_clk`` flops                    1,793, 1,794   ``core_clk``
+18                    the top's ``ahb_hclk`` flops                    168            ``ahb_hclk``
+====================  ==============================================  =============  ============
 
-The chain lengths are estimated in the plan and will be fixed by synthesis. No chain mixes
-the two clocks.
+The lengths are those stitched in the placed databases of both levels. No chain mixes the two
+clocks. The longest chain needs 2,863 shift cycles, about 29 us at 100 MHz.
 
 Hand-off views
 --------------
 
-The views of each level will be built by ``make views``: GDS, LEF, Liberty for the SS, TT and
-FF corners, the final netlist, SPEF and the SDC of each mode. The partition's views go to
-``build/wsb_bank/views/`` and the cluster's to ``build/tenby_wsb/views/``. The target does not
-exist yet, and no view has been built.
+The partition's views for the top are built by ``make bank-views``. It writes
+``build/wsb_bank/views/wsb_bank.lef`` and one Liberty model per corner,
+``wsb_bank_SS.lib``, ``wsb_bank_TT.lib`` and ``wsb_bank_FF.lib``. Each corner is modelled in an
+OpenROAD session of its own, from the partition's functional constraints without their driving
+cell, and the LEF is written in the SS session. By default the views come from the placed
+database with an ideal clock. With ``BANK_VIEW_STAGE=cts`` they come from the clock-tree
+database with propagated clocks.
+
+Note that a model taken from the placed database gives the clock net as it stands before the
+tree is built as the partition's clock-tree path (about 5.7 ns at SS in the present views). The
+top's timing takes that as the partition's clock latency, so the top's paths into and out of
+the partitions are not meaningful with views from the placed database.
+
+The full hand-off target does not exist yet. It is to build, for each level, the GDS, LEF,
+Liberty for the SS, TT and FF corners, the final netlist, SPEF and the SDC of each mode. None of
+the cluster's own views has been built.
 
 Not yet signed off
 ------------------
 
-Nothing in the cluster is signed off yet. The RTL is not frozen, and no level has been
-synthesized at full size, placed or routed, so every figure of the plan is still an estimate.
-In particular these have not been run or measured:
+Nothing in the cluster is signed off yet, and the RTL is not frozen. The partition flow runs
+through clock tree synthesis and global routing, and the top flow through placement, with
+ideal clocks. Neither level is routed. In particular these have not been run or measured:
 
 * timing at both levels, in both modes, at SS and FF with extracted parasitics, and flat timing
-  across the partitions,
+  across the partitions, which includes the PE paths through the top's port buffers,
+* the top's clock trunk, which is not built yet,
 * the idle, partial-load and full-load power figures from the bench's activity on the routed
   netlist,
 * the static drop of each level and the sum of the two,
 * DRC and LVS of both levels, and the scan shift simulation through every chain,
-* the 8-cycle read-to-row bound for every tile, which depends on the partition's read control,
-* the row rates of dense bitmap and run-length tiles, which the current byte window does not
-  reach,
+* the 8-cycle read-to-row bound beyond the bench's traffic, since the assertion that checks it
+  sees only the tiles that the bench sends,
+* the row rate of run-length tiles, which no run of the bench measures,
 * the PE-edge pin order, which the PE-array owner has not yet confirmed.
+
+The row rates that have been measured, and the rates of dense bitmap and run-length tiles
+below the lane rate, are given in the plan.

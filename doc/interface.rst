@@ -8,7 +8,7 @@ two children, and each child drives its own PE row port, so the cluster has sixt
 ports. This document gives what is seen at the ports and registers of both levels, and the
 plan explains how the design meets it.
 
-Throughout, ``LANES`` is the parameter of ``wsb_pkg`` (16 in the design as built). Child
+Throughout, ``LANES`` is the parameter of ``wsb_pkg`` (8 in the design as built). Child
 ``c`` of the cluster (0 to 15) is child ``c % 2`` of partition ``c / 2``. A cycle is a
 ``core_clk`` cycle unless it is called a fabric cycle (``ahb_hclk``).
 
@@ -168,8 +168,8 @@ Run-length format
 
 The tile is a list of byte pairs, a zero count n (0 to 255) and then a value v. Each pair
 expands to n bytes of 0x00 followed by v, and the output bytes fill the rows in order. A pair
-may span rows, and v may itself be 0x00. With ``LANES`` = 16 a child expands up to 16 pairs
-and 16 output bytes per cycle.
+may span rows, and v may itself be 0x00. A child expands up to ``LANES`` pairs into
+``LANES`` output bytes per cycle, so with ``LANES`` = 8 a row takes at least two cycles.
 
 Example. A 2-row INT8 tile for first row 0x100, children 0 and 1 only, tag 0x2B has the
 descriptor ``0x0005600068000809``. Its pairs are (3, 0x7F), (0, 0x01), (12, 0x05) and
@@ -257,11 +257,13 @@ A pulse that would give a child more than 8 credits is a fault of the PE row, an
 count stays at 8.
 
 A child expands its tiles one at a time, in the order the dispatcher sent them, and writes the
-rows of a tile in order. It writes at most one row per cycle. With ``LANES`` = 16 and credits
-returned within 3 cycles of each row, a child writes one row per cycle on bitmap tiles whose
-records average up to 12 bytes, even while its sibling expands and writes arrive. Fully dense
-bitmap tiles (18-byte records) and half-density run-length tiles (16 bytes a row) run slower
-while both children of a partition expand, at the rates derived in the plan.
+rows of a tile in order. It writes at most one row every 16 / ``LANES`` cycles, which is one
+row every two cycles with ``LANES`` = 8. The specification's goal for the workload is at least
+0.9 of that rate per child, taken as ``child_rows_per_kcycle`` x 16 / (1000 x ``LANES``),
+while every child expands half-density bitmap tiles and writes arrive. With ``LANES`` = 8 a
+child can keep its full rate while the PE row returns each credit within 10 cycles of its row
+(3 cycles with ``LANES`` = 16). Fully dense bitmap tiles, and run-length tiles of half
+density or more, run slower, at the rates given in the plan.
 
 A child starts a tile only after its last beat is in the store. From then on, with credits in
 hand, the first row that a store word completes is written at the port at most 8 cycles after
@@ -381,7 +383,7 @@ Offset  Register        Access               Reset           Fields
 0x00C   TILES_ACCEPTED  RO                   0x0000_0000     descriptors taken from the stream
 0x010   TILES_DONE      RO                   0x0000_0000     tiles whose rows were all written without error
 0x014   ERROR_COUNT     RO                   0x0000_0000     errors of every kind
-0x018   ID              RO                   0x5753_1001     {16'h5753, LANES[7:0], 8'h01}
+0x018   ID              RO                   0x5753_0801     {16'h5753, LANES[7:0], 8'h01}
 ======  ==============  ===================  ==============  ====================================
 
 Bits not listed read 0, and writes to read-only registers are ignored with an OKAY response.

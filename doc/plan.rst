@@ -14,14 +14,14 @@ Levels, clocks and modes
 ==================  ===================================================================
 Item                Plan
 ==================  ===================================================================
-top level           ``tenby_wsb``, about 14,000 cells around the eight partitions
-partition level     ``wsb_bank``, about 22,000 cells and four SRAMs, hardened once and
-                    placed eight times (``u_bank0`` to ``u_bank7``)
+top level           ``tenby_wsb``, 14,006 cells in synthesis around the eight partitions
+partition level     ``wsb_bank``, 40,405 cells in synthesis and four SRAMs, hardened once
+                    and placed eight times (``u_bank0`` to ``u_bank7``)
 core clock          ``core_clk``, 1176 ps
 fabric clock        ``ahb_hclk``, 4.0 ns, asynchronous to ``core_clk``
 modes               ``func``, and ``shift`` with both clocks at 10 ns
 corners             setup at SS, hold at SS and FF, power at TT
-sizing parameter    ``LANES`` in ``wsb_pkg``, 16 (8 to 16 accepted)
+sizing parameter    ``LANES`` in ``wsb_pkg``, 8 (8 to 16 accepted)
 ==================  ===================================================================
 
 Resets act synchronously, because no ASAP7 scan flop has an asynchronous reset. The
@@ -40,8 +40,9 @@ dispatcher then sends a header beat and the 80 data beats down the spine. If bot
 that partition are busy, the beats go at one in four cycles, so the tile takes about 320 cycles
 to arrive. The partition writes each beat into the segment store, allocating a granule on every
 fourth beat and linking it behind the last one. Once the last beat is in, the child walks the
-granule list, reads the 80 words, and writes 256 rows, one per cycle, releasing each granule as
-it finishes with it.
+granule list, reads the 80 words, and writes 256 rows, one every two cycles with 8 lanes, so
+the tile takes about 512 cycles to expand. The child releases each granule as it finishes with
+it.
 
 Top units, in data-flow order:
 
@@ -67,13 +68,62 @@ bank_intake        takes header and data beats, asks for granules, forms store w
 bank_alloc         64-bit free bitmap and 64 x 6-bit link table in flops, one allocation and up
                    to two releases a cycle
 bank_store         four ``wsb_sram_256x64`` used as one 256 x 256-bit store, and its port arbiter
-bank_child x2      segment queue, read sequencer, byte window, align, expand crossbar, PE row port
+bank_child x2      segment queue, read sequencer and scan pointer, byte window, align, rotate,
+                   expand crossbar, PE row port
 bank_rle_position  output positions of the run-length pairs of one word, inside each child
 =================  ==============================================================================
 
 Cells that are not inferred sit behind wrappers: ``wsb_sram_256x64`` around
 ``fakeram_256x64``, ``wsb_clock_gate`` around the ICG, and ``wsb_sync`` for two-flop
 synchronizers.
+
+Lanes and size
+~~~~~~~~~~~~~~
+
+The requirements accept 8 to 16 lanes per child and let the lane count set the partition's
+size. We take the value whose partition comes nearest the estimate of 22,000 cells. The counts
+below are from the partition flow's synthesis (LVT, SS, clock gating, before the scan swap).
+
+=======  ==========================  ==========================
+LANES    First synthesis             RTL as committed
+=======  ==========================  ==========================
+16       48,605                      48,493
+8        44,296                      40,405
+=======  ==========================  ==========================
+
+Both columns pick 8, so ``wsb_pkg`` sets ``LANES`` = 8. The count at 16 lanes on the committed
+RTL comes from the same synthesis script run on a copy of the RTL with ``LANES`` = 16.
+
+At 8 lanes the expand crossbar builds a row in two chunks of 8 bytes, so a child writes at
+most one row every two cycles. The specification's goal allows for this. It is taken as
+``row_rate_per_child`` = ``child_rows_per_kcycle`` x 16 / (1000 x ``LANES``), and must be at
+least 0.9, so a child at 8 lanes must write at least 450 rows per 1,000 cycles over the
+workload's window.
+
+The partition is about twice the estimate, because each child holds much more than its
+crossbar. The items below are all used by the function, and few of them shrink with the lane
+count, which is why 8 lanes save only about 8,000 cells.
+
+====================================  ===========  ============================================
+Item in each child                    Flops        Logic
+====================================  ===========  ============================================
+byte window of two store words        512          rotate of the window to the head, about
+                                                   2,400 cells
+run-length positions of both words    416          crossbar that places the pairs, about 1,600
+                                                   cells
+``bank_rle_position``                 176          two stages of sums, about 1,900 cells
+record size for every window byte     320          popcounts as each word lands
+view of the head record               144          prefix counts and lane select
+control of the rotate and crossbar     102
+stages
+output register                       141
+segment queue, 4 entries              212
+====================================  ===========  ============================================
+
+The flop counts follow from the RTL. The logic figures come from a Yosys synthesis of the
+partition outside the flow, which counts about 1.3 times fewer cells than the flow does, so
+they are a guide to where the cells go rather than a total. The outline grows with the count
+(see `Floorplan`_).
 
 Segment store and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,99 +145,158 @@ Pipeline of a child
 ~~~~~~~~~~~~~~~~~~~
 
 A child starts a segment only after its last beat is written. Its read sequencer walks the
-granule list and asks for a word whenever the two-word byte window has room for one and few
-enough rows stand ahead of it. A bitmap word then passes these steps:
+granule list and reads one word at a time into a byte window of two words. The align stage
+works on ``LANES`` output bytes a cycle, one chunk. At 8 lanes the first chunk of a bitmap row
+moves the head past the whole record and spends the row's PE credit, and the second chunk takes
+the rest of the values from the view that the first chunk loaded. A bitmap word passes these
+cycles, counted from its grant:
 
-=====  ==============================  ===================================================================
-Cycle  Steps                           Work
-=====  ==============================  ===================================================================
-0      grant                           the arbiter grants the read, and the address and enables go to the
-                                       macros
-1      SRAM, read register             the macros read (218 ps clock to output), and the word loads into
-                                       the child's window, which serves as the read register
-2      align, prefix count, crossbar   the window is viewed from the record at its head, each lane finds
-                                       its byte from the mask bits below it, the row loads into the output
-                                       register, and one PE credit is spent
-3      output register                 the row is at the port
-=====  ==============================  ===================================================================
+=====  ===========  ============================================================================
+Cycle  Stage        Work
+=====  ===========  ============================================================================
+0      grant        The arbiter grants the read, and the address and enables go to the macros.
+1      SRAM         The macros read (218 ps clock to output) and the word loads into the
+                    window. The record size that would start at each of its 32 bytes loads
+                    into the size table.
+2      align        The head takes its record size from the table and moves past the record.
+                    The first chunk spends one PE credit.
+3      rotate       The window is rotated to the record, and its first 18 bytes load into the
+                    view.
+4      crossbar     Each lane selects its byte by the count of mask bits below it, and the
+                    chunk loads into the output register.
+5      port         At 16 lanes the row is at the port. At 8 lanes the second chunk runs one
+                    cycle behind the first, so the row is at the port in cycle 6.
+=====  ===========  ============================================================================
 
-A run-length word spends two more cycles between the window and the align step, in
-``bank_rle_position``. The first cycle sums the zero counts of the word's 16 pairs within groups
-of four, and the second adds the group offsets and the running total of the earlier words, so
-that every value has its output position before the crossbar places it. The first row of a
-run-length word is therefore at the port in cycle 5.
+A run-length word spends two more cycles in ``bank_rle_position`` once it has landed. The
+first sums the zero counts of its 16 pairs within groups of four, and the second adds the group
+offsets and the running total of the earlier words, so that every value has its output
+position. The word's pairs can be aligned from cycle 4, and at 8 lanes its first row reaches the
+port in cycle 8 at the earliest. Each lane takes the value whose output position falls in it.
 
-The interface allows 8 cycles from grant to the first row that a word completes, which leaves 5
-cycles of margin for bitmap words and 3 for run-length words. The margin is for a word that
-waits behind rows of earlier words in the window. Reading ahead by free window bytes alone
-would break it on sparse tiles. An all-zero bitmap word holds 16 two-byte records, so a word
-read as soon as there is room would wait behind up to 15 rows. The sequencer therefore also
-bounds the rows that stand ahead of a word when it is granted (7 at 16 lanes, 3 at 8), using the
-zero mask bytes and the run-length positions to count them without parsing. An assertion in
-the child checks the 8-cycle bound in every run of the bench.
+Each stage loads its registers only when it advances. A child stalled by its PE row therefore
+keeps its state, and the clock gates that synthesis puts on those load enables stay closed.
 
-The align, prefix count and crossbar steps share one cycle, which makes it the deepest stage
-of the partition. Shifting the 64-byte window to the head takes about 6 levels, the prefix
-counts about 7 and the lane select about 5, so the stage is about 20 levels with its control.
-Each output lane i takes the value byte whose number is the count of mask bits below bit i, or
-0x00 when bit i is clear, so lane i is an (i+1)-input byte selector. For run-length words the
-same lanes take the value whose output position falls in them.
+Read control
+~~~~~~~~~~~~
 
-A child stalled by its PE row keeps its state and loads none of its registers, so the clock
-gates that synthesis puts on those load enables stay closed.
+The PE array's schedule assumes at most 8 cycles from a store read to the row write, and the
+interface states it as a bound from the grant of a word's read to the first row that the word
+completes, with credits in hand. The read sequencer holds it by asking for a word only when few
+enough rows stand ahead of it.
+
+The window has room for the next word once the head has entered the newer of its two words.
+For a bitmap segment the sequencer also counts the rows ahead exactly. A scan pointer walks the
+record sizes from the head, one record a cycle, over the same size table. Once it stops on a
+record that the landed words do not complete, the records between the head and the scan
+pointer are exactly the rows that stand ahead of the next word. The word is requested only
+while those rows take at most 6 - CHUNKS align cycles, where CHUNKS = 16 / ``LANES`` is the
+number of chunks in a row. That is 2 rows at 8 lanes and 5 at 16.
+
+The limit comes from the pipeline. The request is registered, so the decision is made at least
+one cycle before the grant, and the last chunk of the word's first row must leave the align
+stage by cycle 5 to reach the port by cycle 8. From the decision the align stage therefore has 7
+cycles for the rows ahead and the CHUNKS cycles of that row. The limit keeps one of them spare.
+
+A run-length word is requested once the positions of every word before it are known and the
+last of them lies at most 2 rows (5 at 16 lanes) past the current row. The next word can then
+be asked for only after the positions of this one are known, so the run-length read loop
+(decision, grant, landing, two position cycles) reads one word every 5 cycles at best. The
+first word of the next segment is requested when at most 1 row of the current one is left (4 at
+16 lanes).
+
+An assertion in the child checks the bound. For every granted word it keeps the grant cycle and
+the word's start in the window. When the align stage finishes the first row that reaches into
+the word, it checks that the row will be at the port within 8 cycles of the grant, unless the
+child ran out of credits in between. A second assertion checks that no more than four granted
+words wait in that record. Verilator compiles assertions by default, so both are in the
+sign-off bench build, and neither has fired in the eleven runs of the bench. A trial build with
+the limit loosened by 3 cycles makes the first one fire. Note that the mutant check reads the RTL
+without assertions, so a mutant that only moves the bound is not caught there.
+
+The child has two one-cycle loops. The record loop selects the record size with a one-hot copy
+of the head's window offset and adds it to the head. The scan pointer loop is a 64:1 select of a
+5-bit size, a compare and a 14-bit add, about 20 levels. The read decision itself starts from
+registers. The rotate is six levels of 2:1 selects over the 64-byte window, and the crossbar
+stage holds the prefix counts and the lane selects.
 
 PE credits
 ~~~~~~~~~~
 
-The child spends one credit as a row loads into the output register and stalls without one.
-The PE's pulse is registered on entry and then counted, so a credit returned in the cycle after
-its row can be spent again 4 cycles after it was spent, and each cycle the PE waits adds one.
-With 8 credits, one row per cycle holds while the PE returns each credit within 5 cycles of its
-row. Credits are not checked at the read, because one word can complete 16 bitmap rows or, in
-run-length form, 256.
+The child spends one credit on the first chunk of each row and stalls without one. The PE's
+pulse is registered on entry and then counted. At 8 lanes a row reaches the port 4 cycles after
+its credit is spent, so a credit returned in the cycle after its row can be spent again 7 cycles
+after it was spent, and each cycle the PE waits adds one. Eight credits cover 16 cycles at one
+row every two cycles, so the child keeps its full rate while the PE returns each credit within
+10 cycles of its row. At 16 lanes the same count gives 3 cycles. Credits are not checked at the
+read, because one word can complete 16 bitmap rows or, in run-length form, 256.
 
 Row rates
 ~~~~~~~~~
 
-The port carries 32 bytes a cycle. With both children of a partition expanding and writes at
-their slowest pace (one in four), each child gets 3/8 of the port, which is 12 bytes a cycle.
-With writes at one in two and one child expanding, that child gets 16 bytes. A child writes one
-row per cycle when its share covers the compressed bytes of a row, and proportionally less
-otherwise. With ``LANES`` = 16:
+A child at 8 lanes writes at most 0.5 rows a cycle. The store port carries 32 bytes a cycle.
+With both children of a partition expanding and writes at their slowest pace (one in four),
+each child gets 3/8 of the port, which is 12 bytes a cycle, and a child needs half a row's
+compressed bytes a cycle. The read loop sets the third limit. A bitmap word can be read only
+once the head has entered the newer window word, and it is usable 3 cycles after the decision,
+so without contention a word can be taken every 4 cycles. A run-length word is taken every 5
+cycles at best. Rows per cycle per child, with both children busy and the writes running:
 
-===============================  ===========  =====================  ======================  ==================
-Tile                             Bytes a row  Both busy, writes run  Both busy, no writes    One busy, writes run
-===============================  ===========  =====================  ======================  ==================
-bitmap, all zero                 2            1                      1                       1
-bitmap, half density             10           1                      1                       1
-bitmap, fully dense              18           0.67                   0.89                    0.89
-run-length, half density         16           0.75                   1                       1
-run-length, fully dense          32           0.38                   0.5                     0.5
-===============================  ===========  =====================  ======================  ==================
+===========================  ===========  =====  =====  =========  ==========================
+Tile                         Bytes a row  Lanes  Port   Read loop  Measured at 8 lanes
+===========================  ===========  =====  =====  =========  ==========================
+bitmap, all zero             2            0.5    0.5    0.5        not measured
+bitmap, half density         10           0.5    0.5    0.5        0.499 (``workload``)
+bitmap, fully dense          18           0.5    0.5    0.44       0.358 (``dense``)
+run-length, half density     16           0.5    0.5    0.4        about 0.29 (outside the
+                                                                   bench)
+run-length, fully dense      32           0.5    0.38   0.2        not measured
+===========================  ===========  =====  =====  =========  ==========================
 
-The figures are rows per cycle per child, and they are what the store port allows. A child
-reaches them only if its byte window covers the read loop. From the cycle in which the window
-has room for a word to the cycle the word lands there are about 3 cycles without contention
-(request, grant, SRAM), and up to 2 more while the sibling and the writes take the port. A
-window holding one word beyond the one being parsed (64 bytes in all) keeps a child fed only
-while it uses at most 32 / 3, or about 10 bytes a cycle, which is exactly a half-density bitmap
-row with no contention. One row per cycle on 12-byte rows under contention needs 32 + 5 x 12 =
-92 bytes, so the window must hold three words.
+A half-density bitmap word holds 3.2 records, 6.4 align cycles at 8 lanes, which is more than
+the 4-cycle read loop, so the lanes set the rate. A dense word holds only 1.78 records, so the
+two-word window sets it at about 0.44 rows a cycle. The measured 0.36 is lower still, since
+the sibling and the writes also take port cycles. A run-length word holds 16 pairs, which at
+half density is two rows, so one word every 5 cycles gives 0.4 rows a cycle at best.
 
-The RTL as it stands has a window of two words, and it reads a run-length word only after the
-previous one has been aligned, so that a long run can never break the 8-cycle bound. Until
-these change, dense bitmap and run-length tiles run well below the table, and half-density
-bitmap tiles are close to the 0.9 rows per cycle that the workload must reach. The dense run
-of the bench prints its rate as ``FIGURE dense_rows_per_kcycle`` to compare with the table, and
-no run measures the run-length rate yet.
+The measured figures, and their sources:
+
+=============================================  ===========  ============  ============
+Figure                                         LANES = 8    Goal's scale  LANES = 16
+=============================================  ===========  ============  ============
+``child_rows_per_kcycle`` (``workload``)       499          0.998         515
+``dense_rows_per_kcycle`` (``dense``)          358          0.716         360
+run-length half density, rows per cycle        about 0.29   about 0.58    not measured
+=============================================  ===========  ============  ============
+
+* The figures at 8 lanes come from the bench on the RTL as committed with ``LANES`` = 8, run
+  by ``signoff run signoff/tenby_wsb.toml --only design,bench``. The runs ``+test=workload``
+  and ``+test=dense`` print them as ``FIGURE child_rows_per_kcycle`` and
+  ``FIGURE dense_rows_per_kcycle``. All eleven runs passed.
+* The figures at 16 lanes come from the same bench built on a copy of that RTL with ``LANES``
+  = 16, outside the repository.
+* The run-length figure comes from a simulation of the partition alone, outside the
+  repository. The bench's ``rle`` run checks every row but prints no rate.
+
+The workload counts rows from the cycle in which every child has resumed after its credits are
+released to the cycle in which the first preloaded tile completes. The bench's PE model
+returns each credit a random 0 to 3 cycles after the earliest cycle allowed. The dense run
+counts each tile from its first row to its last.
+
+At 16 lanes the same RTL would miss the goal, at 0.515 on its scale. A half-density word then
+holds only 3.2 align cycles of work, less than the 4-cycle read loop of the two-word window.
+The scan pointer also walks one record a cycle, as fast as the align stage, so it cannot run
+ahead far enough to let the read go early. A scan pointer of two records a cycle raised the
+16-lane figure only to 611 in a trial build, for about 1,300 more cells, and was not kept.
+Reaching 0.9 at 16 lanes would take a deeper window as well, in a partition that is already
+larger at 16 lanes.
 
 The cluster as a whole is bounded by the stream, at 32 bytes a cycle, which is 3.2
-half-density rows a cycle over a long run. Sixteen children need 160 bytes a cycle, so the
-full-load workload first stores one tile for every child and then streams small tiles
+half-density rows a cycle over a long run. Sixteen children at 8 lanes need 80 bytes a cycle,
+so the full-load workload first stores one tile for every child and then streams small tiles
 rotated over the eight partitions while all sixteen expand. The workload run measures the
 row rate in that window, prints it as ``FIGURE child_rows_per_kcycle`` with ``FIGURE lanes``,
-and prints the window's bounds for the power analysis. The specification's goal is at least
-0.9 rows per cycle per child at 16 lanes.
+and prints the window's bounds for the power analysis.
 
 Floorplan
 ---------
@@ -195,56 +304,93 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The outline counts standard cells after scan and the four macros at 53% utilization:
+The outline counts standard cells after scan and the four macros at 53% utilization, at an
+aspect of about 4:1. The flow derives it from the synthesized netlist each time. For the RTL
+as committed:
 
-=============================  ===============================================
+=============================  ===============================================================
 Item                           Figure
-=============================  ===============================================
-standard cells                 22,000 x 0.135 um2 = 2,970 um2 (estimate)
+=============================  ===============================================================
+standard cells                 40,405 cells, 5,121 um2
+scan swap                      417 um2 (each flop grows into its ``SDFH`` twin)
 macros                         4 x 16.72 x 42.0 um = 2,809 um2
-core at 53%                    (2,970 + 2,809) / 0.53 = 10,900 um2
-outline at 4:1                 209 x 52.2 um, so about 210 x 52 um
-=============================  ===============================================
+core at 53%                    (5,121 + 417 + 2,809) / 0.53 = 15,749 um2
+height at 4:1                  62.7 um, which the row rule below makes 234 rows of 0.27 um,
+                               63.18 um
+width                          15,749 / 63.18 = 249.3 um, rounded up to 249.696 um
+result                         core 249.696 x 63.18 um, aspect 3.95, utilization 52.9%
+=============================  ===============================================================
 
-The cell figure is an estimate, and the first synthesis of the full partition fixes it. A
-trial synthesis of the RTL as it stands, outside the flow, gave about 33,000 cells and
-4,000 um2, which would make the core about 12,800 um2 and the outline about 227 x 57 um. The
-sign-off configuration plans for up to 44,000 partition cells, twice the estimate. At that
-count the cells take 5,940 um2, the core grows to about 16,500 um2 and the outline to about
-257 x 64 um, which widens the band above the macros to 22 um. The flow snaps the outline to
-the 0.27 um row height and to whole placement sites.
+The row count is chosen so that the die, with one spare row above and one below the core, is
+0.024 um above a multiple of the 0.048 um M4 pitch. The SRAM pins then stay on their tracks in
+the MX copies at the top. The width is a multiple of 0.432 um, which is whole placement sites
+and whole M5 tracks. The die is 249.696 x 63.72 um.
 
-The spine pins and ``core_clk`` sit on the south edge, and the PE row pins on the north edge,
-child 0 on the west half and child 1 on the east half. The macros stand upright in a row
-against the south edge, as two mirrored pairs (MY on the west, R0 on the east of each pair).
-Each macro has all its pins on one 42 um side on M4, so the pins of a pair face each other
-across a common channel about 10 um wide, where the address and data fan out and the hold
-buffers of the macro inputs go. A pair is then 43.4 um wide. From west to east the strip holds
-child 0's control and unpack logic (about 51 um), the first pair, the intake, allocator and
-arbiter (about 20 um), the second pair, and child 1's logic. The macros block M1 to M4 only,
-so spine routes and the read bus can cross them on M5 and M6.
+The estimate of 22,000 cells gave 210 x 52 um. The first synthesis of the full partition
+(44,296 cells) gave a core of 261.36 x 65.34 um, which was placed at 52.9% utilization. The
+committed RTL is about 9% smaller, and its placement at the outline above holds 39,744 cells
+and 2,529 tap cells at 52.8% utilization.
 
-Above the macros a band of about 10 um runs the full length of the strip. It holds the 256-bit
-read bus and the two crossbars, whose output registers then drive the PE pins directly. Each
-child has 142 PE pins on its 105 um half of the north edge, a pitch of about 0.74 um, on M5.
-Signals use M2 to M6. The grid is M1 and M2 rails with M5 and M6 straps, and the partition
-offers its supply pins on M6 for the top's grid to join.
+The macros stand in a row against the south edge, at the lowest height at which their M4 pins
+fall on tracks, as two mirrored pairs. Each pair is centred on its half of the strip, with its
+west macro placed MY and its east macro R0, so the pin edges of a pair face a common channel
+10 um wide, where the address and data fan out. The channel is a soft placement blockage, which
+leaves its tracks to the pin escapes. A pair is 43.44 um wide, so about 40.7 um of logic lies at
+each end of the strip and about 81.4 um between the pairs. The macros block M1 to M4 only, so
+spine routes and the read bus can cross them on M5 and M6.
+
+Above the macros a band of about 21 um runs the full length of the strip, for the 256-bit
+read bus and the two crossbars, whose output registers drive the PE pins. Each
+child's 142 PE pins are spread evenly over its half of the north edge, 2 um in from each end,
+on M5 tracks, which is a pitch of about 0.86 um. ``core_clk`` enters at the middle of the
+south edge, between the pairs, and every other signal pin is on the south edge, where the pin
+placer puts each one near its logic. Signals use M2 to M6. The grid is M1 and M2 rails with M5
+and M6 straps at a 5.4 um pitch, the SRAMs' M4 supply bars are joined from M5, and the
+partition offers its M6 straps as supply pins for the top's grid to join.
 
 Top
 ~~~
 
 The eight partitions stand in two rows of four. The north row (partitions 0 to 3) is placed R0
 and the south row (4 to 7) MX, so both rows turn their spine edges to the spine band between
-them, and their PE edges form the cluster's north and south edges. The channels between
-neighbours are plain and at most 12 um wide. The tile, descriptor and AHB ports enter on the
-west edge, where the ingress, queue, dispatcher and registers sit. The spine runs east through
-the band with one stage at each column. With about 54 um at the west end and a band of about
-26 um, the cluster is about 930 x 130 um.
+them, and their PE edges face the cluster's north and south edges. The tile, descriptor and AHB
+ports enter on the west edge, where the ingress, queue, dispatcher and registers sit. The spine
+runs east through the band with one stage at each column.
 
-Signals use M2 to M7. M7, M8 and M9 straps carry power, and M8 and M9 carry nothing else. The
-bumps form a 50 um grid with VDD and VSS in a checkerboard, so each rail's nearest bumps are
-70.7 um apart and each bump feeds about 5,000 um2. Each bump is given to sign-off as its pad
-footprint on the M9 straps.
+The flow computes the top's outline from the partition's LEF. With W and H the partition's
+width and height:
+
+=====================  =====================================================================
+Item                   Size
+=====================  =====================================================================
+west band              36 um for the ingress, queue, dispatcher and registers
+columns                four of W, at a pitch of W + 8.64 um rounded up to 0.432 um
+channels               8.64 um between neighbouring partitions, plain, cut out of the rows
+spine band             27 um for about 500 horizontal wires (256 data bits and control east,
+                       8 x 26 return bits west) and the spine stage registers
+PE strips              2.16 um between each partition row and the cluster edge, for a
+                       1.08 um halo and the PE port buffers
+die margin             1.08 um on every side
+=====================  =====================================================================
+
+The width is 36 + 4W + 3 x 8.64 um and the height 2H + 27 + 2 x 2.16 um, each rounded up to
+the grid, plus the die margins. The top has been placed on an earlier partition view of
+270.432 x 68.04 um, which gave a die of 1,146.1 x 169.6 um. With the partition's present
+outline of 249.696 x 63.72 um the same sums give about 1,063.2 x 160.9 um.
+
+Every PE port of the top stands on the cluster edge exactly in line with the partition pin
+behind it, on M5, so its wire is a straight drop across the PE strip. The flow puts a
+``BUFx2_ASAP7_75t_L`` on every connected port of the top other than the clocks, the 2,272 PE
+ports included, and the PE port buffers sit in the PE strips. The top's ports for the
+partitions' scan chains stand on the PE edges too, in line with the partitions' scan pins, so
+their wires cross the partition on M7 rather than running the length of the cluster.
+
+Signals use M2 to M7. The grid is M1 and M2 rails and M5 and M6 straps in the top's own rows,
+M7 straps over everything that drop onto the partitions' M6 straps, and M8 and M9 straps that
+carry power only. The bumps form a 50 um grid with VDD and VSS in a checkerboard, so each rail's
+nearest bumps are 70.7 um apart and each bump feeds about 5,000 um2. Each bump column gets an
+M9 pair (VDD west, VSS east) inside its 16 um pads. Each bump is given to sign-off as three
+feed points within its pad on its own rail's M9 strap, rather than as one point.
 
 Clocking
 --------
@@ -253,7 +399,7 @@ Clocking
 tap at each column for that column's spine stage and the clock pins of its two partitions. The
 top balances its spine stages to the partitions' own insertion delay, because hold across the
 spine is a known risk under the power straps. ``ahb_hclk`` has its own small tree at the west
-end.
+end. The partition's tree is built by its flow. The top's trunk is not built yet.
 
 The partition's root gate is a ``wsb_clock_gate`` right after the clock pin, near the middle
 of the south edge. It opens for a wake-up from the spine, for any work in flight and during
@@ -264,16 +410,16 @@ credit counters are on this branch because a credit can come back long after the
 has gone idle, and a pulse missed behind a closed gate would hang the child.
 
 Below the root, synthesis puts a clock gate on every group of four or more flops that share a
-load enable, such as the window words, the output registers, the segment queue entries and the
+load enable, such as the window words, the stage registers, the segment queue entries and the
 spine stages at the top. Every gate's test enable is moved onto ``scan_en`` by the scan step,
 so shift clocks reach every flop.
 
 Gating near the root of a long, thin tree is a timing risk, because the gate sees the clock
 earlier than the leaves do. The root gate's enable therefore comes from three registers only,
 the reset and wake entry flops and a busy register placed beside the gate, so its path is one
-OR gate and a short wire. The busy register keeps the gate open one cycle longer than the work that set it.
-The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that
-feed and read them.
+OR gate and a short wire. The busy register keeps the gate open one cycle longer than the work
+that set it. The SRAM clock pins hang on the register tree, so the macros are clocked with the
+flops that feed and read them.
 
 Timing budget
 -------------
@@ -297,10 +443,10 @@ leaves a third of the period for wire and for what placement adds.
 
 The SRAM has a typical view only, so its delays are derated by 10%. Its read stage starts at
 240 ps (218 ps clock to output), which leaves about 820 ps before derate for the read bus to
-the read register. Its input stage ends at 55 ps of setup (50 ps), which leaves about 950 ps
-for the grant, the address select and the run to the four macros. The root gate's enable is
-launched by the busy register at the gated tree's latency, about 200 ps after the gate sees the
-clock, and must meet the ICG's 45 ps setup, which leaves about 820 ps for one OR gate.
+the window. Its input stage ends at 55 ps of setup (50 ps), which leaves about 950 ps for the
+grant, the address select and the run to the four macros. The root gate's enable is launched
+by the busy register at the gated tree's latency, about 200 ps after the gate sees the clock,
+and must meet the ICG's 45 ps setup, which leaves about 820 ps for one OR gate.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,9 +454,9 @@ Partition port budgets
 Every spine input comes from a register of the top's spine stage in the same column, and every
 return output goes to such a register. Each side of the boundary is therefore one register and
 a run of wire. The top's side is the longer one, since its stage sits in the band and fans each
-bit out to two partitions, up to about 130 um away, under the power straps. The partition's side is
-a buffer and at most about 60 um to its entry or exit register. We give the top 700 ps and the
-partition the rest of the 1141 ps usable period, 441 ps.
+bit out to two partitions, up to about 130 um away, under the power straps. The partition's side
+is a buffer and at most about 60 um to its entry or exit register. We give the top 700 ps and
+the partition the rest of the 1141 ps usable period, 441 ps.
 
 =============================  ===========  =====  ========================================
 Ports                          Direction    ps     Reason
@@ -319,12 +465,18 @@ spine_*, core_rst_n            in           700    top stage, fan-out and band r
 ret_*                          out          700    band run to the top's return stage
 pe_row_*                       out          470    the cluster's own budget
 pe_row_credit                  in           470    the cluster's own budget
-test_mode, scan_en, scan_in    in           700    enter beside the spine
+scan_in                        in           700    enter beside the spine
 scan_out                       out          700    leave beside the spine
 =============================  ===========  =====  ========================================
 
-The PE pins of a partition sit in line with the cluster's pins, a few microns away, so the
-partition carries the cluster's budgets there. The top's global buffer ports have 530 ps each
+``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func``. The partition flow
+times them with a zero external delay, so that their paths are still checked for hold. In
+``shift`` every port has 2,000 ps outside.
+
+The partition's PE pins carry the cluster's budgets, because the cluster pins are straight in
+front of them. The top adds its port buffer and a short drop between the two, and the cluster's
+470 ps apply at the cluster pin, so the slack of the partition's PE paths must cover that buffer
+and wire. Flat timing of the top checks the sum. The top's global buffer ports have 530 ps each
 way and go straight to the ingress registers at the west edge. The AHB port has 2.0 ns each
 way of the 4.0 ns fabric period.
 
@@ -380,34 +532,34 @@ Test
 ----
 
 Scan is full, with mux-D ``SDFH`` cells. Each partition has two chains and the top has two
-chains on ``core_clk`` and one on ``ahb_hclk``, so no chain mixes clocks. The flop counts below
-come from elaborating the current RTL with Yosys, before synthesis, so synthesis will fix the
-chain lengths:
+chains on ``core_clk`` and one on ``ahb_hclk``, so no chain mixes clocks. The flows stitch the
+chains after placement, grouping flops by the clock gate that feeds them, which keeps hold
+buffers off most scan paths. The lengths below are those stitched in the placed databases:
 
 =====================  ============  ===========================================
 Level                  Flops         Chains
 =====================  ============  ===========================================
-partition              about 3,550   two of about 1,780 (``scan_in[1:0]``)
-top, core_clk          about 2,500   two of about 1,250 (chains 16 and 17)
-top, ahb_hclk          about 170     one (chain 18)
+partition              5,726         two of 2,863 (``scan_in[1:0]``)
+top, core_clk          3,587         1,793 and 1,794 (chains 16 and 17)
+top, ahb_hclk          168           one (chain 18)
 =====================  ============  ===========================================
 
-The top's split between the two clocks is estimated from the register block, since only the
-total of about 2,660 was counted. The longest chain sets the shift time, about 1,780 cycles or
-18 us at 100 MHz. A script of the project simulates a shift through every chain.
+The longest chain sets the shift time, 2,863 cycles or about 29 us at 100 MHz. A script of the
+project simulates a shift through every chain.
 
 Vt mix
 ------
 
-LVT is the base library, so flops, clock buffers and most logic are LVT. The partition flow
-may also use RVT and SLVT, and the top uses LVT and RVT. SLVT is kept for timing repair on the
-partition's tightest stages (the allocator loop and the align and crossbar cycle), and the
-specification allows at most 25% of cells in SLVT. The count is taken on each routed netlist.
+LVT is the base library, so flops, clock buffers and most logic are LVT. Synthesis maps the
+logic to LVT, and timing repair may use RVT and SLVT. The specification allows at most 25% of
+cells in SLVT. The count is taken on each routed netlist. So far SLVT is under 1% of
+cells in the partition's clock-tree and global-route databases and 0.2% in the top's placed
+database.
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline and scan chain lengths above stay estimates until the
-first synthesis of the full partition in the flow, and the outline joins the specification's
-limits at freeze. Before then the child's byte window and run-length read-ahead are expected to
-change, as described under row rates.
+The RTL is not frozen yet. The first synthesis of the full partition has replaced the cell
+estimate, and the outline above follows the partition's count until freeze, when it joins the
+specification's limits. Before then the child's read control and window may still change, with
+the row rates and the cell count they set.

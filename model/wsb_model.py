@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 # sizes
-LANES = 16
+LANES = 8
 PARTITIONS = 8
 CHILDREN = 2 * PARTITIONS
 ROW_BYTES = 16
