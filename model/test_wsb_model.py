@@ -510,7 +510,7 @@ class RegisterTest(unittest.TestCase):
         registers = self.registers
         expected = {model.REG_CTRL: 0x1, model.REG_STATUS: 0x1, model.REG_ERROR_INFO: 0,
                     model.REG_TILES_ACCEPTED: 0, model.REG_TILES_DONE: 0,
-                    model.REG_ERROR_COUNT: 0, model.REG_ID: 0x5753_1001}
+                    model.REG_ERROR_COUNT: 0, model.REG_ID: 0x5753_0801}
         for offset, value in expected.items():
             self.assertEqual(registers.read(offset), (value, True), hex(offset))
         registers.set_core_reset(False)
