@@ -863,7 +863,7 @@ module bank_child
       rle_lane[j] = 8'd0;
       for (int p = 0; p < 32; p++) begin
         logic [3:0] lane;
-        lane = window_position[p][3:0];
+        lane = 4'(window_position[p]);
         if (lane_take[p] && lane == (lane_chunk ? 4'(L + j) : 4'(j))) begin
           rle_lane[j] = rle_lane[j] | window_bits[16*p + 8 +: 8];
         end
