@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 CHECKS := build/checks
 
-.PHONY: help model-test cases cases-check bench mutants early ci signoff
+.PHONY: help model-test cases cases-check bench function-bank function-top mutants early ci signoff
 
 help:
 	@echo "make ci          what CI runs: model, cases, bench and mutants, early checks, partition placement"
@@ -26,17 +26,27 @@ cases-check:
 bench:
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --only lock,design,bench --out $(CHECKS)/tenby_wsb.bench
 
-mutants:
+function-bank:
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/wsb_bank.function
+
+function-top:
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/tenby_wsb.function
+
+mutants: function-bank function-top
 
 # early constraint checks on the placed partition and the synthesized top
 early: bank-place bank-views top-synth
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --early $(BANK_RESULTS)/3_place.odb --out $(CHECKS)/wsb_bank.early
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --early build/tenby_wsb/synth.v --out $(CHECKS)/tenby_wsb.early
 
-# what CI runs on every landing
-ci: model-test cases-check mutants ci-bank-place early
+# what CI runs on every landing, one target at a time (.ci/run counts them)
+CI_STEPS := model-test cases-check function-bank function-top ci-bank-place early
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: passed"; \
+		else failed=$$((failed + 1)); echo "ci step $$step: FAILED"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk
