@@ -89,6 +89,18 @@ def follow_chain(block, port, scan_flops):
         net = found.findITerm("QN").getNet()
 
 
+def wire_layers(wire):
+    found = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    step = decoder.next()
+    while step != odb.dbWireDecoder.END_DECODE:
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            found.add(decoder.getLayer().getName())
+        step = decoder.next()
+    return found
+
+
 def main():
     database = sys.argv[1] if len(sys.argv) > 1 else DATABASE
     settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else CONFIG)
@@ -185,19 +197,21 @@ def main():
     layers = {pin_layer(bterm) for bterm in block.getBTerms() if bterm.getSigType() == "SIGNAL"}
     report("pin layers", layers <= PIN_LAYERS, " ".join(sorted(layers)))
 
-    # routing layers
+    # routing layers: pins, global-route guides and routed wires
     top = settings.get("MAX_ROUTING_LAYER")
-    used = set()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is not None:
-            for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-                used.add(shape.getTechLayer().getName())
-    highest = max((LAYER_ORDER.index(layer) for layer in used | layers if layer in LAYER_ORDER), default=0)
-    report("routing layers", top == TOP_LAYER and highest <= LAYER_ORDER.index(TOP_LAYER),
-           f"MAX_ROUTING_LAYER {top}, highest signal layer in use {LAYER_ORDER[highest]}")
+    used = set(layers)
+    try:
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            used |= {guide.getLayer().getName() for guide in net.getGuides()}
+            if net.getWire() is not None:
+                used |= wire_layers(net.getWire())
+        highest = max(LAYER_ORDER.index(layer) for layer in used if layer in LAYER_ORDER)
+        report("routing layers", top == TOP_LAYER and highest <= LAYER_ORDER.index(TOP_LAYER),
+               f"MAX_ROUTING_LAYER {top}, highest signal layer in use {LAYER_ORDER[highest]}")
+    except Exception as error:
+        report("routing layers", False, f"could not read the signal layers: {error}")
 
     # scan
     share = len(scan_flops) / len(flops) if flops else 0.0

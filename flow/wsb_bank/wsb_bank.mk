@@ -45,9 +45,12 @@ BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call
 BANK_KEY_grt := $(call bank_key,/dev/null,$(BANK_KEY_cts) $(call bank_settings,end))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
-BANK_STAGES := synth floorplan place cts grt views
+# A rerun stage clears its own stamp and the later ones, and the views' if they
+# come from one of those stages.
+BANK_STAGES := synth floorplan place cts grt
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
-bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*)
+bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*) \
+	$(if $(filter $(BANK_VIEW_STAGE),$(wordlist $(1),99,$(BANK_STAGES))),$(BANK_STAMPS)/views.*)
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-views bank-report \
