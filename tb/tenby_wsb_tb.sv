@@ -33,13 +33,18 @@ module tenby_wsb_tb;
   localparam real CORE_DRIVE_NS = 0.2;
   localparam real AHB_DRIVE_NS = 0.5;
 
-  // CTRL takes effect in the core within 8 fabric cycles of the write, and the readies are
-  // registered, so ENABLE = 0 stops transfers only after this many core cycles.
-  localparam int ENABLE_LAG = 30;
+  // CTRL takes effect in the core within 8 fabric cycles (27.2 core cycles) of the write, and
+  // the readies are registered, so ENABLE = 0 stops transfers only after this many core cycles.
+  localparam int ENABLE_LAG = 34;
 
   // With work in hand, some row or transfer must happen within this many cycles, even with
   // credits returned 20 to 40 cycles late. A stalled cluster then fails fast.
   localparam int PROGRESS_LIMIT = 2000;
+
+  // A register copy may be up to 12 fabric cycles (41 core cycles) old. A tile with 16 or more
+  // rows still to come holds its slot, so the core has been busy if that held this long.
+  localparam int BUSY_ROWS = 16;
+  localparam int BUSY_LAG = 60;
 
   // STATUS.CORE_RESET reads 1 from 4 fabric cycles after core_rst_n falls.
   localparam int STATUS_RESET_LAG = 15;
@@ -223,7 +228,11 @@ module tenby_wsb_tb;
   logic [63:0] inject_desc;
   logic [255:0] inject_beat;
   logic [7:0] inject_tag;
+  logic [2:0] inject_kind;
   bit injected_accepted;
+  logic [7:0] injected_tags [8];
+  logic [2:0] injected_kinds [8];
+  int injected_count;
 
   // tiles
   bit tile_accepted [TILE_CAPACITY];
@@ -245,6 +254,7 @@ module tenby_wsb_tb;
   longint child_last_row_cycle [CHILDREN];
   longint child_max_gap [CHILDREN];
   bit row_seen_now;
+  longint busy_since;
   longint last_activity_cycle;
 
   // core reset tracking
@@ -257,6 +267,9 @@ module tenby_wsb_tb;
   longint tile_ready_rise_cycle;
   longint ready_rise_cycle;
   int restart_tile;
+  int epoch_start [8];
+  int epoch_pointer [8];
+  int epochs;
 
   // counters since the last core reset
   int model_accepted;
@@ -397,7 +410,9 @@ module tenby_wsb_tb;
     inject_desc = '0;
     inject_beat = '0;
     inject_tag = '0;
+    inject_kind = '0;
     injected_accepted = 1'b0;
+    injected_count = 0;
 
     for (int tile = 0; tile < TILE_CAPACITY; tile++) begin
       tile_accepted[tile] = 1'b0;
@@ -423,6 +438,7 @@ module tenby_wsb_tb;
       child_resumed[child] = 1'b0;
     end
     row_seen_now = 1'b0;
+    busy_since = -1;
     last_activity_cycle = 0;
 
     reset_phase = 0;
@@ -434,6 +450,7 @@ module tenby_wsb_tb;
     tile_ready_rise_cycle = -1;
     ready_rise_cycle = -1;
     restart_tile = 0;
+    epochs = 0;
 
     model_accepted = 0;
     model_done = 0;
@@ -513,6 +530,11 @@ module tenby_wsb_tb;
     if (desc_offer_injected) begin
       inject_desc_pending = 1'b0;
       injected_accepted = 1'b1;
+      if (injected_count < 8) begin
+        injected_tags[injected_count] = inject_tag;
+        injected_kinds[injected_count] = inject_kind;
+        injected_count++;
+      end
       model_accepted++;
       model_errors++;
       return;
@@ -532,7 +554,7 @@ module tenby_wsb_tb;
       report_error("a tile beat was accepted while the core was in reset or CTRL.ENABLE was 0");
     end
     if (beat_offer_injected) begin
-      if (!injected_accepted) begin
+      if (!injected_accepted || inject_desc_pending) begin
         report_error("the beat of the injected tile was taken before its descriptor");
       end
       inject_beat_pending = 1'b0;
@@ -572,6 +594,11 @@ module tenby_wsb_tb;
     beat_tile = restart;
     beat_pos = 0;
     restart_tile = restart;
+    if (epochs < 8) begin
+      epoch_start[epochs] = restart;
+      epoch_pointer[epochs] = 0;
+      epochs++;
+    end
     inject_desc_pending = 1'b0;
     inject_beat_pending = 1'b0;
 
@@ -592,6 +619,15 @@ module tenby_wsb_tb;
     for (int index = 0; index < 3; index++) begin
       last_counter_read[index] = '0;
     end
+  endfunction
+
+  function automatic bit long_tile_open();
+    for (int tile = 0; tile < tile_count; tile++) begin
+      if (tile_accepted[tile] && !tile_abandoned[tile] && row_count(tile) - tile_rows_seen[tile] >= BUSY_ROWS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void row_mismatch(int child, int tile, int index, logic [159:0] seen, logic [159:0] expected);
@@ -743,6 +779,15 @@ module tenby_wsb_tb;
       window_rows += rows_now;
     end
 
+    // certainly busy
+    if (reset_phase == 0 && long_tile_open()) begin
+      if (busy_since < 0) begin
+        busy_since = core_cycle;
+      end
+    end else begin
+      busy_since = -1;
+    end
+
     // workload window opens once every child has resumed after the credits are released
     if (credit_release_cycle >= 0 && window_start_cycle < 0) begin
       all_resumed = 1'b1;
@@ -832,8 +877,10 @@ module tenby_wsb_tb;
 
   // An error record must name an error tile that the core has taken.
   function automatic bit record_known(logic [2:0] kind, logic [7:0] tag);
-    if (injected_accepted && kind == 3'd1 && tag == inject_tag) begin
-      return 1'b1;
+    for (int index = 0; index < injected_count; index++) begin
+      if (kind == injected_kinds[index] && tag == injected_tags[index]) begin
+        return 1'b1;
+      end
     end
     for (int tile = 0; tile < tile_count; tile++) begin
       if (tile_accepted[tile] && error_kind(tile) == int'(kind) && tile_tag(tile) == tag) begin
@@ -879,6 +926,9 @@ module tenby_wsb_tb;
         end
         if (core_running_settled() && data[0]) begin
           report_error($sformatf("STATUS read %h with the core out of reset", data));
+        end
+        if (busy_since >= 0 && core_cycle > busy_since + BUSY_LAG && data[1]) begin
+          report_error($sformatf("STATUS read %h while tiles have been in flight for %0d cycles", data, core_cycle - busy_since));
         end
       end
       wsb_pkg::REG_ERROR_INFO: begin
@@ -1177,7 +1227,47 @@ module tenby_wsb_tb;
     return 1'b1;
   endfunction
 
+  // After a core reset the pointer is at child 0 and no child holds a segment. A child that has
+  // not yet been given a tile holds none, so while the first allowed child at or after the
+  // pointer is such a child, the dispatcher must choose it whatever the timing. Illegal
+  // descriptors are never dispatched and leave the pointer alone. Short tiles of the bench's own
+  // sent at the start of an epoch with every child allowed took children 0 upwards.
+  function automatic void check_dispatch_order(string what);
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      bit used [CHILDREN];
+      int pointer = epoch_pointer[epoch];
+      int end_tile = (epoch + 1 < epochs) ? epoch_start[epoch + 1] : tile_count;
+      for (int child = 0; child < CHILDREN; child++) begin
+        used[child] = child < pointer;
+      end
+      for (int tile = epoch_start[epoch]; tile < end_tile; tile++) begin
+        int chosen = -1;
+        if (!tile_accepted[tile] || tile_abandoned[tile]) begin
+          break;
+        end
+        if (error_kind(tile) == 1) begin
+          continue;
+        end
+        for (int step = 0; step < CHILDREN; step++) begin
+          if (child_mask(tile)[(pointer + step) % CHILDREN]) begin
+            chosen = (pointer + step) % CHILDREN;
+            break;
+          end
+        end
+        if (chosen < 0 || used[chosen]) begin
+          break;
+        end
+        if (tile_started[tile] && tile_child[tile] != chosen) begin
+          report_error($sformatf("%s: tile %0d went to child %0d, the dispatch rule gives child %0d", what, tile, tile_child[tile], chosen));
+        end
+        used[chosen] = 1'b1;
+        pointer = (chosen + 1) % CHILDREN;
+      end
+    end
+  endfunction
+
   task automatic final_checks(input string what);
+    check_dispatch_order(what);
     if (!all_tiles_done()) begin
       report_error($sformatf("%s: some tiles never completed", what));
       list_open_tiles();
@@ -1246,6 +1336,22 @@ module tenby_wsb_tb;
     if (beat_accept_cycle[restart_tile] != tile_ready_rise_cycle) begin
       report_error($sformatf("%s: first beat of tile %0d taken at cycle %0d, gbuf_tile_ready rose at %0d",
                              what, restart_tile, beat_accept_cycle[restart_tile], tile_ready_rise_cycle));
+    end
+  endtask
+
+  // Sends a one-row tile of the bench's own, with a descriptor of 2 beats and one beat on the
+  // stream. With no child allowed it is an illegal descriptor (kind 1), else a short tile (kind 2).
+  task automatic inject_tile(input logic [7:0] tag, input logic [15:0] mask, input bit dispatched);
+    inject_tag = tag;
+    inject_kind = (mask == 16'h0000) ? 3'd1 : 3'd2;
+    inject_desc = {11'd0, tag, mask, 10'd0, 8'd2, 9'd1, 1'b0, 1'b0};
+    inject_beat = '0;
+    injected_accepted = 1'b0;
+    inject_desc_pending = 1'b1;
+    inject_beat_pending = 1'b1;
+    wait_rows_done(0, 2000, 1'b0);
+    if (dispatched && epochs > 0) begin
+      epoch_pointer[epochs - 1]++;
     end
   endtask
 
@@ -1474,6 +1580,7 @@ module tenby_wsb_tb;
         end
       end
     end
+    check_dispatch_order("partial end");
     $display("partial: %0d tiles held by the stalled children", stuck);
     if (stuck > 4 * (CHILDREN / 2) || started_stuck != CHILDREN / 2) begin
       report_error($sformatf("partial: %0d tiles open, %0d of them started; the stalled children hold at most 4 each and one started",
@@ -1489,7 +1596,14 @@ module tenby_wsb_tb;
     open_streams(tile_count);
     reset_cluster(32);
     wait_cluster_ready(2000);
+    // Hold every credit until the stream blocks, so that slots and granules run out, then
+    // return credits at random.
     if (random_credits) begin
+      set_credit_mode(CREDIT_HOLD);
+      while (!stream_done(tile_count) && core_cycle - last_activity_cycle < 300) begin
+        @(posedge core_clk);
+      end
+      $display("random: stream blocked at descriptor %0d with every credit held", desc_next);
       fork
         begin
           while (!stream_done(tile_count) || rows_outstanding()) begin
@@ -1557,14 +1671,22 @@ module tenby_wsb_tb;
   endtask
 
   task automatic run_errors();
-    logic [31:0] data;
-    int owner;
     int seen;
     logic [31:0] record;
 
     reset_cluster(32);
     wait_cluster_ready(2000);
-    owner = -1;
+
+    // Four short tiles of the bench's own move the dispatcher's pointer, so that the case's
+    // content errors also reach the last partition. The record must keep the first of them.
+    for (int index = 0; index < 4; index++) begin
+      inject_tile(8'hE0 + 8'(index), 16'hFFFF, 1'b1);
+    end
+    wait_idle("short tiles of the bench");
+    expect_eventually(wsb_pkg::REG_ERROR_INFO, {1'b1, 15'd0, 8'hE0, 5'd0, 3'd2}, 8, "short tiles of the bench");
+    expect_eventually(wsb_pkg::REG_ERROR_COUNT, 32'd4, 8, "short tiles of the bench");
+    ahb_write(wsb_pkg::REG_ERROR_INFO, 32'h8000_0000);
+    expect_read(wsb_pkg::REG_ERROR_INFO, 32'd0, "ERROR_INFO after the clear");
     seen = 0;
 
     for (int tile = 0; tile < tile_count; tile++) begin
@@ -1576,13 +1698,10 @@ module tenby_wsb_tb;
         continue;
       end
 
-      // the record keeps the first error until it is cleared
+      // each error is recorded after the clear of the one before
       seen++;
       $display("errors: tile %0d, kind %0d, tag %h", tile, error_kind(tile), tile_tag(tile));
-      if (owner < 0) begin
-        owner = tile;
-      end
-      record = {1'b1, 15'd0, tile_tag(owner), 5'd0, 3'(error_kind(owner))};
+      record = {1'b1, 15'd0, tile_tag(tile), 5'd0, 3'(error_kind(tile))};
       expect_eventually(wsb_pkg::REG_ERROR_INFO, record, 8, $sformatf("errors tile %0d kind %0d", tile, error_kind(tile)));
       expect_eventually(wsb_pkg::REG_ERROR_COUNT, model_errors, 8, $sformatf("errors tile %0d", tile));
       expect_read(wsb_pkg::REG_STATUS, 32'h6, $sformatf("errors tile %0d", tile));
@@ -1600,19 +1719,16 @@ module tenby_wsb_tb;
         end
       end
 
-      // clear every second record, writes without bit 31 first
-      if (seen % 2 == 0) begin
-        ahb_write(wsb_pkg::REG_ERROR_INFO, 32'h7FFF_FFFF);
-        expect_read(wsb_pkg::REG_ERROR_INFO, record, "ERROR_INFO after a write without bit 31");
-        ahb_write(wsb_pkg::REG_ERROR_INFO, 32'h8000_0000);
-        expect_read(wsb_pkg::REG_ERROR_INFO, 32'd0, "ERROR_INFO after the clear");
-        expect_read(wsb_pkg::REG_STATUS, 32'h2, "STATUS after the clear");
-        expect_read(wsb_pkg::REG_ERROR_COUNT, model_errors, "ERROR_COUNT after the clear");
-        repeat (3) @(posedge ahb_hclk);
-        if (ahb_irq) begin
-          report_error("errors: ahb_irq still high after the record was cleared");
-        end
-        owner = -1;
+      // clear, with a write without bit 31 first
+      ahb_write(wsb_pkg::REG_ERROR_INFO, 32'h7FFF_FFFF);
+      expect_read(wsb_pkg::REG_ERROR_INFO, record, "ERROR_INFO after a write without bit 31");
+      ahb_write(wsb_pkg::REG_ERROR_INFO, 32'h8000_0000);
+      expect_read(wsb_pkg::REG_ERROR_INFO, 32'd0, "ERROR_INFO after the clear");
+      expect_read(wsb_pkg::REG_STATUS, 32'h2, "STATUS after the clear");
+      expect_read(wsb_pkg::REG_ERROR_COUNT, model_errors, "ERROR_COUNT after the clear");
+      repeat (3) @(posedge ahb_hclk);
+      if (ahb_irq) begin
+        report_error("errors: ahb_irq still high after the record was cleared");
       end
     end
     if (seen < 2) begin
@@ -1772,12 +1888,11 @@ module tenby_wsb_tb;
       report_error("fabric_reset end: some tiles never completed");
       list_open_tiles();
     end
+    check_dispatch_order("fabric_reset end");
     check_counters_after_fabric_reset("fabric_reset end");
   endtask
 
   task automatic run_ahb();
-    logic [31:0] data;
-
     // register access while the core is held in reset
     open_streams(0);
     fork
@@ -1804,12 +1919,7 @@ module tenby_wsb_tb;
     expect_eventually(wsb_pkg::REG_STATUS, 32'h2, 8, "after the core reset");
 
     // W1C on an error of the bench's own: a descriptor with no child allowed
-    inject_tag = 8'h5A;
-    inject_desc = {11'd0, inject_tag, 16'd0, 10'd0, 8'd1, 9'd1, 1'b0, 1'b0};
-    inject_beat = '0;
-    inject_desc_pending = 1'b1;
-    inject_beat_pending = 1'b1;
-    wait_rows_done(0, 2000, 1'b0);
+    inject_tile(8'h5A, 16'h0000, 1'b0);
     wait_idle("injected descriptor");
     expect_eventually(wsb_pkg::REG_ERROR_INFO, {1'b1, 15'd0, inject_tag, 5'd0, 3'd1}, 8, "injected descriptor");
     repeat (3) @(posedge ahb_hclk);
