@@ -1,0 +1,106 @@
+Runs
+====
+
+Every run that decided something, in order. Times are at the slow corner (SS, 0.63 V, 100 C) with
+5% derates, 35 ps setup and 10 ps hold uncertainty, scan flops and clock gates in, parasitics
+estimated from placement or global route as the stage gives. Area is standard cells over the core
+with the macros. Overflow and DRC are given only where the stage reaches global or detailed
+routing. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 10 9 9 8 8 6 14
+
+   * - Run
+     - Level
+     - RTL and change
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `B1 <bank_scan_enable.rst>`_
+     - wsb_bank
+     - LANES 16, first full RTL
+     - place
+     - -61.4
+     - -6599
+     - +10.0
+     - n/a
+     - n/a
+     - 52.8% of 255.7 x 67.5 um
+   * - `B2 <bank_lanes.rst>`_
+     - wsb_bank
+     - LANES 8, scan_en held in func
+     - place
+     - -17.3
+     - -391
+     - +5.7
+     - n/a
+     - n/a
+     - 52.9% of 261.4 x 65.3 um
+   * - `B3 <bank_global_route.rst>`_
+     - wsb_bank
+     - LANES 8, chains grouped by clock branch
+     - global route
+     - -25.6
+     - -640
+     - met
+     - 0
+     - n/a
+     - 55.9% after the tree
+   * - `B4 <bank_global_route.rst>`_
+     - wsb_bank
+     - child with exact rows-ahead count
+     - global route (stopped)
+     - n/a
+     - n/a
+     - met
+     - 212
+     - n/a
+     - 55.8% after the tree
+   * - `B5 <bank_lanes.rst>`_
+     - wsb_bank
+     - as B4, smaller child
+     - place
+     - -0.5
+     - -0.5
+     - +9.5
+     - n/a
+     - n/a
+     - 52.8% of 249.7 x 63.2 um
+   * - `T1 <top_place.rst>`_
+     - tenby_wsb
+     - stand-in partition outline
+     - place
+     - -132.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 210 x 52 um partitions
+   * - `T2 <top_place.rst>`_
+     - tenby_wsb
+     - partition views of run B2's outline
+     - place
+     - +31.5
+     - 0
+     - +10.5
+     - n/a
+     - n/a
+     - 1143.9 x 167.4 um
+   * - `T3 <top_clock_tree.rst>`_
+     - tenby_wsb
+     - stock clock tree
+     - clock tree (failed)
+     - n/a
+     - n/a
+     - -229
+     - n/a
+     - n/a
+     - n/a
+
+Nothing has reached detailed routing yet, so no DRC count exists. The partition's clock tree
+figures (B3, B4) come from the tree stage's own report with placement parasitics.

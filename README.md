@@ -1,0 +1,62 @@
+# tenby-wsb
+
+tenby-wsb is the compressed-weight staging cluster of an inference accelerator, on ASAP7 at
+850 MHz. It takes weight tiles compressed as a bitmap or as zero-run-length pairs from the global
+buffer over a 256-bit stream, stores each tile in one of eight partitions (`wsb_bank`, four
+256 x 64 SRAMs each, hardened once and placed eight times), and expands it into 16-byte rows that
+sixteen child decompressors write into the register files of their PE rows. The top
+(`tenby_wsb`) holds the descriptor queue, the dispatcher, the four-stage distribution spine and a
+32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
+`doc/plan.rst` and `doc/interface.rst`).
+
+![Placed top: two rows of four partitions facing the spine band (run T2)](runs/img/tenby_wsb_place.png)
+
+## Targets and results
+
+Figures come from the runs named in the table (records in `runs/`) on commit e665137 unless a row
+says otherwise. Nothing has been routed yet, so no level is signed off.
+
+| Target (the specification's) | Measured | Source | Status |
+|---|---|---|---|
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition WNS -0.5 ps placed; top +31.5 ps placed | runs B5, T2 | placement only |
+| Fabric clock 4.0 ns, asynchronous | top met at placement | run T2 | placement only |
+| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops, chains stitched | `make bank-check`, run T2 | shift timing and shift simulation not run |
+| Hold 10 ps, also at FF | partition met after its clock tree | run B4 | no routed figure |
+| Port budgets (530, 470, 2000 ps) | early sign-off `sdc` and `constrained` pass at both levels | `make early` | placement only |
+| SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.2% | runs B5, B4, T2 | not final |
+| Partition about 4:1 at 53% | 249.7 x 63.2 um (3.95:1), 52.8% | run B5, `make bank-check` | met at placement |
+| Partition signal layers M1 to M6 | set in the flow; pins on M5 | `make bank-check` | not routed |
+| Top channels at most 12 um, signals to M7, M8 and M9 power | 8.64 um channels | run T2 | not routed |
+| Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL |
+| At most 8 cycles from store read to row | assertion in the child silent in every bench run | bench, all runs | met on RTL |
+| Idle power at most 15% of full load | not measured | | open |
+| Partial-load power at most 70% of full load | not measured | | open |
+| Static IR drop 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | not measured | | open |
+| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,006 synthesized | `bank-synth`, `top-synth` | partition about twice the estimate, see `doc/plan.rst` |
+
+## What is closed and what is open
+
+Closed: the specification and review table, the reference model and its cases, the RTL of both
+levels at full size, the self-checking testbench (eleven runs, all passing), constraints by mode and
+level, and both levels placed at 850 MHz within 5% of the period at SS.
+
+Open: the partition's global route (it overflowed at the SRAM pin channels after the last RTL
+change, run B4), the top's clock tree (run T3), routing, GDS and every routed sign-off check, power
+and drop figures, coverage in CI and RTL freeze. Misses that the sign-off command reports stand in
+`signoff/pending` with their figures.
+
+## Tools
+
+The sign-off command `signoff` (installed on the machine; only its SIGNOFF PASS signs a level off)
+is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11. Nothing else is installed.
+
+## Running
+
+    make ci            # what CI runs (.ci/run): model tests, case check, bench and mutants, partition placement and checks, early checks
+    make model-test    # reference model unit tests
+    make bench         # the testbench on the RTL through the sign-off command
+    make bank-place    # partition through placement (bank-cts, bank-grt, bank-views follow)
+    make top-place     # top through placement on the partition's views
+
+`build/` holds every result and is rebuilt from the committed files.
