@@ -40,7 +40,7 @@ early: bank-place bank-views top-synth
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --early build/tenby_wsb/synth.v --out $(CHECKS)/tenby_wsb.early
 
 # what CI runs on every landing, one target at a time (.ci/run counts them)
-CI_STEPS := model-test cases-check function-bank function-top ci-bank-place early
+CI_STEPS := model-test cases-check xcheck function-bank function-top ci-bank-place vt-check early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -50,3 +50,4 @@ ci:
 
 include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk
+include scripts/checks.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the ASAP7 cell and fakeram models for Icarus in every Vt flavour."""
+"""Write the ASAP7 cell and fakeram models in every Vt flavour, for Icarus or Verilator."""
 
 import os
 import re
@@ -13,9 +13,9 @@ FLAVOURS = ["R", "L", "SL"]
 SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b", re.M | re.S)
 DELAYED = re.compile(r"^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", re.M)
 
-# The kit ships RVT models only, and every flop and clock gate has zero delay. A
-# flop behind a clock gate would then race the ungated flops that feed it, so
-# flop and latch outputs get 10 ps.
+# Every flop and clock gate of the kit has zero delay. A flop behind a clock gate
+# would then race the ungated flops that feed it, so flop and latch outputs get
+# 10 ps in Icarus.
 OUTPUT_DELAY = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 
 
@@ -32,9 +32,37 @@ def drop_timing(text):
     return DELAYED.sub(tie, text)
 
 
+# Verilator reads no UDP tables, so the kit's three UDPs that the cells in use
+# need are written again as modules.
+UDP_MODULES = """
+module altos_dff (output reg q, input v, input clk, input d, input xcr);
+  always @(posedge clk) q <= d;
+endmodule
+
+module altos_dff_err (output q, input clk, input d);
+  assign q = 1'b0;
+endmodule
+
+module altos_latch (output reg q, input v, input clk, input d);
+  always_latch if (clk) q = d;
+endmodule
+"""
+
+
+def for_verilator(text):
+    text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
+    kept = []
+    for module in re.findall(r"^module\b.*?^endmodule\b", text, flags=re.M | re.S):
+        if set(re.findall(r"\b(altos_\w+)\s*\(", module)) <= {"altos_dff", "altos_dff_err", "altos_latch"}:
+            kept.append(re.sub(r"^(\s*)(altos_\w+)\s*\(", r"\1\2 u_\2 (", module, flags=re.M))
+    return "\n\n".join(kept)
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: cell_models.py OUTPUT.v")
+    verilator = "--verilator" in sys.argv
+    arguments = [argument for argument in sys.argv[1:] if argument != "--verilator"]
+    if len(arguments) != 1:
+        sys.exit("usage: cell_models.py [--verilator] OUTPUT.v")
 
     files = [next((PLATFORM / "stdcell").glob(f"asap7sc7p5t_{name}_RVT_*.v"), None) for name in SOURCES]
     files += [PLATFORM / "stdcell/empty.v", PLATFORM / "fakeram_256x64.v"]
@@ -43,7 +71,10 @@ def main():
         sys.exit(f"cannot run: models missing under {PLATFORM}: {missing}")
 
     cells = drop_timing("\n".join(path.read_text() for path in files[:-1]))
-    cells = OUTPUT_DELAY.sub(r"\1buf #(0.01) (\2, \3);", cells)
+    if verilator:
+        cells = for_verilator(cells)
+    else:
+        cells = OUTPUT_DELAY.sub(r"\1buf #(0.01) (\2, \3);", cells)
 
     # The kit's fakeram ORs a write into the old word; a write replaces it here.
     ram = drop_timing(files[-1].read_text())
@@ -51,10 +82,13 @@ def main():
     if writes != 1:
         sys.exit("cannot run: fakeram_256x64 write statement not found")
 
-    # other flavours by name only; the UDPs are guarded against a second definition
+    # The kit ships RVT models only, so the other flavours are copies by name. The
+    # UDPs are guarded against a second definition.
     models = [re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", cells) for flavour in FLAVOURS]
-    Path(sys.argv[1]).write_text("\n".join(models + ["`timescale 1ns/1ps", ram]))
-    print(f"models: ASAP7 cells in {len(FLAVOURS)} flavours and fakeram_256x64 -> {sys.argv[1]}")
+    if verilator:
+        models.append(UDP_MODULES)
+    Path(arguments[0]).write_text("\n".join(models + ["`timescale 1ns/1ps", ram]))
+    print(f"models: ASAP7 cells in {len(FLAVOURS)} flavours and fakeram_256x64 -> {arguments[0]}")
 
 
 if __name__ == "__main__":

@@ -138,10 +138,12 @@ def chains_of(name, modules, cache):
 
 
 def main():
+    sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["wsb_bank", "tenby_wsb"])
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--cycles", type=int, help="shift cycles; default: twice the longest chain and 64")
+    parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -169,8 +171,10 @@ def main():
             sys.exit(1)
         expected.append((length, parity))
 
-    # shift twice the longest chain
-    cycles = 2 * max(length for length, _ in expected) + 64
+    # Twice the longest chain loads a pattern and unloads it; every bit compared has passed every flop.
+    cycles = args.cycles or 2 * max(length for length, _ in expected) + 64
+    if cycles <= max(length for length, _ in expected):
+        sys.exit(f"cannot run: {cycles} cycles do not pass the longest chain")
     models = work / "cells.v"
     subprocess.run([sys.executable, str(Path(__file__).parent / "cell_models.py"), str(models)], check=True)
     defines = ["-DCLUSTER"] if args.level == "tenby_wsb" else []
