@@ -298,6 +298,12 @@ module tenby_wsb_tb;
   // partial-load window
   bit partial_window_open;
 
+  // tiles of the bench's own, placed after the case's tiles
+  logic [127:0] made_rows [256];
+  logic [7:0] made_bytes [8192];
+  int made_beat;
+  int made_row;
+
   // AHB transfer list
   logic xfer_select [XFER_CAPACITY];
   logic xfer_write [XFER_CAPACITY];
@@ -1408,6 +1414,92 @@ module tenby_wsb_tb;
     end
   endtask
 
+  function automatic void make_start();
+    made_beat = 0;
+    made_row = 0;
+    for (int tile = 0; tile < tile_count; tile++) begin
+      if (first_beat(tile) + stream_beats(tile) > made_beat) begin
+        made_beat = first_beat(tile) + stream_beats(tile);
+      end
+      if (first_row(tile) + row_count(tile) > made_row) begin
+        made_row = first_row(tile) + row_count(tile);
+      end
+    end
+  endfunction
+
+  function automatic int encode_bitmap(int rows);
+    int count = 0;
+    for (int row = 0; row < rows; row++) begin
+      logic [15:0] mask;
+      for (int lane = 0; lane < 16; lane++) begin
+        mask[lane] = made_rows[row][8*lane +: 8] != 8'd0;
+      end
+      made_bytes[count++] = mask[7:0];
+      made_bytes[count++] = mask[15:8];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (mask[lane]) begin
+          made_bytes[count++] = made_rows[row][8*lane +: 8];
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // A zero run longer than 255 takes pairs of (255, 0x00), and trailing zeros end on a 0x00 value.
+  function automatic int encode_run_length(int rows);
+    int count = 0;
+    int zeros = 0;
+    for (int position = 0; position < 16 * rows; position++) begin
+      logic [7:0] value = made_rows[position / 16][8 * (position % 16) +: 8];
+      if (value == 8'd0) begin
+        zeros++;
+        continue;
+      end
+      while (zeros > 255) begin
+        made_bytes[count++] = 8'd255;
+        made_bytes[count++] = 8'd0;
+        zeros -= 256;
+      end
+      made_bytes[count++] = 8'(zeros);
+      made_bytes[count++] = value;
+      zeros = 0;
+    end
+    while (zeros > 0) begin
+      int run = (zeros > 256) ? 256 : zeros;
+      made_bytes[count++] = 8'(run - 1);
+      made_bytes[count++] = 8'd0;
+      zeros -= run;
+    end
+    return count;
+  endfunction
+
+  // Appends a legal tile built from made_rows, with random padding after the last record.
+  function automatic int append_tile(bit run_length, bit fp8, int rows, int first_address, logic [15:0] mask, logic [7:0] tag);
+    int tile = tile_count;
+    int count = run_length ? encode_run_length(rows) : encode_bitmap(rows);
+    int beats = (count + 31) / 32;
+    if (beats > 128 || tile >= TILE_CAPACITY || made_beat + beats > BEAT_CAPACITY || made_row + rows > ROW_CAPACITY) begin
+      report_error($sformatf("a tile of the bench's own does not fit: %0d bytes, tile %0d", count, tile));
+      return 0;
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      for (int index = 0; index < 32; index++) begin
+        case_beats[made_beat + beat][8*index +: 8] = (32 * beat + index < count) ? made_bytes[32 * beat + index] : 8'($urandom);
+      end
+    end
+    case_desc[tile] = {11'd0, tag, mask, 10'(first_address), 8'(beats), 9'(rows), fp8, run_length};
+    case_tile[tile] = {16'(made_beat), 16'(beats)};
+    case_expect[tile] = {16'(made_row), 16'(rows)};
+    case_error[tile] = 8'd0;
+    for (int row = 0; row < rows; row++) begin
+      case_rows[made_row + row] = {20'd0, fp8, row == rows - 1, 10'(first_address + row), made_rows[row]};
+    end
+    made_beat += beats;
+    made_row += rows;
+    tile_count++;
+    return beats;
+  endfunction
+
   task automatic reset_cluster(input int core_reset_cycles);
     repeat (3) @(posedge ahb_hclk);
     ahb_cycle();
@@ -1645,6 +1737,87 @@ module tenby_wsb_tb;
     end
   endtask
 
+  task automatic wait_credits_back();
+    longint start = core_cycle;
+    bit back = 1'b0;
+    while (!back) begin
+      @(posedge core_clk);
+      back = 1'b1;
+      for (int child = 0; child < CHILDREN; child++) begin
+        back &= credit_held[child] == 8;
+      end
+      if (core_cycle - start > 200) begin
+        report_error("some PE credits never came back");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Run-length rows of random density that fill all 128 beats. Lane 15 of every row is nonzero,
+  // so a row takes two bytes for each nonzero byte and at most 32 bytes.
+  function automatic int fill_run_length_rows();
+    int rows = 0;
+    int count = 0;
+    while (count <= 4064 && rows < 256) begin
+      int nonzero = 1;
+      int density = $urandom_range(4, 15);
+      made_rows[rows] = '0;
+      made_rows[rows][127:120] = 8'($urandom_range(1, 255));
+      for (int lane = 0; lane < 15 && rows >= 8; lane++) begin
+        if ($urandom_range(0, 14) < density) begin
+          made_rows[rows][8*lane +: 8] = 8'($urandom_range(1, 255));
+          nonzero++;
+        end
+      end
+      count += 2 * nonzero;
+      rows++;
+    end
+    return rows;
+  endfunction
+
+  // Every child takes a tile of 128 beats and keeps its credits, so that all 64 granules of
+  // every partition are in use before anything drains. The first 8 rows hold one nonzero byte
+  // at most, so the rows written on the credits in hand leave each first granule unreleased.
+  task automatic fill_stores();
+    bit stored;
+    wait_credits_back();
+    set_credit_mode(CREDIT_HOLD);
+    for (int child = 0; child < CHILDREN; child++) begin
+      int beats;
+      if (child % 2 == 0) begin
+        for (int row = 0; row < 233; row++) begin
+          made_rows[row] = '0;
+          for (int lane = 0; lane < 16 && row >= 8; lane++) begin
+            made_rows[row][8*lane +: 8] = 8'($urandom_range(1, 255));
+          end
+        end
+        beats = append_tile(1'b0, 1'b0, 233, 64 * child, 16'(1) << child, 8'hC0 + 8'(child));
+      end else begin
+        beats = append_tile(1'b1, 1'b1, fill_run_length_rows(), 64 * child, 16'(1) << child, 8'hC0 + 8'(child));
+      end
+      if (beats != 128) begin
+        report_error($sformatf("the tile that fills child %0d has %0d beats, not 128", child, beats));
+      end
+    end
+    open_streams(tile_count);
+
+    stored = 1'b0;
+    while (!stored) begin
+      @(posedge core_clk);
+      stored = stream_done(tile_count);
+      for (int child = 0; child < CHILDREN; child++) begin
+        stored &= credit_held[child] == 0;
+      end
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
+        report_error("the tiles that fill the stores were never all stored");
+        list_open_tiles();
+        finish_run();
+      end
+    end
+    set_credit_mode(CREDIT_SHORT);
+    wait_rows_done(tile_count, 20000, 1'b0);
+  endtask
+
   task automatic run_credits();
     int half = tile_count / 2;
 
@@ -1665,6 +1838,9 @@ module tenby_wsb_tb;
       wait_core_cycles(60);
     end
     set_credit_mode(CREDIT_SHORT);
+
+    // full stores
+    fill_stores();
     wait_idle("credits end");
     check_no_error("credits end");
     final_checks("credits end");
@@ -2047,6 +2223,7 @@ module tenby_wsb_tb;
       test_name = "workload";
     end
     load_case();
+    make_start();
 
     case (test_name)
       "workload": begin
