@@ -69,8 +69,10 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # core reset
 # core_rst_n is asserted asynchronously and feeds only the reset synchronizer. It gets a zero input
 # delay only to start its path, which is then bounded to one core period with no hold check,
-# since the synchronizer absorbs any arrival time.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# since the synchronizer absorbs any arrival time. The delay has no reference pin, because
+# -ignore_clock_latency still counts the reference register's latency (about 1 ns at SS once the
+# tree is built) into the port's arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

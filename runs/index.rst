@@ -91,6 +91,26 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - 1143.9 x 167.4 um
+   * - `T4 <top_clock_tree.rst>`_
+     - tenby_wsb
+     - partition views from its clock tree (249.7 x 63.7 um), bump grid by query
+     - place
+     - +5.5
+     - 0
+     - +11.4
+     - n/a
+     - n/a
+     - 77.2% of 1061.0 x 158.8 um
+   * - `T4 <top_clock_tree.rst>`_
+     - tenby_wsb
+     - trunk with column taps and delay lines
+     - clock tree
+     - +4.7
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree

@@ -3,7 +3,23 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hold buffers
+# The platform bars every *xp* cell, the HB delay cells among them. HB1 and HB2 are freed for hold
+# repair alone, because the global buffer inputs miss hold by about 10% of the tree's 1 ns of
+# insertion (a reference pin shares no clock path with the capture), which took up to eleven
+# BUFx2 on each input. HB4 left too little setup on the same inputs at SS.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing_helper
+
+detailed_placement
+
+# A delay cell on a global buffer input also slows its path into the skid register, and
+# legalization moves the delay cells out of the crowded west band, so setup is repaired once more
+# on the legal placement with the delay cells barred again.
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+estimate_parasitics -placement
+repair_timing_helper -setup
 detailed_placement
 check_placement
 global_connect

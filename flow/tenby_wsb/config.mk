@@ -67,11 +67,21 @@ export POST_RESIZE_TCL = $(TOP_ROOT)/flow/tenby_wsb/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
 
 # clock tree
+# trunk.tcl builds the core_clk trunk and taps, and hands the tree builder the nets below them.
+# A BUFx4 of the delay line is about 23 ps at SS. Seven of them, with the leaf trees, put the
+# top's registers (about 1,020 ps at SS) inside the window of the partitions' own (pin at about
+# 665 ps, plus 336 to 550 ps inside), and the clock gates leave two stages early to make up for
+# the gate and its tree.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/trunk.tcl
+export TOP_CLOCK_DELAY_STAGES = 7
+export TOP_CLOCK_GATE_ADVANCE = 2
+export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
-# Hold is repaired 15 ps past zero, to leave room for the gap between the partition's views and
-# flat timing, and for routed parasitics.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired 10 ps past zero, for routed parasitics. Most scan links between neighbouring
+# flops on one leaf sit 10 to 15 ps above zero at FF, and a larger margin put a buffer on each
+# of them until the resizer's buffer limit stopped the run (RSZ-0060).
+export HOLD_SLACK_MARGIN = 10
 
 # reports
 export SKIP_REPORT_METRICS = 1

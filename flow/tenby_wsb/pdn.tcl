@@ -9,18 +9,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard. Every bump column
 # gets an M9 pair (VDD west, VSS east) inside the bump's 16 um pad, so each bump lands on its own
 # net's strap and each rail's bumps are 70.7 um apart.
-set die [[ord::get_db_block] getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
+# The grid takes as many columns as leave every pair inside the core, and as many rows as leave
+# every feed point (pad centre and 5 um either side) inside the die. A pair cut by the core edge
+# is dropped by pdngen without a message, and its bumps would then have no strap.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_height [ord::dbu_to_microns [$die dy]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
 set bump_pitch 50.0
-set bump_columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
-set bump_rows [expr {int(floor($die_height / $bump_pitch)) + 1}]
-set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set m9_width 6.0
 set m9_spacing 2.0
+set pair_reach [expr {$m9_width + $m9_spacing / 2}]
+set feed_reach 5.0
+set bump_columns [expr {int(floor(($core_width - 2 * $pair_reach) / $bump_pitch + 1e-6)) + 1}]
+set bump_rows [expr {int(floor(($die_height - 2 * $feed_reach) / $bump_pitch + 1e-6)) + 1}]
+set bump_x0 [expr {$core_left + ($core_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
 # pdngen counts a strap's offset from the core edge to its centre line
-set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set m9_offset [expr {$bump_x0 - ($m9_width + $m9_spacing) / 2 - $core_left}]
 
 # standard cell grid
@@ -49,6 +57,7 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells wsb_bank \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# bump sites for the feeds in pdn_check.tcl
 set ::bump_sites {}
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {

@@ -37,6 +37,41 @@ foreach {title options} $groups {
 }
 close $summary
 
+# channels and bands, measured between the placed partitions
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wsb_bank"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set channels {}
+foreach row_y [dict keys $rows] {
+  set row [lsort -real -index 0 [dict get $rows $row_y]]
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    lappend channels [ord::dbu_to_microns [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 1]}]]
+  }
+}
+lassign [lsort -integer [dict keys $rows]] south_y north_y
+set south_box [lindex [dict get $rows $south_y] 0]
+set north_box [lindex [dict get $rows $north_y] 0]
+set west_x [lindex [lsort -real -index 0 [dict get $rows $north_y]] 0 0]
+set bank_width [ord::dbu_to_microns [expr {[lindex $south_box 1] - [lindex $south_box 0]}]]
+set bank_height [ord::dbu_to_microns [expr {[lindex $south_box 3] - [lindex $south_box 2]}]]
+set report [open $::env(REPORT_DIR)/place.txt a]
+puts $report [format "Die: %.3f x %.3f um, partitions %.3f x %.3f um, views from the %s stage" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $bank_width $bank_height $::env(WSB_BANK_VIEW_STAGE)]
+puts $report [format "Channels: %d, %.3f to %.3f um" [llength $channels] \
+  [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+puts $report [format "Bands: west %.3f um, spine %.3f um, PE strips %.3f and %.3f um" \
+  [ord::dbu_to_microns [expr {$west_x - [$core xMin]}]] \
+  [ord::dbu_to_microns [expr {[lindex $north_box 2] - [lindex $south_box 3]}]] \
+  [ord::dbu_to_microns [expr {[lindex $south_box 2] - [$core yMin]}]] \
+  [ord::dbu_to_microns [expr {[$core yMax] - [lindex $north_box 3]}]]]
+close $report
+
 # pictures: the whole cluster as placement density, the west end as cells
 # Display controls act only inside the GUI's own event loop, so the pictures are taken in gui::show.
 gui::show {

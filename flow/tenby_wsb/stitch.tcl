@@ -28,10 +28,10 @@ proc clock_source {inst} {
   return ""
 }
 
-# Chain a list of flops out and back, so that it ends near where it starts: east through the
-# flops below their middle height, then west through those above it, each half in upright strips,
-# up one and down the next. A chain never ends on a synchronizer's first stage, whose output a
-# foreign clock samples.
+# Chain a list of flops out and back, so that it ends near where it starts. Flops on one clock net
+# stay together, since a link between two gated branches carries their skew as a hold miss. The
+# groups are ranked west to east by their mean x, every other one is taken on the way east and
+# the rest on the way back, and each group runs through upright strips, up one and down the next.
 proc snake_order {flops strip descending} {
   set members {}
   foreach inst $flops {
@@ -46,6 +46,40 @@ proc snake_order {flops strip descending} {
     lappend order [lindex $member 3]
   }
   return $order
+}
+
+proc chain_order {flops strip} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $net $members]
+  }
+  set outward {}
+  set back {}
+  set index 0
+  foreach group [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    if {$index % 2} {
+      set back [linsert $back 0 [lindex $group 2]]
+    } else {
+      lappend outward [lindex $group 2]
+    }
+    incr index
+  }
+  set order {}
+  foreach members $outward {
+    lappend order {*}[snake_order $members $strip 0]
+  }
+  foreach members $back {
+    lappend order {*}[snake_order $members $strip 1]
+  }
+  return [list $order [dict size $groups]]
 }
 
 # Port buffers for the top's own chains. The flow buffers every port before these chains exist,
@@ -69,21 +103,7 @@ proc port_buffer {bterm from_net to_bterm} {
 proc stitch_chain {flops in_port out_port strip_width} {
   set block [ord::get_db_block]
   set strip [expr {round($strip_width * [$block getDbUnitsPerMicron])}]
-  set heights {}
-  foreach inst $flops {
-    lappend heights [lindex [$inst getLocation] 1]
-  }
-  set middle [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
-  set lower {}
-  set upper {}
-  foreach inst $flops {
-    if {[lindex [$inst getLocation] 1] < $middle} {
-      lappend lower $inst
-    } else {
-      lappend upper $inst
-    }
-  }
-  set order [concat [snake_order $lower $strip 0] [snake_order $upper $strip 1]]
+  lassign [chain_order $flops $strip] order group_count
   if {[string match *.meta* [[lindex $order end] getName]] && [llength $order] > 1} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
@@ -113,7 +133,7 @@ proc stitch_chain {flops in_port out_port strip_width} {
   foreach net $feeding {
     scan_drop_tie $net
   }
-  puts "Scan: $in_port chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts "Scan: $in_port chain has [llength $order] flops on $group_count clock nets, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 set core_flops {}

@@ -15,6 +15,9 @@ WSB_BANK_LEF ?= $(WSB_BANK_VIEWS)/wsb_bank.lef
 WSB_BANK_LIB_SS ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.lib
 WSB_BANK_LIB_TT ?= $(WSB_BANK_VIEWS)/wsb_bank_TT.lib
 WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
+# Views written from the partition's clock tree carry its insertion delay as clock tree path
+# groups, and ideal-clock views from placement carry none.
+WSB_BANK_VIEW_STAGE := $(if $(shell grep -l max_clock_tree_path $(WSB_BANK_LIB_SS) 2>/dev/null),cts,place)
 
 # outline sizes (um), derived in the plan
 TOP_WEST_WIDTH ?= 36
@@ -26,11 +29,12 @@ TOP_PE_STRIP ?= 2.16
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless make is told here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One ORFS run at a time in the work folder, since its stages share files.
+TOP_ORFS = mkdir -p $(TOP_WORK) && flock $(TOP_WORK)/.lock env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_ROOT=$(TOP_ROOT) \
   WSB_BANK_LEF=$(WSB_BANK_LEF) WSB_BANK_LIB_SS=$(WSB_BANK_LIB_SS) WSB_BANK_LIB_TT=$(WSB_BANK_LIB_TT) \
-  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
+  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) WSB_BANK_VIEW_STAGE=$(WSB_BANK_VIEW_STAGE) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
   TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP)
 
 TOP_RTL := $(filter-out $(TOP_ROOT)/rtl/bank_% $(TOP_ROOT)/rtl/wsb_bank.sv $(TOP_ROOT)/rtl/wsb_sram_256x64.sv, \
@@ -45,11 +49,15 @@ define top_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
+# config.mk is grouped by stage in flow order, so a stage hashes it only up to the next stage's
+# group, and a clock tree setting leaves synthesis alone.
+top_settings = $(shell sed '/^# $(1)$$/,$$d' $(TOP_FLOW)/config.mk | sha256sum | cut -c1-16)
+
 .PHONY: top-synth top-floorplan top-place top-cts top-check top-clean top-force
 
 $(TOP_STAMPS)/synth.sum: top-force
-	$(call top_digest,$(TOP_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(TOP_FLOW)/config.mk \
-	  $(TOP_ROOT)/flow/lib/synth.tcl $(WSB_BANK_LIB_SS),$(TOP_DONT_USE))
+	$(call top_digest,$(TOP_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	  $(TOP_ROOT)/flow/lib/synth.tcl $(WSB_BANK_LIB_SS),$(TOP_DONT_USE) $(call top_settings,floorplan))
 
 $(TOP_WORK)/synth.v: $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -61,11 +69,11 @@ $(TOP_WORK)/synth.v: $(TOP_STAMPS)/synth.sum
 top-synth: $(TOP_WORK)/synth.v
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_WORK)/synth.v top-force
-	$(call top_digest,$(TOP_WORK)/synth.v $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.tcl \
+	$(call top_digest,$(TOP_WORK)/synth.v $(TOP_FLOW)/outline.tcl \
 	  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/spine.tcl \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_ROOT)/flow/lib/checks.tcl $(TOP_ROOT)/flow/lib/scan.tcl \
 	  $(WSB_BANK_LEF) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF), \
-	  $(TOP_WEST_WIDTH) $(TOP_SPINE_HEIGHT) $(TOP_CHANNEL) $(TOP_EDGE) $(TOP_PE_STRIP))
+	  $(TOP_WEST_WIDTH) $(TOP_SPINE_HEIGHT) $(TOP_CHANNEL) $(TOP_EDGE) $(TOP_PE_STRIP) $(call top_settings,placement))
 
 $(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef WSB_BANK_LEF=$(WSB_BANK_LEF) \
@@ -78,8 +86,8 @@ $(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 top-floorplan: $(TOP_WORK)/floorplan.odb
 
 $(TOP_STAMPS)/place.sum: $(TOP_WORK)/floorplan.odb top-force
-	$(call top_digest,$(TOP_WORK)/floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/stitch.tcl \
-	  $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/connect.tcl,)
+	$(call top_digest,$(TOP_WORK)/floorplan.odb $(TOP_FLOW)/stitch.tcl \
+	  $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/connect.tcl,$(call top_settings,clock tree))
 
 $(TOP_WORK)/placed.odb: $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
@@ -88,12 +96,13 @@ $(TOP_WORK)/placed.odb: $(TOP_STAMPS)/place.sum
 # key lines, the top's worst paths and a picture
 $(TOP_STAMPS)/place_report.sum: $(TOP_WORK)/placed.odb top-force
 	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_ROOT)/flow/lib/report.tcl $(TOP_FLOW)/report_place.tcl \
-	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,)
+	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(WSB_BANK_LIB_SS),)
 
 $(TOP_REPORTS)/place.txt: $(TOP_STAMPS)/place_report.sum
 	mkdir -p $(TOP_REPORTS)
+	export QT_QPA_PLATFORM=offscreen; \
 	for script in $(TOP_ROOT)/flow/lib/report.tcl $(TOP_FLOW)/report_place.tcl; do \
-	  QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=report_$$(basename $$script .tcl) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=report_$$(basename $$script .tcl) \
 	    REPORT_DB=$(TOP_WORK)/placed.odb REPORT_SDC=$(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
 	    REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=place || exit 1; \
 	done
@@ -101,16 +110,26 @@ $(TOP_REPORTS)/place.txt: $(TOP_STAMPS)/place_report.sum
 top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
 
 $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
-	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/clock.tcl \
-	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,)
+	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
+	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),)
 
+# The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
+	@test "$(WSB_BANK_VIEW_STAGE)" = cts || { echo "partition views in $(WSB_BANK_VIEWS) have no clock tree"; exit 1; }
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_cts \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/4_cts.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=cts
 
-top-cts: $(TOP_WORK)/cts.odb
+# arrivals by leaf, skew and slack at SS and FF, and the buffers that the tree and hold repair added
+$(TOP_STAMPS)/cts_report.sum: $(TOP_WORK)/cts.odb top-force
+	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/report_clock.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,)
+
+$(TOP_REPORTS)/cts_clock.txt: $(TOP_STAMPS)/cts_report.sum
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
+	  REPORT_DB=$(TOP_WORK)/cts.odb REPORT_DIR=$(TOP_REPORTS)
+
+top-cts: $(TOP_WORK)/cts.odb $(TOP_REPORTS)/cts_clock.txt
 
 # Stop conditions on the placed top: unmatched names and unconstrained paths in either SDC,
 # illegal or off-track partitions, loose supplies

@@ -1,0 +1,146 @@
+# core_clk trunk, taps and delay lines, ahead of the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+# columns and the middle of the spine band
+set columns [dict create]
+set band_bottom 0
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wsb_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] $inst
+  if {[$inst getOrient] eq "R0"} {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  }
+}
+set column_x [lsort -integer [dict keys $columns]]
+set bank_width [[[lindex [dict get $columns [lindex $column_x 0]] 0] getMaster] getWidth]
+set band_y [expr {($band_bottom + $band_top) / 2}]
+
+# sinks by column
+# The west band's logic joins column 0, and a sink in a channel joins the column west of it.
+set sinks [dict create]
+set banks [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set x [lindex [$inst getLocation] 0]
+  set column 0
+  foreach left [lrange $column_x 1 end] {
+    if {$x >= $left} {
+      incr column
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend banks $column $iterm
+  } else {
+    dict lappend sinks $column $iterm
+  }
+}
+
+proc clock_buffer {name master x y input_net {net_name ""}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block [expr {$net_name eq "" ? $name : $net_name}]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A run of trunk buffers along the band from x_from to x_to, one at most every 60 um
+proc clock_run {name input_net x_from x_to y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / (60.0 * $dbu))))}]
+  set net $input_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x_from + ($x_to - $x_from) * $step / $steps}]
+    set net [clock_buffer ${name}_$step BUFx16f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
+
+# trunk
+# The trunk runs from the port to the middle of the band, splits into a west and an east half,
+# and each half splits again into two column taps, so every tap is the same run of wire and
+# buffers from the middle. Each tap clocks its two partitions at once and the top's own sinks
+# through a delay line of TOP_CLOCK_DELAY_STAGES buffers, because the partitions add their own
+# insertion delay behind the pin and the spine registers must be clocked with the partition
+# registers that they talk to.
+set tap_x {}
+foreach left $column_x {
+  lappend tap_x [expr {$left + $bank_width / 2}]
+}
+set middle_x [expr {([lindex $tap_x 0] + [lindex $tap_x 3]) / 2}]
+set port_box [[$block findBTerm core_clk] getBBox]
+set middle_net [clock_run clock_trunk $clock_net [$port_box xMax] $middle_x $band_y]
+set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]]
+set half_net [list [clock_run clock_west $middle_net $middle_x [lindex $half_x 0] $band_y] \
+  [clock_run clock_east $middle_net $middle_x [lindex $half_x 1] $band_y]]
+
+set stage_step [expr {round(1.08 * $dbu)}]
+set row_height [expr {round(0.54 * $dbu)}]
+set leaf_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $tap_x $column]
+  set tap_net [clock_run clock_tap_$column [lindex $half_net [expr {$column / 2}]] \
+    [lindex $half_x [expr {$column / 2}]] $x $band_y]
+  foreach iterm [dict get $banks $column] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  # The clock gates take their leaf from the line TOP_CLOCK_GATE_ADVANCE stages early, which
+  # the gate and its own tree make up, so gated and free registers are clocked together.
+  set line_net $tap_net
+  set gate_stage [expr {$::env(TOP_CLOCK_DELAY_STAGES) - $::env(TOP_CLOCK_GATE_ADVANCE)}]
+  for {set stage 0} {$stage <= $::env(TOP_CLOCK_DELAY_STAGES)} {incr stage} {
+    if {$stage == $gate_stage} {
+      clock_buffer clock_gate_driver_$column BUFx12_ASAP7_75t_L $x [expr {$band_y - $row_height}] \
+        $line_net clock_gates_$column
+    }
+    if {$stage < $::env(TOP_CLOCK_DELAY_STAGES)} {
+      set line_net [clock_buffer clock_delay_${column}_$stage BUFx4_ASAP7_75t_L \
+        [expr {$x + ($stage + 1) * $stage_step}] $band_y $line_net]
+    }
+  }
+  clock_buffer clock_free_driver_$column BUFx12_ASAP7_75t_L $x [expr {$band_y + $row_height}] \
+    $line_net clock_free_$column
+  set gate_count 0
+  foreach iterm [dict get $sinks $column] {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect [$block findNet clock_gates_$column]
+      incr gate_count
+    } else {
+      $iterm connect [$block findNet clock_free_$column]
+    }
+  }
+  lappend leaf_nets clock_gates_$column clock_free_$column
+  puts [format "Clock: column %d tap at x %.1f um, %d partition pins, %d clock gates, %d free registers" \
+    $column [expr {double($x) / $dbu}] [llength [dict get $banks $column]] $gate_count \
+    [expr {[llength [dict get $sinks $column]] - $gate_count}]]
+}
+
+# nets for the tree builder
+# Given a list, the builder leaves the trunk alone but builds only what is listed, so every gated
+# net goes in, and ahb_hclk with its own. The flow's clock tree step reads CTS_ARGS after this
+# hook has run, which is how the list reaches it.
+set tree_nets $leaf_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm ahb_hclk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets {*}$::env(TOP_CTS_ARGS)]
