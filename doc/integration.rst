@@ -149,14 +149,11 @@ The partition's views for the top are built by ``make bank-views``. It writes
 ``build/wsb_bank/views/wsb_bank.lef`` and one Liberty model per corner,
 ``wsb_bank_SS.lib``, ``wsb_bank_TT.lib`` and ``wsb_bank_FF.lib``. Each corner is modelled in an
 OpenROAD session of its own, from the partition's functional constraints without their driving
-cell, and the LEF is written in the SS session. By default the views come from the placed
-database with an ideal clock. With ``BANK_VIEW_STAGE=cts`` they come from the clock-tree
-database with propagated clocks.
-
-Note that a model taken from the placed database gives the clock net as it stands before the
-tree is built as the partition's clock-tree path (about 5.7 ns at SS in the present views). The
-top's timing takes that as the partition's clock latency, so the top's paths into and out of
-the partitions are not meaningful with views from the placed database.
+cell, and the LEF is written in the SS session. By default the views come from the clock-tree
+database with propagated clocks, so they carry the partition's own insertion delay (336 to
+550 ps at SS) in their clock-tree path, and the top balances its trunk against it. With
+``BANK_VIEW_STAGE=place`` they come from the placed database with an ideal clock and no
+clock-tree path, which serves the top's synthesis but not its clock tree.
 
 The full hand-off target does not exist yet. It is to build, for each level, the GDS, LEF,
 Liberty for the SS, TT and FF corners, the final netlist, SPEF and the SDC of each mode. None of
@@ -166,12 +163,12 @@ Not yet signed off
 ------------------
 
 Nothing in the cluster is signed off yet, and the RTL is not frozen. The partition flow runs
-through clock tree synthesis and global routing, and the top flow through placement, with
-ideal clocks. Neither level is routed. In particular these have not been run or measured:
+through clock tree synthesis and global routing, and the top flow through its clock tree
+(run T4). Neither level is routed. In particular these have not been run or measured:
 
 * timing at both levels, in both modes, at SS and FF with extracted parasitics, and flat timing
   across the partitions, which includes the PE paths through the top's port buffers,
-* the top's clock trunk, which is not built yet,
+* the top's routing, since its clock tree (run T4) is built but not yet routed,
 * the idle, partial-load and full-load power figures from the bench's activity on the routed
   netlist,
 * the static drop of each level and the sum of the two,

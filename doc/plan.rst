@@ -399,7 +399,17 @@ Clocking
 tap at each column for that column's spine stage and the clock pins of its two partitions. The
 top balances its spine stages to the partitions' own insertion delay, because hold across the
 spine is a known risk under the power straps. ``ahb_hclk`` has its own small tree at the west
-end. The partition's tree is built by its flow. The top's trunk is not built yet.
+end. The partition's tree is built by its flow.
+
+At the top the trunk is a run of large buffers from the west port to the middle of the spine
+band, where it splits into a west and an east half and then into the four column taps, so every
+tap sits behind the same wire and buffers. Each tap drives its two partition clock pins directly.
+The top's own registers hang behind a delay line of about 160 ps, because a partition register
+sees the clock about 450 ps after its pin at SS and the spine registers that talk to it must be
+clocked about as late. Clock gates leave the line two stages early to make up for the gate and
+its own small tree. Run T4 in ``runs/`` gives the arrivals (partition pins 662 to 668 ps and
+top registers 952 to 1120 ps at SS) and the 2,108 hold cells that the tree still needs, most
+of them on the global buffer's data inputs.
 
 The partition's root gate is a ``wsb_clock_gate`` right after the clock pin, near the middle
 of the south edge. It opens for a wake-up from the spine, for any work in flight and during
