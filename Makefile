@@ -30,7 +30,7 @@ function-bank:
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/wsb_bank.function
 
 function-top:
-	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CHECKS)/tenby_wsb.function
+	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CHECKS)/tenby_wsb.function
 
 mutants: function-bank function-top
 

@@ -9,7 +9,7 @@ sixteen child decompressors write into the register files of their PE rows. The 
 32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
 `doc/plan.rst` and `doc/interface.rst`).
 
-![Placed top: two rows of four partitions facing the spine band (run T2)](runs/img/tenby_wsb_place.png)
+![Placed top: two rows of four partitions facing the spine band (run T4)](runs/img/tenby_wsb_place.png)
 
 ## Targets and results
 
@@ -18,32 +18,35 @@ says otherwise. Nothing has been routed yet, so no level is signed off.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition WNS -0.5 ps placed; top +31.5 ps placed | runs B5, T2 | placement only |
-| Fabric clock 4.0 ns, asynchronous | top met at placement | run T2 | placement only |
-| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops, chains stitched | `make bank-check`, run T2 | shift timing and shift simulation not run |
-| Hold 10 ps, also at FF | partition met after its clock tree | run B4 | no routed figure |
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition WNS -0.5 ps placed, +2.2 ps after its clock tree; top +5.5 ps placed, +4.7 ps after its clock tree | runs B5, B4, T4 | not routed |
+| Fabric clock 4.0 ns, asynchronous | top met after its clock tree | run T4 | not routed |
+| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops; both partition chains and all 19 top chains shift clean in simulation of the unrouted netlists | `make bank-check`, `make scan-check` | shift timing not run |
+| Hold 10 ps, also at FF | met after the clock tree at both levels (top +9.0 ps at FF, with 2,108 hold cells) | runs B4, T4 | not routed |
 | Port budgets (530, 470, 2000 ps) | early sign-off `sdc` and `constrained` pass at both levels | `make early` | placement only |
-| SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.2% | runs B5, B4, T2 | not final |
+| SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.0% placed | runs B5, B4, T4, `make vt-check` | not final |
 | Partition about 4:1 at 53% | 249.7 x 63.2 um (3.95:1), 52.8% | run B5, `make bank-check` | met at placement |
 | Partition signal layers M1 to M6 | set in the flow; pins on M5 | `make bank-check` | not routed |
-| Top channels at most 12 um, signals to M7, M8 and M9 power | 8.64 um channels | run T2 | not routed |
+| Top channels at most 12 um, signals to M7, M8 and M9 power | six channels of 8.64 um in a 1063.2 x 160.9 um die | run T4, `make channel-check` | not routed |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL |
 | At most 8 cycles from store read to row | assertion in the child silent in every bench run | bench, all runs | met on RTL |
-| Idle power at most 15% of full load | not measured | | open |
-| Partial-load power at most 70% of full load | not measured | | open |
+| Idle power at most 15% of full load | 2.8% (standard cells, TT, bench activity on the unrouted netlists, no parasitics) | `make power-check` on placed netlists | estimate, routed figure open |
+| Partial-load power at most 70% of full load | 38.9% (same conditions) | `make power-check` on placed netlists | estimate, routed figure open |
 | Static IR drop 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | not measured | | open |
-| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,006 synthesized | `bank-synth`, `top-synth` | partition about twice the estimate, see `doc/plan.rst` |
+| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,481 synthesized | `bank-synth`, `top-synth` | partition about twice the estimate, see `doc/plan.rst` |
+| Testbench: mutants (85% of 30, 70% of 20 control) | partition draw 26 of 30 and 16 of 20; top draw 27 of 30 and 18 of 20 | `make mutants` | met, partition at the bar |
+| Testbench: coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | `make function-top` | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and its cases, the RTL of both
-levels at full size, the self-checking testbench (eleven runs, all passing), constraints by mode and
-level, and both levels placed at 850 MHz within 5% of the period at SS.
+levels at full size, the self-checking testbench (eleven runs, all passing, with mutants and
+coverage in CI), constraints by mode and level, and both levels placed at 850 MHz within 5% of the
+period at SS. Both clock trees are built and meet setup and hold at the tree stage.
 
-Open: the partition's global route (it overflowed at the SRAM pin channels after the last RTL
-change, run B4), the top's clock tree (run T3), routing, GDS and every routed sign-off check, power
-and drop figures, coverage in CI and RTL freeze. Misses that the sign-off command reports stand in
-`signoff/pending` with their figures.
+Open: the partition's global route (run B4 overflowed at the SRAM pin channels), routing, GDS,
+hand-off views and every routed sign-off check, the routed power and drop figures, and RTL
+freeze. The power ratios above rest on unrouted netlists and are estimates. No check that the
+sign-off command runs in CI fails today, so `signoff/pending` holds no row.
 
 ## Tools
 
