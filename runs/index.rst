@@ -71,6 +71,26 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - 52.8% of 249.7 x 63.2 um
+   * - `B6 <bank_channel_mouths.rst>`_
+     - wsb_bank
+     - as B5, pins off the pairs, band caps
+     - global route
+     - -66.1
+     - -1151
+     - -46.0 (FF)
+     - 0
+     - n/a
+     - 57.2% after repair
+   * - `B7 <bank_channel_mouths.rst>`_
+     - wsb_bank
+     - as B6, no rows in the channels
+     - global route (reverted)
+     - -229.2
+     - -34759
+     - -50.2 (FF)
+     - 0
+     - n/a
+     - 57.5% after repair
    * - `T1 <top_place.rst>`_
      - tenby_wsb
      - stand-in partition outline
@@ -123,4 +143,6 @@ routing. The record of each run is in the file named in the first column.
      - n/a
 
 Nothing has reached detailed routing yet, so no DRC count exists. The partition's clock tree
-figures (B3, B4) come from the tree stage's own report with placement parasitics.
+figures (B3, B4) come from the tree stage's own report with placement parasitics. The global-route
+figures of B6 and B7 come from the stage report with global-route parasitics, and their hold
+figure is what the flow's hold repair left at FF.

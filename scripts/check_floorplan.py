@@ -170,6 +170,11 @@ def main():
             if box.xMin() >= west.getBBox().xMax() and box.xMax() <= east.getBBox().xMin() and blockage.isSoft():
                 channels += 1
     report("channel keep-outs", channels == len(macros) // 2, f"{channels} soft blockages in pin channels")
+    macro_top = max((inst.getBBox().yMax() for inst in macros), default=0)
+    caps = [blockage for blockage in block.getBlockages()
+            if blockage.isSoft() and 0 < blockage.getMaxDensity() < 100 and blockage.getBBox().yMin() >= macro_top]
+    report("band caps", len(caps) == len(macros) // 2,
+           f"{len(caps)} capped bands north of the pairs, at {', '.join(f'{cap.getMaxDensity():.0f}%' for cap in caps)}")
 
     # pins: spine side south, PE side north, child 0 west, in the agreed order
     wrong_side = []
@@ -185,6 +190,15 @@ def main():
         elif not SPINE_SIDE.match(name) and not PE_SIDE.match(name):
             wrong_side.append(name)
     report("pin sides", not wrong_side, "spine south, PE rows north" if not wrong_side else f"misplaced: {wrong_side[:6]}")
+    under = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() == "SIGNAL" and SPINE_SIDE.match(bterm.getName()):
+            x0, y0, x1, y1 = pin_box(bterm)
+            if any(macros[2 * pair].getBBox().xMin() <= x1 and x0 <= macros[2 * pair + 1].getBBox().xMax()
+                   for pair in range(len(macros) // 2)):
+                under.append(bterm.getName())
+    report("spine pins clear of the pairs", not under,
+           "none under a macro or channel" if not under else f"{len(under)} under a pair: {under[:6]}")
     middle = (die.xMin() + die.xMax()) / 2
     for child in range(2):
         names = pe_order(child)

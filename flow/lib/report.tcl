@@ -12,7 +12,11 @@ if {$::env(REPORT_STAGE) in {cts grt route final}} {
 }
 # A fresh session may hold no routing guides, and then falls back to placement.
 set parasitics placement
-if {$::env(REPORT_STAGE) eq "grt" && ![catch {estimate_parasitics -global_routing}]} {
+if {$::env(REPORT_STAGE) in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics extraction
+} elseif {$::env(REPORT_STAGE) eq "grt" && ![catch {estimate_parasitics -global_routing}]} {
   set parasitics "global routing"
 } else {
   estimate_parasitics -placement

@@ -9,15 +9,33 @@ foreach lib $::env($libraries) {
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$::env(VIEW_STAGE) ne "place"} {
+set ideal [expr {$::env(VIEW_STAGE) eq "place"}]
+if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
 
 # The model carries the block's own clock latency, not the source's.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set library $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $library
+
+# Before the tree the model writer still times the clock pin's unbuffered net
+# (over 5 ns) and writes it as the clock tree path, which a top then adds to
+# every arc. An ideal-clock model has no insertion delay, so those groups go.
+if {$ideal} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set tree_paths [regsub -all {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : m(in|ax)_clock_tree_path;(\n[^\n]*){6}\n *\}} $text {} text]
+  if {$tree_paths != 2} {
+    utl::error FLW 911 "expected two clock tree path groups in [file tail $library], found $tree_paths"
+  }
+  set file [open $library w]
+  puts -nonewline $file $text
+  close $file
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -49,11 +49,29 @@ foreach pair {0 1} {
   set gap_x1 [expr {round($east * $dbu)}]
 
   # The channel carries both macros' pins, so the global placer keeps cells out
-  # of it and leaves its tracks to the pin escapes. It is a soft blockage
-  # because the detailed placer treats any other kind as having no rows.
+  # of it and leaves its tracks to the pin escapes. The keep-out runs 15 rows
+  # past the macro tops, where the escapes turn east and west. It is a soft
+  # blockage because the detailed placer treats any other kind as having no rows.
   set bottom [expr {round($core_y * $dbu)}]
-  set keepout [odb::dbBlockage_create $block $gap_x0 $bottom $gap_x1 [expr {$bottom + [$macro_master getHeight]}]]
+  set top [expr {$bottom + [$macro_master getHeight]}]
+  set mouth [expr {$top + round(15 * 0.27 * $dbu)}]
+  set keepout [odb::dbBlockage_create $block $gap_x0 $bottom $gap_x1 $mouth]
   $keepout setSoft
+
+  # Above the channel and the inner macro of each pair the read and write buses
+  # turn towards the middle of the strip, so the cells there are held to 30%.
+  # Without the cap the rotate stages filled this band and global routing
+  # overflowed on M2, M4 and M6.
+  if {$pair == 0} {
+    set cap_x0 $gap_x0
+    set cap_x1 [expr {round(($east + $macro_width + 5.0) * $dbu)}]
+  } else {
+    set cap_x0 [expr {round(($west - 5.0) * $dbu)}]
+    set cap_x1 $gap_x1
+  }
+  set cap [odb::dbBlockage_create $block $cap_x0 $top $cap_x1 [$core yMax]]
+  $cap setSoft
+  $cap setMaxDensity 30.0
   puts [format "Floorplan: pair %d at x %.3f and %.3f, channel %.3f um" $pair $west $east [expr {$east - $west - $macro_width}]]
 }
 

@@ -46,3 +46,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $spine_side -region bottom:*
+
+# No pin goes under an SRAM pair. Its net would climb over the macro on M5, or
+# up the pin channel, and surface among the channel escapes.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+set macros [lsort -real -index 0 $macros]
+set exclude {}
+foreach {west east} $macros {
+  set x0 [format %.3f [expr {[lindex $west 0] - 1.0}]]
+  set x1 [format %.3f [expr {[lindex $east 1] + 1.0}]]
+  lappend exclude -exclude bottom:$x0-$x1
+}
+set ::env(PLACE_PINS_ARGS) $exclude

@@ -14,9 +14,10 @@ BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb
 	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
 BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
 
-# Views come from the placed database, with an ideal clock, until the tree is
-# wanted in them (BANK_VIEW_STAGE=cts).
-BANK_VIEW_STAGE ?= place
+# Views come from the clock-tree database, so that the top sees the real
+# clock-to-output and insertion delay. BANK_VIEW_STAGE=place gives quicker
+# views with an ideal clock.
+BANK_VIEW_STAGE ?= cts
 BANK_VIEW_DB = $(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -43,24 +44,29 @@ BANK_KEY_place := $(call bank_key,flow/wsb_bank/pins.tcl flow/wsb_bank/stitch.tc
 	$(BANK_KEY_floorplan) $(call bank_settings,clock tree))
 BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
 BANK_KEY_grt := $(call bank_key,/dev/null,$(BANK_KEY_cts) $(call bank_settings,end))
+BANK_KEY_route := $(call bank_key,/dev/null,$(BANK_KEY_grt))
+BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_route))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
 # A rerun stage clears its own stamp and the later ones, and the views' if they
 # come from one of those stages.
-BANK_STAGES := synth floorplan place cts grt
+BANK_STAGES := synth floorplan place cts grt route final
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
 bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*) \
 	$(if $(filter $(BANK_VIEW_STAGE),$(wordlist $(1),99,$(BANK_STAGES))),$(BANK_STAMPS)/views.*)
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-views bank-report \
-	bank-report-cts bank-report-grt bank-check ci-bank-place bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views \
+	bank-report bank-report-cts bank-report-grt bank-report-route bank-report-final bank-check \
+	ci-bank-place bank-clean
 
 bank-synth: $(call bank_stamp,synth)
 bank-floorplan: $(call bank_stamp,floorplan)
 bank-place: $(call bank_stamp,place)
 bank-cts: $(call bank_stamp,cts)
 bank-grt: $(call bank_stamp,grt)
+bank-route: $(call bank_stamp,route)
+bank-final: $(call bank_stamp,final)
 bank-views: $(call bank_stamp,views)
 
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
@@ -95,6 +101,18 @@ $(call bank_stamp,grt): | $(call bank_stamp,cts)
 	$(BANK_ORFS) do-5_1_grt
 	@$(bank_done)
 
+$(call bank_stamp,route): | $(call bank_stamp,grt)
+	@$(call bank_clear,6)
+	$(BANK_ORFS) do-5_2_route
+	@$(bank_done)
+
+# Filler cells, then the final database, netlist, parasitics and GDS
+$(call bank_stamp,final): | $(call bank_stamp,route)
+	@$(call bank_clear,7)
+	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+		do-6_report do-gds
+	@$(bank_done)
+
 # Abstract views for the top: a LEF and one Liberty model per corner, each
 # corner in a session of its own.
 $(call bank_stamp,views): | $(call bank_stamp,$(BANK_VIEW_STAGE))
@@ -111,10 +129,10 @@ $(call bank_stamp,views): | $(call bank_stamp,$(BANK_VIEW_STAGE))
 
 # Summary lines, worst paths and a picture of a stage's database
 bank_report = $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report.tcl) RUN_LOG_NAME_STEM=report_$(1) \
-		REPORT_DB=$(abspath $(BANK_RESULTS)/$(2).odb) REPORT_SDC=$(abspath $(BANK_RESULTS)/$(2).sdc) \
+		REPORT_DB=$(abspath $(BANK_RESULTS)/$(2).odb) REPORT_SDC=$(abspath $(BANK_RESULTS)/$(or $(3),$(2)).sdc) \
 		REPORT_DIR=$(abspath $(BANK_SUMMARY)) REPORT_STAGE=$(1) REPORT_KEY=$(BANK_KEY_$(1)) && \
 	REPORT_DB=$(BANK_RESULTS)/$(2).odb REPORT_IMAGE=$(BANK_SUMMARY)/$(1).png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/lib/image.tcl > $(BANK_LOGS)/image_$(1).log
+		REPORT_HEATMAP='$(if $(filter grt,$(1)),Estimated Congestion (RUDY))' openroad -no_splash -exit flow/lib/image.tcl > $(BANK_LOGS)/image_$(1).log
 
 bank-report: bank-place
 	mkdir -p $(BANK_SUMMARY)
@@ -127,6 +145,14 @@ bank-report-cts: bank-cts
 bank-report-grt: bank-grt
 	mkdir -p $(BANK_SUMMARY)
 	$(call bank_report,grt,5_1_grt)
+
+bank-report-route: bank-route
+	mkdir -p $(BANK_SUMMARY)
+	$(call bank_report,route,5_2_route,5_1_grt)
+
+bank-report-final: bank-final
+	mkdir -p $(BANK_SUMMARY)
+	$(call bank_report,final,6_final)
 
 bank-check: bank-place
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
