@@ -334,8 +334,12 @@ and 2,529 tap cells at 52.8% utilization.
 The macros stand in a row against the south edge, at the lowest height at which their M4 pins
 fall on tracks, as two mirrored pairs. Each pair is centred on its half of the strip, with its
 west macro placed MY and its east macro R0, so the pin edges of a pair face a common channel
-10 um wide, where the address and data fan out. The channel is a soft placement blockage, which
-leaves its tracks to the pin escapes. A pair is 43.44 um wide, so about 40.7 um of logic lies at
+10 um wide, where the address and data fan out. The channel is a soft placement blockage that
+runs 15 rows (4.05 um) past the macro tops, where the escapes turn, and leaves its tracks to the
+pin escapes. A second soft blockage holds the band north of each channel and its inner macro (to
+5 um past it) at 30% cell density, because both children load every read-data bit and the
+placer had filled that band with their rotate stages, which overflowed global route (run B6 in
+``runs/``). A pair is 43.44 um wide, so about 40.7 um of logic lies at
 each end of the strip and about 81.4 um between the pairs. The macros block M1 to M4 only, so
 spine routes and the read bus can cross them on M5 and M6.
 
@@ -344,7 +348,8 @@ read bus and the two crossbars, whose output registers drive the PE pins. Each
 child's 142 PE pins are spread evenly over its half of the north edge, 2 um in from each end,
 on M5 tracks, which is a pitch of about 0.86 um. ``core_clk`` enters at the middle of the
 south edge, between the pairs, and every other signal pin is on the south edge, where the pin
-placer puts each one near its logic. Signals use M2 to M6. The grid is M1 and M2 rails with M5
+placer puts each one near its logic but never under an SRAM pair (to 1 um beyond it), so that no
+spine net climbs over the macros or up a channel. Signals use M2 to M6. The grid is M1 and M2 rails with M5
 and M6 straps at a 5.4 um pitch, the SRAMs' M4 supply bars are joined from M5, and the
 partition offers its M6 straps as supply pins for the top's grid to join.
 

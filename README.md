@@ -24,7 +24,7 @@ says otherwise. Nothing has been routed yet, so no level is signed off.
 | Hold 10 ps, also at FF | met after the clock tree at both levels (top +9.0 ps at FF, with 2,108 hold cells) | runs B4, T4 | not routed |
 | Port budgets (530, 470, 2000 ps) | early sign-off `sdc` and `constrained` pass at both levels | `make early` | placement only |
 | SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.0% placed | runs B5, B4, T4, `make vt-check` | not final |
-| Partition about 4:1 at 53% | 249.7 x 63.2 um (3.95:1), 52.8% | run B5, `make bank-check` | met at placement |
+| Partition about 4:1 at 53% | 249.7 x 63.2 um core (3.95:1), 52.8% | runs B5, B6, `make bank-check` | met at placement |
 | Partition signal layers M1 to M6 | set in the flow; pins on M5 | `make bank-check` | not routed |
 | Top channels at most 12 um, signals to M7, M8 and M9 power | six channels of 8.64 um in a 1063.2 x 160.9 um die | run T4, `make channel-check` | not routed |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL |
@@ -43,7 +43,10 @@ levels at full size, the self-checking testbench (eleven runs, all passing, with
 coverage in CI), constraints by mode and level, and both levels placed at 850 MHz within 5% of the
 period at SS. Both clock trees are built and meet setup and hold at the tree stage.
 
-Open: the partition's global route (run B4 overflowed at the SRAM pin channels), routing, GDS,
+Open: the partition's timing at global route (run B6 routes with no overflow but is 66 ps short
+of setup, and hold repair leaves -46 ps at FF, because the clock branches grow from the tree's
+estimate), the top's placement on the partition views of run B6 (run T4 used the views written
+before B6 moved the spine pins), detailed routing, GDS,
 hand-off views and every routed sign-off check, the routed power and drop figures, and RTL
 freeze. The power ratios above rest on unrouted netlists and are estimates. No check that the
 sign-off command runs in CI fails today, so `signoff/pending` holds no row.
