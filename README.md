@@ -13,8 +13,10 @@ sixteen child decompressors write into the register files of their PE rows. The 
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`) on commit e665137 unless a row
-says otherwise. Nothing has been routed yet, so no level is signed off.
+Figures come from the runs named in the table (records in `runs/`). The RTL is that of commit
+530d97a, the bench and coverage figures come from commit 529503e, and runs B6 and T4 from the flow
+scripts of commits 87f2296 and f68cb40. Nothing has been routed in detail yet, so no level is
+signed off.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
