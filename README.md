@@ -22,7 +22,7 @@ signed off.
 |---|---|---|---|
 | Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition WNS -0.5 ps placed, +2.2 ps after its clock tree; top +5.5 ps placed, +4.7 ps after its clock tree | runs B5, B4, T4 | not routed |
 | Fabric clock 4.0 ns, asynchronous | top met after its clock tree | run T4 | not routed |
-| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops; both partition chains and all 19 top chains shift clean in simulation of the unrouted netlists | `make bank-check`, `make scan-check` | shift timing not run |
+| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops; both partition chains and all 19 top chains shift clean in simulation of unrouted netlists of the RTL before commit 7c1ea80 | `make bank-check`, `scripts/scan_check.py` | shift timing not run |
 | Hold 10 ps, also at FF | met after the clock tree at both levels (top +9.0 ps at FF, with 2,108 hold cells) | runs B4, T4 | not routed |
 | Port budgets (530, 470, 2000 ps) | early sign-off `sdc` and `constrained` pass at both levels | `make early` | placement only |
 | SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.0% placed | runs B5, B4, T4, `make vt-check` | not final |
@@ -31,8 +31,8 @@ signed off.
 | Top channels at most 12 um, signals to M7, M8 and M9 power | six channels of 8.64 um in a 1063.2 x 160.9 um die | run T4, `make channel-check` | not routed |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL |
 | At most 8 cycles from store read to row | assertion in the child silent in every bench run | bench, all runs | met on RTL |
-| Idle power at most 15% of full load | 2.8% (standard cells, TT, bench activity on the unrouted netlists, no parasitics) | `make power-check` on placed netlists | estimate, routed figure open |
-| Partial-load power at most 70% of full load | 38.9% (same conditions) | `make power-check` on placed netlists | estimate, routed figure open |
+| Idle power at most 15% of full load | 2.8% (standard cells, TT, bench activity on unrouted netlists of the RTL before commit 7c1ea80, no parasitics) | `scripts/power_check.py` | estimate, routed figure open |
+| Partial-load power at most 70% of full load | 38.9% (same conditions) | `scripts/power_check.py` | estimate, routed figure open |
 | Static IR drop 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | not measured | | open |
 | About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,481 synthesized | `bank-synth`, `top-synth` | partition about twice the estimate, see `doc/plan.rst` |
 | Testbench: mutants (85% of 30, 70% of 20 control) | partition draw 26 of 30 and 16 of 20; top draw 27 of 30 and 18 of 20 | `make mutants` | met, partition at the bar |
