@@ -53,6 +53,14 @@ hand-off views and every routed sign-off check, the routed power and drop figure
 freeze. The power ratios above rest on unrouted netlists and are estimates. No check that the
 sign-off command runs in CI fails today, so `signoff/pending` holds no row.
 
+Known weaknesses: the partition's mutant score sits exactly at the bar (26 of 30), so one new
+survivor after an RTL change fails CI; dense bitmap tiles run at 358 rows per 1000 cycles and
+half-density run-length tiles at about 0.29 rows a cycle, both limited by the child's two-word
+window and run-length word loop; the partition is about twice the planned cell count; most of the
+top's 2,108 hold cells sit on the global buffer's data inputs, a result of the 1 ns insertion
+delay; and CI takes about 27 minutes on 8 threads, above its 20-minute aim, because the top's
+mutant draw alone takes 12.
+
 ## Tools
 
 The sign-off command `signoff` (installed on the machine; only its SIGNOFF PASS signs a level off)
