@@ -13,7 +13,12 @@ set ideal [expr {$::env(VIEW_STAGE) eq "place"}]
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model carries the block's own clock latency, not the source's.
 set_clock_latency -source 0 [all_clocks]

@@ -69,4 +69,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/supplies.tcl

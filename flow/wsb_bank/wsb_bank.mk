@@ -14,11 +14,10 @@ BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb
 	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
 BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
 
-# Views come from the clock-tree database, so that the top sees the real
-# clock-to-output and insertion delay. BANK_VIEW_STAGE=place gives quicker
-# views with an ideal clock.
-BANK_VIEW_STAGE ?= cts
-BANK_VIEW_DB = $(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place)
+# Views come from the final database with extracted parasitics. BANK_VIEW_STAGE=cts
+# gives earlier views with the built tree, and place quicker ones with an ideal clock.
+BANK_VIEW_STAGE ?= final
+BANK_VIEW_DB = $(or $(filter 6_final,$(BANK_VIEW_STAGE:final=6_final)),$(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -43,7 +42,7 @@ BANK_KEY_floorplan := $(call bank_key,flow/wsb_bank/setup.tcl flow/lib/checks.tc
 BANK_KEY_place := $(call bank_key,flow/wsb_bank/pins.tcl flow/wsb_bank/stitch.tcl,\
 	$(BANK_KEY_floorplan) $(call bank_settings,clock tree))
 BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
-BANK_KEY_grt := $(call bank_key,/dev/null,$(BANK_KEY_cts) $(call bank_settings,end))
+BANK_KEY_grt := $(call bank_key,flow/wsb_bank/grt.tcl,$(BANK_KEY_cts) $(call bank_settings,end))
 BANK_KEY_route := $(call bank_key,/dev/null,$(BANK_KEY_grt))
 BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_route))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
