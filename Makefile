@@ -6,11 +6,13 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 CHECKS := build/checks
 
-.PHONY: help model-test cases cases-check bench function-bank function-top mutants early ci signoff
+.PHONY: help model-test cases cases-check bench function-bank function-top mutants early ci views layout signoff
 
 help:
 	@echo "make ci          what CI runs: model, cases, bench and mutants, early checks, partition placement"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make views       the partition's abstract views for the top (LEF, Liberty at SS, TT and FF)"
+	@echo "make layout      both levels to GDS"
+	@echo "make signoff     both levels to GDS, then sign-off of each and the own checks"
 
 # reference model
 model-test:
@@ -47,6 +49,20 @@ ci:
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: passed"; \
 		else failed=$$((failed + 1)); echo "ci step $$step: FAILED"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# hand-off and layout
+views: bank-views
+
+layout: bank-final bank-views top-final
+
+# Each level is signed off whole, the partition first. A failing verdict does not stop the
+# later runs, and the target fails at the end if any of them failed.
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --out build/signoff/wsb_bank || status=1; \
+	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --out build/signoff/tenby_wsb || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(THREADS) || status=1; \
+	test $$status -eq 0
 
 include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk

@@ -56,3 +56,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The partition resets synchronously from a scan flop of its own, so it has no synchronizer for
+# test_mode to bypass. The port is kept so that every level has the same test ports.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "synchronous reset from a scan flop, no synchronizer to bypass; port kept for a uniform test interface"

@@ -83,5 +83,11 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
 # of them until the resizer's buffer limit stopped the run (RSZ-0060).
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
+
+# layout
+export ADDITIONAL_GDS = $(WSB_BANK_GDS)
+
 # reports
 export SKIP_REPORT_METRICS = 1

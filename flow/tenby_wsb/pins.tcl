@@ -8,8 +8,9 @@ set die_top [ord::dbu_to_microns [$die yMax]]
 # PE edges
 # Each PE port goes on the cluster edge exactly in line with the partition pin behind it, on M5,
 # so its wire is a straight drop across the edge margin. A partition's scan ports go on the same
-# edge in line with its scan pins, which sit on the far (spine) edge, so their wires cross the
-# partition on M7 instead of running the length of the cluster. They take the nearest free track.
+# edge at the mouth of the gap between partitions nearest to its scan pins, which sit on the far
+# (spine) edge, so their wires run down the gap to the spine band. Global route takes no M7 over
+# a partition, and wires straight across one overflowed on M3. They take the nearest free track.
 proc partition_pin {bterm} {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "wsb_bank"} {
@@ -19,6 +20,21 @@ proc partition_pin {bterm} {
   utl::error FLW 10 "[$bterm getName] does not reach a partition pin"
 }
 
+# gaps beside each partition row: the west band and the channels
+set ::partition_gaps {}
+set west_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wsb_bank"} {
+    lappend west_edges [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+  }
+}
+set west_edges [lsort -unique -real -index 0 $west_edges]
+set gap_start [ord::dbu_to_microns [$die xMin]]
+foreach edges $west_edges {
+  lappend ::partition_gaps [expr {($gap_start + [lindex $edges 0]) / 2}]
+  set gap_start [lindex $edges 1]
+}
+
 # Hooks run inside a procedure, so the tracks taken so far are kept in a global.
 set ::edge_tracks [dict create north {} south {}]
 proc place_edge_pin {bterm crowding} {
@@ -26,6 +42,15 @@ proc place_edge_pin {bterm crowding} {
   set box [[partition_pin $bterm] getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set side [expr {[$box yMin] > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
+  if {$crowding} {
+    set nearest {}
+    foreach gap $::partition_gaps {
+      if {$nearest eq {} || abs($gap - $x) < abs($nearest - $x)} {
+        set nearest $gap
+      }
+    }
+    set x $nearest
+  }
   set track [expr {round(($x - 0.012) / 0.048)}]
   set step 0
   while {$crowding && [lsearch -exact -integer [dict get $::edge_tracks $side] $track] >= 0} {

@@ -15,6 +15,7 @@ WSB_BANK_LEF ?= $(WSB_BANK_VIEWS)/wsb_bank.lef
 WSB_BANK_LIB_SS ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.lib
 WSB_BANK_LIB_TT ?= $(WSB_BANK_VIEWS)/wsb_bank_TT.lib
 WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
+WSB_BANK_GDS ?= $(TOP_ROOT)/build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds
 # Views written from the partition's clock tree carry its insertion delay as clock tree path
 # groups, and ideal-clock views from placement carry none.
 WSB_BANK_VIEW_STAGE := $(if $(shell grep -l max_clock_tree_path $(WSB_BANK_LIB_SS) 2>/dev/null),cts,place)
@@ -34,7 +35,7 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && flock $(TOP_WORK)/.lock env -u MAKEFLAGS -u M
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_ROOT=$(TOP_ROOT) \
   WSB_BANK_LEF=$(WSB_BANK_LEF) WSB_BANK_LIB_SS=$(WSB_BANK_LIB_SS) WSB_BANK_LIB_TT=$(WSB_BANK_LIB_TT) \
-  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) WSB_BANK_VIEW_STAGE=$(WSB_BANK_VIEW_STAGE) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
+  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) WSB_BANK_GDS=$(WSB_BANK_GDS) WSB_BANK_VIEW_STAGE=$(WSB_BANK_VIEW_STAGE) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
   TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP)
 
 TOP_RTL := $(filter-out $(TOP_ROOT)/rtl/bank_% $(TOP_ROOT)/rtl/wsb_bank.sv $(TOP_ROOT)/rtl/wsb_sram_256x64.sv, \
@@ -53,7 +54,7 @@ endef
 # group, and a clock tree setting leaves synthesis alone.
 top_settings = $(shell sed '/^# $(1)$$/,$$d' $(TOP_FLOW)/config.mk | sha256sum | cut -c1-16)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-check top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-clean top-force
 
 $(TOP_STAMPS)/synth.sum: top-force
 	$(call top_digest,$(TOP_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
@@ -110,8 +111,8 @@ $(TOP_REPORTS)/place.txt: $(TOP_STAMPS)/place_report.sum
 top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
 
 $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
-	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
-	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),)
+	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
+	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(call top_settings,routing))
 
 # The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
@@ -130,6 +131,42 @@ $(TOP_REPORTS)/cts_clock.txt: $(TOP_STAMPS)/cts_report.sum
 	  REPORT_DB=$(TOP_WORK)/cts.odb REPORT_DIR=$(TOP_REPORTS)
 
 top-cts: $(TOP_WORK)/cts.odb $(TOP_REPORTS)/cts_clock.txt
+
+# global route with timing repair, then detailed route
+$(TOP_STAMPS)/grt.sum: $(TOP_WORK)/cts.odb top-force
+	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/connect.tcl,$(call top_settings,layout))
+
+$(TOP_WORK)/grt.odb: $(TOP_STAMPS)/grt.sum
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_grt \
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/5_1_grt.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=grt
+
+top-grt: $(TOP_WORK)/grt.odb
+
+$(TOP_STAMPS)/route.sum: $(TOP_WORK)/grt.odb top-force
+	$(call top_digest,$(TOP_WORK)/grt.odb,)
+
+$(TOP_WORK)/route.odb: $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+top-route: $(TOP_WORK)/route.odb
+
+# filler cells, then the final database, netlist and GDS with the partition's layout merged in
+$(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
+	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS),)
+
+$(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	  do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
+	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/image.tcl > $(TOP_WORK)/logs/asap7/tenby_wsb/base/image_final.log
+
+top-final: $(TOP_WORK)/final.odb
 
 # Stop conditions on the placed top: unmatched names and unconstrained paths in either SDC,
 # illegal or off-track partitions, loose supplies
