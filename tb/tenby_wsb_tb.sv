@@ -367,6 +367,14 @@ module tenby_wsb_tb;
     end
   end
 
+  // The design's assertions wait until the first core reset has passed its synchronizer, since a
+  // gate-level run may start with every register set and the synchronized reset high.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  end
+
   // Initial state
 
   initial begin
