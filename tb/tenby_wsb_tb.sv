@@ -367,11 +367,12 @@ module tenby_wsb_tb;
     end
   end
 
-  // The design's assertions wait until the first core reset has passed its synchronizer, since a
-  // gate-level run may start with every register set and the synchronized reset high.
+  // The design's assertions wait until the first core reset has passed the top's synchronizer and
+  // the spine into every partition, since a gate-level run may start with every register set and
+  // each reset register high. The first reset lasts 32 core cycles.
   initial begin
     $assertoff;
-    repeat (4) @(posedge core_clk);
+    repeat (24) @(posedge core_clk);
     $asserton;
   end
 
