@@ -7,7 +7,7 @@ OWN_THREADS ?= 4
 # databases and netlists of the flows and of sign-off
 OWN_BANK_PLACED ?= build/wsb_bank/results/asap7/wsb_bank/base/3_place.odb
 OWN_TOP_PLACED ?= build/tenby_wsb/placed.odb
-OWN_BANK_FINAL_DB ?= build/wsb_bank/results/asap7/wsb_bank/base/6_final.odb
+OWN_BANK_FINAL_DB ?= build/wsb_bank/results/asap7/wsb_bank/eco/6_final.odb
 OWN_TOP_FINAL_DB ?= build/tenby_wsb/results/asap7/tenby_wsb/base/6_final.odb
 OWN_BANK_SIGNOFF ?= build/signoff/wsb_bank
 OWN_TOP_SIGNOFF ?= build/signoff/tenby_wsb

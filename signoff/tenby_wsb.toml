@@ -13,7 +13,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "wsb_bank"
 lef = "build/wsb_bank/views/wsb_bank.lef"
-gds = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds"
+gds = "build/wsb_bank/results/asap7/wsb_bank/eco/6_final.gds"
 lib = { slow = "build/wsb_bank/views/wsb_bank_SS.lib", typical = "build/wsb_bank/views/wsb_bank_TT.lib", fast = "build/wsb_bank/views/wsb_bank_FF.lib" }
 
 # Scan ports have no functional budget in the specification; they are held to a half cycle in
@@ -43,3 +43,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control_acknowledge", "u_regs.control_request", "u_regs.snapshot_acknowledge", "u_regs.snapshot_request", "u_reset.core_running"]
+reason = "toggle handshakes between the register port and the core, and the core's running flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_reset.u_fabric_rst_sync.meta"]
+modes = ["func"]
+reason = "asynchronous fabric reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_rst_sync.meta"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_enable", "u_regs.hold_clear"]
+reason = "CTRL is held in the fabric domain while a control request is open, and the core loads it when its synchronized copy of control_request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_tiles_done", "u_regs.snapshot_tiles_accepted", "u_regs.snapshot_record_valid", "u_regs.snapshot_record_tag", "u_regs.snapshot_clear_done", "u_regs.snapshot_record_kind", "u_regs.snapshot_idle", "u_regs.snapshot_error_count"]
+reason = "the status snapshot is held in the core domain while a snapshot request is open, and the fabric copies it when its synchronized copy of snapshot_request changes"

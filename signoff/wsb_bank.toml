@@ -4,8 +4,8 @@ design = "designs/wsb_bank.json"
 
 [files]
 synth = "build/wsb_bank/results/asap7/wsb_bank/base/1_2_yosys.v"
-odb = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.odb"
-gds = "build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds"
+odb = "build/wsb_bank/results/asap7/wsb_bank/eco/6_final.odb"
+gds = "build/wsb_bank/results/asap7/wsb_bank/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

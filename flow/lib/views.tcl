@@ -13,7 +13,7 @@ set ideal [expr {$::env(VIEW_STAGE) eq "place"}]
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
-if {$::env(VIEW_STAGE) eq "final"} {
+if {$::env(VIEW_STAGE) in {final eco}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {

@@ -48,8 +48,11 @@ export FOOTPRINT_TCL = $(TOP_ROOT)/flow/tenby_wsb/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tenby_wsb/scan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/spine.tcl
 # Half the channel (TOP_CHANNEL) on each side, so no rows, taps or cells remain between partitions.
+# Above and below a partition the rows stop 1.62 um short of it, where the M5 straps end at the
+# partition's grid halo. Rows nearer than that had rails that no strap reached, and a hold buffer
+# in one of them at the east end of the PE strip saw 14.8% VSS drop.
 export MACRO_ROWS_HALO_X = 4.32
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 1.62
 export PDN_TCL = $(TOP_ROOT)/flow/tenby_wsb/pdn.tcl
 export POST_PDN_TCL = $(TOP_ROOT)/flow/tenby_wsb/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2

@@ -2,8 +2,8 @@
 check_supplies
 
 # bump feeds
-# Each bump feeds its own net's M9 strap at three points within its pad (the strap centre, 5 um
-# above and below), which is how sign-off is told where the supply enters.
+# Each bump feeds every strap of its own net under its pad at three points (the bump's height,
+# 5 um above and below), which is how sign-off is told where the supply enters.
 set block [ord::get_db_block]
 set m9_straps {}
 foreach net_name {VDD VSS} {
@@ -15,21 +15,24 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+set m9_straps [lsort -unique $m9_straps]
 set feeds [dict create VDD {} VSS {}]
 foreach site $::bump_sites {
   lassign $site net_name bump_x bump_y
-  set nearest ""
+  set under {}
   foreach strap $m9_straps {
     lassign $strap strap_net strap_x
-    if {$strap_net eq $net_name && ($nearest eq "" || abs($strap_x - $bump_x) < abs($nearest - $bump_x))} {
-      set nearest $strap_x
+    if {$strap_net eq $net_name && abs($strap_x - $bump_x) <= 8.0} {
+      lappend under $strap_x
     }
   }
-  if {$nearest eq "" || abs($nearest - $bump_x) > 8.0} {
-    utl::error FLW 30 "no $net_name strap under the bump at $bump_x $bump_y"
+  if {[llength $under] != 2} {
+    utl::error FLW 30 "[llength $under] $net_name straps under the bump at $bump_x $bump_y, 2 expected"
   }
-  foreach offset {-5.0 0.0 5.0} {
-    dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $nearest [expr {$bump_y + $offset}]]
+  foreach strap_x $under {
+    foreach offset {-5.0 0.0 5.0} {
+      dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $strap_x [expr {$bump_y + $offset}]]
+    }
   }
 }
 set out [open $::env(REPORTS_DIR)/bump_sources.toml w]

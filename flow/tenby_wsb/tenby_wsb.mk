@@ -15,7 +15,7 @@ WSB_BANK_LEF ?= $(WSB_BANK_VIEWS)/wsb_bank.lef
 WSB_BANK_LIB_SS ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.lib
 WSB_BANK_LIB_TT ?= $(WSB_BANK_VIEWS)/wsb_bank_TT.lib
 WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
-WSB_BANK_GDS ?= $(TOP_ROOT)/build/wsb_bank/results/asap7/wsb_bank/base/6_final.gds
+WSB_BANK_GDS ?= $(TOP_ROOT)/build/wsb_bank/results/asap7/wsb_bank/eco/6_final.gds
 # Views written from the partition's clock tree carry its insertion delay as clock tree path
 # groups, and ideal-clock views from placement carry none.
 WSB_BANK_VIEW_STAGE := $(if $(shell grep -l max_clock_tree_path $(WSB_BANK_LIB_SS) 2>/dev/null),cts,place)
@@ -155,11 +155,13 @@ top-route: $(TOP_WORK)/route.odb
 
 # filler cells, then the final database, netlist and GDS with the partition's layout merged in
 $(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
-	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS),)
+	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	  do-6_report do-gds
+	RENAME_DB=$(TOP_RESULTS)/6_final.odb RENAME_OUT=$(TOP_RESULTS)/6_final.odb \
+	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl
 	cp $(TOP_RESULTS)/6_final.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final

@@ -14,10 +14,10 @@ BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb
 	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
 BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
 
-# Views come from the final database with extracted parasitics. BANK_VIEW_STAGE=cts
+# Views come from the database after the ECO, with extracted parasitics. BANK_VIEW_STAGE=cts
 # gives earlier views with the built tree, and place quicker ones with an ideal clock.
-BANK_VIEW_STAGE ?= final
-BANK_VIEW_DB = $(or $(filter 6_final,$(BANK_VIEW_STAGE:final=6_final)),$(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place))
+BANK_VIEW_STAGE ?= eco
+BANK_VIEW_DB = $(if $(filter eco,$(BANK_VIEW_STAGE)),../eco/6_final,$(if $(filter final,$(BANK_VIEW_STAGE)),6_final,$(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place)))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -45,17 +45,18 @@ BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call
 BANK_KEY_grt := $(call bank_key,flow/wsb_bank/grt.tcl,$(BANK_KEY_cts) $(call bank_settings,end))
 BANK_KEY_route := $(call bank_key,/dev/null,$(BANK_KEY_grt))
 BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_route))
+BANK_KEY_eco := $(call bank_key,flow/lib/extract.tcl flow/lib/vt_swap.tcl flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_final))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
 # A rerun stage clears its own stamp and the later ones, and the views' if they
 # come from one of those stages.
-BANK_STAGES := synth floorplan place cts grt route final
+BANK_STAGES := synth floorplan place cts grt route final eco
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
 bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*) \
 	$(if $(filter $(BANK_VIEW_STAGE),$(wordlist $(1),99,$(BANK_STAGES))),$(BANK_STAMPS)/views.*)
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-views \
 	bank-report bank-report-cts bank-report-grt bank-report-route bank-report-final bank-check \
 	ci-bank-place bank-clean
 
@@ -66,6 +67,7 @@ bank-cts: $(call bank_stamp,cts)
 bank-grt: $(call bank_stamp,grt)
 bank-route: $(call bank_stamp,route)
 bank-final: $(call bank_stamp,final)
+bank-eco: $(call bank_stamp,eco)
 bank-views: $(call bank_stamp,views)
 
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
@@ -110,6 +112,21 @@ $(call bank_stamp,final): | $(call bank_stamp,route)
 	@$(call bank_clear,7)
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 		do-6_report do-gds
+	@$(bank_done)
+
+# Timing ECO on the final database by cell flavour alone, so the routing stands. ORFS then
+# writes the final database, netlist and GDS of the variant eco as for base.
+BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/wsb_bank/eco
+$(call bank_stamp,eco): | $(call bank_stamp,final)
+	@$(call bank_clear,8)
+	rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=6_0_extract \
+		EXTRACT_DB=$(abspath $(BANK_RESULTS)/6_final.odb) EXTRACT_SPEF=$(abspath $(BANK_ECO_RESULTS))/6_0_input.spef
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/lib/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_vt_swap \
+		ECO_DB=$(abspath $(BANK_RESULTS)/6_final.odb) ECO_SDC=$(abspath flow/wsb_bank/flow.sdc) \
+		ECO_SPEF=$(abspath $(BANK_ECO_RESULTS))/6_0_input.spef ECO_OUT=$(abspath $(BANK_ECO_RESULTS))/6_1_fill
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@$(bank_done)
 
 # Abstract views for the top: a LEF and one Liberty model per corner, each

@@ -1,0 +1,175 @@
+# Timing ECO on a routed and filled database that changes only cell flavours. An LVT or RVT
+# cell and its SLVT twin share one footprint and one set of pin shapes, so the routing stands
+# and only the GDS is written again. Slew misses swap the driving cell, setup misses the
+# cells on the failing paths. Hold is checked after the swaps and fails the stage if broken.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
+
+# One extraction, made beforehand, serves both corners. Port budgets count from the mean clock
+# arrival, so the SDC is read on the routed parasitics, and they are read again after it, since
+# the loads that it sets are otherwise left out.
+set spef $::env(ECO_SPEF)
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $spef
+write_sdc -no_timestamp $::env(ECO_OUT).sdc
+
+proc report_figures {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts "ECO $stage slew misses: [llength [slew_misses]]"
+}
+
+# pins over their slew limit at any corner
+proc slew_misses {} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set db [ord::get_db]
+set swapped {}
+proc swap_to_slvt {inst} {
+  global db swapped
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+    return 0
+  }
+  set target [$db findMaster $twin]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  lappend swapped "[$inst getName] $master $twin"
+  return 1
+}
+
+proc driver_of {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  if {[$iterm isOutputSignal]} {
+    return $inst
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+report_figures input
+
+# slew
+for {set round 0} {$round < 3} {incr round} {
+  set count 0
+  foreach pin [slew_misses] {
+    set inst [driver_of $pin]
+    if {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      incr count [swap_to_slvt $inst]
+    }
+  }
+  if {!$count} {
+    break
+  }
+}
+
+# setup
+for {set round 0} {$round < 5 && [sta::worst_slack -max] < 0} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        incr count [swap_to_slvt $inst]
+      }
+    }
+  }
+  if {!$count} {
+    break
+  }
+}
+
+# hold: the slower RVT twin on failing paths, where setup has room
+proc swap_to_rvt {inst} {
+  global db swapped
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    return 0
+  }
+  set target [$db findMaster $twin]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  lappend swapped "[$inst getName] $master $twin"
+  return 1
+}
+
+for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        incr count [swap_to_rvt $inst]
+      }
+    }
+  }
+  if {!$count} {
+    break
+  }
+}
+
+report_figures output
+foreach pin [slew_misses] {
+  set inst [driver_of $pin]
+  puts "ECO slew miss left: $pin, driven by [expr {$inst eq "NULL" ? "a port" : "[$inst getName] ([[$inst getMaster] getName])"}]"
+}
+foreach line $swapped {
+  puts "ECO swap $line"
+}
+puts "ECO: [llength $swapped] cells swapped to SLVT"
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  puts "ECO: setup or hold still fails after the flavour swaps"
+}
+
+write_db $::env(ECO_OUT).odb
