@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 CHECKS := build/checks
 
-.PHONY: help model-test cases cases-check bench function-bank function-top mutants early ci views layout signoff
+.PHONY: help model-test cases cases-check bench function-bank function-top mutants early top-synth-early ci views layout signoff
 
 help:
 	@echo "make ci          what CI runs: model, cases, bench and mutants, early checks, partition placement"
@@ -37,7 +37,8 @@ function-top:
 mutants: function-bank function-top
 
 # early constraint checks on the placed partition and the synthesized top
-early: bank-place bank-views top-synth
+# The partition's views come from its placement here (ideal clock), so that CI need not route it.
+early: bank-place top-synth-early
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --early $(BANK_RESULTS)/3_place.odb --out $(CHECKS)/wsb_bank.early
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --early build/tenby_wsb/synth.v --out $(CHECKS)/tenby_wsb.early
 
@@ -49,6 +50,10 @@ ci:
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: passed"; \
 		else failed=$$((failed + 1)); echo "ci step $$step: FAILED"; fi; \
 	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+top-synth-early:
+	$(MAKE) --no-print-directory bank-views BANK_VIEW_STAGE=place
+	$(MAKE) --no-print-directory top-synth
 
 # hand-off and layout
 views: bank-views
