@@ -91,6 +91,36 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - n/a
      - 57.5% after repair
+   * - `B8 <bank_clock_layers.rst>`_
+     - wsb_bank
+     - as B6, clock nets on M5 and M6
+     - global route
+     - -4.9
+     - -11
+     - met
+     - 0
+     - n/a
+     - 56.6% after repair
+   * - `B8 <bank_clock_layers.rst>`_
+     - wsb_bank
+     - as B6, clock nets on M5 and M6
+     - routed, signed off (first run)
+     - -1.3
+     - -1.3
+     - met
+     - 0
+     - 0
+     - 56.6% of 249.7 x 63.2 um
+   * - `B8 <bank_clock_layers.rst>`_
+     - wsb_bank
+     - flavour ECO (32 cells to SLVT)
+     - routed, signed off
+     - +11.6
+     - 0
+     - met
+     - 0
+     - 0
+     - 56.6% of 249.7 x 63.2 um
    * - `T1 <top_place.rst>`_
      - tenby_wsb
      - stand-in partition outline
@@ -142,7 +172,8 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
 
-Nothing has reached detailed routing yet, so no DRC count exists. The partition's clock tree
-figures (B3, B4) come from the tree stage's own report with placement parasitics. The global-route
+The partition's clock tree figures (B3, B4) come from the tree stage's own report with placement
+parasitics. Routed figures come from the sign-off command (setup and hold at every corner and
+mode, the worst of them given) and DRC is the router's own count. The global-route
 figures of B6 and B7 come from the stage report with global-route parasitics, and their hold
 figure is what the flow's hold repair left at FF.

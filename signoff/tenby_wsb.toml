@@ -73,3 +73,11 @@ reason = "CTRL is held in the fabric domain while a control request is open, and
 scheme = "qualified"
 from = ["u_regs.snapshot_tiles_done", "u_regs.snapshot_tiles_accepted", "u_regs.snapshot_record_valid", "u_regs.snapshot_record_tag", "u_regs.snapshot_clear_done", "u_regs.snapshot_record_kind", "u_regs.snapshot_idle", "u_regs.snapshot_error_count"]
 reason = "the status snapshot is held in the core domain while a snapshot request is open, and the fabric copies it when its synchronized copy of snapshot_request changes"
+
+# The register port is word-wide: the byte offset is not decoded, SEQ and NONSEQ transfers are
+# taken alike, and the writable registers hold only CTRL bits 0 and 1 and the clear bit 31 of
+# ERROR_INFO.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only write-data bits 0, 1 and 31 are stored"

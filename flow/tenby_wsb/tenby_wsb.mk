@@ -165,7 +165,9 @@ $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	cp $(TOP_RESULTS)/6_final.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
-	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_clock.tcl RUN_LOG_NAME_STEM=report_clock_final \
+	  REPORT_DB=$@ REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final REPORT_ROUTED=1
+	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png REPORT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(TOP_WORK)/logs/asap7/tenby_wsb/base/image_final.log
 
 top-final: $(TOP_WORK)/final.odb
