@@ -17,6 +17,8 @@ set_timing_derate -late -net_delay 1.05
 # reset synchronizers are bypassed, so the tester owns the resets.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while it shifts, and pulses them only in capture.
+set_case_analysis 1 [get_ports {core_rst_n ahb_hresetn}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -129,7 +129,9 @@ Scan
 Scan is full, with mux-D flops, and is stitched by the flow, so the RTL ties every
 ``scan_out`` low. In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at
 10 ns. ``test_mode`` bypasses the reset synchronizers, and every clock gate is forced open by
-``scan_en``. In functional mode both inputs must be held low.
+``scan_en``. The tester must hold ``core_rst_n`` and ``ahb_hresetn`` high while it shifts and may
+pulse them only in capture, since shift-mode timing takes both as constant. In functional mode
+``test_mode`` and ``scan_en`` must be held low.
 
 ====================  ==============================================  =============  ============
 Chain                 Flops                                           Length         Clock

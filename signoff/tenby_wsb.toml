@@ -1,5 +1,5 @@
 # tenby_wsb: the cluster top with eight hardened wsb_bank partitions
-include = "signoff/tenby_wsb.limits.toml"
+include = ["signoff/tenby_wsb.limits.toml", "signoff/tenby_wsb.bumps.toml"]
 design = "designs/tenby_wsb.json"
 
 [files]

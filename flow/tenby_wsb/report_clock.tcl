@@ -8,23 +8,17 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(REPORT_DB)
 source $::env(TOP_ROOT)/flow/tenby_wsb/setup.tcl
-set routed [expr {[info exists ::env(REPORT_ROUTED)] && $::env(REPORT_ROUTED) ne ""}]
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  estimate_parasitics -placement
-}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # The leaf net that a register hangs from, through its clock gate and tree buffers
 proc leaf_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    if {[regexp {^((clock_free|clock_gates)_[0-9])(_net)?$|^ahb_hclk$} [$net getName] -> leaf]} {
-      return [expr {$leaf eq "" ? [$net getName] : $leaf}]
+    if {[regexp {^(clock_free|clock_gates)_[0-9]$|^ahb_hclk$} [$net getName]]} {
+      return [$net getName]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -62,8 +56,7 @@ foreach inst [$block getInsts] {
   dict lappend arrivals [leaf_of $inst] [get_pins [$inst getName]/CLK]
 }
 
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "cts"}]
-set out [open $::env(REPORT_DIR)/${stage}_clock.txt w]
+set out [open $::env(REPORT_DIR)/cts_clock.txt w]
 puts $out [format "Buffers: trunk and delay lines %d, tree %d, hold %d" \
   [dict get $counts trunk] [dict get $counts tree] [dict get $counts hold]]
 foreach corner {ss ff} {
@@ -95,4 +88,4 @@ foreach corner {ss ff} {
   }
 }
 close $out
-report_clock_skew -digits 1 >> $::env(REPORT_DIR)/${stage}_clock.txt
+report_clock_skew -digits 1 >> $::env(REPORT_DIR)/cts_clock.txt

@@ -82,6 +82,8 @@ $(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	  TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP) \
 	  openroad -no_init -exit -threads 1 $(TOP_FLOW)/outline.tcl
 	$(TOP_ORFS) do-floorplan
+	@tail -n +3 $(TOP_ROOT)/signoff/tenby_wsb.bumps.toml | cmp -s - $(TOP_WORK)/reports/asap7/tenby_wsb/base/bump_sources.toml || \
+	  { echo "bump feeds changed: copy bump_sources.toml under the two header lines of signoff/tenby_wsb.bumps.toml"; exit 1; }
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 top-floorplan: $(TOP_WORK)/floorplan.odb
@@ -165,8 +167,6 @@ $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	cp $(TOP_RESULTS)/6_final.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_clock.tcl RUN_LOG_NAME_STEM=report_clock_final \
-	  REPORT_DB=$@ REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final REPORT_ROUTED=1
 	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png REPORT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(TOP_WORK)/logs/asap7/tenby_wsb/base/image_final.log
 
