@@ -574,7 +574,8 @@ database.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The first synthesis of the full partition has replaced the cell
-estimate, and the outline above follows the partition's count until freeze, when it joins the
-specification's limits. Before then the child's read control and window may still change, with
-the row rates and the cell count they set.
+The RTL is frozen at commit 530d97a, the last change to ``rtl/``. Both levels were routed from
+it, and no routed report has called for an RTL change. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, and the commit that makes it names that
+reason. The partition's outline and cell count above are those of the frozen RTL (40,405 cells
+synthesized).
