@@ -107,7 +107,7 @@ routing. The record of each run is in the file named in the first column.
      - routed, signed off (first run)
      - -1.3
      - -1.3
-     - met
+     - +0.9
      - 0
      - 0
      - 56.6% of 249.7 x 63.2 um
@@ -117,7 +117,7 @@ routing. The record of each run is in the file named in the first column.
      - routed, signed off
      - +11.6
      - 0
-     - met
+     - +0.9
      - 0
      - 0
      - 56.6% of 249.7 x 63.2 um
@@ -161,6 +161,26 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - 77.4% of 1061.0 x 158.8 um
+   * - `T5 <top_route.rst>`_
+     - tenby_wsb
+     - scan ports at the gap mouths, on the routed partition's views
+     - global route
+     - -6.5
+     - -14
+     - met
+     - 0
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T5 <top_route.rst>`_
+     - tenby_wsb
+     - rows clear of the grid halo, two M9 pairs a bump, nets renamed
+     - routed, signed off
+     - -1.6
+     - -1.6
+     - -16.9 (FF)
+     - 0
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree

@@ -49,3 +49,52 @@ violations after a few iterations, and its whole sign-off run failed on, among o
   register port does not read, now listed.
 * gate-level simulation from all ones and from random starts, where the partitions' allocator
   assertion fired before the first reset reached it. The bench now waits 24 cycles.
+
+T5 as signed off
+----------------
+
+With those fixes the top was placed and routed again from its floorplan, on the views of the
+partition after its ECO. Global route ended with no overflow and setup at -6.5 ps (five
+endpoints). Detailed routing took seven iterations (6,507, 716, 372, 7, 5, 5 and 0 violations)
+and 25 minutes on 8 threads. The tree and hold repair left 68 trunk and delay-line buffers, 470
+tree buffers and 4,025 hold buffers, twice the 2,108 of T4, most of them on tile-data inputs and
+partition pins.
+
+Flat timing of both levels (``make flat-timing``, sign-off's netlists and parasitics) shows how
+the clock arrives across the hierarchy. On the worst setup path at SS a partition register
+(``u_bank3/g_child[1].u_child.rotate[501]``) is clocked at 1,179 ps, 466 ps after the
+partition's clock pin (about 713 ps), and the top's ``u_ingress.u_tile.out_data[186]`` at
+1,027 ps.
+
+The whole sign-off run of T5 (with ``--record``) ended SIGNOFF OPEN with 25 checks passing:
+DRC on the command's sample of 364 windows, the traced LVS, routing, drop fed at the bumps
+(VDD 1.31%, VSS 1.10%, limit 2%), power (117.5 mW at TT with the partitions' own runs),
+crossings, gate-level simulation, coverage and mutants. Its misses are in ``signoff/pending``::
+
+   fail setup/func/SS: -0.001586 ns, gbuf_tile_data[186] to u_ingress.u_tile.out_data[186]
+   fail hold/func/FF: -0.016914 ns, gbuf_tile_data[197] to u_ingress.u_tile.spare_data[197]; 20 endpoints
+   fail slew/func/SS: 31 pins over; worst _12245_/A 0.6104 ns (at most 0.32)
+   fail slew/func/TT: 100.74 ps (at most 60), u_spine.stage_valid[0][3]/CLK; 3 of 3755 pins over
+
+``_12245_/A`` hangs on ``test_mode``, which the flow's port buffering skipped because the flow
+SDC holds it by case analysis, and ``scan_en`` is the same. Both need a port buffer inserted by
+hand in the next run. The input misses need hold buffers that a flavour swap cannot give, and a
+trial of ``vt_swap.tcl`` on the top stopped in OpenSTA (an abort in a path property), so the top
+has no ECO stage yet.
+
+======================  ==============  ==============
+Figure                  T5 first run    T5 signed off
+======================  ==============  ==============
+Setup WNS (ps, SS)      -3.0            -1.6
+Hold WNS (ps, FF)       -11.7           -16.9
+Hold WNS in shift (ps)  -64.1 (SS)      -16.9 (FF)
+Data-slew pins (SS)     75              31
+VSS drop (%)            14.8            1.10
+DRC                     M9.W.5 x 42     clean
+Checks passed           20              25
+======================  ==============  ==============
+
+The first run's figures are from its second sign-off run (the first could not read the netlist),
+on the views and constraints of that time; its shift miss was ``core_rst_n`` into the reset
+synchronizer, which the shift constraints now hold constant.
+Not yet run: a routing ECO at either level.

@@ -9,57 +9,82 @@ sixteen child decompressors write into the register files of their PE rows. The 
 32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
 `doc/plan.rst` and `doc/interface.rst`).
 
-![Placed top: two rows of four partitions facing the spine band (run T4)](runs/img/tenby_wsb_place.png)
+![Routed top: two rows of four partitions facing the spine band (run T5)](runs/img/tenby_wsb_final.png)
+
+![Routed partition: four SRAMs on the spine edge in two mirrored pairs (run B8)](runs/img/wsb_bank_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). The RTL is that of commit
-530d97a, the bench and coverage figures come from commit 529503e, and runs B6 and T4 from the flow
-scripts of commits 87f2296 and f68cb40. Nothing has been routed in detail yet, so no level is
-signed off.
+Figures come from the runs named in the table (records in `runs/`) and from the whole sign-off
+runs of both levels recorded in `runs/signoff.csv`. The RTL is that of commit 530d97a (frozen),
+the bench is that of commit 7c2e157 or later, and the layouts come from the flow of commit
+cc28bc5: partition run B8 with its flavour ECO, top run T5. Neither level is signed off:
+both verdicts are SIGNOFF OPEN (the top's open checks are slack, clocks, electrical, and levels,
+since the partition is open), with every miss in `signoff/pending`. The top's whole run was made
+with `--out build/signoff/tenby_wsb2`. The own checks on the top read the netlist and parasitics
+that an earlier, stopped run of the same layout exported to `build/signoff/tenby_wsb`, and
+`make ir-sum` read the whole run's report.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition WNS -0.5 ps placed, +2.2 ps after its clock tree; top +5.5 ps placed, +4.7 ps after its clock tree | runs B5, B4, T4 | not routed |
-| Fabric clock 4.0 ns, asynchronous | top met after its clock tree | run T4 | not routed |
-| Scan shift 10 ns, full scan | 5,726 of 5,726 partition flops and 3,755 of 3,755 top flops are scan flops; both partition chains and all 19 top chains shift clean in simulation of unrouted netlists of the RTL before commit 7c1ea80 | `make bank-check`, `scripts/scan_check.py` | shift timing not run |
-| Hold 10 ps, also at FF | met after the clock tree at both levels (top +9.0 ps at FF, with 2,108 hold cells) | runs B4, T4 | not routed |
-| Port budgets (530, 470, 2000 ps) | early sign-off `sdc` and `constrained` pass at both levels | `make early` | placement only |
-| SLVT at most 25% of cells | partition 0.0% placed (0.5% after the tree), top 0.0% placed | runs B5, B4, T4, `make vt-check` | not final |
-| Partition about 4:1 at 53% | 249.7 x 63.2 um core (3.95:1), 52.8% | runs B5, B6, `make bank-check` | met at placement |
-| Partition signal layers M1 to M6 | set in the flow; pins on M5 | `make bank-check` | not routed |
-| Top channels at most 12 um, signals to M7, M8 and M9 power | six channels of 8.64 um in a 1063.2 x 160.9 um die | run T4, `make channel-check` | not routed |
-| Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL |
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition setup +11.6 ps at SS; top -1.6 ps on one tile-data input path at SS | sign-off, B8 and T5 | partition met, top open by 1.6 ps |
+| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses at any corner or mode | sign-off, T5 | met |
+| Hold 10 ps, at every corner | partition +0.9 ps (worst corner and mode); top -16.9 ps at FF on 20 tile-data input paths | sign-off, B8 and T5 | partition met, top open |
+| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean in simulation of the routed partition; the full load and unload of the 19 top chains on the routed netlists had not ended when this table was written (on the placed netlists it passed); shift timing met except the same 20 tile-data inputs at FF (hold) | `make scan-check`, sign-off | partition met, top running |
+| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | met at both levels, with port registers within 5% of the period of their mean clock arrival except one partition register at SS (68.5 ps against 58.8) | sign-off `slack`, `clocks` | one miss |
+| Clock-pin slew at most 60 ps at TT | partition 43 pins over (worst 162.5 ps), top 3 pins over (worst 100.7 ps) | sign-off `clocks` | open |
+| Data slew within Liberty's 320 ps | partition 13 pins over (worst 331 ps), top 31 over (worst 610 ps) | sign-off `electrical` | open |
+| SLVT at most 25% of cells | 0.71% of 389,834 cells (eight partitions and the top, routed) | `make vt-check` | met |
+| Partition about 4:1 at 48 to 60% | 249.7 x 63.2 um core (3.95:1), 57.1% routed | `make channel-check` | met |
+| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; DRC and the traced LVS pass at the partition, DRC (on 364 of the die's 1,819 windows, the command's sample for a top) and the traced LVS pass at the top | sign-off `routing`, `drc`, `lvs` | met |
+| Top channels at most 12 um | six channels of 8.64 um in a 1063.2 x 160.9 um die | `make channel-check` | met |
+| Static IR drop at most 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | partition VDD 0.24%, VSS 0.22%; top VDD 1.31%, VSS 1.10% (fed at the bumps); sum at 1.25 x full load 1.94% (worst rail of each level) | sign-off `ir`, `make ir-sum` | met |
+| Idle power at most 15% of full load | 3.3% (standard cells 4.66 mW against 140.8 mW at full load; TT, activity from the bench's runs on the routed netlists, extracted parasitics; the SRAMs, 4.1 and 77.5 mW, are estimates from a typical-only model and left out) | `make power-check` | met |
+| Partial-load power at most 70% of full load | 37.9% (same conditions) | `make power-check` | met |
+| No control output unknown after reset (four-state) | none on the RTL and none on the routed netlists | `make xcheck` | met |
+| Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL and gate level |
 | At most 8 cycles from store read to row | assertion in the child silent in every bench run | bench, all runs | met on RTL |
-| Idle power at most 15% of full load | 2.8% (standard cells, TT, bench activity on unrouted netlists of the RTL before commit 7c1ea80, no parasitics) | `scripts/power_check.py` | estimate, routed figure open |
-| Partial-load power at most 70% of full load | 38.9% (same conditions) | `scripts/power_check.py` | estimate, routed figure open |
-| Static IR drop 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | not measured | | open |
-| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,481 synthesized | `bank-synth`, `top-synth` | partition about twice the estimate, see `doc/plan.rst` |
-| Testbench: mutants (85% of 30, 70% of 20 control) | partition draw 26 of 30 and 16 of 20; top draw 27 of 30 and 18 of 20 | `make mutants` | met, partition at the bar |
-| Testbench: coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | `make function-top` | met |
+| About 22,000 cells per partition, 14,000 at the top | 40,401 and about 14,000 synthesized, 45,809 and 23,362 routed | sign-off `size` | partition about twice the estimate |
+| Testbench: mutants (85% of 30, 70% of 20 control) | partition draw 26 of 30 and 16 of 20, top draw 27 of 30 and 18 of 20 | sign-off `mutants` (in CI) | met, partition at the bar |
+| Testbench: coverage 90% of lines and branches | top 99.6% of lines and 99.1% of branches, partition 99.7% and 99.6% | sign-off `coverage` (in CI) | met |
+| Gate-level simulation (all runs, synthesized and final netlists) | 22 of 22 at each level | sign-off `gatesim` | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and its cases, the RTL of both
-levels at full size, the self-checking testbench (eleven runs, all passing, with mutants and
-coverage in CI), constraints by mode and level, and both levels placed at 850 MHz within 5% of the
-period at SS. Both clock trees are built and meet setup and hold at the tree stage.
+levels (frozen at commit 530d97a), the self-checking testbench (eleven runs, all passing at RTL
+and gate level, with mutants and coverage in CI), constraints by mode and level, and both levels
+routed to GDS and run whole through the sign-off command in both modes. The partition passes 26
+checks, among them setup and hold at every corner and mode, DRC, the traced LVS, its drop, power
+and gate-level simulation. The top passes 25 checks, among them DRC, the traced LVS, drop fed at
+its bumps, power, crossings and gate-level simulation. The project's own checks on the routed
+netlists pass for the four-state reset check, scan shift through both partition chains, SLVT
+share, partition utilization and aspect, channel widths, the summed drop and the idle and partial
+power ratios. The scan shift through the top's 19 chains on the routed netlists was still running.
 
-Open: the partition's timing at global route (run B6 routes with no overflow but is 66 ps short
-of setup, and hold repair leaves -46 ps at FF, because the clock branches grow from the tree's
-estimate), the top's placement on the partition views of run B6 (run T4 used the views written
-before B6 moved the spine pins), detailed routing, GDS,
-hand-off views and every routed sign-off check, the routed power and drop figures, and RTL
-freeze. The power ratios above rest on unrouted netlists and are estimates. No check that the
-sign-off command runs in CI fails today, so `signoff/pending` holds no row.
+Open, each with its figure in `signoff/pending`:
+
+* partition: 13 data-slew pins just over 320 ps behind two buffers that need a larger size, 43
+  clock pins over the 60 ps slew limit at TT on leaves that span two SRAM pairs, and one port
+  register 9.7 ps outside the port-skew window at SS;
+* top: setup -1.6 ps and hold -16.9 ps at FF on tile-data input paths, 31 data-slew pins (mostly
+  the unbuffered ``test_mode`` and ``scan_en`` nets), and 3 clock-slew pins at TT;
+* flat timing across both levels (`make flat-timing`): setup -48.9 ps at SS on tile-data inputs, measured from the mean clock arrival of both levels' registers, hold -43.0 ps at FF from the partition scan inputs to each partition's first chain register, and hold -3.9 ps in shift at FF on a PE credit input.
+
+The partition's ECO changes cell flavours only. A routing ECO, which the slew and hold misses
+need, has not been written. Neither level is signed off.
 
 Known weaknesses: the partition's mutant score sits exactly at the bar (26 of 30), so one new
 survivor after an RTL change fails CI; dense bitmap tiles run at 358 rows per 1000 cycles and
 half-density run-length tiles at about 0.29 rows a cycle, both limited by the child's two-word
-window and run-length word loop; the partition is about twice the planned cell count; most of the
-top's 2,108 hold cells sit on the global buffer's data inputs, a result of the 1 ns insertion
-delay; and CI takes about 27 minutes on 8 threads, above its 20-minute aim, because the top's
-mutant draw alone takes 12.
+window and run-length word loop; the partition is about twice the planned cell count (45,809
+routed, so the cluster holds 389,834 cells against about 190,000 planned); the partition's clock
+tree spreads from 297 to 497 ps at SS, its free-running registers last, on delay buffers that the
+tree builder sized against its own estimate; the flow's own reports after global route read
+the port budgets against a reference register chosen before the tree was routed, so their hold
+figures on input ports are wrong (sign-off reads them afresh); and a trial edit to the
+dispatcher's assertions alone took 244 cells out of the synthesized top, so some assertion logic
+seems to survive synthesis (not yet traced, and the edit was not kept).
 
 ## Tools
 
@@ -72,7 +97,13 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make ci            # what CI runs (.ci/run): model tests, case check, bench and mutants, partition placement and checks, early checks
     make model-test    # reference model unit tests
     make bench         # the testbench on the RTL through the sign-off command
-    make bank-place    # partition through placement (bank-cts, bank-grt, bank-views follow)
-    make top-place     # top through placement on the partition's views
+    make bank-place    # partition through placement (bank-cts, bank-grt, bank-route, bank-final, bank-eco follow)
+    make views         # the partition's LEF and Liberty views (SS, TT, FF) from its routed database
+    make layout        # both levels to GDS, the partition first
+    make signoff       # layout, then the sign-off command on each level and the project's own checks
+    make own-checks    # the project's own checks on the routed netlists (after make signoff)
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. On 8 threads the partition
+takes about 1.5 hours to GDS (detailed routing about 45 minutes) and the top about 1 hour, and a
+whole sign-off run about 20 minutes for the partition and 40 for the top. CI runs in about 25
+minutes.
