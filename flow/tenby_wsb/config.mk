@@ -65,6 +65,7 @@ export PLACE_DENSITY = 0.55
 # pin straight behind them, so the PE strips read as congested while they route as straight M5
 # runs. Congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/stitch.tcl
 export POST_RESIZE_TCL = $(TOP_ROOT)/flow/tenby_wsb/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
@@ -87,7 +88,10 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
+# Data slew is repaired to 10% under the Liberty limit at global route, since detailed routing
+# added up to 4% (331 ps against 320 at SS behind one partition buffer in run B8).
+export SLEW_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tenby_wsb/grt.tcl
 
 # layout
 export ADDITIONAL_GDS = $(WSB_BANK_GDS)

@@ -89,7 +89,7 @@ $(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 top-floorplan: $(TOP_WORK)/floorplan.odb
 
 $(TOP_STAMPS)/place.sum: $(TOP_WORK)/floorplan.odb top-force
-	$(call top_digest,$(TOP_WORK)/floorplan.odb $(TOP_FLOW)/stitch.tcl \
+	$(call top_digest,$(TOP_WORK)/floorplan.odb $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/stitch.tcl \
 	  $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/connect.tcl,$(call top_settings,clock tree))
 
 $(TOP_WORK)/placed.odb: $(TOP_STAMPS)/place.sum
@@ -136,7 +136,8 @@ top-cts: $(TOP_WORK)/cts.odb $(TOP_REPORTS)/cts_clock.txt
 
 # global route with timing repair, then detailed route
 $(TOP_STAMPS)/grt.sum: $(TOP_WORK)/cts.odb top-force
-	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/connect.tcl,$(call top_settings,layout))
+	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_ROOT)/flow/lib/grt_repair.tcl \
+	  $(TOP_FLOW)/connect.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,$(call top_settings,layout))
 
 $(TOP_WORK)/grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-5_1_grt

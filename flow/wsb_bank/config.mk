@@ -1,5 +1,5 @@
 # wsb_bank partition settings for ORFS
-BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BANK_FLOW := $(BANK_ROOT)/flow/wsb_bank
 
 export DESIGN_NAME = wsb_bank
@@ -65,9 +65,16 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/supplies.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/clock.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+# Leaves of at most 10 sinks within 30 um. The stock clusters (20 sinks, 50 um) gave leaves of up
+# to 127 um along the SRAM rows, and 84 clock pins over 60 ps at TT at global route against 49
+# with these. (-balance_levels, obsolete in this OpenROAD, is dropped.)
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 10 \
+	-repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# Data slew is repaired to 10% under the Liberty limit at global route, since detailed routing
+# added up to 4% (331 ps against 320 at SS behind one partition buffer in run B8).
+export SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl
