@@ -22,11 +22,14 @@ xcheck:
 		$(if $(BANK_NETLIST),--bank-netlist $(BANK_NETLIST)) $(if $(TOP_NETLIST),--top-netlist $(TOP_NETLIST))
 
 # scan shift, for example LEVEL=wsb_bank NETLIST=... or LEVEL=tenby_wsb NETLIST=top.v BANK_NETLIST=bank.v
+# Icarus keeps unknowns but takes hours on the top, so Verilator is the default there. The
+# partition is shifted in Icarus by own-checks.
 LEVEL ?= wsb_bank
+SCAN_SIMULATOR ?= verilator
 scan-check:
 	@test -n "$(NETLIST)" || { echo "cannot run: scan-check needs NETLIST="; exit 1; }
-	$(PYTHON) scripts/scan_check.py --level $(LEVEL) --work $(OWN_WORK)/scan_$(LEVEL) $(NETLIST) \
-		$(if $(filter tenby_wsb,$(LEVEL)),$(BANK_NETLIST))
+	$(PYTHON) scripts/scan_check.py --level $(LEVEL) --simulator $(SCAN_SIMULATOR) --jobs $(OWN_THREADS) \
+		--work $(OWN_WORK)/scan_$(LEVEL) $(NETLIST) $(if $(filter tenby_wsb,$(LEVEL)),$(BANK_NETLIST))
 
 # SLVT share; PATH:COUNT counts a level COUNT times
 VT_INPUTS ?= $(OWN_BANK_PLACED)
@@ -65,7 +68,7 @@ OWN_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 own-checks:
 	$(OWN_MAKE) xcheck
 	$(OWN_MAKE) xcheck BANK_NETLIST=$(OWN_BANK_FINAL) TOP_NETLIST=$(OWN_TOP_FINAL)
-	$(OWN_MAKE) scan-check LEVEL=wsb_bank NETLIST=$(OWN_BANK_FINAL)
+	$(OWN_MAKE) scan-check LEVEL=wsb_bank NETLIST=$(OWN_BANK_FINAL) SCAN_SIMULATOR=icarus
 	$(OWN_MAKE) scan-check LEVEL=tenby_wsb NETLIST=$(OWN_TOP_FINAL) BANK_NETLIST=$(OWN_BANK_FINAL)
 	$(OWN_MAKE) vt-check VT_INPUTS="$(OWN_BANK_FINAL):8 $(OWN_TOP_FINAL)"
 	$(OWN_MAKE) channel-check CHANNEL_TOP=$(OWN_TOP_FINAL_DB) CHANNEL_BANK=$(OWN_BANK_FINAL_DB)

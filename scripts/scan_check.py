@@ -2,7 +2,9 @@
 """Shift a random pattern through every scan chain of a netlist and compare the unload."""
 
 import argparse
+import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -12,6 +14,13 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?: \[\d+\])?)\s*=\s*(\S+)\s*;", re.M)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 SKIP = {"module", "input", "output", "wire", "assign", "endmodule"}
+MODELS = Path(__file__).parent / "cell_models.py"
+BENCH = "tests/scan/scan_tb.sv"
+
+# Verilator has two states only, so an unknown shows as 0 or 1. Every flop, latch and
+# undriven net starts at 0 in one run, at 1 in the next and at random in the last, so that
+# a bit that rests on an unknown cannot pass all three.
+STARTS = {"zero": 0, "one": 1, "random": 2}
 
 
 class Module:
@@ -137,6 +146,63 @@ def chains_of(name, modules, cache):
     return cache[name]
 
 
+def call(command, timeout):
+    # Killing Verilator alone leaves its compiler jobs running, so every tool gets a process
+    # group of its own, and the whole group is killed on a timeout or an interrupt.
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                                   start_new_session=True)
+    except OSError as error:
+        sys.exit(f"cannot run: {error}")
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
+    except BaseException as error:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        if isinstance(error, subprocess.TimeoutExpired):
+            sys.exit(f"cannot run: {command[0]} ran past {timeout} s")
+        raise
+    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr)
+
+
+def icarus(args, work, cycles, defines):
+    models = work / "cells.v"
+    subprocess.run([sys.executable, str(MODELS), str(models)], check=True)
+    build = ["iverilog", "-g2012", *defines, "-s", "scan_tb", "-o", str(work / "scan.vvp"),
+             BENCH, *args.netlists, str(models)]
+    result = call(build, args.timeout)
+    (work / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        sys.exit(f"cannot run: iverilog stopped with status {result.returncode}, see {work / 'build.log'}")
+    run = call(["vvp", "-n", str(work / "scan.vvp"), f"+cycles={cycles}"], args.timeout)
+    return [("", run, work / "scan.log")]
+
+
+def verilator(args, work, cycles, defines):
+    models = work / "cells_verilator.v"
+    subprocess.run([sys.executable, str(MODELS), "--verilator", str(models)], check=True)
+
+    # build
+    binary = work / "obj" / "scan_tb"
+    binary.unlink(missing_ok=True)
+    build = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", "scan_tb", *defines,
+             "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "-Mdir", str(work / "obj"), "-o", "scan_tb", BENCH, *args.netlists, str(models)]
+    result = call(build, args.timeout)
+    (work / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not binary.is_file():
+        sys.exit(f"cannot run: verilator stopped with status {result.returncode}, see {work / 'build.log'}")
+
+    # one run for each start
+    print(f"verilator seed {args.seed}")
+    runs = []
+    for start, value in STARTS.items():
+        run = call([str(binary), f"+cycles={cycles}", f"+verilator+rand+reset+{value}",
+                    f"+verilator+seed+{args.seed}"], args.timeout)
+        runs.append((f" ({start} start)", run, work / f"scan_{start}.log"))
+    return runs
+
+
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
@@ -144,6 +210,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--cycles", type=int, help="shift cycles; default: twice the longest chain and 64")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator build jobs")
+    parser.add_argument("--seed", type=int, default=1, help="Verilator seed")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -175,39 +244,36 @@ def main():
     cycles = args.cycles or 2 * max(length for length, _ in expected) + 64
     if cycles <= max(length for length, _ in expected):
         sys.exit(f"cannot run: {cycles} cycles do not pass the longest chain")
-    models = work / "cells.v"
-    subprocess.run([sys.executable, str(Path(__file__).parent / "cell_models.py"), str(models)], check=True)
     defines = ["-DCLUSTER"] if args.level == "tenby_wsb" else []
-    build = ["iverilog", "-g2012", *defines, "-s", "scan_tb", "-o", str(work / "scan.vvp"),
-             "tests/scan/scan_tb.sv", *args.netlists, str(models)]
-    try:
-        subprocess.run(build, check=True, timeout=args.timeout)
-        run = subprocess.run(["vvp", "-n", str(work / "scan.vvp"), f"+cycles={cycles}"], capture_output=True,
-                             text=True, timeout=args.timeout)
-    except (subprocess.CalledProcessError, subprocess.TimeoutExpired, FileNotFoundError) as error:
-        sys.exit(f"cannot run: {error}")
-    (work / "scan.log").write_text(run.stdout + run.stderr)
-
-    lines = [line.split() for line in run.stdout.splitlines() if line.startswith("SHIFT ")]
-    if run.returncode != 0 or len(lines) != cycles or "SCAN DONE" not in run.stdout:
-        sys.exit(f"cannot run: simulation gave {len(lines)} of {cycles} cycles, see {work / 'scan.log'}")
-    shifted_in = [line[2][::-1] for line in lines]
-    shifted_out = [line[3][::-1] for line in lines]
+    simulate = verilator if args.simulator == "verilator" else icarus
+    runs = simulate(args, work, cycles, defines)
 
     # Bit m shifted in comes out m + length cycles later, inverted when the chain inverts.
-    failures = 0
-    for chain, (length, parity) in enumerate(expected):
-        wrong = []
-        for cycle in range(length, cycles):
-            sent, seen = shifted_in[cycle - length][chain], shifted_out[cycle][chain]
-            if seen not in "01" or int(seen) != int(sent) ^ parity:
-                wrong.append(cycle)
-        compared = cycles - length
-        print(f"{'ok  ' if not wrong else 'FAIL'} chain {chain}: {compared} bits compared, {len(wrong)} wrong"
-              + (f", first at cycle {wrong[0]}" if wrong else ""))
-        failures += bool(wrong)
+    failures = set()
+    for label, run, log in runs:
+        log.write_text(run.stdout + run.stderr)
+        lines = [line.split() for line in run.stdout.splitlines() if line.startswith("SHIFT ")]
+        if run.returncode != 0 or len(lines) != cycles or "SCAN DONE" not in run.stdout:
+            sys.exit(f"cannot run: simulation gave {len(lines)} of {cycles} cycles, see {log}")
+        if any(len(line) != 4 or len(line[2]) != len(expected) or len(line[3]) != len(expected) for line in lines):
+            sys.exit(f"cannot run: the bench shifts other than {len(expected)} chains, see {log}")
+        shifted_in = [line[2][::-1] for line in lines]
+        shifted_out = [line[3][::-1] for line in lines]
 
-    print(f"scan-check {args.level}: {len(expected) - failures} of {len(expected)} chains pass")
+        for chain, (length, parity) in enumerate(expected):
+            wrong = []
+            for cycle in range(length, cycles):
+                sent, seen = shifted_in[cycle - length][chain], shifted_out[cycle][chain]
+                if seen not in "01" or int(seen) != int(sent) ^ parity:
+                    wrong.append(cycle)
+            compared = cycles - length
+            print(f"{'ok  ' if not wrong else 'FAIL'} chain {chain}{label}: {compared} bits compared, "
+                  f"{len(wrong)} wrong" + (f", first at cycle {wrong[0]}" if wrong else ""))
+            if wrong:
+                failures.add(chain)
+
+    passed = len(expected) - len(failures)
+    print(f"scan-check {args.level} ({args.simulator}): {passed} of {len(expected)} chains pass")
     sys.exit(1 if failures else 0)
 
 
