@@ -121,6 +121,26 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - 0
      - 56.6% of 249.7 x 63.2 um
+   * - `B9 <bank_grt_repair.rst>`_
+     - wsb_bank
+     - second repair at global route on re-read budgets, leaves of 10 sinks in 30 um
+     - global route
+     - +0.4
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 45,750 cells after repair
+   * - `B9 <bank_grt_repair.rst>`_
+     - wsb_bank
+     - as above, with the flavour ECO (90 SLVT swaps)
+     - routed, signed off
+     - +3.1
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 56.7% of 249.7 x 63.2 um
    * - `T1 <top_place.rst>`_
      - tenby_wsb
      - stand-in partition outline
@@ -196,4 +216,5 @@ The partition's clock tree figures (B3, B4) come from the tree stage's own repor
 parasitics. Routed figures come from the sign-off command (setup and hold at every corner and
 mode, the worst of them given) and DRC is the router's own count. The global-route
 figures of B6 and B7 come from the stage report with global-route parasitics, and their hold
-figure is what the flow's hold repair left at FF.
+figure is what the flow's hold repair left at FF. Those of B9 come from the flow's log after the
+second repair, the worst of SS and FF.

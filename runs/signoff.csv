@@ -33,15 +33,15 @@ wsb_bank,bench_partial_end_ns,2055
 wsb_bank,bench_partial_start_ns,438
 wsb_bank,bench_window_end_ns,3004
 wsb_bank,bench_window_start_ns,2428
-wsb_bank,cell_area_um2,6120.63
+wsb_bank,cell_area_um2,6130.69
 wsb_bank,core_area_um2,15775.8
 wsb_bank,die_area_um2,15910.6
 wsb_bank,excepted_endpoints,0
 wsb_bank,exceptions,4
-wsb_bank,hold_slack_ns,0.000899
+wsb_bank,hold_slack_ns,0.000115
 wsb_bank,period_ns,1.176
-wsb_bank,power_mw,13.6728
-wsb_bank,setup_slack_ns,0.011617
+wsb_bank,power_mw,13.6443
+wsb_bank,setup_slack_ns,0.00315
 wsb_bank,synth_cells,40401
 wsb_bank,timed_endpoints,24316
-wsb_bank,wire_length_um,405899
+wsb_bank,wire_length_um,409260
