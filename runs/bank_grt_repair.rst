@@ -100,6 +100,9 @@ gate-level simulation, coverage and mutants (26 of 30 and 16 of 20). It failed o
   78.7 ps before the mean, against 58.8 ps) and 8 at TT (59.2 ps), where B8 had one register
   out at SS
 
+With the rows brought up to date, a run of ``clocks`` and ``electrical`` alone (``--only``, its
+own ``--out``) gave electrical PASS and clocks OPEN, so the partition's one open check is clocks.
+
 =================================  ==============  ==============
 Figure (sign-off)                  B8              B9
 =================================  ==============  ==============
@@ -113,6 +116,9 @@ Port registers out of window (TT)  0               8
 SLVT swaps in the ECO              32              90
 Power (mW, TT)                     13.67           13.64
 =================================  ==============  ==============
+
+``make scan-check`` on B9's sign-off netlist (Icarus) shifted both chains clean, 2,927 bits
+compared on each, and its SLVT share is 0.73% of 45,750 cells.
 
 The smaller leaves did not lower the routed clock slew, and the port registers now spread
 wider. We have not yet found which change (the leaf size at the tree stage or the second repair at
