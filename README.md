@@ -33,7 +33,7 @@ sign-off run of the same layouts. Every miss is in `signoff/pending`.
 | Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition setup +3.1 ps (worst corner and mode); top -1.6 ps on one tile-data input path at SS | sign-off, B9 and T5 | partition met, top open by 1.6 ps |
 | Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses at any corner or mode | sign-off, T5 | met |
 | Hold 10 ps, at every corner | partition +0.1 ps (worst corner and mode); top -16.9 ps at FF on 20 tile-data input paths | sign-off, B9 and T5 | partition met, top open |
-| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean in simulation of the routed partition (Icarus, B8 and B9); the load and unload of the 19 top chains on the routed T5 netlists did not finish in Icarus (over an hour, stopped with that layout's session) and has not been run since, so the top's chains are checked only on the placed netlists, where they passed; shift timing met except the same 20 tile-data inputs at FF (hold) | `make scan-check`, sign-off | partition met, top not run on the routed netlists |
+| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean in simulation of the routed partition (Icarus, B8 and B9); the load and unload of the 19 top chains on the routed T5 netlists did not finish in Icarus (stopped after more than an hour) and has not been run since, so the top's chains are checked only on the placed netlists, where they passed; shift timing met except the same 20 tile-data inputs at FF (hold) | `make scan-check`, sign-off | partition met, top not run on the routed netlists |
 | Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | budgets met at both levels; port registers within 5% of the period (58.8 ps) of their mean clock arrival at the top, but not at the partition, where 131 of 576 are outside at SS (worst 78.7 ps) and 8 at TT (59.2 ps) | sign-off `slack`, `clocks`, B9 and T5 | partition open |
 | Clock-pin slew at most 60 ps at TT | partition 48 pins over (worst 206.0 ps), top 3 pins over (worst 100.7 ps) | sign-off `clocks`, B9 and T5 | open |
 | Data slew within Liberty's 320 ps | partition none over; top 31 over (worst 610 ps, on the unbuffered `test_mode` and `scan_en`) | sign-off `electrical`, B9 and T5 | partition met, top open |
