@@ -201,6 +201,16 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `T6 <top_route.rst>`_
+     - tenby_wsb
+     - port buffers on scan_en and test_mode, second repair at global route, on B9's views
+     - global route
+     - -30.4
+     - -498
+     - +10.9
+     - 0
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree

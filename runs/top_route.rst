@@ -98,3 +98,24 @@ The first run's figures are from its second sign-off run (the first could not re
 on the views and constraints of that time; its shift miss was ``core_rst_n`` into the reset
 synchronizer, which the shift constraints now hold constant.
 Not yet run: a routing ECO at either level.
+
+T6 at global route
+------------------
+
+T6 places and routes the top again on B9's views with the top flow of commit a77c48f, which
+buffers ``scan_en`` and ``test_mode`` at their ports and repairs timing a second time at global
+route on re-read port budgets. Global route ended with no overflow. The second repair met setup
+by its own count (+0.2 ps on ``u_ingress.u_tile.out_data[134]``), but after legalization and the
+incremental route the flow's log read::
+
+   grt_repair: before
+   worst slack max -40.38
+   worst slack min -3.57
+   grt_repair: after
+   worst slack max -30.44
+   worst slack min -1.12
+
+The stage report (SS, global-route parasitics) gives setup -30.4 ps on 77 endpoints (TNS -498 ps)
+and hold +10.9 ps, against -6.5 ps for T5. Detailed routing was started and did not finish before
+the machine was needed for other work, so T6 has no routed or signed-off figures and the paths
+behind the -30.4 ps were not read.
