@@ -116,6 +116,6 @@ incremental route the flow's log read::
    worst slack min -1.12
 
 The stage report (SS, global-route parasitics) gives setup -30.4 ps on 77 endpoints (TNS -498 ps)
-and hold +10.9 ps, against -6.5 ps for T5. Detailed routing was started and did not finish before
-the machine was needed for other work, so T6 has no routed or signed-off figures and the paths
-behind the -30.4 ps were not read.
+and hold +10.9 ps, against -6.5 ps for T5. Detailed routing was started and had not finished
+when this record was written, so T6 has no routed or signed-off figures, and the paths behind
+the -30.4 ps were not read.

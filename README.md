@@ -22,8 +22,9 @@ commit a77c48f, with its flavour ECO), whose whole sign-off run ended SIGNOFF FA
 on a stale pending row for data slew, which is now removed; with the rows brought up to date, its
 open checks are clocks only. The top's figures come from run T5, which was placed and routed on
 the views of the earlier partition run B8 (flow of commit cc28bc5) and signed off whole with
-`--out build/signoff/tenby_wsb2`, SIGNOFF OPEN on slack, clocks, electrical and levels. The top
-has not yet been run on B9's views or on the top flow of commit a77c48f. The cluster-level own
+`--out build/signoff/tenby_wsb2`, SIGNOFF OPEN on slack, clocks, electrical and levels. The top's
+run T6, on B9's views with the top flow of commit a77c48f, reached global route (no overflow,
+setup -30.4 ps on 77 endpoints) and has no routed figures yet. The cluster-level own
 checks (SLVT share, channels, drop sum, power ratios, flat timing and the four-state check on
 netlists) read B8 and T5, and their netlists and parasitics came from an earlier, stopped
 sign-off run of the same layouts. Every miss is in `signoff/pending`.
