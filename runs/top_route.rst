@@ -116,6 +116,21 @@ incremental route the flow's log read::
    worst slack min -1.12
 
 The stage report (SS, global-route parasitics) gives setup -30.4 ps on 77 endpoints (TNS -498 ps)
-and hold +10.9 ps, against -6.5 ps for T5. Detailed routing was started and had not finished
-when this record was written, so T6 has no routed or signed-off figures, and the paths behind
-the -30.4 ps were not read.
+and hold +10.9 ps, against -6.5 ps for T5. Every failing path is a global-buffer input into
+``u_ingress``. On the worst one the port budget counts from a reference register clocked at
+1,154 ps, while the capturing register is clocked at 1,034 ps, and the path carries six HB2
+delay cells and one BUFx2 from hold repair::
+
+                     1154.4 1154.4   clock network delay (propagated)
+                      530.0 1684.4 v input external delay
+     1    1.2   13.6   32.6 1720.2 v hold17361/Y (BUFx2_ASAP7_75t_R)
+     1    2.0   43.1   67.0 1787.2 v hold12533/Y (HB2xp67_ASAP7_75t_R)
+   ...
+                     1033.8 2209.8   clock network delay (propagated)
+                             -30.4   slack (VIOLATED)
+
+So the ingress registers sit about 120 ps ahead of the registers at the mean, and the hold
+cells that the same early clock calls for at FF then cost setup at SS. Clocking the ingress
+registers nearer the mean is the fix we expect; it is not written yet. Detailed routing was
+started and had not finished when this record was written, so T6 has no routed or signed-off
+figures.
