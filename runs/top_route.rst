@@ -129,8 +129,9 @@ delay cells and one BUFx2 from hold repair::
                      1033.8 2209.8   clock network delay (propagated)
                              -30.4   slack (VIOLATED)
 
-So the ingress registers sit about 120 ps ahead of the registers at the mean, and the hold
-cells that the same early clock calls for at FF then cost setup at SS. Clocking the ingress
-registers nearer the mean is the fix we expect; it is not written yet. Detailed routing was
+So the ingress registers sit about 120 ps ahead of the register at the mean at SS, which takes
+120 ps from every global-buffer input, and the delay cells take another 400 ps or so. We have
+not yet read the FF hold paths that called for those cells. Clocking the ingress registers
+nearer the mean is the fix we expect to try first. Detailed routing was
 started and had not finished when this record was written, so T6 has no routed or signed-off
 figures.
