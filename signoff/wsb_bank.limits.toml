@@ -38,3 +38,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at about 4:1 and 53% utilization: the placed partition holds about 8,330 um2 of
+# standard cells and SRAMs, so its outline is about 15,700 um2, within about 5% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 15000
+max = 16600
