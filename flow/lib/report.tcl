@@ -4,12 +4,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)
-read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$::env(REPORT_STAGE) in {cts grt route final}} {
-  set_propagated_clock [all_clocks]
-}
 # A fresh session may hold no routing guides, and then falls back to placement.
 set parasitics placement
 if {$::env(REPORT_STAGE) in {route final}} {
@@ -20,6 +16,16 @@ if {$::env(REPORT_STAGE) in {route final}} {
   set parasitics "global routing"
 } else {
   estimate_parasitics -placement
+}
+
+# The committed constraints, read once the parasitics are in, since after the tree the port
+# budgets count from the register nearest the mean clock arrival on these parasitics.
+if {$::env(REPORT_STAGE) in {cts grt route final}} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(REPORT_SDC)
+if {$::env(REPORT_STAGE) in {cts grt route final}} {
+  set_propagated_clock [all_clocks]
 }
 
 set block [ord::get_db_block]

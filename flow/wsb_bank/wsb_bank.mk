@@ -41,7 +41,7 @@ BANK_KEY_floorplan := $(call bank_key,flow/wsb_bank/setup.tcl flow/lib/checks.tc
 	$(BANK_KEY_synth) $(call bank_settings,placement))
 BANK_KEY_place := $(call bank_key,flow/wsb_bank/pins.tcl flow/wsb_bank/stitch.tcl,\
 	$(BANK_KEY_floorplan) $(call bank_settings,clock tree))
-BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
+BANK_KEY_cts := $(call bank_key,flow/wsb_bank/clock.tcl flow/lib/clock_balance.tcl,$(BANK_KEY_place) $(call bank_settings,routing))
 BANK_KEY_grt := $(call bank_key,flow/wsb_bank/grt.tcl flow/wsb_bank/grt_post.tcl flow/lib/grt_repair.tcl \
 	flow/wsb_bank/supplies.tcl flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_cts) $(call bank_settings,end))
 BANK_KEY_route := $(call bank_key,/dev/null,$(BANK_KEY_grt))
