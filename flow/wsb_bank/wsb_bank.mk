@@ -146,7 +146,7 @@ $(call bank_stamp,views): | $(call bank_stamp,$(BANK_VIEW_STAGE))
 
 # Summary lines, worst paths and a picture of a stage's database
 bank_report = $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report.tcl) RUN_LOG_NAME_STEM=report_$(1) \
-		REPORT_DB=$(abspath $(BANK_RESULTS)/$(2).odb) REPORT_SDC=$(abspath $(BANK_RESULTS)/$(or $(3),$(2)).sdc) \
+		REPORT_DB=$(abspath $(BANK_RESULTS)/$(2).odb) REPORT_SDC=$(abspath flow/wsb_bank/flow.sdc) \
 		REPORT_DIR=$(abspath $(BANK_SUMMARY)) REPORT_STAGE=$(1) REPORT_KEY=$(BANK_KEY_$(1)) && \
 	REPORT_DB=$(BANK_RESULTS)/$(2).odb REPORT_IMAGE=$(BANK_SUMMARY)/$(1).png QT_QPA_PLATFORM=offscreen \
 		REPORT_HEATMAP='$(if $(filter grt,$(1)),Estimated Congestion (RUDY))' openroad -no_splash -exit flow/lib/image.tcl > $(BANK_LOGS)/image_$(1).log
