@@ -7,8 +7,8 @@
 # every clock gate's branch and every leaf that comes early against one target arrival, read on
 # the tree's own estimate (clock wires on M5) at the slow corner.
 #
-# The caller sets clock_balance_delay_cell, clock_balance_max_span (um) and
-# clock_balance_tolerance (ps), and has the parasitics estimated.
+# The caller sets clock_balance_port, clock_balance_delay_cell, clock_balance_max_span (um) and
+# clock_balance_tolerance (ps), and may set clock_balance_target (ps).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,11 +51,37 @@ proc pin_arrival {iterm} {
   return [expr {$value}]
 }
 
-# Clock pins of registers and SRAMs, and the leaf nets that drive them
+# Clock nets of one clock, from its port through buffers and clock gates
+proc clock_domain {port} {
+  set domain [dict create]
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $domain $net]} {
+      continue
+    }
+    dict set domain $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $domain
+}
+
+# The leaf nets that drive registers
 proc clock_leaves {} {
   set leaves {}
+  set domain [clock_domain $::clock_balance_port]
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {![dict exists $domain $net]} {
       continue
     }
     set registers 0
@@ -247,10 +273,15 @@ proc arrival_summary {label} {
   return $values
 }
 
-# target: the arrival that four in five registers reach
+# The target is the caller's (clock_balance_target, ps), or else the arrival that four in five
+# registers reach.
 estimate_parasitics -placement
 set values [arrival_summary "after splitting"]
-set target [lindex $values [expr {int([llength $values] * 0.8)}]]
+if {[info exists ::clock_balance_target]} {
+  set target $::clock_balance_target
+} else {
+  set target [lindex $values [expr {int([llength $values] * 0.8)}]]
+}
 set tolerance $::clock_balance_tolerance
 puts [format "clock_balance: target %.1f ps" [expr {$target}]]
 

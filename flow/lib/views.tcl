@@ -20,6 +20,28 @@ if {$::env(VIEW_STAGE) in {final eco}} {
   estimate_parasitics -placement
 }
 
+# Mean clock arrival at the registers from the clock pin, which a top balances its own registers
+# against. The model's clock tree paths give only the earliest and the latest.
+if {!$ideal} {
+  report_worst_slack -max
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+  puts $file [format "%s mean %.1f min %.1f max %.1f registers %d" $corner [expr {$sum / [llength $arrivals]}] \
+    [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+  close $file
+}
+
 # The model carries the block's own clock latency, not the source's.
 set_clock_latency -source 0 [all_clocks]
 set library $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib

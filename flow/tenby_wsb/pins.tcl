@@ -79,11 +79,23 @@ foreach bterm $partition_scan {
 }
 puts "Edge ports placed: $pe_count PE, [llength $partition_scan] partition scan"
 
+# core_clk
+# The clock enters on the north edge at the mouth of the middle channel, straight above the
+# point where the trunk splits in the spine band. From the west edge the trunk to the farthest
+# partition took 18 buffers and 713 ps at SS (run T5).
+set middle_gap [lindex $::partition_gaps [expr {[llength $::partition_gaps] / 2}]]
+set track [expr {round(($middle_gap - 0.012) / 0.048)}]
+while {[lsearch -exact -integer [dict get $::edge_tracks north] $track] >= 0} {
+  incr track
+}
+dict lappend ::edge_tracks north $track
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$track * 0.048 + 0.012}] $die_top] \
+  -pin_size {0.024 0.4} -force_to_die_boundary
+
 # west edge
 # The other ports stand on M4 every fourth track (0.192 um). The tile stream is centred on the
-# spine band, where its data heads east, with core_clk in its middle so the clock trunk starts
-# straight down the band. Descriptors and AHB sit below it, resets, test controls and the core
-# chains above.
+# spine band, where its data heads east. Descriptors and AHB sit below it, resets, test controls
+# and the core chains above.
 proc ports_matching {pattern} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -117,7 +129,7 @@ proc west_track {y} {
 
 set data_bits [ports_matching gbuf_tile_data*]
 set tile_group [concat gbuf_tile_valid gbuf_tile_last gbuf_tile_ready \
-  [lrange $data_bits 0 127] core_clk [lrange $data_bits 128 end]]
+  $data_bits]
 set desc_group [concat gbuf_desc_valid gbuf_desc_ready [ports_matching gbuf_desc_data*]]
 set ahb_group [concat ahb_hclk ahb_hresetn ahb_hsel ahb_hwrite ahb_hready \
   [ports_matching ahb_htrans*] [ports_matching ahb_hsize*] [ports_matching ahb_haddr*] \

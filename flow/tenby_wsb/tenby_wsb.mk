@@ -8,6 +8,7 @@ TOP_REPORTS := $(TOP_WORK)/reports
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tenby_wsb/base
 TOP_FLOW := $(TOP_ROOT)/flow/tenby_wsb
 TOP_THREADS ?= 4
+TOP_SDC := $(TOP_ROOT)/constraints/tenby_wsb_func.sdc
 
 # partition views
 WSB_BANK_VIEWS ?= $(TOP_ROOT)/build/wsb_bank/views
@@ -15,6 +16,7 @@ WSB_BANK_LEF ?= $(WSB_BANK_VIEWS)/wsb_bank.lef
 WSB_BANK_LIB_SS ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.lib
 WSB_BANK_LIB_TT ?= $(WSB_BANK_VIEWS)/wsb_bank_TT.lib
 WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
+WSB_BANK_INSERTION ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.insertion
 WSB_BANK_GDS ?= $(TOP_ROOT)/build/wsb_bank/results/asap7/wsb_bank/eco/6_final.gds
 # Views written from the partition's clock tree carry its insertion delay as clock tree path
 # groups, and ideal-clock views from placement carry none.
@@ -35,7 +37,7 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && flock $(TOP_WORK)/.lock env -u MAKEFLAGS -u M
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_ROOT=$(TOP_ROOT) \
   WSB_BANK_LEF=$(WSB_BANK_LEF) WSB_BANK_LIB_SS=$(WSB_BANK_LIB_SS) WSB_BANK_LIB_TT=$(WSB_BANK_LIB_TT) \
-  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) WSB_BANK_GDS=$(WSB_BANK_GDS) WSB_BANK_VIEW_STAGE=$(WSB_BANK_VIEW_STAGE) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
+  WSB_BANK_LIB_FF=$(WSB_BANK_LIB_FF) WSB_BANK_INSERTION=$(WSB_BANK_INSERTION) WSB_BANK_GDS=$(WSB_BANK_GDS) WSB_BANK_VIEW_STAGE=$(WSB_BANK_VIEW_STAGE) TOP_OUTLINE_MK=$(TOP_WORK)/outline.mk TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) \
   TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_PE_STRIP=$(TOP_PE_STRIP)
 
 TOP_RTL := $(filter-out $(TOP_ROOT)/rtl/bank_% $(TOP_ROOT)/rtl/wsb_bank.sv $(TOP_ROOT)/rtl/wsb_sram_256x64.sv, \
@@ -114,7 +116,8 @@ top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
 
 $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
 	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
-	  $(TOP_ROOT)/constraints/tenby_wsb_func.sdc $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(call top_settings,routing))
+	  $(TOP_ROOT)/flow/lib/clock_balance.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_INSERTION),$(call top_settings,routing))
 
 # The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
@@ -122,7 +125,7 @@ $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_cts \
-	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/4_cts.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=cts
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=cts
 
 # arrivals by leaf, skew and slack at SS and FF, and the buffers that the tree and hold repair added
 $(TOP_STAMPS)/cts_report.sum: $(TOP_WORK)/cts.odb top-force
@@ -143,7 +146,7 @@ $(TOP_WORK)/grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_grt \
-	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/5_1_grt.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=grt
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=grt
 
 top-grt: $(TOP_WORK)/grt.odb
 
@@ -167,7 +170,7 @@ $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl
 	cp $(TOP_RESULTS)/6_final.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
-	  REPORT_DB=$@ REPORT_SDC=$(TOP_RESULTS)/6_final.sdc REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
+	  REPORT_DB=$@ REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
 	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png REPORT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(TOP_WORK)/logs/asap7/tenby_wsb/base/image_final.log
 

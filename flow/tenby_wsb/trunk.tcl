@@ -59,10 +59,12 @@ proc clock_buffer {name master x y input_net {net_name ""}} {
   return $net
 }
 
-# A run of trunk buffers along the band from x_from to x_to, one at most every 60 um
+# A run of trunk buffers along the band from x_from to x_to, one at most every 90 um. On the
+# clock layers a BUFx16f drives 90 um with little more delay than 60 um, and each stage it saves
+# takes about 40 ps off the insertion delay at SS.
 proc clock_run {name input_net x_from x_to y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / (60.0 * $dbu))))}]
+  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / (90.0 * $dbu))))}]
   set net $input_net
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x_from + ($x_to - $x_from) * $step / $steps}]

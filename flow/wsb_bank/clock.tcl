@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance and legalize
+set ::clock_balance_port core_clk
 set ::clock_balance_delay_cell BUFx4_ASAP7_75t_L
 set ::clock_balance_max_span 40
 set ::clock_balance_tolerance 5
