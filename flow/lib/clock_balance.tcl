@@ -10,10 +10,11 @@
 # The caller sets clock_balance_port, clock_balance_delay_cell, clock_balance_max_span (um) and
 # clock_balance_tolerance (ps), and may set clock_balance_target (ps).
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster $::clock_balance_delay_cell]
-set balance_index 0
+# Hooks are sourced inside a procedure, so what the procedures share is global.
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::delay_master [[ord::get_db] findMaster $::clock_balance_delay_cell]
+set ::balance_index 0
 
 proc clock_sinks {net} {
   set sinks {}
@@ -142,7 +143,7 @@ foreach net [clock_leaves] {
   set points [lsort -integer -index 0 $points]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
   if {$span <= $::clock_balance_max_span} {
     continue
   }
@@ -170,7 +171,7 @@ foreach net [clock_leaves] {
     }
   }
   set name "[$driver_inst getName]_split"
-  set twin [odb::dbInst_create $block $master $name]
+  set twin [odb::dbInst_create $::block $master $name]
   set far_net [new_clock_net "[$net getName]_split"]
   foreach iterm [$twin getITerms] {
     if {[$iterm isInputSignal]} {
@@ -313,7 +314,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {$branch in {root free} || [mean_arrival $iterms] <= $target + $tolerance} {
       continue
     }
-    set net [[[$block findInst $branch] findITerm CLK] getNet]
+    set net [[[$::block findInst $branch] findITerm CLK] getNet]
     set driver [net_driver $net]
     if {$driver ne "" && [llength [clock_sinks $net]] == 1
         && [string match delaybuf_* [[$driver getInst] getName]]} {
@@ -338,7 +339,7 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     if {[mean_arrival $iterms] < $target - $tolerance} {
-      delay_pin [[$block findInst $branch] findITerm CLK]
+      delay_pin [[$::block findInst $branch] findITerm CLK]
       incr delayed
     }
   }
@@ -377,7 +378,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 arrival_summary "balanced"
-puts "clock_balance: $balance_index delay cells"
+puts "clock_balance: $::balance_index delay cells"
 
 # latest leaves, for the log
 set late {}
