@@ -72,3 +72,4 @@ signoff: layout
 include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk
 include scripts/checks.mk
+include flow/handoff.mk
