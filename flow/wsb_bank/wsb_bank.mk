@@ -58,7 +58,7 @@ bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STA
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-views \
-	bank-report bank-report-cts bank-report-grt bank-report-route bank-report-final bank-check \
+	bank-report bank-report-cts bank-report-grt bank-report-route bank-report-final bank-check bank-clock-report \
 	ci-bank-place bank-clean
 
 bank-synth: $(call bank_stamp,synth)
@@ -170,6 +170,19 @@ bank-report-route: bank-route
 bank-report-final: bank-final
 	mkdir -p $(BANK_SUMMARY)
 	$(call bank_report,final,6_final)
+
+# Clock arrival by branch and at the port registers, on the sign-off run's netlist and parasitics
+BANK_SIGNOFF ?= build/signoff/wsb_bank
+bank-clock-report:
+	mkdir -p $(BANK_SUMMARY)
+	for corner in SS TT FF; do \
+		CLOCK_CORNER=$$corner CLOCK_DB=$(BANK_SIGNOFF)/layout/final.odb CLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$$corner.spef \
+			CLOCK_SDC=constraints/wsb_bank_func.sdc CLOCK_CONSTANT_PORTS="scan_en test_mode" \
+			CLOCK_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			CLOCK_OUT=$(BANK_SUMMARY)/clock_$$corner.txt openroad -no_splash -exit -threads 4 flow/lib/clock_report.tcl \
+			> $(BANK_SUMMARY)/clock_$$corner.log 2>&1 || { tail $(BANK_SUMMARY)/clock_$$corner.log; exit 1; }; \
+		cat $(BANK_SUMMARY)/clock_$$corner.txt; \
+	done
 
 bank-check: bank-place
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed \
