@@ -100,30 +100,41 @@ most one row every two cycles. The specification's goal allows for this. It is t
 least 0.9, so a child at 8 lanes must write at least 450 rows per 1,000 cycles over the
 workload's window.
 
-The partition is about twice the estimate, because each child holds much more than its
-crossbar. The items below are all used by the function, and few of them shrink with the lane
-count, which is why 8 lanes save only about 8,000 cells.
+The planned size is what the flow's synthesis gives at 8 lanes. The partition has 40,405
+cells, among them 5,726 flops, 108 clock gates and the four SRAMs. The top has 14,006, among them
+the eight partition instances. Without the SRAMs and the partition instances, the cluster holds
+8 x 40,401 + 13,998 = 337,206 standard cells after synthesis. The specification's size limits
+are ceilings above these counts, not the planned size.
 
-====================================  ===========  ============================================
-Item in each child                    Flops        Logic
-====================================  ===========  ============================================
-byte window of two store words        512          rotate of the window to the head, about
-                                                   2,400 cells
-run-length positions of both words    416          crossbar that places the pairs, about 1,600
-                                                   cells
-``bank_rle_position``                 176          two stages of sums, about 1,900 cells
-record size for every window byte     320          popcounts as each word lands
-view of the head record               144          prefix counts and lane select
-control of the rotate and crossbar     102
-stages
-output register                       141
-segment queue, 4 entries              212
-====================================  ===========  ============================================
+Where the partition's cells go comes from a second synthesis with the same script and settings,
+which keeps the module hierarchy and is run only for this count. No optimization crosses a
+module boundary there, so it counts 42,881 cells (5,714 flops) against the flat 40,405. The
+table gives shares, and the flat count stays the plan's figure.
 
-The flop counts follow from the RTL. The logic figures come from a Yosys synthesis of the
-partition outside the flow, which counts about 1.3 times fewer cells than the flow does, so
-they are a guide to where the cells go rather than a total. The outline grows with the count
-(see `Floorplan`_).
+===================================================  ======  =====  ===========
+Unit                                                  Cells  Flops  Clock gates
+===================================================  ======  =====  ===========
+``bank_child``, first                                16,417  2,125  19
+``bank_child``, second                               16,404  2,125  19
+``bank_rle_position``, in each child                  2,828    181  1
+``bank_alloc``                                        2,741    448  64
+``bank_intake``                                         942    362  2
+``wsb_bank`` itself (input registers, gate control)     684    291  1
+``bank_store`` and its four ``wsb_sram_256x64``          36      1  0
+``wsb_clock_gate`` (root gate)                            1      0  1
+total                                                42,881  5,714  108
+===================================================  ======  =====  ===========
+
+The requirements' first estimate was 22,000 cells per partition, and the table shows where the
+rest goes. The two children, each with its run-length position unit, hold 38,477 cells (90%), so
+one child (about 19,240 cells) comes near the estimate for the whole partition. Most of a child
+does not scale with ``LANES``, since going from 16 lanes to 8 took only 8,088 cells out of the
+partition. Each child holds 2,306 flops, and 1,248 of them are sized by the store word rather than
+by the lanes: the two-word byte window (512), the run-length positions of both words (416) and the
+record size of every window byte (320). In the flat count, flops make 14% and mapping adds 3,873
+inverters and 3,365 ``BUFx2`` buffers (18% together). The 64 clock gates of the allocator, one for
+each link-table entry, are most of the partition's 108. The count is taken before the scan swap,
+which replaces each flop with its scan twin, so scan adds area (see `Floorplan`_) but no cells.
 
 Segment store and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

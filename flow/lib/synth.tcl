@@ -3,13 +3,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Assertions and prints are removed before generic synthesis, so that logic
+# serving only them never shapes it. The slang frontend drops assertions
+# already, but another frontend may keep them.
+chformal -remove
+delete t:\$print
+
 # Generic synthesis. Carry chains are mapped to a Kogge-Stone lookahead, since
 # the ripple chains of the default map are too slow at this period.
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
-chformal -remove
-delete t:\$print
 renames -wire
 opt -purge
 
