@@ -411,21 +411,50 @@ feed points within its pad on its own rail's M9 strap, rather than as one point.
 Clocking
 --------
 
-``core_clk`` enters on the west edge and runs east through the spine band as a trunk, with a
-tap at each column for that column's spine stage and the clock pins of its two partitions. The
-top balances its spine stages to the partitions' own insertion delay, because hold across the
-spine is a known risk under the power straps. ``ahb_hclk`` has its own small tree at the west
-end. The partition's tree is built by its flow.
+``core_clk`` enters on the north edge at the mouth of the middle channel, straight above the
+point in the spine band where the trunk splits. From there the trunk runs west and east along
+the band and splits again into the four column taps, so every tap sits behind the same wire and
+buffers (one BUFx16f at the split, then one every 90 um or less). Each tap drives the clock
+pins of its two partitions directly and the top's own registers through a delay line.
+``ahb_hclk`` has its own small tree at the west end. Until run T6 the clock entered on the west
+edge in the middle of the tile stream, and the trunk to the farthest tap took 18 buffers and
+713 ps at SS (run T5). From the north edge it takes six.
 
-At the top the trunk is a run of large buffers from the west port to the middle of the spine
-band, where it splits into a west and an east half and then into the four column taps, so every
-tap sits behind the same wire and buffers. Each tap drives its two partition clock pins directly.
-The top's own registers hang behind a delay line of about 160 ps, because a partition register
-sees the clock about 450 ps after its pin at SS and the spine registers that talk to it must be
-clocked about as late. Clock gates leave the line two stages early to make up for the gate and
-its own small tree. Run T4 in ``runs/`` gives the arrivals (partition pins 662 to 668 ps and
-top registers 952 to 1120 ps at SS) and the 2,108 hold cells that the tree still needs, most
-of them on the global buffer's data inputs.
+Every register of the cluster should see the clock at about the same time, so that paths
+between the top and the partitions need no hold cells and 5% OCV acts on as little unshared
+tree as possible. A partition register sees the clock at its pin plus the partition's own mean
+insertion delay, which the partition flow writes beside its slow view
+(``wsb_bank_SS.insertion``). The top's registers hang behind a delay line of eleven BUFx4 stages,
+which leaves them a little early, and after the tree builder the flow delays each early gate
+branch and each early leaf of the top until its mean reaches the partition pins' mean arrival
+plus that insertion delay. Clock gates leave the line two stages early to make up for the gate
+and its own small tree.
+
+The partition's tree is built by the tree builder and then balanced by the flow
+(``flow/lib/clock_balance.tcl``), with these targets:
+
+==================================  ===========================================================
+Item                                Target
+==================================  ===========================================================
+insertion delay at SS               the arrival that 80% of the registers reach after the tree
+                                    builder, about 500 ps; mean about 510 ps
+branch and leaf means               within 5 ps of the target on the tree's estimate
+port registers                      within 5% of the period (58.8 ps) of the mean of every
+                                    register at SS, TT and FF, with at least 20 ps to spare
+leaf nets                           at most 10 sinks, sinks within 40 um (half-perimeter)
+layers                              clock nets into buffers and gates on M5 and M6, leaf nets
+                                    into registers on the signal layers
+clock pin slew at TT                at most 60 ps
+==================================  ===========================================================
+
+The builder's own balance was poor here. In run B9 its delay buffers, sized on its estimate,
+left the registers 145 ps apart at SS before routing, with ``beat_data`` captured about 50 ps
+ahead of the PE outputs, and some leaves spanned 100 um between two SRAM pairs. The balancing
+step first splits every leaf whose sinks span more than 40 um into two drivers of the same cell
+fed from the same net, then removes the builder's delay buffers that feed a late gate alone, and
+then puts a BUFx4 ahead of every gate branch, and next every leaf, whose mean arrival is more
+than 5 ps short of the target, one at a time until none is. ``make bank-clock-report`` reports
+the arrivals by gate branch and at the port registers on the sign-off run's parasitics.
 
 The partition's root gate is a ``wsb_clock_gate`` right after the clock pin, near the middle
 of the south edge. It opens for a wake-up from the spine, for any work in flight and during

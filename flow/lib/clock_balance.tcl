@@ -85,17 +85,42 @@ proc clock_leaves {} {
     if {![dict exists $domain $net]} {
       continue
     }
+    # A leaf drives registers and no further clock net. A net that drives both is a branch.
     set registers 0
+    set branch 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
         incr registers
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set branch 1
+          }
+        }
       }
     }
-    if {$registers > 0} {
+    if {$registers > 0 && !$branch} {
       lappend leaves $net
     }
   }
   return $leaves
+}
+
+# Clock pins of the registers in the domain, on leaves and branches alike
+proc register_pins {} {
+  set pins {}
+  dict for {net unused} [clock_domain $::clock_balance_port] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
 }
 
 proc new_clock_net {name} {
@@ -206,39 +231,34 @@ puts "clock_balance: $split leaves split over $::clock_balance_max_span um"
 # counted, so the registers behind it alone and the free ones form a branch each.
 proc register_branches {} {
   set branches [dict create]
-  foreach net [clock_leaves] {
-    foreach iterm [clock_sinks $net] {
-      if {![is_register [$iterm getInst]]} {
-        continue
+  foreach iterm [register_pins] {
+    set branch "root"
+    set current [$iterm getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [net_driver $current]
+      if {$driver eq ""} {
+        set branch "free"
+        break
       }
-      set branch "root"
-      set current $net
-      for {set depth 0} {$depth < 40} {incr depth} {
-        set driver [net_driver $current]
-        if {$driver eq ""} {
-          set branch "free"
-          break
+      set inst [$driver getInst]
+      if {[is_clock_gate $inst]} {
+        if {![string match u_root_gate* [$inst getName]]} {
+          set branch [$inst getName]
         }
-        set inst [$driver getInst]
-        if {[is_clock_gate $inst]} {
-          if {![string match u_root_gate* [$inst getName]]} {
-            set branch [$inst getName]
-          }
-          break
-        }
-        set current ""
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            set current [$input getNet]
-          }
-        }
-        if {$current eq "" || $current eq "NULL"} {
-          set branch "free"
-          break
+        break
+      }
+      set current ""
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set current [$input getNet]
         }
       }
-      dict lappend branches $branch $iterm
+      if {$current eq "" || $current eq "NULL"} {
+        set branch "free"
+        break
+      }
     }
+    dict lappend branches $branch $iterm
   }
   return $branches
 }
@@ -253,12 +273,8 @@ proc mean_arrival {iterms} {
 
 proc arrival_summary {label} {
   set values {}
-  foreach net [clock_leaves] {
-    foreach iterm [clock_sinks $net] {
-      if {[is_register [$iterm getInst]]} {
-        lappend values [pin_arrival $iterm]
-      }
-    }
+  foreach iterm [register_pins] {
+    lappend values [pin_arrival $iterm]
   }
   set values [lsort -real $values]
   set count [llength $values]
@@ -371,8 +387,16 @@ for {set round 0} {$round < 6} {incr round} {
     }
     incr delayed
   }
+  # registers on a net that also drives the clock further, one at a time
+  set leaves [clock_leaves]
+  foreach iterm [register_pins] {
+    if {[lsearch -exact $leaves [$iterm getNet]] < 0 && [pin_arrival $iterm] < $target - $tolerance} {
+      delay_pin $iterm
+      incr delayed
+    }
+  }
   estimate_parasitics -placement
-  puts "clock_balance: leaf round $round, $delayed leaves delayed"
+  puts "clock_balance: leaf round $round, $delayed leaves and registers delayed"
   if {!$delayed} {
     break
   }

@@ -72,13 +72,13 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
 
 # clock tree
 # trunk.tcl builds the core_clk trunk and taps, and hands the tree builder the nets below them.
-# A BUFx4 of the delay line is about 23 ps at SS. With seven of them and the leaf trees, the
-# top's registers came out at the partition pin plus about 355 ps at SS (run T5), against a mean
-# of about 450 ps inside the partition, so eleven leave them a little early, and clock.tcl then
-# delays each early branch up to the partitions' mean. The clock gates leave two stages early to
-# make up for the gate and its tree.
+# A BUFx4 of the delay line is about 23 ps at SS. With eleven of them and the leaf trees, 95% of
+# the top's registers came out at most 551 ps behind the partition pins at SS (first try of run
+# T7), against a mean of 451 ps inside the partition. Six leave nearly all of them early, and
+# clock.tcl then delays each early branch and leaf up to the partitions' mean, since it can only
+# add delay. The clock gates leave two stages early to make up for the gate and its tree.
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/trunk.tcl
-export TOP_CLOCK_DELAY_STAGES = 11
+export TOP_CLOCK_DELAY_STAGES = 6
 export TOP_CLOCK_GATE_ADVANCE = 2
 export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
