@@ -37,9 +37,10 @@ proc net_driver {net} {
   return ""
 }
 
+# Registers only: clock gates, SRAMs and hardened partitions have their own place in the tree.
 proc is_register {inst} {
   set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
 }
 
 proc is_clock_gate {inst} {
