@@ -25,8 +25,9 @@ set bank_width [[[lindex [dict get $columns [lindex $column_x 0]] 0] getMaster] 
 set band_y [expr {($band_bottom + $band_top) / 2}]
 
 # sinks by column
-# The west band's logic joins column 0, and a sink in a channel joins the column west of it.
-set sinks [dict create]
+# The west band's logic is a group of its own, and a sink in a channel joins the column west of
+# it.
+set sinks [dict create west {} 0 {} 1 {} 2 {} 3 {}]
 set banks [dict create]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -42,6 +43,8 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[[$inst getMaster] isBlock]} {
     dict lappend banks $column $iterm
+  } elseif {$x < [lindex $column_x 0]} {
+    dict lappend sinks west $iterm
   } else {
     dict lappend sinks $column $iterm
   }
@@ -91,8 +94,43 @@ set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] [expr {([l
 set half_net [list [clock_run clock_west $middle_net $middle_x [lindex $half_x 0] $band_y] \
   [clock_run clock_east $middle_net $middle_x [lindex $half_x 1] $band_y]]
 
-set stage_step [expr {round(1.08 * $dbu)}]
-set row_height [expr {round(0.54 * $dbu)}]
+# A group of the top's sinks behind a delay line of the given stages at x. The clock gates take
+# their leaf from the line TOP_CLOCK_GATE_ADVANCE stages early, which the gate and its own tree
+# make up, so gated and free registers are clocked together.
+proc sink_group {name input_net x y stages iterms} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stage_step [expr {round(1.08 * $dbu)}]
+  set row_height [expr {round(0.54 * $dbu)}]
+  set line_net $input_net
+  set gate_stage [expr {max(0, $stages - $::env(TOP_CLOCK_GATE_ADVANCE))}]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    if {$stage == $gate_stage} {
+      clock_buffer clock_gate_driver_$name BUFx12_ASAP7_75t_L $x [expr {$y - $row_height}] \
+        $line_net clock_gates_$name
+    }
+    if {$stage < $stages} {
+      set line_net [clock_buffer clock_delay_${name}_$stage BUFx4_ASAP7_75t_L \
+        [expr {$x + ($stage + 1) * $stage_step}] $y $line_net]
+    }
+  }
+  clock_buffer clock_free_driver_$name BUFx12_ASAP7_75t_L $x [expr {$y + $row_height}] \
+    $line_net clock_free_$name
+  set gate_count 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect [$block findNet clock_gates_$name]
+      incr gate_count
+    } else {
+      $iterm connect [$block findNet clock_free_$name]
+    }
+  }
+  puts [format "Clock: group %s at x %.1f um, %d delay stages, %d clock gates, %d free registers" \
+    $name [ord::dbu_to_microns $x] $stages $gate_count [expr {[llength $iterms] - $gate_count}]]
+  return [list clock_gates_$name clock_free_$name]
+}
+
 set leaf_nets {}
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $tap_x $column]
@@ -102,36 +140,20 @@ for {set column 0} {$column < 4} {incr column} {
     $iterm disconnect
     $iterm connect $tap_net
   }
-  # The clock gates take their leaf from the line TOP_CLOCK_GATE_ADVANCE stages early, which
-  # the gate and its own tree make up, so gated and free registers are clocked together.
-  set line_net $tap_net
-  set gate_stage [expr {$::env(TOP_CLOCK_DELAY_STAGES) - $::env(TOP_CLOCK_GATE_ADVANCE)}]
-  for {set stage 0} {$stage <= $::env(TOP_CLOCK_DELAY_STAGES)} {incr stage} {
-    if {$stage == $gate_stage} {
-      clock_buffer clock_gate_driver_$column BUFx12_ASAP7_75t_L $x [expr {$band_y - $row_height}] \
-        $line_net clock_gates_$column
-    }
-    if {$stage < $::env(TOP_CLOCK_DELAY_STAGES)} {
-      set line_net [clock_buffer clock_delay_${column}_$stage BUFx4_ASAP7_75t_L \
-        [expr {$x + ($stage + 1) * $stage_step}] $band_y $line_net]
-    }
+  lappend leaf_nets {*}[sink_group $column $tap_net $x $band_y $::env(TOP_CLOCK_DELAY_STAGES) [dict get $sinks $column]]
+
+  # The west band's own group hangs on column 0's tap through a run to the middle of the band, so
+  # its tree is as short as the others'. Clocked from column 0's tap 130 um away, the ingress
+  # registers came out about 70 ps later than the rest at FF while balanced at SS, since their
+  # clock was mostly wire (run T7), and their inputs needed some 4,000 hold cells. The run's
+  # buffers stand in for as many stages of the line.
+  if {$column == 0} {
+    set west_x [expr {[lindex $column_x 0] / 2}]
+    set run_steps [expr {max(1, int(ceil(abs($x - $west_x) / (90.0 * $dbu))))}]
+    set west_net [clock_run clock_tap_west $tap_net $x $west_x $band_y]
+    lappend leaf_nets {*}[sink_group west $west_net $west_x $band_y \
+      [expr {max(0, $::env(TOP_CLOCK_DELAY_STAGES) - $run_steps)}] [dict get $sinks west]]
   }
-  clock_buffer clock_free_driver_$column BUFx12_ASAP7_75t_L $x [expr {$band_y + $row_height}] \
-    $line_net clock_free_$column
-  set gate_count 0
-  foreach iterm [dict get $sinks $column] {
-    $iterm disconnect
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      $iterm connect [$block findNet clock_gates_$column]
-      incr gate_count
-    } else {
-      $iterm connect [$block findNet clock_free_$column]
-    }
-  }
-  lappend leaf_nets clock_gates_$column clock_free_$column
-  puts [format "Clock: column %d tap at x %.1f um, %d partition pins, %d clock gates, %d free registers" \
-    $column [expr {double($x) / $dbu}] [llength [dict get $banks $column]] $gate_count \
-    [expr {[llength [dict get $sinks $column]] - $gate_count}]]
 }
 
 # nets for the tree builder
