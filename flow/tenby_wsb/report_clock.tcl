@@ -17,7 +17,7 @@ estimate_parasitics -placement
 proc leaf_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    if {[regexp {^(clock_free|clock_gates)_[0-9]$|^ahb_hclk$} [$net getName]]} {
+    if {[regexp {^(clock_free|clock_gates)_([0-9]|west)$|^ahb_hclk$} [$net getName]]} {
       return [$net getName]
     }
     set driver ""

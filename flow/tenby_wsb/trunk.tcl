@@ -94,27 +94,28 @@ set half_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] [expr {([l
 set half_net [list [clock_run clock_west $middle_net $middle_x [lindex $half_x 0] $band_y] \
   [clock_run clock_east $middle_net $middle_x [lindex $half_x 1] $band_y]]
 
-# A group of the top's sinks behind a delay line of the given stages at x. The clock gates take
-# their leaf from the line TOP_CLOCK_GATE_ADVANCE stages early, which the gate and its own tree
-# make up, so gated and free registers are clocked together.
-proc sink_group {name input_net x y stages iterms} {
+# A group of the top's sinks behind a delay line of the given stages, from x_from to x_to. The
+# clock gates take their leaf from the line TOP_CLOCK_GATE_ADVANCE stages early, which the gate
+# and its own tree make up, so gated and free registers are clocked together.
+proc sink_group {name input_net x_from x_to y stages iterms} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set stage_step [expr {round(1.08 * $dbu)}]
   set row_height [expr {round(0.54 * $dbu)}]
+  set step [expr {$stages ? ($x_to - $x_from) / $stages : 0}]
   set line_net $input_net
   set gate_stage [expr {max(0, $stages - $::env(TOP_CLOCK_GATE_ADVANCE))}]
   for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {$x_from + $stage * $step}]
     if {$stage == $gate_stage} {
       clock_buffer clock_gate_driver_$name BUFx12_ASAP7_75t_L $x [expr {$y - $row_height}] \
         $line_net clock_gates_$name
     }
     if {$stage < $stages} {
       set line_net [clock_buffer clock_delay_${name}_$stage BUFx4_ASAP7_75t_L \
-        [expr {$x + ($stage + 1) * $stage_step}] $y $line_net]
+        [expr {$x + $step}] $y $line_net]
     }
   }
-  clock_buffer clock_free_driver_$name BUFx12_ASAP7_75t_L $x [expr {$y + $row_height}] \
+  clock_buffer clock_free_driver_$name BUFx12_ASAP7_75t_L $x_to [expr {$y + $row_height}] \
     $line_net clock_free_$name
   set gate_count 0
   foreach iterm $iterms {
@@ -126,12 +127,15 @@ proc sink_group {name input_net x y stages iterms} {
       $iterm connect [$block findNet clock_free_$name]
     }
   }
-  puts [format "Clock: group %s at x %.1f um, %d delay stages, %d clock gates, %d free registers" \
-    $name [ord::dbu_to_microns $x] $stages $gate_count [expr {[llength $iterms] - $gate_count}]]
+  puts [format "Clock: group %s from x %.1f to %.1f um, %d delay stages, %d clock gates, %d free registers" \
+    $name [ord::dbu_to_microns $x_from] [ord::dbu_to_microns $x_to] $stages $gate_count \
+    [expr {[llength $iterms] - $gate_count}]]
   return [list clock_gates_$name clock_free_$name]
 }
 
 set leaf_nets {}
+set stages $::env(TOP_CLOCK_DELAY_STAGES)
+set stage_step [expr {round(1.08 * $dbu)}]
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $tap_x $column]
   set tap_net [clock_run clock_tap_$column [lindex $half_net [expr {$column / 2}]] \
@@ -140,19 +144,17 @@ for {set column 0} {$column < 4} {incr column} {
     $iterm disconnect
     $iterm connect $tap_net
   }
-  lappend leaf_nets {*}[sink_group $column $tap_net $x $band_y $::env(TOP_CLOCK_DELAY_STAGES) [dict get $sinks $column]]
+  lappend leaf_nets {*}[sink_group $column $tap_net $x [expr {$x + $stages * $stage_step}] $band_y $stages \
+    [dict get $sinks $column]]
 
-  # The west band's own group hangs on column 0's tap through a run to the middle of the band, so
-  # its tree is as short as the others'. Clocked from column 0's tap 130 um away, the ingress
-  # registers came out about 70 ps later than the rest at FF while balanced at SS, since their
-  # clock was mostly wire (run T7), and their inputs needed some 4,000 hold cells. The run's
-  # buffers stand in for as many stages of the line.
+  # The west band's group also hangs on column 0's tap, and its delay line walks west to the
+  # middle of the band, so its tree is as short as the others' and its clock is mostly cells.
+  # Clocked from column 0's tree 130 um away, or through a run of trunk buffers, the ingress
+  # registers came out 70 to 77 ps later than the rest at FF while balanced at SS, because wire
+  # delay hardly falls from SS to FF (runs T7 and T8), and their inputs took some 4,000 hold cells.
   if {$column == 0} {
-    set west_x [expr {[lindex $column_x 0] / 2}]
-    set run_steps [expr {max(1, int(ceil(abs($x - $west_x) / (90.0 * $dbu))))}]
-    set west_net [clock_run clock_tap_west $tap_net $x $west_x $band_y]
-    lappend leaf_nets {*}[sink_group west $west_net $west_x $band_y \
-      [expr {max(0, $::env(TOP_CLOCK_DELAY_STAGES) - $run_steps)}] [dict get $sinks west]]
+    lappend leaf_nets {*}[sink_group west $tap_net $x [expr {[lindex $column_x 0] / 2}] $band_y $stages \
+      [dict get $sinks west]]
   }
 }
 
