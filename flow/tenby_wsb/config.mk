@@ -72,18 +72,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
 
 # clock tree
 # trunk.tcl builds the core_clk trunk and taps, and hands the tree builder the nets below them.
-# A BUFx4 of the delay line is about 23 ps at SS. With six stages and the gates two stages
-# early, the balancing step of runs T8 and T9 added about 100 ps to every gated branch and up
-# to 75 ps to the free leaves, over 580 delay cells whose delay falls more from SS to FF than
-# the tree's wire does, so branches balanced at SS parted again at FF. Seven stages with the
-# gates at the end of the line leave every branch a little early, and the step adds the rest.
+# A BUFx4 of the delay line is about 23 ps at SS. With eleven of them and the leaf trees, 95% of
+# the top's registers came out at most 551 ps behind the partition pins at SS (first try of run
+# T7), against a mean of 451 ps inside the partition. Six leave nearly all of them early, and
+# clock.tcl then delays each early branch and leaf up to the partitions' mean, since it can only
+# add delay. The clock gates leave two stages early to make up for the gate and its tree.
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/trunk.tcl
-export TOP_CLOCK_DELAY_STAGES = 7
-export TOP_CLOCK_GATE_ADVANCE = 0
-# Leaves of at most 10 sinks within 30 um, as in the partition, so a leaf's delay is mostly its
-# buffer's. T8's stock leaves of up to 20 sinks reached 44 ps at FF on their wire.
-export TOP_CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 10 \
-	-repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STAGES = 6
+export TOP_CLOCK_GATE_ADVANCE = 2
+export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
 # Hold is repaired 10 ps past zero, for routed parasitics. Most scan links between neighbouring
