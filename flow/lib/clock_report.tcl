@@ -11,7 +11,13 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+# a SPEF, or the global route's estimate
+if {$::env(CLOCK_SPEF) eq "global_route"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 report_worst_slack -max
 
 set block [ord::get_db_block]
