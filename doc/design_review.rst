@@ -41,11 +41,10 @@ has not yet been reviewed in the same way.
        ``LANES`` = 8 a child needs only half a row's bytes a cycle. In the workload each child
        writes 499 rows per 1,000 cycles while writes run, 0.998 of its lane rate. Dense tiles
        reach 358 rows per 1,000 cycles, held back by the two-word window, and half-density
-       run-length tiles about 0.29 rows a cycle, held back by the run-length read loop of one
-       word in 5 cycles.
+       run-length tiles 349, held back by the run-length read loop of one word in 5 cycles.
      - ``workload`` (``FIGURE child_rows_per_kcycle``, judged against the goal by sign-off),
-       ``dense`` (``FIGURE dense_rows_per_kcycle``, printed only). No run measures the
-       run-length rate.
+       ``dense`` and ``rle`` (``FIGURE dense_rows_per_kcycle`` and ``FIGURE
+       rle_rows_per_kcycle``, printed only)
    * - R3
      - Partial load with all-ones masks. The stalled child keeps winning the rotating pointer
        and takes three 20-granule tiles (60 of 64), so its sibling gets nothing. Once every

@@ -259,8 +259,7 @@ Tile                         Bytes a row  Lanes  Port   Read loop  Measured at 8
 bitmap, all zero             2            0.5    0.5    0.5        not measured
 bitmap, half density         10           0.5    0.5    0.5        0.499 (``workload``)
 bitmap, fully dense          18           0.5    0.5    0.44       0.358 (``dense``)
-run-length, half density     16           0.5    0.5    0.4        about 0.29 (outside the
-                                                                   bench)
+run-length, half density     16           0.5    0.5    0.4        0.349 (``rle``)
 run-length, fully dense      32           0.5    0.38   0.2        not measured
 ===========================  ===========  =====  =====  =========  ==========================
 
@@ -277,17 +276,19 @@ Figure                                         LANES = 8    Goal's scale  LANES 
 =============================================  ===========  ============  ============
 ``child_rows_per_kcycle`` (``workload``)       499          0.998         515
 ``dense_rows_per_kcycle`` (``dense``)          358          0.716         360
-run-length half density, rows per cycle        about 0.29   about 0.58    not measured
+``rle_rows_per_kcycle`` (``rle``)              349          0.698         not measured
 =============================================  ===========  ============  ============
 
 * The figures at 8 lanes come from the bench on the RTL as committed with ``LANES`` = 8, run
-  by ``signoff run signoff/tenby_wsb.toml --only design,bench``. The runs ``+test=workload``
-  and ``+test=dense`` print them as ``FIGURE child_rows_per_kcycle`` and
-  ``FIGURE dense_rows_per_kcycle``. All eleven runs passed.
+  by ``signoff run signoff/tenby_wsb.toml --only design,bench``. The runs ``+test=workload``,
+  ``+test=dense`` and ``+test=rle`` print them as ``FIGURE child_rows_per_kcycle``,
+  ``FIGURE dense_rows_per_kcycle`` and ``FIGURE rle_rows_per_kcycle``. The ``rle`` run counts
+  32 half-density run-length tiles of 64 rows from each tile's first row to its last, after the
+  case's own tiles. All eleven runs passed.
 * The figures at 16 lanes come from the same bench built on a copy of that RTL with ``LANES``
   = 16, outside the repository.
-* The run-length figure comes from a simulation of the partition alone, outside the
-  repository. The bench's ``rle`` run checks every row but prints no rate.
+* The dense and run-length rates miss the goal's 0.9, held back by the two-word window and the
+  run-length read loop. They stand as known limits of this design.
 
 The workload counts rows from the cycle in which every child has resumed after its credits are
 released to the cycle in which the first preloaded tile completes. The bench's PE model

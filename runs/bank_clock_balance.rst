@@ -1,0 +1,79 @@
+B10: the partition's clock tree balanced after the tree builder
+===============================================================
+
+B10 runs the partition again from B9's placement with the flow of commit 53c59e6, which adds a
+balancing step after the tree builder (``flow/lib/clock_balance.tcl``, sourced by
+``flow/wsb_bank/clock.tcl`` ahead of timing repair). Everything before the tree is B9's.
+
+Cause
+-----
+
+B9's whole sign-off run failed on clocks alone: 131 of 576 port registers outside the 58.8 ps
+window at SS, and 48 clock pins over 60 ps at TT. Reading B9's tree database on the tree's own
+estimate shows that the tree builder left it unbalanced before any routing::
+
+   SS registers 5726: arrival 394.6 to 539.3 ps, mean 474.1
+   beat_data[]                      256   410   430   447
+   g_child[].u_child.pe_row_data[]  256   458   480   502
+
+The spine's input registers (``beat_data``, behind one clock gate) were clocked about 50 ps
+ahead of the PE output registers, and the free-running registers came last behind 18 delay
+buffers that the builder had sized on its estimate. Routing then moved the groups by up to
+37 ps more. The slow clock pins all sat on leaves whose sinks formed two groups up to 100 um
+apart (``clknet_leaf_40_clk_regs``, 11 sinks over 106 x 8 um), whose wires global route lays on
+M2 and M3.
+
+Fix
+---
+
+The balancing step splits every leaf whose sinks span more than 40 um (half-perimeter) at the
+widest gap into two drivers of the same cell, fed from the same net and each placed at the
+middle of its sinks. It then takes the arrival that 80% of the registers reach as its target,
+removes builder delay buffers that feed a late clock gate alone, and puts a BUFx4 ahead of each
+gate branch, and then each leaf, whose mean arrival is more than 5 ps short of the target, one
+per round, until none is. Its log in B10::
+
+   clock_balance: 24 leaves split over 40 um
+   clock_balance: after splitting: 5730 registers, arrival 394.6 to 539.3 ps, mean 474.1
+   clock_balance: target 502.0 ps
+   clock_balance: balanced: 5730 registers, arrival 496.2 to 560.4 ps, mean 511.9, 5% to 95% 498.8 to 527.5
+   clock_balance: 200 delay cells
+
+(The 5730 include the four SRAMs, which this version still counted as registers.)
+
+At global route
+---------------
+
+Global route ended with no overflow (485,684 um of wire). The second repair ended at setup
++0.3 ps and hold +10.0 ps, and the stage report, which now reads the committed SDC after the
+parasitics, gives setup +0.3 ps and hold +24.8 ps. ``flow/lib/clock_report.tcl`` on the global
+route's estimate::
+
+   SS registers 5726: arrival 502.7 to 612.9 ps, mean 536.2, skew 110.2 ps
+   SS port registers 574: 514.5 to 562.6 ps, mean 535.0, worst 26.5 ps from the mean of every register (ret_gran[0]), 0 outside 58.8 ps
+   FF port registers 574: 293.9 to 341.4 ps, mean 313.2, worst 29.2 ps from the mean of every register (beat_data[85]), 0 outside 58.8 ps
+
+============================================  ================  ================
+Figure                                        B9                B10
+============================================  ================  ================
+register arrival at SS after the tree (ps)    394.6 to 539.3    496.2 to 560.4
+port registers outside 58.8 ps (SS)           131 (note)        0 (global route)
+port registers outside 58.8 ps (FF)           0 (note)          0 (global route)
+clock pins over 60 ps at TT (global route)    49                2
+worst clock pin slew at TT, global route      225.4 ps          87.2 ps
+hold buffers at the tree stage                2,974             3,022
+overflow at global route                      0                 0
+setup / hold after the second repair (ps)     +0.4 / +10.0      +0.3 / +10.0
+============================================  ================  ================
+
+B9's port figures are sign-off's on the routed partition. ``clock_report.tcl`` on the same
+netlist and parasitics counts 195 outside at SS. Its mean is 477 ps against the command's
+444 ps, a difference we have not traced, so its counts are a guide, not sign-off's figure.
+
+The two remaining slow pins are on ``clknet_leaf_22_clk``, a net into five clock gates 79 um
+apart, which the step does not split because its sinks are gates, not registers. A 264-register
+branch (``_72793_``) still spreads from 503 to 613 ps, and two small branches come about 55 ps
+after the mean, since the step can delay a branch but not advance one that the builder made late.
+The hold buffers did not go down: most of them sit on the spine inputs, whose minimum delay counts
+from the reference register with no common clock path credited (see the top's record of T7 to
+T10).
