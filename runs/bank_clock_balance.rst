@@ -77,3 +77,13 @@ after the mean, since the step can delay a branch but not advance one that the b
 The hold buffers did not go down: most of them sit on the spine inputs, whose minimum delay counts
 from the reference register with no common clock path credited (see the top's record of T7 to
 T10).
+
+Detailed routing
+----------------
+
+Detailed routing started from B10's global route on 8 threads and was killed by the kernel
+(signal 9) after 2 h 46 min, 80% into its fourth iteration (21,333, 4,715 and 3,973 violations
+after the first three, against B9's 20,991, 4,564 and 4,139). It peaked at 18.4 GB while the
+top's detailed routing (13.8 GB) and a routing trial of the ECO stage ran beside it on the 47 GB
+machine. B10 therefore has no routed figures, and the clock slew and port skew that its tree
+gives after routing are not known. Two detailed routes at most should run side by side here.
