@@ -6,7 +6,7 @@
 # mean, so the flow's hold repair on input ports aimed at the wrong edge and sign-off, which reads
 # the SDC on the routed layout, found input hold misses that the flow took for met. Here the SDC
 # is read again on global-route parasitics, and setup and hold are repaired once more.
-# The caller sets grt_repair_sdc.
+# The caller sets grt_repair_sdc, and may set grt_repair_free_ports.
 set ::clock_tree_built 1
 read_sdc $::grt_repair_sdc
 set_propagated_clock [all_clocks]
@@ -15,8 +15,16 @@ puts "grt_repair: before"
 report_worst_slack -max
 report_worst_slack -min
 
+# Ports that the SDC holds constant (grt_repair_free_ports) get their nets repaired with the
+# constants lifted, since the resizer sees no slew on a constant net.
 global_route -start_incremental
+if {[info exists ::grt_repair_free_ports]} {
+  unset_case_analysis [get_ports $::grt_repair_free_ports]
+}
 repair_design_helper
+if {[info exists ::grt_repair_free_ports]} {
+  set_case_analysis 0 [get_ports $::grt_repair_free_ports]
+}
 repair_timing_helper
 detailed_placement
 global_route -end_incremental
