@@ -46,6 +46,24 @@ def long_run_rows(rng, rows):
     return dense
 
 
+def word_end_rows(rng, word_rows, even=False):
+    """Dense rows whose run-length pairs put every store word's last value in byte 15 of a row.
+    Word w holds 16 pairs with 16 x word_rows[w] output bytes, split evenly or at random, and
+    every value is nonzero, so the encoder gives back exactly these pairs."""
+    data = bytearray()
+    for row_count in word_rows:
+        lengths = [row_count if even else 1] * 16
+        for _ in range(0 if even else 16 * row_count - 16):
+            lengths[rng.choice([pair for pair in range(16) if lengths[pair] <= model.MAX_RUN])] += 1
+        for length in lengths:
+            data += bytes((length - 1, random_byte(rng)))
+    out = b"".join(bytes(zeros) + bytes((value,)) for zeros, value in zip(data[0::2], data[1::2]))
+    rows = [out[start:start + model.ROW_BYTES] for start in range(0, len(out), model.ROW_BYTES)]
+    if model.encode_run_length(rows) != bytes(data):
+        raise AssertionError("word_end_rows: the encoder does not give back the pairs")
+    return rows
+
+
 def random_mask(rng):
     shape = rng.randrange(4)
     if shape == 0:
@@ -223,9 +241,8 @@ def idle(case):
 
 
 def partial(case):
-    rng = case.rng
-    for _ in range(80):
-        case.legal(model.FORMAT_BITMAP, [half_row(rng) for _ in range(32)], ALL_CHILDREN)
+    # the workload's tiles, so that the two runs differ only in the stalled children
+    workload(case)
 
 
 def rle(case):
@@ -242,6 +259,22 @@ def rle(case):
             rows = rng.choice((8, 32, 64, 128, 256))
             case.fitted(model.FORMAT_RUN_LENGTH, lambda: sparse_row(rng, density), rows,
                         random_mask(rng), fp8)
+
+    # Every pair (15, v) fills one row, so each word completes 16 rows and ends in byte 15. The
+    # last two tiles queue on one child, back to back.
+    case.legal(model.FORMAT_RUN_LENGTH, word_end_rows(rng, [16] * 16, even=True), ALL_CHILDREN, 0)
+    case.legal(model.FORMAT_RUN_LENGTH, word_end_rows(rng, [16] * 16, even=True), 1 << 6, 1)
+    case.legal(model.FORMAT_RUN_LENGTH, word_end_rows(rng, [16] * 8, even=True), 1 << 6, 0)
+
+    # words of 3 to 24 rows, each ending in byte 15
+    for index in range(12):
+        word_rows = []
+        while len(word_rows) < 16:
+            rows = rng.randint(3, 24)
+            if sum(word_rows) + rows > model.MAX_ROWS:
+                break
+            word_rows.append(rows)
+        case.legal(model.FORMAT_RUN_LENGTH, word_end_rows(rng, word_rows), random_mask(rng), index % 2)
 
 
 def errors(case):

@@ -170,6 +170,7 @@ module tenby_wsb_tb;
   logic [7:0] case_error [TILE_CAPACITY];
   logic [31:0] case_count [1];
   int tile_count;
+  int case_tiles;
 
   function automatic int first_beat(int tile);
     return int'(case_tile[tile][31:16]);
@@ -1509,6 +1510,64 @@ module tenby_wsb_tb;
     return beats;
   endfunction
 
+  function automatic void make_half_rows(int rows);
+    for (int row = 0; row < rows; row++) begin
+      int filled = 0;
+      made_rows[row] = '0;
+      while (filled < 8) begin
+        int lane = $urandom_range(0, 15);
+        if (made_rows[row][8*lane +: 8] == 8'd0) begin
+          made_rows[row][8*lane +: 8] = 8'($urandom_range(1, 255));
+          filled++;
+        end
+      end
+    end
+  endfunction
+
+  // Tiles of the bench's own after the case's tiles. The errors run gets overruns on both
+  // children of partition 0, made of dense run-length rows that take exactly one beat each, so
+  // that parsing stops on the last byte of a beat. One extra beat is then the smallest overrun,
+  // and after three the child must stop reading and release the rest of its segment unread.
+  // The rle run gets half-density run-length tiles, four to a partition in turn as in the dense
+  // case, for the row rate.
+  function automatic void append_own_tiles();
+    int count = 0;
+    if (test_name == "errors") begin
+      count = 4;
+    end else if (test_name == "rle") begin
+      count = 32;
+    end
+    for (int index = 0; index < count; index++) begin
+      int tile = tile_count;
+      int beats;
+      int extra = 0;
+      int rows = 64;
+      logic [15:0] mask = 16'(3) << (2 * (index / 4));
+      if (test_name == "errors") begin
+        rows = 4;
+        mask = 16'(1) << (index % 2);
+        extra = (index < 2) ? 1 : 3;
+        for (int row = 0; row < rows; row++) begin
+          for (int lane = 0; lane < 16; lane++) begin
+            made_rows[row][8*lane +: 8] = 8'($urandom_range(1, 255));
+          end
+        end
+      end else begin
+        make_half_rows(rows);
+      end
+      beats = append_tile(1'b1, 1'(index), rows, 32 * index, mask, 8'hA0 + 8'(index));
+      if (extra > 0) begin
+        for (int beat = 0; beat < extra; beat++) begin
+          case_beats[made_beat + beat] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        end
+        made_beat += extra;
+        case_desc[tile][18:11] = 8'(beats + extra);
+        case_tile[tile][15:0] = 16'(beats + extra);
+        case_error[tile] = 8'd5;
+      end
+    end
+  endfunction
+
   task automatic reset_cluster(input int core_reset_cycles);
     repeat (3) @(posedge ahb_hclk);
     ahb_cycle();
@@ -1604,33 +1663,129 @@ module tenby_wsb_tb;
     check_counters("idle end");
   endtask
 
+  // Partial-load window: the running children must keep at least this share (per mille) of
+  // their lane rate, and every store must keep taking writes. The tiles and writes are the
+  // workload's and a stalled sibling takes no store cycles, so a running child should stay near
+  // its lane rate. Only a child held back by its stalled sibling or by a blocked dispatch falls
+  // under 0.8.
+  localparam int PARTIAL_MIN_RATE = 800;
+
+  int partial_beats [CHILDREN / 2];
+
+  function automatic int mask_partition(logic [15:0] mask);
+    for (int partition = 0; partition < CHILDREN / 2; partition++) begin
+      if ((mask & ~(16'h3 << (2 * partition))) == 16'h0) begin
+        return partition;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sampled between edges, where the handshake and the offered tile are settled.
+  always @(negedge core_clk) begin
+    if (partial_window_open && gbuf_tile_valid && gbuf_tile_ready && !beat_offer_injected) begin
+      if (mask_partition(child_mask(beat_tile)) < 0) begin
+        report_error($sformatf("partial: tile %0d may go to more than one partition", beat_tile));
+      end else begin
+        partial_beats[mask_partition(child_mask(beat_tile))]++;
+      end
+    end
+  end
+
+  task automatic wait_partial_resumed(input longint resume_cycle);
+    bit resumed = 1'b0;
+    while (!resumed) begin
+      @(negedge core_clk);
+      resumed = 1'b1;
+      for (int child = 0; child < CHILDREN; child += 2) begin
+        resumed &= child_last_row_cycle[child] > resume_cycle;
+      end
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
+        report_error("partial: the even children never resumed");
+        finish_run();
+      end
+    end
+    for (int partition = 0; partition < CHILDREN / 2; partition++) begin
+      partial_beats[partition] = 0;
+    end
+  endtask
+
+  task automatic wait_partial_preload_done();
+    bit done = 1'b0;
+    while (!done) begin
+      @(negedge core_clk);
+      for (int tile = 0; tile < PRELOAD_TILES; tile++) begin
+        done |= tile_complete[tile] && tile_child[tile] % 2 == 0;
+      end
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
+        report_error("partial: no preload tile of a running child completed");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic check_partial_window(input longint start_cycle);
+    longint cycles = core_cycle - start_cycle;
+    longint rows = 0;
+    for (int child = 0; child < CHILDREN; child += 2) begin
+      longint rate = child_rows[child] * 1000 / cycles;
+      rows += child_rows[child];
+      $display("partial: child %0d at %0d rows per 1000 cycles", child, rate);
+      if (rate * 16 < PARTIAL_MIN_RATE * wsb_pkg::LANES) begin
+        report_error($sformatf("partial: running child %0d at %0d rows per 1000 cycles, under %0d per mille of its lane rate", child,
+                               rate, PARTIAL_MIN_RATE));
+      end
+    end
+    $display("partial: window of %0d cycles, running children at %0d rows per 1000 cycles on average", cycles,
+             rows * 1000 / (cycles * (CHILDREN / 2)));
+    for (int partition = 0; partition < CHILDREN / 2; partition++) begin
+      $display("partial: store %0d took %0d writes, %0d per 1000 cycles", partition, partial_beats[partition],
+               partial_beats[partition] * 1000 / cycles);
+      if (partial_beats[partition] == 0) begin
+        report_error($sformatf("partial: store %0d took no write in the window", partition));
+      end
+    end
+  endtask
+
   task automatic run_partial();
     bit stalled;
     realtime start;
     longint start_cycle;
+    longint resume_cycle;
     int stuck;
     int started_stuck;
 
+    // The odd children never return a credit. The even ones keep theirs until every preload tile
+    // is stored, as in the workload.
     for (int child = 0; child < CHILDREN; child++) begin
-      credit_mode[child] = (child % 2 == 1) ? CREDIT_NEVER : CREDIT_SHORT;
+      credit_mode[child] = (child % 2 == 1) ? CREDIT_NEVER : CREDIT_HOLD;
     end
-    open_streams(tile_count);
+    open_streams(PRELOAD_TILES);
     reset_cluster(32);
     wait_cluster_ready(2000);
 
-    // steady part: every odd child has spent its credits
+    // every child has spent its credits once its preload tile is stored
     stalled = 1'b0;
     while (!stalled) begin
       @(posedge core_clk);
-      stalled = 1'b1;
-      for (int child = 1; child < CHILDREN; child += 2) begin
+      stalled = stream_done(PRELOAD_TILES);
+      for (int child = 0; child < CHILDREN; child++) begin
         stalled &= credit_held[child] == 0;
       end
       if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
-        report_error("the odd children never all stalled");
+        report_error("the partial-load preload tiles were never all stored");
         finish_run();
       end
     end
+
+    // the even children run again while the small tiles stream
+    @(posedge core_clk);
+    resume_cycle = core_cycle;
+    for (int child = 0; child < CHILDREN; child += 2) begin
+      credit_mode[child] = CREDIT_SHORT;
+    end
+    open_streams(tile_count);
+    wait_partial_resumed(resume_cycle);
     start = $realtime;
     start_cycle = core_cycle;
     for (int child = 0; child < CHILDREN; child += 2) begin
@@ -1640,16 +1795,12 @@ module tenby_wsb_tb;
     end
     partial_window_open = 1'b1;
 
-    while (!stream_done(tile_count)) begin
-      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
-        report_error("the partial-load stream never finished");
-        finish_run();
-      end
-      @(posedge core_clk);
-    end
+    // the window closes when the first preload tile of a running child completes
+    wait_partial_preload_done();
     partial_window_open = 1'b0;
     $display("FIGURE partial_start_ns %0d", longint'(start / 1ns));
     $display("FIGURE partial_end_ns %0d", longint'($realtime / 1ns));
+    check_partial_window(start_cycle);
 
     // every unstalled child keeps writing rows
     for (int child = 0; child < CHILDREN; child += 2) begin
@@ -1662,6 +1813,14 @@ module tenby_wsb_tb;
         report_error($sformatf("partial: child %0d stopped writing rows (%0d rows, gap of %0d cycles)", child, child_rows[child],
                                child_max_gap[child]));
       end
+    end
+
+    while (!stream_done(tile_count)) begin
+      if (core_cycle - last_activity_cycle > PROGRESS_LIMIT) begin
+        report_error("the partial-load stream never finished");
+        finish_run();
+      end
+      @(posedge core_clk);
     end
 
     // drain the unstalled children
@@ -1691,10 +1850,10 @@ module tenby_wsb_tb;
     expect_read(wsb_pkg::REG_ERROR_INFO, 32'd0, "partial end");
   endtask
 
-  task automatic run_stream(input int gap_percent, input bit random_credits);
+  task automatic run_stream(input int gap_percent, input bit random_credits, input int open_limit);
     desc_gap_percent = gap_percent;
     beat_gap_percent = gap_percent;
-    open_streams(tile_count);
+    open_streams(open_limit);
     reset_cluster(32);
     wait_cluster_ready(2000);
     // Hold every credit until the stream blocks, so that slots and granules run out, then
@@ -1725,24 +1884,49 @@ module tenby_wsb_tb;
     final_checks($sformatf("%s end", test_name));
   endtask
 
-  // Each tile counts from its first row to its last, so that the rate leaves out the time a
-  // child waits for its next tile.
-  task automatic run_dense();
-    longint rows;
-    longint cycles;
-    run_stream(0, 1'b0);
-    rows = 0;
-    cycles = 0;
-    for (int tile = 0; tile < tile_count; tile++) begin
+  // Rows per 1000 cycles over the complete tiles from first_tile on. Each tile counts from its
+  // first row to its last, so that the rate leaves out the time a child waits for its next tile.
+  function automatic longint tile_rate(int first_tile);
+    longint rows = 0;
+    longint cycles = 0;
+    for (int tile = first_tile; tile < tile_count; tile++) begin
       if (tile_complete[tile]) begin
         rows += row_count(tile);
         cycles += tile_last_row_cycle[tile] - tile_first_row_cycle[tile] + 1;
       end
     end
-    if (cycles == 0) begin
+    return (cycles == 0) ? -1 : (rows * 1000) / cycles;
+  endfunction
+
+  task automatic run_dense();
+    longint rate;
+    run_stream(0, 1'b0, tile_count);
+    rate = tile_rate(0);
+    if (rate < 0) begin
       report_error("dense: no rows");
     end else begin
-      $display("FIGURE dense_rows_per_kcycle %0d", (rows * 1000) / cycles);
+      $display("FIGURE dense_rows_per_kcycle %0d", rate);
+    end
+  endtask
+
+  // The rate tiles are held back until the case's tiles are done, so that only their own kind
+  // is expanded while they are counted.
+  task automatic run_rle();
+    longint rate;
+    fork
+      begin
+        while (!stream_done(case_tiles) || rows_outstanding()) begin
+          @(posedge core_clk);
+        end
+        open_streams(tile_count);
+      end
+    join_none
+    run_stream(0, 1'b0, case_tiles);
+    rate = tile_rate(case_tiles);
+    if (rate < 0) begin
+      report_error("rle: no rows in the rate tiles");
+    end else begin
+      $display("FIGURE rle_rows_per_kcycle %0d", rate);
     end
   endtask
 
@@ -2233,6 +2417,8 @@ module tenby_wsb_tb;
     end
     load_case();
     make_start();
+    case_tiles = tile_count;
+    append_own_tiles();
 
     case (test_name)
       "workload": begin
@@ -2250,7 +2436,7 @@ module tenby_wsb_tb;
       "rle", "dense": begin
         watchdog_cycles = 30000;
         if (test_name == "rle") begin
-          run_stream(0, 1'b0);
+          run_rle();
         end else begin
           run_dense();
         end
@@ -2277,7 +2463,7 @@ module tenby_wsb_tb;
       end
       "random": begin
         watchdog_cycles = 40000;
-        run_stream(20, 1'b1);
+        run_stream(20, 1'b1, tile_count);
       end
       default: begin
         report_error($sformatf("unknown test %s", test_name));
