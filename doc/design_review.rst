@@ -6,8 +6,9 @@ cases through it. Each finding below has its failing case, the fix that is now i
 the interface, and the bench run (``+test=NAME``) or build target that covers it. R1 to R7 came
 from the first review of the plan. R8 to R11 came from a second set of cases, worked through
 the clock gating, the child's read control and the resets. R12 came from the first synthesis
-of the full partition and from the bench's row rate, and the change it led to (``LANES`` = 8)
-has not yet been reviewed in the same way.
+of the full partition and from the bench's row rate. The change it led to (``LANES`` = 8) was
+reviewed the same way afterwards, from the requirements and the plan alone, and R13 to R15 are
+that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,8 @@ has not yet been reviewed in the same way.
      - high
      - The dispatcher picks the allowed child holding the fewest segments, each child is capped
        at 32 granules, and a tile is capped at 128 beats (32 granules).
-     - ``partial`` (every unstalled child keeps writing rows)
+     - ``partial`` (the workload's tiles with the odd child of every partition stalled; fails
+       if a running child falls under 0.8 of its lane rate or a store takes no write)
    * - R4
      - A write in the first cycle after ``ahb_hresetn`` rises. A two-flop synchronizer would
        keep the registers in reset for two more edges, so the write is lost with an OKAY
@@ -138,3 +140,40 @@ has not yet been reviewed in the same way.
        249.696 x 63.18 um. Status: the goal holds, at 0.998.
      - ``workload`` (``FIGURE lanes`` and ``FIGURE child_rows_per_kcycle``), the partition
        flow's synthesis and its floorplan check in CI
+   * - R13
+     - A run-length segment of (15 zeros, value) pairs at 8 lanes, so every word ends in byte 15
+       of a row. The plan let the next word be read once the last known position lay at most 2
+       rows past the row being aligned, which leaves three rows (6 align cycles) ahead of the
+       word's first row, and that row would reach the port at grant + 9.
+     - high
+     - The RTL already compares the row of the first byte that the next word fills, which
+       leaves two rows ahead and the row at the port by grant + 8. The plan's wording is
+       corrected. Status: with the plan's rule built into a copy of the RTL, the child's
+       assertion fires 225 times in the new ``rle`` case, and none on the RTL. No bench check
+       of its own measures the bound, because the grant is not seen at any port, and the top
+       draw's mutant 22, which loosens the rule by one row, survives for that reason.
+     - ``rle`` (directed tiles of (15, v) pairs and random tiles whose words all end in byte 15),
+       with the assertion in ``bank_child``
+   * - R14
+     - Row rate by kind of tile at 8 lanes, against the goal's 0.9 of the lane rate. Only
+       half-density bitmap tiles meet it (0.998). Dense bitmap tiles reach 0.716 and half-density
+       run-length tiles 0.698, held back by the two-word window and the 5-cycle run-length read
+       loop, and dense run-length tiles can reach at most 0.4.
+     - medium
+     - None in this release. The limits come from the read loops, not the lane count, and they
+       stand as known limits in the plan and the README, with each kind's rate printed by the
+       bench. Raising them needs a third window word for dense bitmaps and a faster position
+       step for run-length words.
+     - ``workload``, ``dense`` and ``rle`` (``FIGURE child_rows_per_kcycle``,
+       ``dense_rows_per_kcycle`` and ``rle_rows_per_kcycle``)
+   * - R15
+     - The partial-load run as it stood. Its stalled children held their tiles, but the running
+       children were starved by the stream (165 to 186 rows per 1,000 cycles, 0.36 of the lane
+       rate), so it did not measure one child per partition stalled while its sibling and the
+       store keep running.
+     - medium
+     - The run now takes the workload's tiles, stalls the odd child of every partition, opens
+       its window once every even child runs, and fails if a running child falls under 0.8 of
+       its lane rate or a store takes no write. Status: the running children write 500 rows
+       per 1,000 cycles. The partial-load power ratio has not been measured again on this run.
+     - ``partial``, and ``make power-check``

@@ -210,7 +210,10 @@ stage by cycle 5 to reach the port by cycle 8. From the decision the align stage
 cycles for the rows ahead and the CHUNKS cycles of that row. The limit keeps one of them spare.
 
 A run-length word is requested once the positions of every word before it are known and the
-last of them lies at most 2 rows (5 at 16 lanes) past the current row. The next word can then
+first byte that it will fill (the position after the last one known) lies at most 2 rows (5 at
+16 lanes) past the row being aligned. Counting from the last known position instead would let
+a word whose predecessor ends in byte 15 wait behind one row too many, and its first row would
+reach the port in cycle 9. The next word can then
 be asked for only after the positions of this one are known, so the run-length read loop
 (decision, grant, landing, two position cycles) reads one word every 5 cycles at best. The
 first word of the next segment is requested when at most 1 row of the current one is left (4 at
@@ -552,9 +555,12 @@ partial load                      at most 70% of full load, with one child per p
 ================================  =================================================================
 
 Each figure comes from the routed netlist of both levels with the activity of one bench run:
-the workload run (inside the window it prints), the idle run, and the partial run, in which the
-bench withholds the credits of one child per partition while tiles with all-ones masks stream
-in. None of these has been run yet.
+the workload run (inside the window it prints), the idle run, and the partial run. The partial
+run loads the workload's tiles, one 256-row tile per child and then small tiles that stream in
+while the children expand, and the bench never returns the credits of the odd child of each
+partition. Its window runs from the moment every even child resumes until the first of them
+finishes its long tile, and the run fails if a running child falls under 0.8 of its lane rate
+or a store takes no write in the window.
 
 The idle budget rests on the root gates. With every partition idle its gate is closed, and
 what still switches is the trunk up to the gates, the few ungated flops of each partition, the
