@@ -78,8 +78,45 @@ figures point to is less insertion delay below the points where branches part, w
 partition's own insertion delay (about 450 to 510 ps) to come down, since the top's registers
 follow it. That was not tried in these runs.
 
+T9 routed
+---------
+
+T9 went on to detailed routing on 7 threads (6,855, 547, 287, 8 and 0 violations, 1 h 56 min
+beside the partition's detailed routing) and to its final database. Global route ended with
+no overflow, and its stage report gave setup +11.0 ps and hold +6.7 ps at SS. On the routed
+netlist with sign-off's parasitics the partition pins see 321 to 358 ps at SS (194 to 222 ps at
+FF), and the top's gate groups 759 to 829 ps at SS, columns 2 and 3 about 40 ps later than the
+rest.
+
+Its whole sign-off run, made from a checkout of commit 906644d with ``--record``, was killed for
+memory after its drop check, with DRC, LVS, mutants and the level checks still to run, and was
+started again. The checks that finished::
+
+   FAIL  slack        22 of 31 items passed
+         fail hold/func/FF: -0.043389 ns, u_spine.stage_valid[0][10]$_SDFFCE_PN0P_/QN to u_spine.stage_valid[1][2]$_SDFFCE_PN0P_/D; 9 of 9700 endpoints miss
+         fail output_hold/func/FF: -0.003236 ns, u_bank5/scan_out[1] to scan_out[11]; 3 of 2312 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 35 pins over; worst clone_1__22380_/SE 0.5658 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 137.54 ps (at most 60), u_spine.stage_rst_n[3]$_DFF_P_/CLK; 1 of 3755 pins over
+
+Setup is met at every corner and mode, where T5 missed by 1.6 ps and T6 by 30.4 ps at global
+route, and the port registers pass the skew window. The data-slew pins are the SE inputs of
+clock gates that timing repair cloned after placement. They hang on ``scan_en``, which case
+analysis hides from the resizer, so the repair at global route now lifts the constants on
+``scan_en`` and ``test_mode`` while it repairs their nets (not yet run). The hold misses are on
+spine paths that routing moved after the flow's repair, which the routing ECO stage is meant to
+mend.
+
+Flat timing of T9 on B9 (``make flat-timing``, sign-off's netlists and parasitics of both
+levels) meets setup in func at SS (+3.1 ps, against -48.9 ps for T5 on B8) and passes shift at
+SS. In func it misses hold by 18.5, 32.7 and 42.9 ps at SS, TT and FF on the same spine path,
+and by 14.0 ps at FF from ``pe_row_credit[13]`` to ``u_bank6/credit_return[1]``, one of B9's
+late free-running registers. The hold misses from the partition scan inputs of T5 are gone.
+
 What was not checked
 --------------------
 
 T7, T8 and T10 were stopped after the clock tree step, once their trees had been read. Flat
-timing was not run on any of them.
+timing was run on T9 only. The own checks (SLVT share, channels, drop sum, power ratios and
+the four-state check on netlists) and the scan shift of the top were not run on T9.
