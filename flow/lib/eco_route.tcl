@@ -1,0 +1,275 @@
+# Timing ECO on a routed database, with incremental routing of the nets that it changes
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set script_dir [file dirname [file normalize [info script]]]
+
+# parasitics, given per corner or extracted
+# Extraction reorders the wires of the database that it runs on, and a GDS written from it can
+# lose segments, so the input is extracted in a session of its own.
+set spefs [dict create]
+foreach corner $::env(CORNERS) {
+  set name ECO_SPEF_[string toupper $corner]
+  if {[env_var_exists_and_non_empty $name]} {
+    dict set spefs $corner $::env($name)
+  } elseif {[env_var_exists_and_non_empty ECO_SPEF]} {
+    dict set spefs $corner $::env(ECO_SPEF)
+  }
+}
+if {![dict size $spefs]} {
+  set spef $::env(OBJECTS_DIR)/eco_route_input.spef
+  exec env EXTRACT_DB=$::env(ECO_DB) EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+    -threads 1 $script_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    dict set spefs $corner $spef
+  }
+} elseif {[dict size $spefs] != [llength $::env(CORNERS)]} {
+  utl::error FLW 931 "SPEF given for [dict keys $spefs] only, not for every corner of $::env(CORNERS)"
+}
+
+proc read_parasitics {spefs} {
+  dict for {corner spef} $spefs {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spefs
+
+# The SDC picks the register of mean clock arrival for the port budgets when it is read, so it is
+# read on the routed parasitics. They are read again after it, since the loads that it sets are
+# otherwise left out.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $spefs
+
+proc report_figures {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
+      $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "ECO $stage failing endpoints: setup [sta::endpoint_violation_count max],\
+    hold [sta::endpoint_violation_count min]; pins over their limit: slew\
+    [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+}
+
+# Fanout is not counted, since neither the Liberty nor the SDC limits it and OpenSTA crashes
+# counting it then.
+proc misses {setup_margin hold_margin} {
+  return [expr {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin
+    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+}
+
+set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps"
+report_figures input
+if {![misses $setup_margin $hold_margin]} {
+  puts "ECO: nothing below the margins at any corner, so the database is copied unchanged"
+  file copy -force $::env(ECO_DB) $::env(ECO_OUT).odb
+  exit
+}
+
+# cells and pins before the repair
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set places [cell_places]
+set pins [net_pins]
+
+# repair
+# Nets that the repair changes are timed on estimates, every other net on the extracted
+# parasitics. On a routed block the resizer builds its buffer trees from the guides, which miss
+# pins on some nets (RSZ-0074 at the first slew repair), so repair_design estimates from the
+# placement. repair_timing switches to global-route estimates by itself.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# legalize new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {[catch {detailed_placement} message]} {
+  puts "ECO: legalization with unchanged cells locked failed ($message), so every cell may move"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed [dict filter [cell_places] script {name place} {
+  expr {![dict exists $places $name] || [dict get $places $name] ne $place}
+}]
+set removed [llength [lmap name [dict keys $places] {
+  if {[$block findInst $name] ne "NULL"} continue
+  set name
+}]]
+set masters [dict create]
+dict for {name place} $changed {
+  if {![dict exists $places $name]} {
+    dict incr masters [lindex $place 0]
+  }
+}
+set added [tcl::mathop::+ 0 {*}[dict values $masters]]
+puts "ECO: $added cells added, $removed removed, [expr {[dict size $changed] - $added}] resized or moved"
+dict for {master count} $masters {
+  puts "ECO added: $count $master"
+}
+
+# wires of changed nets
+# A net is routed again when its pins changed, or when one of its cells was added, resized or moved.
+set rerouted 0
+foreach {name net_pin_names} [net_pins] {
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne $net_pin_names}]
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    set touched [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: wires of $rerouted nets removed"
+if {!$rerouted && !$removed && ![dict size $changed]} {
+  puts "ECO: the repair changed nothing, so the database is copied unchanged"
+  file copy -force $::env(ECO_DB) $::env(ECO_OUT).odb
+  exit
+}
+
+# incremental routing
+set route_start [clock seconds]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) of a net that the repair left
+# alone, whose old wires take the only way in. Such nets lose their wires too, and the router
+# runs again.
+proc nets_in_message {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [split $message " "] {
+    set word [string trim $word "()\[\],.:;'\""]
+    foreach name [list $word [string map {[ \\[ ] \\]} $word]] {
+      set net [$block findNet $name]
+      set split [string last / $name]
+      if {$net eq "NULL" && $split > 0} {
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  set nets [nets_in_message $message]
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
+    error $message
+  }
+  foreach net $nets {
+    puts "ECO: wires of [$net getName] removed after DRT-1231"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log]
+puts [format "ECO: incremental routing took %.1f min, %d DRC violations, %d antenna violations" \
+  $route_minutes $violations $antennas]
+if {$violations} {
+  utl::error FLW 932 "$violations routing violations left after the ECO"
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 933 "unrouted nets after the ECO"
+}
+
+# supplies of new cells
+global_connect
+check_supplies
+
+write_db $::env(ECO_OUT).odb
+
+# figures of the written database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/eco_route_output.spef
+write_spef $spef
+read_parasitics [dict map {corner file} $spefs {set spef}]
+report_figures output
+if {[misses 0 0]} {
+  utl::warn FLW 934 "setup, hold, slew or capacitance still fails after the ECO"
+}
