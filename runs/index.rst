@@ -141,6 +141,26 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - 0
      - 56.7% of 249.7 x 63.2 um
+   * - `B10 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - clock tree balanced after the tree builder, long leaves split
+     - global route
+     - +0.3
+     - 0
+     - +24.8
+     - 0
+     - n/a
+     - 56.7% of 249.7 x 63.2 um
+   * - `B10 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - as above
+     - detailed route (killed for memory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `T1 <top_place.rst>`_
      - tenby_wsb
      - stand-in partition outline
@@ -211,6 +231,56 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - n/a
      - 77.5% of 1061.0 x 158.8 um
+   * - `T7 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - core_clk from the north edge, top registers balanced to the partitions, on B9's views
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,060 hold cells
+   * - `T8 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as T7, the west band on its own tap run
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,194 hold cells
+   * - `T9 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as T7, the west band's delay line walking to the band
+     - global route
+     - +11.0
+     - 0
+     - +6.7
+     - 0
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T9 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as above
+     - routed, signed off
+     - +33.8
+     - 0
+     - -43.4
+     - 0
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T10 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as T9, seven stages, gates at the end of the line, 10-sink leaves
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold repair from -126 ps
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -227,4 +297,5 @@ parasitics. Routed figures come from the sign-off command (setup and hold at eve
 mode, the worst of them given) and DRC is the router's own count. The global-route
 figures of B6 and B7 come from the stage report with global-route parasitics, and their hold
 figure is what the flow's hold repair left at FF. Those of B9 come from the flow's log after the
-second repair, the worst of SS and FF.
+second repair, the worst of SS and FF, and those of B10 and T9 from the stage report, which
+reads the committed SDC after the parasitics, at SS.

@@ -89,8 +89,9 @@ FF), and the top's gate groups 759 to 829 ps at SS, columns 2 and 3 about 40 ps 
 rest.
 
 Its whole sign-off run, made from a checkout of commit 906644d with ``--record``, was killed for
-memory after its drop check, with DRC, LVS, mutants and the level checks still to run, and was
-started again. The checks that finished::
+memory after its drop check, with DRC, LVS, mutants and the level checks still to run. The
+second run had passed LVS and every other check but DRC and mutants, which were still running,
+when this record was written, so T9 has no verdict. The checks that finished::
 
    FAIL  slack        22 of 31 items passed
          fail hold/func/FF: -0.043389 ns, u_spine.stage_valid[0][10]$_SDFFCE_PN0P_/QN to u_spine.stage_valid[1][2]$_SDFFCE_PN0P_/D; 9 of 9700 endpoints miss

@@ -9,94 +9,87 @@ sixteen child decompressors write into the register files of their PE rows. The 
 32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
 `doc/plan.rst` and `doc/interface.rst`).
 
-![Routed top: two rows of four partitions facing the spine band (run T5)](runs/img/tenby_wsb_final.png)
-
-![Routed partition: four SRAMs on the spine edge in two mirrored pairs (run B9)](runs/img/wsb_bank_final.png)
+![Routed top of run T9: two rows of four partitions facing the spine band](runs/img/tenby_wsb_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`) and from the whole sign-off
-runs of both levels recorded in `runs/signoff.csv`. The RTL is that of commit 530d97a (frozen)
-and the bench that of commit 7c2e157 or later. The partition's figures come from run B9 (flow of
-commit a77c48f, with its flavour ECO), whose whole sign-off run ended SIGNOFF FAIL on clocks and
-on a stale pending row for data slew, which is now removed; with the rows brought up to date, its
-open checks are clocks only. The top's figures come from run T5, which was placed and routed on
-the views of the earlier partition run B8 (flow of commit cc28bc5) and signed off whole with
-`--out build/signoff/tenby_wsb2`, SIGNOFF OPEN on slack, clocks, electrical and levels. The top's
-run T6, on B9's views with the top flow of commit a77c48f, reached global route (no overflow,
-setup -30.4 ps on 77 endpoints) and has no routed figures yet. The cluster-level own
-checks (SLVT share, channels, drop sum, power ratios, flat timing and the four-state check on
-netlists) read B8 and T5, and their netlists and parasitics came from an earlier, stopped
-sign-off run of the same layouts. Every miss is in `signoff/pending`.
+Neither level is signed off. The figures come from the runs named in the table, whose records
+are in `runs/`. The RTL is that of commit 530d97a (frozen), and the bench that of commit
+f6619c9. The partition's figures come from run B9 (flow of commit a77c48f, with its flavour
+ECO) and its whole sign-off run. The top's come from run T9 (flow of commit 7345d55), placed and
+routed on B9's views, and from its whole sign-off run, made from a checkout of commit 906644d.
+A first such run was killed for memory after its drop check, and the second had finished every
+check but DRC and mutants when this was written, so T9 has no verdict or record line yet; the
+figures below are those of the checks that finished, which include misses in slack, clocks and
+electrical. Partition run
+B10 (flow of commit 53c59e6), with the balanced clock tree, reached global route; its detailed
+routing was killed for memory, so it has no routed figures. The cluster's power ratios and the
+drop sum are older (B8 and T5, with the earlier partial-load run). Every miss is in
+`signoff/pending`.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition setup +3.1 ps (worst corner and mode); top -1.6 ps on one tile-data input path at SS | sign-off, B9 and T5 | partition met, top open by 1.6 ps |
-| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses at any corner or mode | sign-off, T5 | met |
-| Hold 10 ps, at every corner | partition +0.1 ps (worst corner and mode); top -16.9 ps at FF on 20 tile-data input paths | sign-off, B9 and T5 | partition met, top open |
-| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean in simulation of the routed partition (Icarus, B8 and B9); the load and unload of the 19 top chains on the routed T5 netlists did not finish in Icarus (stopped after more than an hour) and has not been run since, so the top's chains are checked only on the placed netlists, where they passed; shift timing met except the same 20 tile-data inputs at FF (hold) | `make scan-check`, sign-off | partition met, top not run on the routed netlists |
-| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | budgets met at both levels; port registers within 5% of the period (58.8 ps) of their mean clock arrival at the top, but not at the partition, where 131 of 576 are outside at SS (worst 78.7 ps) and 8 at TT (59.2 ps) | sign-off `slack`, `clocks`, B9 and T5 | partition open |
-| Clock-pin slew at most 60 ps at TT | partition 48 pins over (worst 206.0 ps), top 3 pins over (worst 100.7 ps) | sign-off `clocks`, B9 and T5 | open |
-| Data slew within Liberty's 320 ps | partition none over; top 31 over (worst 610 ps, on the unbuffered `test_mode` and `scan_en`) | sign-off `electrical`, B9 and T5 | partition met, top open |
-| SLVT at most 25% of cells | 0.71% of 389,834 cells (eight B8 partitions and the T5 top, routed); B9 partition alone 0.73% of 45,750 | `make vt-check` | met |
-| Partition about 4:1 at 48 to 60% | 249.7 x 63.2 um core (3.95:1), 57.1% routed | `make channel-check` | met |
-| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; DRC (on the command's sample of 36 of 175 windows) and the traced LVS pass at the partition, DRC (on 364 of the die's 1,819 windows, the command's sample for a top) and the traced LVS pass at the top | sign-off `routing`, `drc`, `lvs` | met |
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition setup +3.1 ps; top +33.8 ps at SS and met at every corner and mode; flat timing of T9 on B9 +3.1 ps at SS in func | sign-off B9 and T9, `make flat-timing` | met |
+| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses | sign-off T9 | met |
+| Hold 10 ps, at every corner | partition +0.1 ps; top -18.1 ps (SS), -32.9 ps (TT) and -43.4 ps (FF) on 2 to 9 spine paths from column 0 to column 1 (`u_spine.stage_valid[0][10]` to `stage_valid[1][2]`), and -3.2 ps at FF on 3 partition scan outputs | sign-off B9 and T9 | partition met, top open |
+| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B9 netlist (Icarus), and all 19 chains of the cluster on the routed T9 and B9 netlists (Verilator, from all zeros, all ones and a random start); shift timing met except hold on the same spine paths as in func | `make scan-check`, sign-off | met in simulation |
+| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | met at both levels; port registers within 58.8 ps of the mean at the top (T9); at the partition 131 of 576 outside at SS and 8 at TT (B9), none at SS or FF on B10's global route | sign-off `slack`, `clocks`; `flow/lib/clock_report.tcl` for B10 | partition open |
+| Clock-pin slew at most 60 ps at TT | partition 48 pins over (B9, worst 206 ps), 2 on B10's global route (87 ps); top 1 pin (137.5 ps at `u_spine.stage_rst_n[3]`) | sign-off `clocks`; B10 from its global route | open |
+| Data slew within Liberty's 320 ps | partition none over; top 35 pins at SS (worst 566 ps), the SE pins of clock gates that timing repair cloned, on `scan_en` | sign-off `electrical` | partition met, top open |
+| SLVT at most 25% of cells | 0.71% of 391,875 cells (eight B9 partitions and the T9 top, routed) | `make vt-check` | met |
+| Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.2 um core (3.95:1), 57.1% routed; die 15,911 um2 | `make channel-check` (B9 and T9); die from B9's outline (its sign-off run predates the outline goal) | met |
+| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; the traced LVS passes at both levels (B9, T9); DRC on the command's sample passes for B9, and T9's DRC had not finished | sign-off `routing`, `drc`, `lvs` | met except T9's DRC, not run to its end |
 | Top channels at most 12 um | six channels of 8.64 um in a 1063.2 x 160.9 um die | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load (0.4% partition, 2.0% top at full load) | partition VDD 0.20%, VSS 0.20% (B9; B8 0.24% and 0.22%); top VDD 1.31%, VSS 1.10% (fed at the bumps); sum at 1.25 x full load 1.94% (B8 and T5, worst rail of each level) | sign-off `ir`, `make ir-sum` | met |
-| Idle power at most 15% of full load | 3.3% (standard cells 4.66 mW against 140.8 mW at full load; TT, activity from the bench's runs on the routed netlists, extracted parasitics; the SRAMs, 4.1 and 77.5 mW, are estimates from a typical-only model and left out) | `make power-check` | met |
-| Partial-load power at most 70% of full load | 37.9% (same conditions) | `make power-check` | met |
-| No control output unknown after reset (four-state) | none on the RTL and none on the routed netlists | `make xcheck` | met |
-| Row rate per child at least 0.9 (normalized to 16 lanes) | 0.998 (499 rows per 1000 cycles at LANES = 8) | bench `+test=workload` | met on RTL and gate level |
-| At most 8 cycles from store read to row | assertion in the child silent in every bench run | bench, all runs | met on RTL |
-| About 22,000 cells per partition, 14,000 at the top | 40,401 and about 14,000 synthesized, 45,750 (B9) and 23,362 routed | sign-off `size` | met (partition 36,990 counted, at most 66,000) |
-| Testbench: mutants (85% of 30, 70% of 20 control) | partition draw 26 of 30 and 16 of 20, top draw 27 of 30 and 18 of 20 | sign-off `mutants` (in CI) | met, partition at the bar |
-| Testbench: coverage 90% of lines and branches | top 99.6% of lines and 99.1% of branches, partition 99.7% and 99.6% | sign-off `coverage` (in CI) | met |
-| Gate-level simulation (all runs, synthesized and final netlists) | 22 of 22 at each level | sign-off `gatesim` | met |
+| Static IR drop at most 3% per rail at 1.25 x full load | partition VDD 0.20%, VSS 0.20% (B9); top VDD 1.46%, VSS 1.17% (T9, fed at the bumps); sum at 1.25 x full load 1.94% (B8 and T5, not recomputed on T9) | sign-off `ir`, `make ir-sum` | met |
+| Idle power at most 15% of full load | 3.3% on B8 and T5 (standard cells, TT, bench activity on routed netlists; SRAMs left out, estimates from a typical-only model) | `make power-check` | met on the older runs |
+| Partial-load power at most 70% of full load | 37.9% on B8 and T5, with the earlier partial run, whose running children were starved (0.36 of their lane rate); not measured with the new run | `make power-check` | not measured on the new run |
+| No control output unknown after reset (four-state) | none on the RTL (CI) and none on the routed B9 and T9 netlists | `make xcheck` | met |
+| Row rate per child at least 0.9 (normalized to 16 lanes) | half-density bitmap 0.998 (499 rows per 1000 cycles); dense bitmap 0.716 (358) and half-density run-length 0.698 (349), known limits | bench `workload`, `dense`, `rle` | met for the workload's tiles |
+| At most 8 cycles from store read to row | the child's assertion silent in every bench run, also on run-length words ending in byte 15 | bench, all runs | met on RTL |
+| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,006 synthesized (the planned size, `doc/plan.rst`), 45,750 (B9) and 25,875 (T9) routed | sign-off `size` | met (at most 1.5 times the locked ceilings) |
+| Testbench: mutants (85% of 30, 70% of 20 control) | partition 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off `mutants` (in CI) | met, partition at the bar |
+| Testbench: coverage 90% of lines and branches | top 99.6% and 99.1%, partition 99.7% and 99.6% | sign-off `coverage` (in CI) | met |
+| Gate-level simulation | 22 of 22 at each level | sign-off `gatesim` | met |
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the reference model and its cases, the RTL of both
-levels (frozen at commit 530d97a), the self-checking testbench (eleven runs, all passing at RTL
-and gate level, with mutants and coverage in CI), constraints by mode and level, and both levels
-routed to GDS and run whole through the sign-off command in both modes. The partition (B9)
-passes 25 checks, among them setup and hold at every corner and mode, data slew, DRC, the traced
-LVS, its drop, power and gate-level simulation. The top (T5) passes 25 checks, among them DRC, the traced LVS, drop fed at
-its bumps, power, crossings and gate-level simulation. The project's own checks on the routed
-netlists pass for the four-state reset check, scan shift through both partition chains, SLVT
-share, partition utilization and aspect, channel widths, the summed drop and the idle and partial
-power ratios. The scan shift through the top's 19 chains on the routed netlists did not finish in
-Icarus. `make scan-check` now runs the top in Verilator, which shifted the placed partition in 1.5
-minutes against 14 in Icarus, and it has not yet been run on a routed top.
+Closed: the specification and review table (R1 to R15, including the review of the `LANES` = 8
+change), the reference model and its cases, the RTL of both levels (frozen at commit 530d97a),
+the self-checking testbench (eleven runs with per-kind row rates, mutants and coverage in CI),
+constraints by mode and level, both levels routed to GDS and run whole through the sign-off
+command, the hand-off packing (`make handoff`, `make handoff-check`), the integration notes and
+the PE-edge pin order with its check (`make pin-order-check`), and a clock report by branch and
+at the port registers (`make bank-clock-report`).
+
+The clock plan changed this round. The partition's tree is balanced after the tree builder,
+and the top's clock enters at the middle of the north edge, which took the partition pins from
+713 to about 330 ps at SS and put every register of the cluster within about 30 ps of one time
+at SS on the tree's estimate (runs B10 and T7 to T10). Flat timing of T9 on B9 now meets setup
+at SS (+3.1 ps, from -48.9 ps).
 
 Open, each with its figure in `signoff/pending`:
 
-* partition: 48 clock pins over the 60 ps slew limit at TT (worst 206 ps) on leaf nets that
-  the global router lays on M2 and M3, and 131 port registers outside the port-skew window at SS
-  (8 at TT);
-* top: setup -1.6 ps and hold -16.9 ps at FF on tile-data input paths, 31 data-slew pins (mostly
-  the unbuffered ``test_mode`` and ``scan_en`` nets), and 3 clock-slew pins at TT;
-* flat timing across both levels (`make flat-timing`): setup -48.9 ps at SS on tile-data inputs, measured from the mean clock arrival of both levels' registers, hold -43.0 ps at FF from the partition scan inputs to each partition's first chain register, and hold -3.9 ps in shift at FF on a PE credit input.
+* partition: B9's clock-slew and port-skew misses, which B10's tree clears at global route; B10
+  must be routed and signed off;
+* top: hold on a few spine paths and partition scan outputs after routing, 35 data-slew pins on
+  the SE pins of cloned clock gates (the repair at global route now lifts the constants on
+  `scan_en` and `test_mode`, not yet run), and one clock pin over 60 ps;
+* flat timing (`make flat-timing`, T9 on B9): hold in func at SS -18.5 ps and at TT -32.7 ps on
+  the same spine path;
+* the routing ECO stage (`flow/lib/eco_route.tcl`) is written and tried on B9's routed
+  database, but no trial has finished, and make does not run it yet;
+* the power ratios have not been measured on B9 and T9, nor with the new partial-load run;
+* the top still takes about 6,000 hold cells, most of them from the 5% derate on input and
+  inter-branch paths with about 430 ps of unshared clock at FF (see `runs/top_clock_entry.rst`).
 
-The partition's ECO changes cell flavours only. A routing ECO, which the top's hold misses need,
-has not been written. Neither level is signed off.
-
-Known weaknesses: the partition's mutant score sits exactly at the bar (26 of 30), so one new
-survivor after an RTL change fails CI; dense bitmap tiles run at 358 rows per 1000 cycles and
-half-density run-length tiles at about 0.29 rows a cycle, both limited by the child's two-word
-window and run-length word loop; the partition's clock
-tree spreads from 297 to 497 ps at SS, its free-running registers last, on delay buffers that the
-tree builder sized against its own estimate; the partition's leaf clock nets (those into
-registers) are routed on the signal layers, mostly M2 and M3, because the global router keeps
-only the clock nets that drive buffers and gates to the clock layers (run B9), and this is where
-the clock-slew misses come from; up to the flow of commit cc28bc5 the repair at global route
-aimed the port budgets at a reference register picked on placement parasitics (read again on
-global-route parasitics in a trial of run B9 on the stock clock tree, the budgets showed setup
--121 ps and hold -42 ps that the repair had taken for met), and the flow's reports after detailed routing still read the SDC
-written at global route; the flat-timing hold miss in func on the partition scan inputs is on
-the scan flop's unconditional SI hold arc, which OpenSTA checks with ``scan_en`` at 0; and
-synthesized cell counts move by up to about 1% between RTL edits that leave the logic alone,
-because ABC maps the same logic differently once the netlist's automatic names change (no
-assertion logic reaches either level's netlist).
+Known weaknesses: the partition's mutant score sits at the bar (26 of 30), so one new survivor
+after an RTL change fails CI; dense bitmap and run-length tiles stay below the goal's row rate,
+held back by the child's two-word window and run-length read loop; no bench check of its own
+measures the 8-cycle bound, because the grant is not seen at any port, so it rests on the
+child's assertion, and the top draw's mutant 22, which loosens the run-length read rule by one
+row, survives; the balancing step can only add delay, so branches that the tree builder made
+late stay late (about 55 ps in B10), and nets into clock gates are not split; synthesized cell
+counts move by up to about 1% between RTL edits that leave the logic alone.
 
 ## Tools
 
@@ -114,9 +107,17 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make layout        # both levels to GDS, the partition first
     make signoff       # layout, then the sign-off command on each level and the project's own checks
     make own-checks    # the project's own checks on the routed netlists (after make signoff)
+    make flat-timing   # both levels flat, every mode and corner, on the sign-off runs' netlists and parasitics
+    make bank-clock-report  # clock arrival by gate branch and at the port registers, per corner
+    make handoff       # views, netlists, parasitics and constraints of both levels with a manifest
+    make handoff-check # fails on a missing, empty or altered view
+    make pin-order-check    # the routed top's PE-edge pins against doc/pe_pin_order.csv
 
 `build/` holds every result and is rebuilt from the committed files. On 8 threads the partition
 took about 1.5 hours to GDS in B8 (detailed routing 46 minutes) and 4.5 hours in B9 on a slower
-machine (detailed routing 2 h 38 min), and the top about 1 hour in T5. A whole sign-off run takes
-about 25 minutes for the partition and 40 for the top. CI took 41 and 50 minutes in two trials
-beside a flow run, and about 25 alone.
+machine (detailed routing 2 h 38 min), and the top's detailed routing took 1 h 56 min in T9 on 7
+threads beside other runs. The partition's detailed routing peaks at about 18 GB and the top's
+at about 14 GB, so on a 47 GB machine at most two should run side by side (B10's was killed for
+memory beside two others). A whole sign-off run takes about 25 minutes for the partition and 40
+for the top. CI passed 8 of 8 steps in 46 minutes in a clean clone with an empty HOME beside two
+sign-off runs (commit f6619c9), and took about 25 minutes alone in an earlier trial.
