@@ -33,10 +33,11 @@ east       none    no signal pins
 The 424 west pins stand every fourth M4 track (0.192 um) between y = 23.340 and 107.580 um,
 counted from the south edge.
 From the south they are the AHB group with chain 18 (from ``ahb_hclk`` at 23.340 um), the
-descriptor stream (41.820 to 54.300 um), the tile stream (55.500 to 105.228 um) with
-``core_clk`` in its middle, and then ``core_rst_n``, ``test_mode``, ``scan_en`` and chains 16 and
-17 (106.428 to 107.580 um). The tile stream is centred on the spine band, where its data heads
-east. The positions are those of T6, set by the top's pin script.
+descriptor stream, the tile stream, and then ``core_rst_n``, ``test_mode``, ``scan_en`` and
+chains 16 and 17. The tile stream is centred on the spine band, where its data heads east.
+``core_clk`` stands on the north edge at the mouth of the middle channel, between the PE ports of
+children 3 and 4 (see the pin table). The west-edge positions given above are those of T6, and
+from T9 on the west edge carries one pin fewer, since ``core_clk`` moved north.
 
 Signals inside the cluster use M2 to M7. M8 and M9 carry power only.
 
@@ -99,14 +100,14 @@ Clocks
 =================  ==========  ============================================================
 Port               Period      Entry
 =================  ==========  ============================================================
-``core_clk``       1176 ps     west edge at y = 80.652 um, on the axis of the spine band
+``core_clk``       1176 ps     north edge at the mouth of the middle channel, above the trunk's split
 ``ahb_hclk``       4.0 ns      west edge at y = 23.340 um, foot of the AHB group
 both, in shift     10 ns       as above
 =================  ==========  ============================================================
 
-``core_clk`` runs east from its port through the spine band as a trunk of large buffers, splits
-at the middle into a west and an east half and then into one tap per column, so every column tap
-sits behind the same wire and buffers. Each tap drives its two partition clock pins directly and
+``core_clk`` drops from its port down the middle channel to the spine band, where a trunk of
+large buffers splits into a west and an east half and then into one tap per column, so every
+column tap sits behind the same wire and buffers. Each tap drives its two partition clock pins directly and
 the top's own registers through a delay line, which holds them back to about the time at which
 the partitions' registers are clocked. ``ahb_hclk`` has its own small tree in the west band. No
 port is on a divided or generated clock, and the two clocks have no phase relation.
@@ -123,25 +124,26 @@ trees sit behind the trunk:
 ==========================================================  ===============  =============  ======================
 Clock arrival                                               SS               FF             Run
 ==========================================================  ===============  =============  ======================
-partition clock pins, after the cluster pin                 662 to 668 ps    384 to 388 ps  T4, clock tree stage
-top registers, after the cluster pin                        952 to 1,120 ps  530 to 620 ps  T4, clock tree stage
-reference register of the budgets, after the cluster pin,   1,154 ps         n/a            T6, global route
-late-derated
+partition clock pins, after the cluster pin                 321 to 358 ps    194 to 222 ps  T9, routed
+top registers behind gates and free drivers, after the      752 to 829 ps    416 to 482 ps  T9, routed
+cluster pin
 partition registers, after the partition pin                240 to 463 ps    139 to 278 ps  B9, its Liberty model
 partition port registers (mean), after the partition pin    444 ps           263 ps         B9, sign-off
 ==========================================================  ===============  =============  ======================
 
-The partition's figures at TT are 175 to 345 ps (model) and 328 ps (port-register mean). On the
-worst setup path of T5's flat timing at SS, a partition register was clocked at 1,179 ps, 466 ps
-after its partition pin (about 713 ps), and the top's tile ingress register at 1,027 ps. The PE
-ports are driven and taken by partition registers, so their arrival is the partition pin's plus
-the partition's own.
+The partition's figures at TT are 175 to 345 ps (model) and 328 ps (port-register mean). Until
+T6 the clock entered on the west edge, and on the worst setup path of T5's flat timing at SS a
+partition register was clocked at 1,179 ps, 466 ps after its partition pin (about 713 ps). From
+T9 on the top's registers are balanced against the partition pins plus the partition's mean
+insertion delay, so at SS every register of the cluster is clocked at about 780 to 800 ps. The
+PE ports are driven and taken by partition registers, so their arrival is the partition pin's
+plus the partition's own.
 
 Skew at the ports is held by sign-off to 5% of the period (58.8 ps) from the mean. At the top
-(T5) no port register was outside that window. The partition (B9) misses it:
-131 of its 576 port registers are outside at SS (worst 78.7 ps before the mean) and 8 at TT,
-and none at FF. In T6 at global route the tile ingress registers were clocked about 120 ps
-ahead of the reference register at SS, which is why its global buffer inputs miss setup there.
+(T5 and T9) no port register was outside that window. The partition (B9) misses it: 131 of its
+576 port registers are outside at SS (worst 78.7 ps before the mean) and 8 at TT, and none at
+FF. Run B10's balanced tree has none outside at SS or FF at global route, and it is not yet
+routed.
 For ``ahb_hclk`` no arrival has been recorded from a routed top. The top's Liberty model from
 ``make handoff`` carries both clocks' insertion as its clock-tree paths.
 
