@@ -15,6 +15,7 @@ set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::delay_master [[ord::get_db] findMaster $::clock_balance_delay_cell]
 set ::balance_index 0
+set ::split_index 0
 
 proc clock_sinks {net} {
   set sinks {}
@@ -153,9 +154,36 @@ proc delay_pin {iterm} {
   }
 }
 
-# split long leaves
+# Nets that a split may serve: those whose sinks are all registers or clock gates. In run B10
+# one net from a BUFx12 into four clock gates 79 um apart was the worst clock pin at TT (87 ps at
+# global route), since only leaves into registers were split.
+proc split_candidates {} {
+  set nets {}
+  dict for {net unused} [clock_domain $::clock_balance_port] {
+    set sinks [clock_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set ok 1
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if {![is_register $inst] && ![is_clock_gate $inst]} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# split long nets into registers and clock gates, until none is over the span (three rounds)
 set split 0
-foreach net [clock_leaves] {
+for {set split_round 0} {$split_round < 3} {incr split_round} {
+set split_before $split
+foreach net [split_candidates] {
   set driver [net_driver $net]
   set sinks [clock_sinks $net]
   if {$driver eq "" || [is_clock_gate [$driver getInst]] || [llength $sinks] < 2} {
@@ -196,9 +224,10 @@ foreach net [clock_leaves] {
       set input_net [$iterm getNet]
     }
   }
-  set name "[$driver_inst getName]_split"
+  set name "[$driver_inst getName]_split$::split_index"
   set twin [odb::dbInst_create $::block $master $name]
-  set far_net [new_clock_net "[$net getName]_split"]
+  set far_net [new_clock_net "[$net getName]_split$::split_index"]
+  incr ::split_index
   foreach iterm [$twin getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input_net
@@ -226,7 +255,11 @@ foreach net [clock_leaves] {
   }
   incr split
 }
-puts "clock_balance: $split leaves split over $::clock_balance_max_span um"
+if {$split == $split_before} {
+  break
+}
+}
+puts "clock_balance: $split nets split over $::clock_balance_max_span um"
 
 # Branches by clock gate. A register belongs to the first gate above it; the root gate is not
 # counted, so the registers behind it alone and the free ones form a branch each.
