@@ -16,6 +16,8 @@ if {!$ideal} {
 if {$::env(VIEW_STAGE) in {final eco}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$::env(VIEW_STAGE) eq "grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -14,10 +14,11 @@ BANK_RTL ?= $(addprefix rtl/,wsb_pkg.sv wsb_sram_256x64.sv wsb_clock_gate.sv wsb
 	$(sort $(wildcard rtl/bank_*.sv)) rtl/wsb_bank.sv
 BANK_SDCS := constraints/wsb_bank_func.sdc constraints/wsb_bank_shift.sdc
 
-# Views come from the database after the ECO, with extracted parasitics. BANK_VIEW_STAGE=cts
-# gives earlier views with the built tree, and place quicker ones with an ideal clock.
+# Views come from the database after the ECO, with extracted parasitics. BANK_VIEW_STAGE=grt
+# gives earlier views on the global route's estimate, cts on the built tree's, and place quicker
+# ones with an ideal clock.
 BANK_VIEW_STAGE ?= eco
-BANK_VIEW_DB = $(if $(filter eco,$(BANK_VIEW_STAGE)),../eco/6_final,$(if $(filter final,$(BANK_VIEW_STAGE)),6_final,$(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place)))
+BANK_VIEW_DB = $(if $(filter eco,$(BANK_VIEW_STAGE)),../eco/6_final,$(if $(filter final,$(BANK_VIEW_STAGE)),6_final,$(if $(filter grt,$(BANK_VIEW_STAGE)),5_1_grt,$(if $(filter cts,$(BANK_VIEW_STAGE)),4_cts,3_place))))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
