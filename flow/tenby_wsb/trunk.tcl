@@ -50,6 +50,33 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Fixed cells and trunk buffers by row, which a trunk buffer must not overlap
+set ::trunk_rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  list [[$row getBBox] yMin] [[$row getBBox] yMax] [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth]
+}]]
+set ::trunk_taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend ::trunk_taken [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc trunk_free {x_min x_max y_min y_max} {
+  dict for {row_y boxes} $::trunk_taken {
+    foreach box $boxes {
+      lassign $box left right top
+      if {$x_min < $right && $left < $x_max && $y_min < $top && $row_y < $y_max} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# A trunk buffer goes on the nearest free site of its row and is made FIRM. Left PLACED, the
+# legalizer moved column 1's gate driver 86 um from its delay line in the crowded spine band
+# (run T9), which clocked that column 114 ps after column 0 at FF and broke hold between them.
 proc clock_buffer {name master x y input_net {net_name ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -57,8 +84,28 @@ proc clock_buffer {name master x y input_net {net_name ""}} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach row $::trunk_rows {
+    lassign $row row_bottom row_top orient origin site
+    if {$y < $row_top} {
+      break
+    }
+  }
+  set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+  for {set offset 0} {$offset < 400} {incr offset} {
+    set candidate [expr {$x + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $site}]
+    if {[trunk_free $candidate [expr {$candidate + $width}] $row_bottom [expr {$row_bottom + $height}]]} {
+      break
+    }
+  }
+  if {$offset == 400} {
+    utl::error FLW 941 "no free site for $name near [ord::dbu_to_microns $x] um"
+  }
+  $inst setOrient $orient
+  $inst setLocation $candidate $row_bottom
+  $inst setPlacementStatus FIRM
+  dict lappend ::trunk_taken $row_bottom [list $candidate [expr {$candidate + $width}] [expr {$row_bottom + $height}]]
   return $net
 }
 
