@@ -3,7 +3,7 @@
 
 BANK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
-BANK_THREADS ?= 7
+BANK_THREADS ?= 8
 BANK_WORK := build/wsb_bank
 BANK_STAMPS := $(BANK_WORK)/stamps
 BANK_RESULTS := $(BANK_WORK)/results/asap7/wsb_bank/base
