@@ -261,6 +261,40 @@ if {$split == $split_before} {
 }
 puts "clock_balance: $split nets split over $::clock_balance_max_span um"
 
+# A net with one sink far from its driver gets a repeater half way, unless the sink is a fixed
+# trunk buffer, whose spacing is planned. In run T11 a lone free register 126 um from its group's
+# driver had 178 ps of clock slew at TT, and neither the split above nor the tree builder serves
+# a net of one sink.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeated 0
+dict for {net unused} [clock_domain $::clock_balance_port] {
+  set sinks [clock_sinks $net]
+  set driver [net_driver $net]
+  if {[llength $sinks] != 1 || $driver eq "" || [[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set sink [lindex $sinks 0]
+  if {[[$sink getInst] getPlacementStatus] in {FIRM LOCKED}} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  lassign [$sink getAvgXY] ok sink_x sink_y
+  if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) <= $::clock_balance_max_span * $::dbu} {
+    continue
+  }
+  set name "clock_repeater_$repeated"
+  set repeater [odb::dbInst_create $::block $repeater_master $name]
+  set out_net [new_clock_net "${name}_net"]
+  $sink disconnect
+  $sink connect $out_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $out_net
+  $repeater setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  incr repeated
+}
+puts "clock_balance: $repeated repeaters on long nets of one sink"
+
 # Branches by clock gate. A register belongs to the first gate above it; the root gate is not
 # counted, so the registers behind it alone and the free ones form a branch each.
 proc register_branches {} {

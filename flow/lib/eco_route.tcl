@@ -7,6 +7,19 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set script_dir [file dirname [file normalize [info script]]]
 
+# Nets named like an instance (the clock trunk's) are renamed as the final stage renames them,
+# since read_spef takes such a name with a node suffix for a pin of the instance and loses most of
+# the net's parasitics. Parasitics given to the ECO must come from a database renamed so.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed that shared a name with an instance"
+
 # parasitics, given per corner or extracted
 # Extraction reorders the wires of the database that it runs on, and a GDS written from it can
 # lose segments, so the input is extracted in a session of its own.
@@ -21,8 +34,11 @@ foreach corner $::env(CORNERS) {
 }
 if {![dict size $spefs]} {
   set spef $::env(OBJECTS_DIR)/eco_route_input.spef
-  exec env EXTRACT_DB=$::env(ECO_DB) EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+  set extract_db $::env(OBJECTS_DIR)/eco_route_input.odb
+  write_db $extract_db
+  exec env EXTRACT_DB=$extract_db EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -exit \
     -threads 1 $script_dir/extract.tcl >@ stdout 2>@ stderr
+  file delete $extract_db
   foreach corner $::env(CORNERS) {
     dict set spefs $corner $spef
   }
@@ -45,6 +61,30 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $spefs
 
+# Ports that the SDC holds constant (ECO_FREE_PORTS) are freed while slew is counted and
+# repaired, since the resizer and the slew check see no transition on a constant net, while
+# sign-off counts the clock gates' SE pins on scan_en.
+set free_ports [expr {[env_var_exists_and_non_empty ECO_FREE_PORTS] ? [get_ports $::env(ECO_FREE_PORTS)] : {}}]
+
+proc free_constants {} {
+  if {[llength $::free_ports]} {
+    unset_case_analysis $::free_ports
+  }
+}
+
+proc hold_constants {} {
+  if {[llength $::free_ports]} {
+    set_case_analysis 0 $::free_ports
+  }
+}
+
+proc slew_misses {} {
+  free_constants
+  set count [sta::max_slew_violation_count]
+  hold_constants
+  return $count
+}
+
 proc report_figures {stage} {
   foreach corner $::env(CORNERS) {
     puts [format "ECO %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
@@ -54,14 +94,14 @@ proc report_figures {stage} {
   }
   puts "ECO $stage failing endpoints: setup [sta::endpoint_violation_count max],\
     hold [sta::endpoint_violation_count min]; pins over their limit: slew\
-    [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+    [slew_misses], capacitance [sta::max_capacitance_violation_count]"
 }
 
 # Fanout is not counted, since neither the Liberty nor the SDC limits it and OpenSTA crashes
 # counting it then.
 proc misses {setup_margin hold_margin} {
   return [expr {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin
-    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+    || [slew_misses] || [sta::max_capacitance_violation_count]}]
 }
 
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
@@ -110,7 +150,9 @@ set pins [net_pins]
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 est::set_parasitics_src placement
+free_constants
 repair_design_helper
+hold_constants
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -189,6 +231,62 @@ if {!$rerouted && !$removed && ![dict size $changed]} {
 set route_start [clock seconds]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt
 
+# Nets that keep their wires are held as special wiring while the router runs, so that it takes
+# them as fixed shapes and works on the changed nets alone. Otherwise its first pass routes every
+# net of the die again, whether it has guides or not, and it then reads its own earlier wiring
+# with about 200 spacing errors along its worker seams, which it never clears. The held nets get
+# their wires and guides back from a copy written here.
+set held_copy $::env(OBJECTS_DIR)/eco_route_held.odb
+write_db $held_copy
+set held [dict create]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  dict set held [$net getName] [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+  }]
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  $net setSpecial
+}
+puts "ECO: [dict size $held] nets held as special wiring"
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+}
+
+proc release {net} {
+  $net destroySWires
+  $net clearSpecial
+  restore_guides $net [dict get $::held [$net getName]]
+  dict unset ::held [$net getName]
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -200,8 +298,8 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231) of a net that the repair left
-# alone, whose old wires take the only way in. Such nets lose their wires too, and the router
-# runs again.
+# alone, whose old wires take the only way in. Such nets lose their wires too (a held net is
+# released with its guides), and the router runs again.
 proc nets_in_message {message} {
   set block [ord::get_db_block]
   set nets {}
@@ -219,7 +317,7 @@ proc nets_in_message {message} {
           }
         }
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && ([$net getWire] ne "NULL" || [dict exists $::held [$net getName]])} {
         lappend nets $net
       }
     }
@@ -234,7 +332,11 @@ for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr atte
   }
   foreach net $nets {
     puts "ECO: wires of [$net getName] removed after DRT-1231"
-    odb::dbWire_destroy [$net getWire]
+    if {[dict exists $held [$net getName]]} {
+      release $net
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
@@ -245,8 +347,23 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
   }
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-
 set violations [drt::detailed_route_num_drvs]
+
+# held wires back
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $held_copy
+set copy_block [[$copy getChip] getBlock]
+dict for {name guides} $held {
+  set net [$block findNet $name]
+  $net destroySWires
+  $net clearSpecial
+  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+  restore_guides $net $guides
+}
+odb::dbDatabase_destroy $copy
+file delete $held_copy
+puts "ECO: wires of [dict size $held] held nets restored"
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log]
 puts [format "ECO: incremental routing took %.1f min, %d DRC violations, %d antenna violations" \
   $route_minutes $violations $antennas]

@@ -56,7 +56,8 @@ endef
 # group, and a clock tree setting leaves synthesis alone.
 top_settings = $(shell sed '/^# $(1)$$/,$$d' $(TOP_FLOW)/config.mk | sha256sum | cut -c1-16)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco-route top-final top-check top-clean \
+  top-force
 
 $(TOP_STAMPS)/synth.sum: top-force
 	$(call top_digest,$(TOP_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
@@ -159,9 +160,30 @@ $(TOP_WORK)/route.odb: $(TOP_STAMPS)/route.sum
 
 top-route: $(TOP_WORK)/route.odb
 
+# Timing ECO on the routed top: slew, setup and hold repair on extracted parasitics at the three
+# corners, then incremental routing of the changed nets. It reads the router's own database
+# (route.odb) and writes the 5_2_route.odb that the final stage reads, a copy of its input when
+# nothing needs repair. scan_en and test_mode are freed while slew is repaired, since the clock
+# gates' SE pins on them are otherwise hidden by the SDC's constants.
+TOP_ECO_CORNERS := slow typical fast
+TOP_ECO_FREE_PORTS := scan_en test_mode
+
+$(TOP_STAMPS)/eco_route.sum: $(TOP_WORK)/route.odb top-force
+	$(call top_digest,$(TOP_WORK)/route.odb $(TOP_ROOT)/flow/lib/eco_route.tcl $(TOP_ROOT)/flow/lib/extract.tcl \
+	  $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_TT) $(WSB_BANK_LIB_FF), \
+	  $(TOP_ECO_CORNERS) $(TOP_ECO_FREE_PORTS) $(call top_settings,layout))
+
+$(TOP_WORK)/eco_route.odb: $(TOP_STAMPS)/eco_route.sum
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+	  CORNERS="$(TOP_ECO_CORNERS)" ECO_DB=$(TOP_WORK)/route.odb ECO_SDC=$(TOP_SDC) \
+	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+top-eco-route: $(TOP_WORK)/eco_route.odb
+
 # filler cells, then the final database, netlist and GDS with the partition's layout merged in
-$(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
-	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
+$(TOP_STAMPS)/final.sum: $(TOP_WORK)/eco_route.odb top-force
+	$(call top_digest,$(TOP_WORK)/eco_route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
