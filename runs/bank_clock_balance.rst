@@ -87,3 +87,35 @@ after the first three, against B9's 20,991, 4,564 and 4,139). It peaked at 18.4 
 top's detailed routing (13.8 GB) and a routing trial of the ECO stage ran beside it on the 47 GB
 machine. B10 therefore has no routed figures, and the clock slew and port skew that its tree
 gives after routing are not known. Two detailed routes at most should run side by side here.
+
+B11: the later balancing step on the same placement
+----------------------------------------------------
+
+B11 ran the partition from synthesis with the flow of commit 22f7e56, whose balancing step has
+the changes made for the top (SRAMs and partitions are not registers, a net that drives
+registers and further clock nets is a branch, registers on such nets are delayed one at a time)
+and now also splits nets into clock gates, which held B10's two slow pins. Synthesis gave the
+same netlist, and the placement in the region below matches B10's cell for cell. The tree came
+out as planned::
+
+   clock_balance: 12 nets split over 40 um
+   clock_balance: target 501.2 ps
+   clock_balance: balanced: 5726 registers, arrival 495.1 to 539.6 ps, mean 510.1, 5% to 95% 498.2 to 525.9
+   clock_balance: 140 delay cells
+
+Global routing then failed with congestion (GRT-0116), both when placed on 7 threads and again
+on 8, with the same figures each time::
+
+   M4              347545        162573           46.78%             1 /  0 /  7
+   M5              356970         50457           14.13%             0 /  1 /  7
+   M6              259141         93680           36.15%             2 /  0 / 112
+   Total          1734453        695344           40.09%             3 /  1 / 126
+
+The eight overflowing cells lie between x = 194 and 208 um and y = 35 and 59 um, over the top
+edge of the fourth SRAM, where B10 has the same cells and no overflow (B10 used more of M6 in
+total, 99,009 tracks against 93,680). The nets through them are mostly signals, with a few
+delay-line and leaf nets of the tree. We did not find why the new tree moves the router's
+result there, and did not try router settings. B10, whose global route is clean, is routed as
+the partition of the final pair instead, with the flow of its own commit (53c59e6). The top's
+run T11 uses B10's views, so the pair is consistent, but ``make`` from a later commit builds the
+partition with the later balancing step and meets this overflow.
