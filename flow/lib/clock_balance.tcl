@@ -270,7 +270,7 @@ set repeated 0
 dict for {net unused} [clock_domain $::clock_balance_port] {
   set sinks [clock_sinks $net]
   set driver [net_driver $net]
-  if {[llength $sinks] != 1 || $driver eq "" || [[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+  if {[llength $sinks] != 1 || $driver eq "" || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
     continue
   }
   set sink [lindex $sinks 0]

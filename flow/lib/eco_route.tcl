@@ -238,7 +238,48 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_ro
 # their wires and guides back from a copy written here.
 set held_copy $::env(OBJECTS_DIR)/eco_route_held.odb
 write_db $held_copy
+
+# A net whose wires pass within a micron of a new or moved cell is routed again too, since the
+# new pins can need the tracks that it takes. The cells are binned by 5 um.
+set dbu [$block getDbUnitsPerMicron]
+set margin $dbu
+set bin [expr {5 * $dbu}]
+set cell_bins [dict create]
+dict for {name place} $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $cell x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend cell_bins $bx,$by $cell
+    }
+  }
+}
+
+proc near_changed_cell {x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::cell_bins $bx,$by]} {
+        continue
+      }
+      foreach cell [dict get $::cell_bins $bx,$by] {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set held [dict create]
+set released 0
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -247,19 +288,32 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net isSpecial]} {
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
+  set boxes {}
+  set near 0
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {!$near && [near_changed_cell {*}$box]} {
+        set near 1
+      }
       if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        odb::dbSBox_create $swire $via $x $y NONE
+        lappend boxes [list $via {*}[$shape getViaXY]]
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend boxes [list [$shape getTechLayer] {*}$box]
       }
     }
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire {*}$box NONE
   }
   dict set held [$net getName] [lmap guide [$net getGuides] {
     set box [$guide getBox]
@@ -269,7 +323,8 @@ foreach net [$block getNets] {
   $net clearGuides
   $net setSpecial
 }
-puts "ECO: [dict size $held] nets held as special wiring"
+puts "ECO: [dict size $held] nets held as special wiring, wires of $released more nets near new or\
+  moved cells removed"
 
 proc restore_guides {net guides} {
   foreach guide $guides {
@@ -294,7 +349,6 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231) of a net that the repair left
@@ -325,7 +379,19 @@ proc nets_in_message {message} {
   return [lsort -unique $nets]
 }
 
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+# One pass that rips up everything it reaches routes the changed nets, and the repair passes then
+# work only in tiles around the nets with errors. The stock sequence adds two more full passes
+# over every worker that holds a changed net, 13 to 17 minutes each on the top (T9).
+proc route_changed_nets {route_args} {
+  detailed_route -single_step_dr {*}$route_args
+  drt::step_dr 7 0 3 8 0 0 0.95 1 1
+  for {set pass 1} {$pass <= 12 && [drt::detailed_route_num_drvs]} {incr pass} {
+    drt::step_dr 7 [expr {-($pass % 7)}] 8 8 32 8 0.95 0 0
+  }
+  drt::step_end
+}
+
+for {set attempt 1} {[catch {route_changed_nets $route_args} message]} {incr attempt} {
   set nets [nets_in_message $message]
   if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
     error $message
@@ -343,7 +409,7 @@ for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr atte
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_changed_nets $route_args
   }
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
