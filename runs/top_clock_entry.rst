@@ -115,6 +115,53 @@ SS. In func it misses hold by 18.5, 32.7 and 42.9 ps at SS, TT and FF on the sam
 and by 14.0 ps at FF from ``pe_row_credit[13]`` to ``u_bank6/credit_return[1]``, one of B9's
 late free-running registers. The hold misses from the partition scan inputs of T5 are gone.
 
+T11: trunk buffers held in place
+--------------------------------
+
+T9's hold misses after routing come from clock skew between the spine's columns, not from the
+routing of the data. On its sign-off parasitics at FF, column 0's stage registers are clocked at
+426 ps and column 1's at 540 ps. Two things make up the 114 ps. The east half of the trunk is
+58 ps slower than the west half to its tap (the same buffers and lengths, but about 5 fF more
+on each run, which we take for coupling on M4), and column 1's gate driver stands 86 um from its
+delay line::
+
+   clock_delay_2_3        682.88    82.62  net clock_delay_2_3_net  sinks 3
+   max_length11788        683.26    82.62  net net11787             sinks 1
+   clock_gate_driver_2    597.24    82.89  net clock_gates_1        sinks 1
+
+The trunk script placed every trunk buffer, delay cell and group driver where it belonged, but
+left them PLACED, and the legalizer moved them out of the crowded spine band; the tree step then
+buffered the long net it left. T11 puts each of these cells on the nearest free site of its row
+and makes it FIRM, so the legalizer moves the logic instead (0 of 55 moved on T9's placement). The
+balancing step also puts a repeater half way on a clock net of one sink longer than 40 um: the
+first T11 tree had one pin at 178 ps of clock slew at TT, a lone free register of column 2 126 um
+from its group's driver, the same register that gave T9's 137.5 ps pin.
+
+T11 is placed and routed on the views that B10's global route gives (``BANK_VIEW_STAGE=grt``, a
+partition insertion delay of 504.7 ps at SS), since B10's detailed routing runs at the same time,
+and is signed off on B10's routed views. Its tree::
+
+   clock_balance: partition pins at 330.9 ps, partition insertion 504.7 ps
+   clock_balance: 8 nets split over 40 um
+   clock_balance: 5 repeaters on long nets of one sink
+   clock_balance: target 835.6 ps
+   clock_balance: balanced: 3587 registers, arrival 725.3 to 880.0 ps, mean 844.5, 5% to 95% 826.2 to 863.2
+
+=============================================  ================  ================
+Figure                                         T9                T11
+=============================================  ================  ================
+hold buffers at the tree stage                 4,135             2,109
+hold buffers at global route                   about 1,870       147
+cells at global route                          25,875            22,417
+setup / hold at global route, stage report     +11.0 / +6.7      +2.1 / +32.2
+clock pins over 60 ps at TT, global route      1 (137.5 ps)      0
+overflow at global route                       0                 0
+=============================================  ================  ================
+
+Holding the trunk in place took half the hold buffers away at the tree stage and nearly all of
+those at global route, which supports the reading above that most of them served skew between
+the columns, not short data paths.
+
 What was not checked
 --------------------
 

@@ -239,47 +239,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_ro
 set held_copy $::env(OBJECTS_DIR)/eco_route_held.odb
 write_db $held_copy
 
-# A net whose wires pass within a micron of a new or moved cell is routed again too, since the
-# new pins can need the tracks that it takes. The cells are binned by 5 um.
-set dbu [$block getDbUnitsPerMicron]
-set margin $dbu
-set bin [expr {5 * $dbu}]
-set cell_bins [dict create]
-dict for {name place} $changed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  lassign $cell x1 y1 x2 y2
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      dict lappend cell_bins $bx,$by $cell
-    }
-  }
-}
-
-proc near_changed_cell {x1 y1 x2 y2} {
-  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
-    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
-      if {![dict exists $::cell_bins $bx,$by]} {
-        continue
-      }
-      foreach cell [dict get $::cell_bins $bx,$by] {
-        lassign $cell cx1 cy1 cx2 cy2
-        if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 set held [dict create]
-set released 0
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -288,32 +248,18 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net isSpecial]} {
     continue
   }
-  set boxes {}
-  set near 0
+  set swire [odb::dbSWire_create $net ROUTED]
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {!$near && [near_changed_cell {*}$box]} {
-        set near 1
-      }
       if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        lappend boxes [list $via {*}[$shape getViaXY]]
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
       } else {
-        lappend boxes [list [$shape getTechLayer] {*}$box]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
-  }
-  if {$near} {
-    odb::dbWire_destroy $wire
-    incr released
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach box $boxes {
-    odb::dbSBox_create $swire {*}$box NONE
   }
   dict set held [$net getName] [lmap guide [$net getGuides] {
     set box [$guide getBox]
@@ -323,8 +269,7 @@ foreach net [$block getNets] {
   $net clearGuides
   $net setSpecial
 }
-puts "ECO: [dict size $held] nets held as special wiring, wires of $released more nets near new or\
-  moved cells removed"
+puts "ECO: [dict size $held] nets held as special wiring"
 
 proc restore_guides {net guides} {
   foreach guide $guides {
