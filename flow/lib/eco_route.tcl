@@ -326,10 +326,12 @@ proc nets_in_message {message} {
 
 # One pass that rips up everything it reaches routes the changed nets, and the repair passes then
 # work only in tiles around the nets with errors. The stock sequence adds two more full passes
-# over every worker that holds a changed net, 13 to 17 minutes each on the top (T9).
+# over every worker that holds a changed net, 13 to 17 minutes each on the top (T9). The full
+# pass must charge for fixed shapes as the stock one does (8), since at 0 it ran through the held
+# wires and left 1,204 errors on T9 against 202.
 proc route_changed_nets {route_args} {
   detailed_route -single_step_dr {*}$route_args
-  drt::step_dr 7 0 3 8 0 0 0.95 1 1
+  drt::step_dr 7 0 3 8 0 8 0.95 1 1
   for {set pass 1} {$pass <= 12 && [drt::detailed_route_num_drvs]} {incr pass} {
     drt::step_dr 7 [expr {-($pass % 7)}] 8 8 32 8 0.95 0 0
   }
