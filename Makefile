@@ -58,7 +58,7 @@ top-synth-early:
 # hand-off and layout
 views: bank-views
 
-layout: bank-final bank-views top-final
+layout: bank-final bank-views top-eco
 
 # Each level is signed off whole, the partition first. A failing verdict does not stop the
 # later runs, and the target fails at the end if any of them failed.

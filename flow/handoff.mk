@@ -20,8 +20,8 @@ HANDOFF_COMMIT_tenby_wsb ?= $(HANDOFF_COMMIT)
 HANDOFF_BANK_DB ?= $(BANK_ECO_RESULTS)/6_final.odb
 HANDOFF_BANK_GDS ?= $(BANK_ECO_RESULTS)/6_final.gds
 HANDOFF_BANK_VIEWS ?= $(BANK_WORK)/views
-HANDOFF_TOP_DB ?= $(TOP_WORK)/final.odb
-HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_DB ?= $(TOP_WORK)/eco.odb
+HANDOFF_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/tenby_wsb/views
 
 # Each entry is the name in the hand-off folder, then the file it is copied from. The netlist and
@@ -123,7 +123,7 @@ handoff-check:
 
 # The table is the PE-edge order offered to the PE-array owner. It is checked against the
 # routed top, and against any other database given as PIN_ORDER_DB.
-PIN_ORDER_DB ?= $(TOP_WORK)/final.odb
+PIN_ORDER_DB ?= $(TOP_WORK)/eco.odb
 PIN_ORDER_TABLE ?= doc/pe_pin_order.csv
 pin-order-check:
 	openroad -python -no_splash -threads 1 scripts/check_pin_order.py $(PIN_ORDER_DB) $(PIN_ORDER_TABLE)

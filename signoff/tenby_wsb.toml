@@ -4,8 +4,8 @@ design = "designs/tenby_wsb.json"
 
 [files]
 synth = "build/tenby_wsb/synth.v"
-odb = "build/tenby_wsb/results/asap7/tenby_wsb/base/6_final.odb"
-gds = "build/tenby_wsb/results/asap7/tenby_wsb/base/6_final.gds"
+odb = "build/tenby_wsb/results/asap7/tenby_wsb/eco/6_final.odb"
+gds = "build/tenby_wsb/results/asap7/tenby_wsb/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

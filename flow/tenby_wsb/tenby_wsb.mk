@@ -56,7 +56,7 @@ endef
 # group, and a clock tree setting leaves synthesis alone.
 top_settings = $(shell sed '/^# $(1)$$/,$$d' $(TOP_FLOW)/config.mk | sha256sum | cut -c1-16)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco-route top-final top-check top-clean \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco-route top-final top-eco top-check top-clean \
   top-force
 
 $(TOP_STAMPS)/synth.sum: top-force
@@ -161,10 +161,11 @@ $(TOP_WORK)/route.odb: $(TOP_STAMPS)/route.sum
 top-route: $(TOP_WORK)/route.odb
 
 # Timing ECO on the routed top: slew, setup and hold repair on extracted parasitics at the three
-# corners, then incremental routing of the changed nets. It reads the router's own database
-# (route.odb) and writes the 5_2_route.odb that the final stage reads, a copy of its input when
-# nothing needs repair. scan_en and test_mode are freed while slew is repaired, since the clock
-# gates' SE pins on them are otherwise hidden by the SDC's constants.
+# corners, then incremental routing of the changed nets, written as 5_2_eco_route.odb (a copy of
+# its input when nothing needs repair). scan_en and test_mode are freed while slew is repaired,
+# since the clock gates' SE pins on them are otherwise hidden by the SDC's constants. The final
+# stage does not read it: on T9 its incremental routing did not converge (202 router violations
+# after the full pass, shorts among them), so the flavour ECO after the final stage mends timing.
 TOP_ECO_CORNERS := slow typical fast
 TOP_ECO_FREE_PORTS := scan_en test_mode
 
@@ -176,14 +177,14 @@ $(TOP_STAMPS)/eco_route.sum: $(TOP_WORK)/route.odb top-force
 $(TOP_WORK)/eco_route.odb: $(TOP_STAMPS)/eco_route.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	  CORNERS="$(TOP_ECO_CORNERS)" ECO_DB=$(TOP_WORK)/route.odb ECO_SDC=$(TOP_SDC) \
-	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_route
-	cp $(TOP_RESULTS)/5_2_route.odb $@
+	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_eco_route
+	cp $(TOP_RESULTS)/5_2_eco_route.odb $@
 
 top-eco-route: $(TOP_WORK)/eco_route.odb
 
 # filler cells, then the final database, netlist and GDS with the partition's layout merged in
-$(TOP_STAMPS)/final.sum: $(TOP_WORK)/eco_route.odb top-force
-	$(call top_digest,$(TOP_WORK)/eco_route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
+$(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
+	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
@@ -197,6 +198,28 @@ $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	  openroad -no_splash -exit flow/lib/image.tcl > $(TOP_WORK)/logs/asap7/tenby_wsb/base/image_final.log
 
 top-final: $(TOP_WORK)/final.odb
+
+# Timing ECO on the final database by cell flavour alone, so the routing stands, as at the
+# partition. ORFS then writes the final database and GDS of the variant eco.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/tenby_wsb/eco
+TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
+
+$(TOP_STAMPS)/eco.sum: $(TOP_WORK)/final.odb top-force
+	$(call top_digest,$(TOP_WORK)/final.odb $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/vt_swap.tcl \
+	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS),)
+
+$(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	  EXTRACT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap \
+	  ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS_ECO) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+
+top-eco: $(TOP_WORK)/eco.odb
 
 # Stop conditions on the placed top: unmatched names and unconstrained paths in either SDC,
 # illegal or off-track partitions, loose supplies

@@ -49,13 +49,13 @@ BANK_KEY_route := $(call bank_key,/dev/null,$(BANK_KEY_grt))
 BANK_ECO_CORNERS := slow typical fast
 BANK_KEY_eco_route := $(call bank_key,flow/lib/eco_route.tcl flow/lib/extract.tcl flow/wsb_bank/setup.tcl \
 	flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_route) $(BANK_ECO_CORNERS))
-BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_eco_route))
+BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_route))
 BANK_KEY_eco := $(call bank_key,flow/lib/extract.tcl flow/lib/vt_swap.tcl flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_final))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
 # A rerun stage clears its own stamp and the later ones, and the views' if they
 # come from one of those stages.
-BANK_STAGES := synth floorplan place cts grt route eco_route final eco
+BANK_STAGES := synth floorplan place cts grt route final eco
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
 bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*) \
 	$(if $(filter $(BANK_VIEW_STAGE),$(wordlist $(1),99,$(BANK_STAGES))),$(BANK_STAMPS)/views.*)
@@ -111,25 +111,23 @@ $(call bank_stamp,grt): | $(call bank_stamp,cts)
 $(call bank_stamp,route): | $(call bank_stamp,grt)
 	@$(call bank_clear,6)
 	$(BANK_ORFS) do-5_2_route
-	cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_route_drt.odb
 	@$(bank_done)
 
 # Timing ECO on the routed database: slew, setup and hold repair on extracted parasitics at the
-# three corners, then incremental routing of the changed nets. It starts from the router's own
-# database, kept as 5_2_route_drt.odb, and writes the 5_2_route.odb that the final stage reads, a
-# copy of its input when nothing needs repair. A work folder routed before this stage existed
-# has no copy yet, and its 5_2_route.odb is still the router's.
+# three corners, then incremental routing of the changed nets, written as 5_2_eco_route.odb. The
+# final stage does not read it: on the top's run T9 the incremental routing did not converge (202
+# router violations after its full pass, shorts among them), so the flavour ECO after the final
+# stage is what mends timing for now.
 $(call bank_stamp,eco_route): | $(call bank_stamp,route)
-	@$(call bank_clear,7)
-	test -f $(BANK_RESULTS)/5_2_route_drt.odb || cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_route_drt.odb
+	rm -f $(BANK_STAMPS)/eco_route.*
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route \
-		CORNERS='$(BANK_ECO_CORNERS)' ECO_DB=$(abspath $(BANK_RESULTS)/5_2_route_drt.odb) \
-		ECO_SDC=$(abspath flow/wsb_bank/flow.sdc) ECO_OUT=$(abspath $(BANK_RESULTS))/5_2_route
+		CORNERS='$(BANK_ECO_CORNERS)' ECO_DB=$(abspath $(BANK_RESULTS)/5_2_route.odb) \
+		ECO_SDC=$(abspath flow/wsb_bank/flow.sdc) ECO_OUT=$(abspath $(BANK_RESULTS))/5_2_eco_route
 	@$(bank_done)
 
 # Filler cells, then the final database, netlist, parasitics and GDS
-$(call bank_stamp,final): | $(call bank_stamp,eco_route)
-	@$(call bank_clear,8)
+$(call bank_stamp,final): | $(call bank_stamp,route)
+	@$(call bank_clear,7)
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 		do-6_report do-gds
 	@$(bank_done)
@@ -138,7 +136,7 @@ $(call bank_stamp,final): | $(call bank_stamp,eco_route)
 # writes the final database, netlist and GDS of the variant eco as for base.
 BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/wsb_bank/eco
 $(call bank_stamp,eco): | $(call bank_stamp,final)
-	@$(call bank_clear,9)
+	@$(call bank_clear,8)
 	rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS)
 	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=6_0_extract \
 		EXTRACT_DB=$(abspath $(BANK_RESULTS)/6_final.odb) EXTRACT_SPEF=$(abspath $(BANK_ECO_RESULTS))/6_0_input.spef
