@@ -88,6 +88,12 @@ top's detailed routing (13.8 GB) and a routing trial of the ECO stage ran beside
 machine. B10 therefore has no routed figures, and the clock slew and port skew that its tree
 gives after routing are not known. Two detailed routes at most should run side by side here.
 
+A second detailed routing of B10, on 8 threads beside the top's run T11, repeated the first
+exactly (21,333, 4,715 and 3,973 violations after the first three iterations, then 199 after the
+fourth) and was killed for memory again 2 h 11 min in, at 18.5 GB, when a trial of CI on the same
+machine ran the top's mutant proofs, two Yosys processes of 8 and 9 GB. A third was started at
+once with nothing else beside it but T11.
+
 B11: the later balancing step on the same placement
 ----------------------------------------------------
 

@@ -36,3 +36,18 @@ read_saif -scope power_trace/bench/dut $env(POWER_ACTIVITY)
 report_activity_annotation
 puts "POWER output_pins [llength [get_pins -hierarchical * -filter {direction == output}]]"
 report_power -digits 6
+
+# standard-cell and SRAM power by level
+set scene [sta::cmd_scene]
+set levels [dict create]
+foreach inst [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  set name [get_full_name $inst]
+  set level [expr {[regexp {^(u_bank[0-9]+)/} $name -> bank] ? $bank : "top"}]
+  set kind [expr {[get_property $inst ref_name] eq "fakeram_256x64" ? "macros" : "cells"}]
+  set key "$level $kind"
+  set power [lindex [sta::instance_power $inst $scene] 3]
+  dict set levels $key [expr {([dict exists $levels $key] ? [dict get $levels $key] : 0.0) + $power}]
+}
+dict for {key power} $levels {
+  puts [format "POWER level %s %.6e" $key $power]
+}
