@@ -43,6 +43,24 @@ def window_only(saif, start_ns, end_ns):
     saif.write_text(blocks[0] + kept[0].rstrip() + "\n)\n")
 
 
+def by_level(report, cells, log):
+    """The top's own cells and each partition's, which must add up to the cluster's cells."""
+    levels = {}
+    for level, kind, value in LEVEL.findall(report):
+        levels.setdefault(level, {"macros": 0.0})[kind] = float(value)
+    banks = sorted(level for level in levels if level.startswith("u_bank"))
+    if "top" not in levels or len(banks) != 8 or any("cells" not in levels[level] for level in levels):
+        sys.exit(f"cannot run: no power by level for all nine instances, see {log}")
+    level_cells = sum(figures["cells"] for figures in levels.values())
+    if abs(level_cells - cells) > 0.01 * cells:
+        sys.exit(f"cannot run: power by level adds up to {1e3 * level_cells:.3f} mW, not {1e3 * cells:.3f} mW")
+    bank_cells = [levels[bank]["cells"] for bank in banks]
+    bank_macros = [levels[bank]["macros"] for bank in banks]
+    return (f"tenby_wsb {1e3 * levels['top']['cells']:.3f} mW, wsb_bank {1e3 * min(bank_cells):.3f} to "
+            f"{1e3 * max(bank_cells):.3f} mW each ({1e3 * sum(bank_cells):.3f} mW for eight), SRAM macros "
+            f"{1e3 * min(bank_macros):.3f} to {1e3 * max(bank_macros):.3f} mW a partition")
+
+
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
@@ -115,22 +133,7 @@ def main():
         print(f"{test}: {start} to {end} ns, standard cells {1e3 * cells:.3f} mW, SRAM macros "
               f"{1e3 * groups['Macro']:.3f} mW (estimate), activity for {100 * share:.1f}% of the cell outputs")
 
-        # by level: the top's own cells and each partition's
-        levels = {}
-        for level, kind, value in LEVEL.findall(report):
-            levels.setdefault(level, {"cells": 0.0, "macros": 0.0})[kind] = float(value)
-        banks = sorted(level for level in levels if level.startswith("u_bank"))
-        if "top" not in levels or len(banks) != 8:
-            sys.exit(f"cannot run: no power by level for {test}, see {work / f'{test}_power.log'}")
-        level_cells = sum(figures["cells"] for figures in levels.values())
-        if abs(level_cells - cells) > 0.01 * cells:
-            sys.exit(f"cannot run: power by level for {test} adds up to {1e3 * level_cells:.3f} mW, "
-                     f"not {1e3 * cells:.3f} mW")
-        bank_cells = [levels[bank]["cells"] for bank in banks]
-        bank_macros = [levels[bank]["macros"] for bank in banks]
-        print(f"{test} by level: tenby_wsb {1e3 * levels['top']['cells']:.3f} mW, wsb_bank "
-              f"{1e3 * min(bank_cells):.3f} to {1e3 * max(bank_cells):.3f} mW each ({1e3 * sum(bank_cells):.3f} mW for "
-              f"eight), SRAM macros {1e3 * min(bank_macros):.3f} to {1e3 * max(bank_macros):.3f} mW a partition")
+        print(f"{test} by level: {by_level(report, cells, work / f'{test}_power.log')}")
 
     # ratios of standard-cell power
     full = sum(power["workload"][group] for group in ("Sequential", "Combinational", "Clock"))
