@@ -140,11 +140,37 @@ proc swap_to_rvt {inst} {
   return 1
 }
 
+# Output pins of the cells on a failing path. OpenSTA aborts when it expands a path that starts
+# at a partition's timing model (Path::prevArc), so such a path is walked back from its endpoint
+# through single-input cells instead.
+proc path_output_pins {path} {
+  set start [get_property $path startpoint]
+  set start_cells [get_cells -quiet -of_objects $start]
+  if {![llength $start_cells] || [get_property $start_cells ref_name] ne "wsb_bank"} {
+    return [lmap point [get_property $path points] {get_property $point pin}]
+  }
+  set pins {}
+  set pin [get_property $path endpoint]
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[get_property $cell ref_name] eq "wsb_bank" || [llength $inputs] != 1} {
+      break
+    }
+    lappend pins $driver
+    set pin $inputs
+  }
+  return $pins
+}
+
 for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   set count 0
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
+    foreach pin [path_output_pins $path] {
       if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} {
         continue
       }
