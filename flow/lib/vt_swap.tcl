@@ -140,29 +140,35 @@ proc swap_to_rvt {inst} {
   return 1
 }
 
-# Output pins of the cells on a failing path. OpenSTA aborts when it expands a path that starts
-# at a partition's timing model (Path::prevArc), so such a path is walked back from its endpoint
-# through single-input cells instead.
+# Output pins of the cells on a failing hold path, walked back from its endpoint through the input
+# with the least hold slack, up to a register or a partition. OpenSTA aborts when it expands a
+# path that starts at a partition's timing model (Path::prevArc on T11's routed top), so the
+# path's points are not read.
 proc path_output_pins {path} {
-  set start [get_property $path startpoint]
-  set start_cells [get_cells -quiet -of_objects $start]
-  if {![llength $start_cells] || [get_property $start_cells ref_name] ne "wsb_bank"} {
-    return [lmap point [get_property $path points] {get_property $point pin}]
-  }
+  set block [ord::get_db_block]
   set pins {}
   set pin [get_property $path endpoint]
-  for {set stage 0} {$stage < 6} {incr stage} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  for {set stage 0} {$stage < 8} {incr stage} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
       break
     }
-    set cell [get_cells -of_objects $driver]
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    if {[get_property $cell ref_name] eq "wsb_bank" || [llength $inputs] != 1} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       break
     }
     lappend pins $driver
-    set pin $inputs
+    set worst ""
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      set slack [get_property $input slack_min]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+        set pin $input
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
   }
   return $pins
 }
