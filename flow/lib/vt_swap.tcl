@@ -141,15 +141,29 @@ proc swap_to_rvt {inst} {
 }
 
 # Output pins of the cells on a failing hold path, walked back from its endpoint through the input
-# with the least hold slack, up to a register or a partition. OpenSTA aborts when it expands a
-# path that starts at a partition's timing model (Path::prevArc on T11's routed top), so the
-# path's points are not read.
-proc path_output_pins {path} {
+# with the least hold slack, up to a register or a partition. OpenSTA aborts when it reads any
+# property of a path that starts at a partition's timing model (Path::prevArc on T11's routed
+# top), so failing endpoints are found by pin slack instead of as paths.
+proc hold_endpoints {} {
+  set endpoints {}
+  foreach pin [concat [get_pins -hierarchical -quiet {*/D */SI */SE */ENA}] [get_ports -quiet -filter "direction == output"]] {
+    if {![catch {get_property $pin slack_min} slack] && [string is double -strict $slack] && $slack < 0} {
+      lappend endpoints $pin
+    }
+  }
+  return $endpoints
+}
+
+proc path_output_pins {pin} {
   set block [ord::get_db_block]
   set pins {}
-  set pin [get_property $path endpoint]
   for {set stage 0} {$stage < 8} {incr stage} {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$stage == 0 && [llength [get_ports -quiet [get_full_name $pin]]]} {
+      set net [get_nets -quiet [get_full_name $pin]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       break
     }
@@ -161,7 +175,7 @@ proc path_output_pins {path} {
     set worst ""
     foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
       set slack [get_property $input slack_min]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
         set worst $slack
         set pin $input
       }
@@ -175,8 +189,8 @@ proc path_output_pins {path} {
 
 for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    foreach pin [path_output_pins $path] {
+  foreach endpoint [hold_endpoints] {
+    foreach pin [path_output_pins $endpoint] {
       if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} {
         continue
       }
