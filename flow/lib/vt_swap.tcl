@@ -143,10 +143,15 @@ proc swap_to_rvt {inst} {
 # Output pins of the cells on a failing hold path, walked back from its endpoint through the input
 # with the least hold slack, up to a register or a partition. OpenSTA aborts when it reads any
 # property of a path that starts at a partition's timing model (Path::prevArc on T11's routed
-# top), so failing endpoints are found by pin slack instead of as paths.
+# top), so failing endpoints are found by pin slack instead of as paths, an output port by the
+# pin that drives it.
 proc hold_endpoints {} {
   set endpoints {}
-  foreach pin [concat [get_pins -hierarchical -quiet {*/D */SI */SE */ENA}] [get_ports -quiet -filter "direction == output"]] {
+  set pins [get_pins -hierarchical -quiet {*/D */SI */SE */ENA}]
+  foreach port [get_ports -quiet -filter "direction == output"] {
+    lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"]
+  }
+  foreach pin $pins {
     if {![catch {get_property $pin slack_min} slack] && [string is double -strict $slack] && $slack < 0} {
       lappend endpoints $pin
     }
@@ -158,11 +163,7 @@ proc path_output_pins {pin} {
   set block [ord::get_db_block]
   set pins {}
   for {set stage 0} {$stage < 8} {incr stage} {
-    if {$stage == 0 && [llength [get_ports -quiet [get_full_name $pin]]]} {
-      set net [get_nets -quiet [get_full_name $pin]]
-    } else {
-      set net [get_nets -quiet -of_objects $pin]
-    }
+    set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       break
