@@ -162,6 +162,29 @@ Holding the trunk in place took half the hold buffers away at the tree stage and
 those at global route, which supports the reading above that most of them served skew between
 the columns, not short data paths.
 
+T11 routed
+----------
+
+T11's detailed routing on 7 threads took 1 h 46 min beside B10's (6,979, 572, 416, 4 and 0
+violations, 13.5 GB). The flavour ECO, which the top now runs after its final stage as the
+partition does, reads the routed database with one extraction at the slow and fast corners, on
+the views of B10's global route::
+
+   ECO input  slow setup WNS    21.1 ps TNS       0.0 ps, hold WNS    23.1 ps
+   ECO input  fast setup WNS   292.5 ps TNS       0.0 ps, hold WNS    -3.2 ps
+   ECO input slew misses: 10
+
+The spine's hold misses of T9 are gone: hold is +23.1 ps at SS, where T9 missed by 18.1 ps, and
+the one miss at FF is the 3.2 ps on a partition scan output that T9 also had. Six slew misses
+went away by flavour, and seven remain on nets whose drivers are SLVT already (``place11319``, a
+BUFx5 into five loads, and two BUFx2), which need a buffer and so a routing change. Our first
+version of the hold swaps made OpenSTA abort (Path::prevArc) on reading any property of a path
+that starts at a partition's timing model; the ECO now finds failing endpoints by pin slack and
+walks each back through its worst input. It then made no swap for the scan output, and we did
+not trace why (the ECO swaps only cells with at least 50 ps of setup slack, which the output
+buffer of a 588 ps scan budget may not have). T11's final database was written with B9's GDS
+merged in, since B10's was not yet built, and T11 was not run through sign-off in this round.
+
 What was not checked
 --------------------
 
