@@ -121,7 +121,10 @@ The eight overflowing cells lie between x = 194 and 208 um and y = 35 and 59 um,
 edge of the fourth SRAM, where B10 has the same cells and no overflow (B10 used more of M6 in
 total, 99,009 tracks against 93,680). The nets through them are mostly signals, with a few
 delay-line and leaf nets of the tree. We did not find why the new tree moves the router's
-result there, and did not try router settings. B10, whose global route is clean, is routed as
+result there. One trial with the tree's nets allowed on M4 to M6 instead of M5 and M6 (the
+rest of B11 unchanged) routed with no overflow but came out of the repair at global route with
+setup at -67.3 ps, which is what ``flow/wsb_bank/grt.tcl`` warns of: from M4 down a clock net
+has to go round the SRAMs. B10, whose global route is clean, is routed as
 the partition of the final pair instead, with the flow of its own commit (53c59e6). The top's
 run T11 uses B10's views, so the pair is consistent, but ``make`` from a later commit builds the
 partition with the later balancing step and meets this overflow.
