@@ -90,8 +90,10 @@ rest.
 
 Its whole sign-off run, made from a checkout of commit 906644d with ``--record``, was killed for
 memory after its drop check, with DRC, LVS, mutants and the level checks still to run. The
-second run had passed LVS and every other check but DRC and mutants, which were still running,
-when this record was written, so T9 has no verdict. The checks that finished::
+second run ended SIGNOFF FAIL after about two hours (DRC alone took 1 h 56 min of check time and
+passed, as did LVS and mutants), on slack, clocks and electrical below, and on ``levels``, since
+the partition run B9 did not pass. It wrote its figures to ``runs/signoff.csv`` (setup
++33.8 ps, hold -43.4 ps). The checks that missed::
 
    FAIL  slack        22 of 31 items passed
          fail hold/func/FF: -0.043389 ns, u_spine.stage_valid[0][10]$_SDFFCE_PN0P_/QN to u_spine.stage_valid[1][2]$_SDFFCE_PN0P_/D; 9 of 9700 endpoints miss
