@@ -37,7 +37,7 @@ partial-load run. Every miss is in `signoff/pending`.
 | Data slew within Liberty's 320 ps | partition none over; top 35 pins at SS in T9 (worst 566 ps, the SE pins of cloned clock gates on `scan_en`), 7 in routed T11 after its flavour ECO (drivers already SLVT) | sign-off `electrical`; the flavour ECO for T11 | partition met, top open |
 | SLVT at most 25% of cells | 0.72% of 388,417 cells (eight B9 partitions and the T11 top, routed) | `make vt-check` | met |
 | Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.2 um core (3.95:1), 57.1% routed; die 15,911 um2 | `make channel-check` (B9 and T9); die from B9's outline (its sign-off run predates the outline goal) | met |
-| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; the traced LVS and DRC pass at both levels (B9, T9) | sign-off `routing`, `drc`, `lvs` | met |
+| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; the traced LVS passes at both levels (B9, T9), DRC passes for T9 and, on the command's sample, for B9 | sign-off `routing`, `drc`, `lvs` | met |
 | Top channels at most 12 um | six channels of 8.64 um in a 1063.2 x 160.9 um die | `make channel-check` | met |
 | Static IR drop at most 3% per rail at 1.25 x full load | partition VDD 0.20%, VSS 0.20% (B9); top VDD 1.46%, VSS 1.17% (T9, fed at the bumps); sum at 1.25 x full load 1.94% (B8 and T5, not recomputed on T9) | sign-off `ir`, `make ir-sum` | met |
 | Idle power at most 15% of full load | 4.0% (5.68 of 142.86 mW of standard cells, TT, bench activity on the routed B9 and T9 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model); by level in `doc/plan.rst` | `make power-check` | met on B9 and T9 |
