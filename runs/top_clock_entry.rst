@@ -185,7 +185,25 @@ that starts at a partition's timing model; the ECO now finds failing endpoints b
 walks each back through its worst input. It then made no swap for the scan output, and we did
 not trace why (the ECO swaps only cells with at least 50 ps of setup slack, which the output
 buffer of a 588 ps scan budget may not have). T11's final database was written with B9's GDS
-merged in, since B10's was not yet built, and T11 was not run through sign-off in this round.
+merged in, since B10's was not yet built.
+
+A partial sign-off run of T11 (``--only slack,clocks,electrical``, from a checkout of commit
+077c1c2, with B10's global-route views in place of its routed ones) gives::
+
+   FAIL  slack        28 of 31 items passed, 185 s
+         fail hold/func/FF: -0.00325 ns (at least 0), u_bank2/ret_err_tag[9] to u_spine.back_tag[1][89]$_DFFE_PP_/D; 6 of 9700 endpoints miss, by 0.009074 ns in all
+         fail hold/shift/FF: -0.00325 ns (at least 0), u_bank2/ret_err_tag[9] to u_spine.back_tag[1][89]$_DFFE_PP_/D; 6 of 9698 endpoints miss, by 0.009074 ns in all
+   FAIL  clocks       16 of 17 items passed, 386 s
+   OPEN  electrical   7 of 13 items passed, 184 s
+         fail slew/func/SS: 7 pins over; worst _21993_/A 0.3478 ns (at most 0.32), _21994_/A1 0.3477 ns (at most 0.32)
+   figures: period_ns=1.176 setup_slack_ns=0.021141 hold_slack_ns=-0.00325
+
+The clocks check fails only because T9's pending row for a slow clock pin now covers nothing:
+no clock pin is over 60 ps and the port registers are inside the window. There is no output
+hold miss. The hold misses are 3.25 ps at FF on six inputs from partition return ports into the
+spine, which depend on the partition's timing, so they have to be read again on B10's routed
+views. Those paths have too little setup slack for a slower flavour, so they need hold buffers,
+and the slew pins need buffers too; both wait on a routing ECO that converges.
 
 What was not checked
 --------------------
