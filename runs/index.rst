@@ -161,6 +161,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `B11 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - later balancing step (nets into clock gates split, branch registers), B10's placement
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 126
+     - n/a
+     - 56.7% of 249.7 x 63.2 um
    * - `T1 <top_place.rst>`_
      - tenby_wsb
      - stand-in partition outline
@@ -281,6 +291,26 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - hold repair from -126 ps
+   * - `T11 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - trunk buffers FIRM on free sites, repeaters on long one-sink clock nets, B10's global-route views
+     - global route
+     - +2.1
+     - 0
+     - +32.2
+     - 0
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T11 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as above, flavour ECO
+     - routed (partial sign-off)
+     - +21.1
+     - 0
+     - -3.25
+     - n/a
+     - 0
+     - 77.4% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -297,5 +327,6 @@ parasitics. Routed figures come from the sign-off command (setup and hold at eve
 mode, the worst of them given) and DRC is the router's own count. The global-route
 figures of B6 and B7 come from the stage report with global-route parasitics, and their hold
 figure is what the flow's hold repair left at FF. Those of B9 come from the flow's log after the
-second repair, the worst of SS and FF, and those of B10 and T9 from the stage report, which
-reads the committed SDC after the parasitics, at SS.
+second repair, the worst of SS and FF, and those of B10, T9 and T11 from the stage report, which
+reads the committed SDC after the parasitics, at SS. T11's routed figures come from a partial
+sign-off run (slack, clocks and electrical) on B10's global-route views.
