@@ -91,8 +91,10 @@ gives after routing are not known. Two detailed routes at most should run side b
 A second detailed routing of B10, on 8 threads beside the top's run T11, repeated the first
 exactly (21,333, 4,715 and 3,973 violations after the first three iterations, then 199 after the
 fourth) and was killed for memory again 2 h 11 min in, at 18.5 GB, when a trial of CI on the same
-machine ran the top's mutant proofs, two Yosys processes of 8 and 9 GB. A third was started at
-once with nothing else beside it but T11.
+machine ran the top's mutant proofs, two Yosys processes of 8 and 9 GB. A third, started at once with T11 and a few short checks beside it, routed
+clean in 2 h 32 min on 8 threads (21,333, 4,715, 3,973, 199, 17, 12, 12 and 0 violations, 18.6 GB
+peak). Its final stage, flavour ECO and views were started at the end of this round and have no
+figures here, and B10 has not been through sign-off.
 
 B11: the later balancing step on the same placement
 ----------------------------------------------------

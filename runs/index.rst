@@ -161,6 +161,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `B10 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - as above, third detailed routing
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
    * - `B11 <bank_clock_balance.rst>`_
      - wsb_bank
      - later balancing step (nets into clock gates split, branch registers), B10's placement

@@ -22,8 +22,9 @@ SIGNOFF FAIL on slack, clocks, electrical and levels, with DRC, LVS and mutants 
 tree, global and detailed routing from b919c85, its final and flavour ECO stages from 077c1c2),
 on the views of partition run B10's global route: it is routed, its hold misses on the
 spine are gone, and it has not been through sign-off. B10 (flow of commit 53c59e6) is the
-partition of the final pair; its detailed routing was killed for memory twice, and a third run
-was under way when this was written. The power ratios come from B9 and T9 with the new
+partition of the final pair; its detailed routing was killed for memory twice, and the third
+routed clean (0 violations, 2 h 32 min on 8 threads), but B10 has not yet been through its final
+stage and sign-off. The power ratios come from B9 and T9 with the new
 partial-load run. Every miss is in `signoff/pending`.
 
 | Target (the specification's) | Measured | Source | Status |
@@ -70,8 +71,8 @@ the partition's flavour ECO after its final stage now (`make top-eco`), which si
 Open, each with its figure in `signoff/pending`:
 
 * partition: B9's clock-slew and port-skew misses, which B10's tree clears at global route
-  except for two clock pins into clock gates (87 ps at TT); B10 must finish routing and be signed
-  off. The later balancing step, which splits those nets too, overflows global routing by 126
+  except for two clock pins into clock gates (87 ps at TT); B10 is routed and must go through its final
+  stage, flavour ECO, views and sign-off. The later balancing step, which splits those nets too, overflows global routing by 126
   over the fourth SRAM (run B11), so `make` from this commit does not rebuild B10;
 * top: T11 must be signed off on B10's routed views; on its routed database 3.2 ps of hold at FF
   on a partition scan output and 7 data-slew pins remain, which need buffers and so a routing
