@@ -6,7 +6,7 @@
 # mean, so the flow's hold repair on input ports aimed at the wrong edge and sign-off, which reads
 # the SDC on the routed layout, found input hold misses that the flow took for met. Here the SDC
 # is read again on global-route parasitics, and setup and hold are repaired once more.
-# The caller sets grt_repair_sdc, and may set grt_repair_free_ports.
+# The caller sets grt_repair_sdc, and may set grt_repair_free_ports and grt_repair_hold_pins.
 set ::clock_tree_built 1
 read_sdc $::grt_repair_sdc
 set_propagated_clock [all_clocks]
@@ -25,7 +25,15 @@ repair_design_helper
 if {[info exists ::grt_repair_free_ports]} {
   set_case_analysis 0 [get_ports $::grt_repair_free_ports]
 }
+# The caller may name register clock pins (grt_repair_hold_pins) whose hold is repaired with more
+# uncertainty (grt_repair_hold_uncertainty, in the SDC's time unit), lifted again after the repair.
+if {[info exists ::grt_repair_hold_pins] && [llength $::grt_repair_hold_pins]} {
+  set_clock_uncertainty -hold $::grt_repair_hold_uncertainty $::grt_repair_hold_pins
+}
 repair_timing_helper
+if {[info exists ::grt_repair_hold_pins] && [llength $::grt_repair_hold_pins]} {
+  unset_clock_uncertainty -hold $::grt_repair_hold_pins
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -188,16 +188,35 @@ proc path_output_pins {pin} {
   return $pins
 }
 
+# A swap is tried and kept only if setup through the cell keeps 10 ps at every corner, and the
+# endpoint's hold got better. A fixed bar of 50 ps of setup slack before the swap left B10's
+# SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) untouched.
+set hold_setup_room 10
 for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   set count 0
   foreach endpoint [hold_endpoints] {
     foreach pin [path_output_pins $endpoint] {
-      if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 50} {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < $hold_setup_room} {
         continue
       }
       set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        incr count [swap_to_rvt $inst]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set hold_before [get_property $endpoint slack_min]
+      set master [$inst getMaster]
+      if {![swap_to_rvt $inst]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $hold_setup_room
+          || [get_property $endpoint slack_min] <= $hold_before} {
+        $inst swapMaster $master
+        set swapped [lrange $swapped 0 end-1]
+        continue
+      }
+      incr count
+      if {[get_property $endpoint slack_min] >= 0} {
+        break
       }
     }
   }
@@ -214,7 +233,7 @@ foreach pin [slew_misses] {
 foreach line $swapped {
   puts "ECO swap $line"
 }
-puts "ECO: [llength $swapped] cells swapped to SLVT"
+puts "ECO: [llength $swapped] cells swapped ([llength [lsearch -all $swapped *_SL]] to SLVT, [llength [lsearch -all $swapped *_R]] to RVT)"
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   puts "ECO: setup or hold still fails after the flavour swaps"
 }

@@ -89,9 +89,11 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# Data slew is repaired to 10% under the Liberty limit at global route, since detailed routing
-# added up to 4% (331 ps against 320 at SS behind one partition buffer in run B8).
-export SLEW_MARGIN = 10
+# Data slew is repaired to 25% under the Liberty limit at global route. At 10% (run T11),
+# detailed routing laid three nets of 125 to 134 um from placement buffers in the spine on M2 and
+# seven pins of them came out over the limit at SS, by up to 9% (347.8 ps at _21993_/A), so 21%
+# over the 288 ps that the repair aimed at.
+export SLEW_MARGIN = 25
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/tenby_wsb/grt.tcl
 
 # layout

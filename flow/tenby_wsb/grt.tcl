@@ -4,5 +4,62 @@ set ::grt_repair_sdc $::env(TOP_SDC)
 # Timing repair clones clock gates after placement, and each clone's SE pin joins scan_en,
 # which case analysis hides from repair_design (35 slew misses up to 566 ps at SS in run T9).
 set ::grt_repair_free_ports {scan_en test_mode}
+
+# Registers whose data input a partition output drives with no cell between (through buffers
+# only) are repaired for hold with 20 ps more uncertainty. In run T11 six such return inputs
+# into the spine met hold by 10 ps at global route and missed by 3.25 ps at FF in sign-off: the
+# capture clock runs through about 360 ps of the top's tree after its branch point with the
+# partition pin, against 4 ps of wire on the launch side, so an error in the estimate of the
+# top's tree goes straight into their hold (the same path read +24.5 ps on placement estimates).
+proc partition_return_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins {*}[return_sinks [$iterm getNet] 0]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc return_sinks {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend pins "[$inst getName]/CLK"
+    } elseif {$depth < 3 && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[return_sinks [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set ::grt_repair_hold_pins {}
+foreach name [partition_return_clock_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne [string map {\\ {}} $name]} {
+    utl::error FLW 941 "no single clock pin $name behind a partition output"
+  }
+  lappend ::grt_repair_hold_pins $pin
+}
+set ::grt_repair_hold_uncertainty 30
+puts "grt: [llength $::grt_repair_hold_pins] register clock pins behind partition outputs, hold repaired\
+  with $::grt_repair_hold_uncertainty ps of uncertainty"
 source $::env(TOP_ROOT)/flow/lib/grt_repair.tcl
 source $::env(TOP_ROOT)/flow/tenby_wsb/connect.tcl
