@@ -148,6 +148,12 @@ proc swap_to_rvt {inst} {
 proc hold_endpoints {} {
   set endpoints {}
   set pins [get_pins -hierarchical -quiet {*/D */SI */SE */ENA}]
+  # inputs of SRAMs and partitions, whose models check hold too
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+  }
   foreach port [get_ports -quiet -filter "direction == output"] {
     lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"]
   }
