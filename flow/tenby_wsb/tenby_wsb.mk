@@ -7,7 +7,8 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_REPORTS := $(TOP_WORK)/reports
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tenby_wsb/base
 TOP_FLOW := $(TOP_ROOT)/flow/tenby_wsb
-TOP_THREADS ?= 7
+# The routed top repeats exactly only at one thread count (T12 and later ran at 12).
+TOP_THREADS ?= 12
 TOP_SDC := $(TOP_ROOT)/constraints/tenby_wsb_func.sdc
 
 # partition views
