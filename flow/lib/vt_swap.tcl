@@ -69,6 +69,18 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
+# The database instance of a timing pin. The database keeps a name's brackets escaped, as the
+# netlist wrote them (a register u_a.q\[3\]$_DFF_P_), and the timer's name has them bare.
+proc pin_inst {pin} {
+  set block [ord::get_db_block]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 proc driver_of {pin_name} {
   set block [ord::get_db_block]
   set split [string last / $pin_name]
@@ -113,7 +125,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -max] < 0} {incr round} {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [pin_inst $pin]
       if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         incr count [swap_to_slvt $inst]
       }
@@ -174,8 +186,15 @@ proc path_output_pins {pin} {
     if {[llength $driver] != 1} {
       break
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    set inst [pin_inst $driver]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      break
+    }
+    # the register that launches the path, last
+    if {[[$inst getMaster] isSequential]} {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend pins $driver
+      }
       break
     }
     lappend pins $driver
@@ -195,8 +214,9 @@ proc path_output_pins {pin} {
 }
 
 # A swap is tried and kept only if setup through the cell keeps 10 ps at every corner, and the
-# endpoint's hold got better. A fixed bar of 50 ps of setup slack before the swap left B10's
-# SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) untouched.
+# endpoint's hold got better; the register that launches the path is tried last, and kept only if
+# its own inputs keep their setup room and lose no hold. A fixed bar of 50 ps of setup slack
+# before the swap left B10's SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) alone.
 set hold_setup_room 10
 for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   set count 0
@@ -205,19 +225,45 @@ for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
       if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < $hold_setup_room} {
         continue
       }
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      set inst [pin_inst $pin]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
       set hold_before [get_property $endpoint slack_min]
       set master [$inst getMaster]
+      # A register's own data inputs must keep their setup room and hold.
+      set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+      set input_slack [dict create]
+      foreach input $inputs {
+        dict set input_slack $input [list [get_property $input slack_max] [get_property $input slack_min]]
+      }
       if {![swap_to_rvt $inst]} {
         continue
       }
-      if {[get_property $pin slack_max] < $hold_setup_room
+      # After a register's swap the timer's incremental worst slack read -1134.8 ps on B10
+      # while every path met, so its timing is built again.
+      if {[$master isSequential]} {
+        sta::delays_invalid
+      }
+      set spoiled 0
+      if {[$master isSequential]} {
+        foreach input $inputs {
+          lassign [dict get $input_slack $input] setup_before hold_before_input
+          set setup [get_property $input slack_max]
+          set hold [get_property $input slack_min]
+          if {([string is double -strict $setup] && $setup < $hold_setup_room && $setup < $setup_before)
+              || ([string is double -strict $hold] && $hold < 0 && $hold < $hold_before_input)} {
+            set spoiled 1
+          }
+        }
+      }
+      if {$spoiled || [get_property $pin slack_max] < $hold_setup_room
           || [get_property $endpoint slack_min] <= $hold_before} {
         $inst swapMaster $master
         set swapped [lrange $swapped 0 end-1]
+        if {[$master isSequential]} {
+          sta::delays_invalid
+        }
         continue
       }
       incr count
@@ -231,6 +277,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   }
 }
 
+sta::delays_invalid
 report_figures output
 foreach pin [slew_misses] {
   set inst [driver_of $pin]
