@@ -11,6 +11,10 @@ set parasitics placement
 if {$::env(REPORT_STAGE) in {route final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The timer gets extracted parasitics only from a SPEF.
+  set spef $::env(REPORT_DIR)/$::env(REPORT_STAGE).spef
+  write_spef $spef
+  read_spef $spef
   set parasitics extraction
 } elseif {$::env(REPORT_STAGE) eq "grt" && ![catch {estimate_parasitics -global_routing}]} {
   set parasitics "global routing"
@@ -26,6 +30,11 @@ if {$::env(REPORT_STAGE) in {cts grt route final}} {
 read_sdc $::env(REPORT_SDC)
 if {$::env(REPORT_STAGE) in {cts grt route final}} {
   set_propagated_clock [all_clocks]
+}
+# The SPEF again after the SDC, whose loads are otherwise left out.
+if {$parasitics eq "extraction"} {
+  read_spef $spef
+  file delete $spef
 }
 
 set block [ord::get_db_block]

@@ -13,9 +13,16 @@ set ideal [expr {$::env(VIEW_STAGE) eq "place"}]
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
+# extract_parasitics keeps its result in the database and gives the timer none, so the routed
+# views are read back from a SPEF. Without it the views of B10 came out with no wire parasitics:
+# a mean register clock arrival of 366.5 ps at SS, where the routed partition has 489.3 ps.
 if {$::env(VIEW_STAGE) in {final eco}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {$::env(VIEW_STAGE) eq "grt"} {
   estimate_parasitics -global_routing
 } else {
