@@ -93,8 +93,62 @@ exactly (21,333, 4,715 and 3,973 violations after the first three iterations, th
 fourth) and was killed for memory again 2 h 11 min in, at 18.5 GB, when a trial of CI on the same
 machine ran the top's mutant proofs, two Yosys processes of 8 and 9 GB. A third, started at once with T11 and a few short checks beside it, routed
 clean in 2 h 32 min on 8 threads (21,333, 4,715, 3,973, 199, 17, 12, 12 and 0 violations, 18.6 GB
-peak). Its final stage, flavour ECO and views were started at the end of this round and have no
-figures here, and B10 has not been through sign-off.
+peak).
+
+Final stage, flavour ECO and sign-off
+-------------------------------------
+
+B10's final stage, flavour ECO and views ran from a checkout of 53c59e6 with
+``flow/lib/vt_swap.tcl`` of commit 9229790 in place of its own, since the ECO of 53c59e6 made
+OpenSTA abort on reading a path's properties (Path::prevArc), the fault that the top met too.
+The routed partition came out of the final stage at -17.4 ps of setup at SS on two child
+registers (``g_child[1].u_child.pe_row_data[104]``) and -4.2 ps of hold at FF on SRAM write
+data, with four slew pins over. The flavour ECO first swapped the setup paths to SLVT and left
+the hold miss alone: its hold pass looked only at register pins, so the SRAM's ``wd_in`` pins
+were never found, and it swapped only cells with 50 ps of setup slack before the swap. It now
+takes the inputs of SRAMs and partitions as endpoints too, tries each swap and keeps it only if
+setup through the cell keeps 10 ps and the endpoint's hold got better, and tries the register
+that launches the path last. Two faults turned up on the way: registers were looked up by the
+timer's bare name, while the database keeps the netlist's escaped brackets, so no register was
+ever found; and after a register's swap the timer's incremental worst slack read -1134.8 ps while
+every path met, so timing is rebuilt after such a swap::
+
+   ECO input  slow setup WNS   -17.4 ps TNS     -32.5 ps, hold WNS    30.0 ps
+   ECO input  fast setup WNS   235.2 ps TNS       0.0 ps, hold WNS    -4.2 ps
+   ECO input slew misses: 4
+   ECO output slow setup WNS     4.2 ps TNS       0.0 ps, hold WNS    30.0 ps
+   ECO output fast setup WNS   235.2 ps TNS       0.0 ps, hold WNS     0.1 ps
+   ECO output slew misses: 0
+   ECO: 41 cells swapped (32 to SLVT, 9 to RVT)
+
+The last of the nine RVT swaps is the launching register ``u_intake.write_data[191]``, after its
+hold buffer was already RVT and the inverter behind it had gone from -4.2 to -1.2 ps. The views
+written after the ECO are byte for byte those written before its hold swaps, since the swapped
+cells lie on no path to a port.
+
+The first whole sign-off run of B10 (commit 9229790) passed every check but ``clocks``, which
+failed only because the pending rows of B9's clock slew and port skew no longer covered any miss.
+With the rows removed, the second whole run (commit 44e7e21, ``--record``) ended SIGNOFF PASS,
+28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), with these
+of its figures::
+
+   setup_slack_func_SS_ns=0.004197  hold_slack_func_FF_ns=9e-05  hold_slack_func_TT_ns=0.0158
+   clock_arrival_core_clk_func_SS_ns=0.4805  clock_skew_ns=0.09682  port_skew_ns=0.0321
+   clock_slew_ps=36.936  ir_drop_pct=0.2067  power_mw=13.968 (macro_power_mw=8.8545)
+   placed_cells=45648  utilisation_pct=57.12  drc_violations=0  router_violations=0
+   mutants_percent=86.67  control_mutants_percent=90.0
+
+No clock pin is over 60 ps (worst clock slew 36.9 ps), where B9 had 48, and every port register
+is inside the 58.8 ps window at every corner, where B9 had 131 outside at SS. The setup and
+hold margins are thin (4.2 ps at SS and 0.09 ps at FF). ``make bank-clock-report`` on the same routed netlist and parasitics::
+
+   SS port registers 574: 495.0 to 548.5 ps, mean 517.2, worst 33.0 ps from the mean of every register, 0 outside 58.8 ps
+   TT port registers 574: 359.5 to 407.9 ps, mean 381.3, worst 29.3 ps from the mean of every register, 0 outside 58.8 ps
+   FF port registers 574: 283.4 to 330.8 ps, mean 304.9, worst 28.7 ps from the mean of every register, 0 outside 58.8 ps
+
+The partition's insertion delay in the routed views is 366.5 ps at SS, against the 504.7 ps of
+the global-route views that T11 was balanced on: the global-route estimate takes the platform's
+clock wire resistance (51 ohm/um), about 2.7 times what extraction finds on M5 and M6.
 
 B11: the later balancing step on the same placement
 ----------------------------------------------------

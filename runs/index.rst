@@ -171,6 +171,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - n/a
+   * - `B10 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - as above, final stage and flavour ECO (hold swaps tried one by one)
+     - routed (sign-off)
+     - +4.2
+     - 0
+     - +0.09 (FF)
+     - n/a
+     - 0
+     - 57.1% of 249.7 x 63.2 um
    * - `B11 <bank_clock_balance.rst>`_
      - wsb_bank
      - later balancing step (nets into clock gates split, branch registers), B10's placement
@@ -320,6 +330,16 @@ routing. The record of each run is in the file named in the first column.
      - -3.25
      - n/a
      - 0
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T12 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - slew margin 25%, 30 ps hold uncertainty on partition return registers; B10's routed views, timed without wire parasitics (stopped)
+     - global route
+     - +16.2
+     - 0
+     - +21.2
+     - 0
+     - n/a
      - 77.4% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb

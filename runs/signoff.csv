@@ -29,19 +29,20 @@ wsb_bank,bench_dense_rows_per_kcycle,358
 wsb_bank,bench_idle_end_ns,2179
 wsb_bank,bench_idle_start_ns,96
 wsb_bank,bench_lanes,8
-wsb_bank,bench_partial_end_ns,2055
-wsb_bank,bench_partial_start_ns,438
+wsb_bank,bench_partial_end_ns,3006
+wsb_bank,bench_partial_start_ns,2427
+wsb_bank,bench_rle_rows_per_kcycle,349
 wsb_bank,bench_window_end_ns,3004
 wsb_bank,bench_window_start_ns,2428
-wsb_bank,cell_area_um2,6130.69
+wsb_bank,cell_area_um2,6128.66
 wsb_bank,core_area_um2,15775.8
 wsb_bank,die_area_um2,15910.6
 wsb_bank,excepted_endpoints,0
 wsb_bank,exceptions,4
-wsb_bank,hold_slack_ns,0.000115
+wsb_bank,hold_slack_ns,9e-05
 wsb_bank,period_ns,1.176
-wsb_bank,power_mw,13.6443
-wsb_bank,setup_slack_ns,0.00315
+wsb_bank,power_mw,13.9682
+wsb_bank,setup_slack_ns,0.004197
 wsb_bank,synth_cells,40401
 wsb_bank,timed_endpoints,24316
-wsb_bank,wire_length_um,409260
+wsb_bank,wire_length_um,407985

@@ -205,6 +205,46 @@ spine, which depend on the partition's timing, so they have to be read again on 
 views. Those paths have too little setup slack for a slower flavour, so they need hold buffers,
 and the slew pins need buffers too; both wait on a routing ECO that converges.
 
+T12 and T13: the top on B10's routed views
+------------------------------------------
+
+T12 and T13 run the top from synthesis on B10's routed views, with three changes made from
+T11's misses, each at its cause (commit 6efb390):
+
+* the slew pins of T11 sat on three nets of 125 to 134 um from placement buffers in the spine,
+  which detailed routing laid on M2 (``place11319``, a BUFx5 into five loads, and two BUFx2);
+  global route had them under the 288 ps that a 10% margin aims at, and routed they read up to
+  347.8 ps, 21% over it. Slew is now repaired at global route to 25% under the limit;
+* T11's six hold misses at FF are partition return inputs into the spine with no cell between
+  the partition pin and the register. The capture clock runs through about 360 ps of the top's
+  tree after its branch point with the partition pin, against 4 ps of wire on the launch side,
+  so any error in the estimate of the top's tree goes straight into their hold: the same path
+  read +24.5 ps on placement estimates, at least +10 ps at global route and -3.25 ps in
+  sign-off. The 144 registers that a partition output drives through buffers at most
+  (``u_spine.back_tag`` and ``back_over``) are now repaired for hold at global route with 30 ps
+  of hold uncertainty instead of 10;
+* the flavour ECO, now also used on B10, tries each hold swap and keeps it only if setup keeps
+  10 ps, and finds SRAM and partition inputs and registers (see the partition's record).
+
+T12 ran on 12 threads (``TOP_THREADS`` is now 12; T11 took 1 h 49 min to route on 7). Its global
+route had no overflow, setup +16.2 ps and hold +21.2 ps at SS in the stage report (T11: +2.1 and
++32.2 ps), with 151 and 22 slew buffers and 354 and 301 hold buffers in the two repairs, and
+its first detailed routing pass took 21 minutes (6,234 violations; T11 39 minutes, 6,979).
+
+It was stopped there. Its tree was balanced against a partition insertion delay of 366.5 ps at
+SS, where the routed partition has 489.3 ps: ``flow/lib/views.tcl`` ran ``extract_parasitics``
+and wrote the views, but that command keeps its result in the database and gives the timer
+nothing, so the routed views of B10, and those of B9 before them (which T9 was signed off on),
+were timed with no wire parasitics at all. Read back from a SPEF in the same session, the mean
+register arrival goes from 366.5 to 489.3 ps and the worst setup slack from 97.8 ps to the
++4.2 ps that sign-off finds. The views and the routed stage reports (``flow/lib/report.tcl``)
+now write the extraction and read it back (commit 2de9eaa), and B10's views were written again
+(mean register arrival 489.3, 363.1 and 291.6 ps at SS, TT and FF). T12's figures above are
+those of a tree balanced on the wrong target and are kept only as the record of the change of
+margins.
+
+T13 is T12 on B10's corrected views, from synthesis (commit 2de9eaa, 12 threads).
+
 What was not checked
 --------------------
 
