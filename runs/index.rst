@@ -341,6 +341,16 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - n/a
      - 77.4% of 1061.0 x 158.8 um
+   * - `T13 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as T12, on B10's views timed with their extraction
+     - global route
+     - +3.5
+     - 0
+     - +32.1
+     - 0
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
