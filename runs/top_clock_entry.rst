@@ -243,7 +243,44 @@ now write the extraction and read it back (commit 2de9eaa), and B10's views were
 those of a tree balanced on the wrong target and are kept only as the record of the change of
 margins.
 
-T13 is T12 on B10's corrected views, from synthesis (commit 2de9eaa, 12 threads).
+T13 is T12 on B10's corrected views, from synthesis (commit 2de9eaa, 12 threads; the partition's
+views and GDS as signed off in B10's run). Synthesis gave the same netlist as T11's; floorplan
+and placement ran again, since their keys hold the partition's Liberty. The tree::
+
+   clock_balance: partition pins at 328.8 ps, partition insertion 489.3 ps
+   clock_balance: target 818.1 ps
+   clock_balance: balanced: 3587 registers, arrival 721.9 to 864.0 ps, mean 828.3, 5% to 95% 815.0 to 838.5
+   clock_balance: 824 delay cells
+
+with 1,872 hold buffers at the tree stage. Global route had no overflow; its two repairs added
+148 and 21 slew buffers and 197 and 254 hold buffers (the second with the 144 return registers
+at 30 ps), and ended at setup +3.5 ps and hold +32.1 ps at SS in the stage report. Detailed
+routing took 59 minutes on 12 threads (6,442, 633, 393, 22, 4, 4 and 0 violations, 15.0 GB peak).
+The flavour ECO on the final database::
+
+   ECO input  slow setup WNS    22.4 ps TNS       0.0 ps, hold WNS    19.6 ps
+   ECO input  fast setup WNS   286.6 ps TNS       0.0 ps, hold WNS    -7.9 ps
+   ECO input slew misses: 1
+   ECO output slow setup WNS    22.4 ps TNS       0.0 ps, hold WNS    19.6 ps
+   ECO output fast setup WNS   286.6 ps TNS       0.0 ps, hold WNS     1.7 ps
+   ECO output slew misses: 0
+   ECO: 4 cells swapped (1 to SLVT, 3 to RVT)
+
+============================================  ================  ================
+Figure                                        T11               T13
+============================================  ================  ================
+partition insertion balanced against (SS)     504.7 ps          489.3 ps
+delay cells of the balancing step             926               824
+hold buffers, tree stage and global route     2,109 and 147     1,872 and 451
+cells after global route                      22,417            22,573
+setup at global route (stage report, SS)      +2.1 ps           +3.5 ps
+detailed routing                              1 h 49 min, 7 t.  59 min, 12 threads
+after the flavour ECO: setup SS, hold FF      +21.1, -3.2 ps    +22.4, +1.7 ps
+slew pins over after the flavour ECO          7 (10 before)     0 (1 before)
+============================================  ================  ================
+
+T11's figures come from its flavour ECO on B10's global-route views. The whole sign-off run of
+T13 is recorded below.
 
 What was not checked
 --------------------
