@@ -351,6 +351,16 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - n/a
      - 77.4% of 1061.0 x 158.8 um
+   * - `T13 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as above, flavour ECO
+     - routed (sign-off)
+     - +22.4
+     - 0
+     - +1.7 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -369,4 +379,5 @@ figures of B6 and B7 come from the stage report with global-route parasitics, an
 figure is what the flow's hold repair left at FF. Those of B9 come from the flow's log after the
 second repair, the worst of SS and FF, and those of B10, T9 and T11 from the stage report, which
 reads the committed SDC after the parasitics, at SS. T11's routed figures come from a partial
-sign-off run (slack, clocks and electrical) on B10's global-route views.
+sign-off run (slack, clocks and electrical) on B10's global-route views, and those of B10 and T13
+from their whole sign-off runs.

@@ -279,12 +279,55 @@ after the flavour ECO: setup SS, hold FF      +21.1, -3.2 ps    +22.4, +1.7 ps
 slew pins over after the flavour ECO          7 (10 before)     0 (1 before)
 ============================================  ================  ================
 
-T11's figures come from its flavour ECO on B10's global-route views. The whole sign-off run of
-T13 is recorded below.
+T11's figures come from its flavour ECO on B10's global-route views.
+
+The whole sign-off run of T13 (commit 74ef1cd, 13 jobs, ``--record``, 60 minutes) ended SIGNOFF
+FAIL on ``clocks`` alone, with 28 checks passed, ``levels`` (on B10's PASS), DRC, LVS, slack and
+electrical among them::
+
+   FAIL  clocks       14 of 16 items passed, 619 s
+         fail slew/func/TT: 86.571 ps (at most 60), u_ingress.u_tile.out_data[143]$_DFFE_PP_/CLK; 1 of 3755 pins over
+         fail slew/shift/TT: 86.571 ps (at most 60), u_ingress.u_tile.out_data[143]$_DFFE_PP_/CLK; 1 of 3755 pins over
+   setup_slack_ns=0.022437 hold_slack_ns=0.001678 (FF; 0.009396 at TT, 0.019641 at SS)
+   clock_arrival_core_clk_func_SS_ns=0.7702 clock_skew_ns=0.1216 port_skew_ns=0.0315
+   ir_drop_pct=1.587 power_mw=121.4 (macro_power_mw=111.7) placed_cells=22573 drc_violations=0
+   mutants_percent=90.0 control_mutants_percent=90.0
+
+The slow clock pin is the far sink of ``clknet_leaf_19__12202_``: a BUFx12 at x = 54 um drives a
+load inverter (``clkload178``), two registers 40 um to the west and this one 83 um to the east,
+over 101 um of M2, 28 um of M3 and 28 um of M4. The balancing step splits a net over 40 um only
+if all its sinks are registers or clock gates, and the tree builder's load inverter kept this one
+whole. The fix is to let the step pass over load cells, which needs a new tree and so a new run;
+the pin stands in ``signoff/pending``, and with that row the ``clocks`` check ends OPEN
+(``--only clocks``, commit fb3b9fd).
+
+Flat timing of T13 on B10 (``make flat-timing`` on the two sign-off runs' netlists and
+parasitics)::
+
+   FLAT func SS setup_wns_ps 4.2 hold_wns_ps 17.2
+   FLAT func TT setup_wns_ps 194.9 hold_wns_ps 3.9
+   FLAT func FF setup_wns_ps 273.8 hold_wns_ps -8.3
+   FLAT shift SS setup_wns_ps 7388.0 hold_wns_ps 10.2
+   FLAT shift TT setup_wns_ps 7562.6 hold_wns_ps -4.3
+   FLAT shift FF setup_wns_ps 7654.2 hold_wns_ps -19.7
+
+Every miss is on a PE credit input (``pe_row_credit[4]`` and three more) into the partition's
+free-running credit register (``u_bank2/credit_return[0]``), which the partition's tree clocks
+through 18 delay buffers at 551.8 ps at FF, against 458.1 ps for the register of mean arrival
+that the input budget counts from. Each level meets its own budgets; the flat miss needs the
+credit registers clocked nearer the mean inside the partition, or a budget that allows for them.
+T9 on B9 missed the same paths by 14.0 and 20.7 ps at FF, and its spine-path misses are gone.
+
+The own checks on the pair (commit 74ef1cd): the four-state check finds no unknown control output
+on the routed netlists (``xcheck_unknown 0``), all 19 scan chains of the cluster shift clean
+(Verilator) and both partition chains too (Icarus), the SLVT share is 0.40% of 387,757 cells,
+the six channels are 8.64 um, and the routed top's 2,305 PE-edge pins match the pin order table.
 
 What was not checked
 --------------------
 
-T7, T8 and T10 were stopped after the clock tree step, once their trees had been read. Flat
-timing was run on T9 only. The own checks (SLVT share, channels, drop sum, power ratios and
+T7, T8 and T10 were stopped after the clock tree step, once their trees had been read, and
+T12 in detailed routing. Flat timing was run on T9 and T13. Power ratios and the drop sum were
+not redone on T13 and B10 (the power check was started at the end of this round and has no
+figures here). The own checks (SLVT share, channels, drop sum, power ratios and
 the four-state check on netlists) and the scan shift of the top were not run on T9.

@@ -9,81 +9,93 @@ sixteen child decompressors write into the register files of their PE rows. The 
 32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
 `doc/plan.rst` and `doc/interface.rst`).
 
-![Routed top of run T11: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t11.png)
+![Routed top of run T13: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t13.png)
 
 ## Targets and results
 
-Neither level is signed off. The figures come from the runs named in the table, whose records
-are in `runs/`. The RTL is that of commit 530d97a (frozen), and the bench that of commit
-f6619c9. The signed-off-style figures of the partition come from run B9 (flow of commit a77c48f,
-with its flavour ECO) and its whole sign-off run, and those of the top from run T9 (flow of
-commit 7345d55, on B9's views) and its whole sign-off run from commit 906644d, which ended
-SIGNOFF FAIL on slack, clocks, electrical and levels, with DRC, LVS and mutants passed. This round the top was run again as T11 (placed with the flow of commit d08dd03, its
-tree, global and detailed routing from b919c85, its final and flavour ECO stages from 077c1c2),
-on the views of partition run B10's global route: it is routed, its hold misses on the
-spine are gone, and it has not been through sign-off. B10 (flow of commit 53c59e6) is the
-partition of the final pair; its detailed routing was killed for memory twice, and the third
-routed clean (0 violations, 2 h 32 min on 8 threads), but B10 has not yet been through its final
-stage and sign-off. The power ratios come from B9 and T9 with the new
-partial-load run. Every miss is in `signoff/pending`.
+The figures come from the final pair of runs, whose records are in `runs/`: partition run B10
+and top run T13. The RTL is that of commit 530d97a (frozen), and the bench that of commit
+f6619c9. B10 was placed, routed and finished with the flow of commit 53c59e6, with the flavour
+ECO and view scripts of commit 2de9eaa; its whole sign-off run from commit 44e7e21 ended
+**SIGNOFF PASS**. T13 ran from synthesis with the flow of commit 2de9eaa on B10's views and
+GDS; its whole sign-off run from commit 74ef1cd ended SIGNOFF FAIL on `clocks` alone (one clock pin at 86.6 ps at TT against 60), with the other 28 checks passed, `levels`, DRC and LVS among them; with that pin's row in `signoff/pending` the `clocks` check ends OPEN (`--only clocks`, commit fb3b9fd). Flat timing of the pair misses hold at FF (and at TT in shift) on four PE credit inputs. Own checks on the pair (scan shift, four-state, SLVT share, channels, pin
+order, flat timing) ran from commit 74ef1cd on the netlists of those sign-off runs. The power
+ratios and the drop sum are still those of B9 and T9 (see below). Every miss is in
+`signoff/pending`.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition setup +3.1 ps; top +33.8 ps at SS and met at every corner and mode; flat timing of T9 on B9 +3.1 ps at SS in func | sign-off B9 and T9, `make flat-timing` | met |
-| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses | sign-off T9 | met |
-| Hold 10 ps, at every corner | partition +0.1 ps (B9); top (T9) -18.1 ps (SS), -32.9 ps (TT) and -43.4 ps (FF) on 2 to 9 spine paths from column 0 to column 1, and -3.2 ps at FF on 3 partition scan outputs; T11 routed, on B10's global-route views: +23.1 ps at SS, -3.2 ps at FF on a partition scan output | sign-off B9 and T9; the flavour ECO's reading for T11 | partition met, top open |
-| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B9 netlist (Icarus), and all 19 chains of the cluster on the routed T9 and B9 netlists (Verilator, from all zeros, all ones and a random start); shift timing met except hold on the same spine paths as in func | `make scan-check`, sign-off | met in simulation |
-| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | met at both levels; port registers within 58.8 ps of the mean at the top (T9); at the partition 131 of 576 outside at SS and 8 at TT (B9), none at SS or FF on B10's global route | sign-off `slack`, `clocks`; `flow/lib/clock_report.tcl` for B10 | partition open |
-| Clock-pin slew at most 60 ps at TT | partition 48 pins over (B9, worst 206 ps), 2 on B10's global route (87 ps); top 1 pin (137.5 ps at `u_spine.stage_rst_n[3]`, T9), none on T11's global route | sign-off `clocks`; B10 and T11 from their global routes | open |
-| Data slew within Liberty's 320 ps | partition none over; top 35 pins at SS in T9 (worst 566 ps, the SE pins of cloned clock gates on `scan_en`), 7 in routed T11 after its flavour ECO (drivers already SLVT) | sign-off `electrical`; the flavour ECO for T11 | partition met, top open |
-| SLVT at most 25% of cells | 0.72% of 388,417 cells (eight B9 partitions and the T11 top, routed) | `make vt-check` | met |
-| Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.2 um core (3.95:1), 57.1% routed; die 15,911 um2 | `make channel-check` (B9 and T9); die from B9's outline (its sign-off run predates the outline goal) | met |
-| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; the traced LVS passes at both levels (B9, T9), DRC passes for T9 and, on the command's sample, for B9 | sign-off `routing`, `drc`, `lvs` | met |
-| Top channels at most 12 um | six channels of 8.64 um in a 1063.2 x 160.9 um die | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load | partition VDD 0.20%, VSS 0.20% (B9); top VDD 1.46%, VSS 1.17% (T9, fed at the bumps); sum at 1.25 x full load 1.94% (B8 and T5, not recomputed on T9) | sign-off `ir`, `make ir-sum` | met |
-| Idle power at most 15% of full load | 4.0% (5.68 of 142.86 mW of standard cells, TT, bench activity on the routed B9 and T9 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model); by level in `doc/plan.rst` | `make power-check` | met on B9 and T9 |
-| Partial-load power at most 70% of full load | 59.5% (84.94 mW), with the new partial run, in which the running children keep their lane rate | `make power-check` | met on B9 and T9 |
-| No control output unknown after reset (four-state) | none on the RTL (CI) and none on the routed B9 and T9 netlists | `make xcheck` | met |
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition +4.2 ps at SS (B10); top +22.4 ps at SS (T13), met at every corner and mode; flat timing of T13 on B10 +4.2 ps at SS | sign-off B10 and T13 | met |
+| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses; its insertion is 111 ps at SS | sign-off T13 | met |
+| Hold 10 ps, at every corner | partition +0.09 ps at FF (B10); top +1.7 ps at FF, +9.4 ps at TT, +19.6 ps at SS (T13); flat timing misses by 8.3 ps at FF in func, and by 4.3 (TT) and 19.7 ps (FF) in shift, from `pe_row_credit` inputs into the partition's late free-running credit registers | sign-off B10 and T13 | met at each level, flat open |
+| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B10 netlist (Icarus); all 19 chains of the cluster shift clean on the routed T13 and B10 netlists (Verilator, from all zeros, all ones and a random start); shift timing met at each level | `make scan-check`, sign-off (shift mode) | met |
+| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | partition met, every port register within 33.0 ps of the mean at SS (window 58.8 ps; B10); top met, port skew 31.5 ps (T13) | sign-off `slack`, `clocks`; `make bank-clock-report` | met |
+| Clock-pin slew at most 60 ps at TT | partition worst 36.9 ps (B10; B9 had 48 pins over); top one pin at 86.6 ps (`u_ingress.u_tile.out_data[143]`, T13), on a 101 um leaf on M2 that a load inverter kept the balancing step from splitting | sign-off `clocks` | partition met, top open |
+| Data slew within Liberty's 320 ps | partition none over (B10); top none over (T13; T11 had 7) | sign-off `electrical` | met |
+| SLVT at most 25% of cells | 0.40% of 387,757 cells (eight B10 partitions and the T13 top, routed) | `make vt-check` | met |
+| Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.7 um die (3.92:1), 15,911 um2, 57.1% used (B10) | sign-off `size`, `placement` | met |
+| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of 36 of 175 windows) and for T13 | sign-off `routing`, `drc`, `lvs` | met |
+| Top channels at most 12 um | six channels of 8.64 um in a 1063.2 x 160.9 um die (T13) | `make channel-check` | met |
+| Static IR drop at most 3% per rail at 1.25 x full load | partition 0.21% (B10); top 1.59% (T13, fed at the bumps); sum at 1.25 x full load 1.94% (B8 and T5, not recomputed on the final pair) | sign-off `ir`, `make ir-sum` | met per level; sum not redone |
+| Idle power at most 15% of full load | 4.0% (5.68 of 142.86 mW of standard cells, TT, bench activity on the routed B9 and T9 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model); by level in `doc/plan.rst`; not run on B10 and T13 | `make power-check` | met on B9 and T9 |
+| Partial-load power at most 70% of full load | 59.5% (84.94 mW), with the new partial run, in which the running children keep their lane rate; not run on B10 and T13 | `make power-check` | met on B9 and T9 |
+| No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T13 netlists | `make xcheck` | met |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | half-density bitmap 0.998 (499 rows per 1000 cycles); dense bitmap 0.716 (358) and half-density run-length 0.698 (349), known limits | bench `workload`, `dense`, `rle` | met for the workload's tiles |
 | At most 8 cycles from store read to row | the child's assertion silent in every bench run, also on run-length words ending in byte 15 | bench, all runs | met on RTL |
-| About 22,000 cells per partition, 14,000 at the top | 40,405 and 14,006 synthesized (the planned size, `doc/plan.rst`), 45,750 (B9) and 22,417 (T11) routed | sign-off `size` | met (at most 1.5 times the locked ceilings) |
-| Testbench: mutants (85% of 30, 70% of 20 control) | partition 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off `mutants` (in CI) | met, partition at the bar |
-| Testbench: coverage 90% of lines and branches | top 99.6% and 99.1%, partition 99.7% and 99.6% | sign-off `coverage` (in CI) | met |
-| Gate-level simulation | 22 of 22 at each level | sign-off `gatesim` | met |
+| About 22,000 cells per partition, 14,000 at the top | 40,401 and 14,006 synthesized (the planned size, `doc/plan.rst`), 45,648 (B10) and 22,573 (T13) routed | sign-off `size` | met (at most 1.5 times the locked ceilings) |
+| Testbench: mutants (85% of 30, 70% of 20 control) | partition 26 of 30 and 18 of 20 (B10's run); top 27 of 30 and 18 of 20 (T13's run) | sign-off `mutants` | met, partition at the bar |
+| Testbench: coverage 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off `coverage` | met |
+| Gate-level simulation | 22 of 22 at the partition; top 22 of 22 | sign-off `gatesim` | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (R1 to R15, including the review of the `LANES` = 8
 change), the reference model and its cases, the RTL of both levels (frozen at commit 530d97a),
 the self-checking testbench (eleven runs with per-kind row rates, mutants and coverage in CI),
-constraints by mode and level, both levels routed to GDS and run whole through the sign-off
-command, the hand-off packing (`make handoff`, `make handoff-check`), the integration notes and
-the PE-edge pin order with its check (`make pin-order-check`, which T11 passes), a clock report
-by branch and at the port registers (`make bank-clock-report`), and the power ratios by level
-on routed netlists with the new partial-load run.
+constraints by mode and level, the partition signed off (B10, SIGNOFF PASS), both levels routed
+to GDS and run whole through the sign-off command, the hand-off packing (`make handoff`,
+`make handoff-check`), the integration notes and the PE-edge pin order with its check (`make
+pin-order-check`, which T13 passes), a clock report by branch and at the port registers (`make
+bank-clock-report`), and the power ratios by level on routed netlists with the new partial-load
+run.
 
-This round the top's trunk buffers, delay lines and group drivers are placed on free sites and
-held FIRM, since in T9 the legalizer had moved a gate driver 86 um and clocked column 1 of the
-spine 114 ps after column 0 at FF. T11 on that trunk needed 2,256 hold buffers where T9 took
-about 6,000, and its routed hold at SS is +23.1 ps where T9 missed by 18.1 ps. The top also has
-the partition's flavour ECO after its final stage now (`make top-eco`), which sign-off reads.
+This round:
+
+* the partition's balanced tree (B10) was finished and signed off: no clock pin over 60 ps
+  (worst 36.9 ps at TT; B9 had 48) and every port register inside the 58.8 ps window at every
+  corner (B9 had 131 outside at SS), with setup +4.2 ps at SS and hold +0.09 ps at FF;
+* the flavour ECO (`flow/lib/vt_swap.tcl`) now finds SRAM and partition inputs and registers,
+  tries each hold swap and keeps it only if setup keeps 10 ps, which took B10's SRAM write-data
+  hold from -4.2 to +0.1 ps;
+* the routed views and the routed stage reports were timed without wire parasitics
+  (`extract_parasitics` gives the timer nothing), so B9's and B10's first views under-stated the
+  partition's clock insertion by about 120 ps at SS; they now read the extraction back from a
+  SPEF, and the top T13 was balanced on the corrected views;
+* at the top, slew is repaired at global route to 25% under the limit and the 144 registers fed
+  straight from partition outputs are repaired for hold with 30 ps of uncertainty; T13's
+  sign-off run has no data-slew pin over and no hold miss, where T11 had 7 and 6.
 
 Open, each with its figure in `signoff/pending`:
 
-* partition: B9's clock-slew and port-skew misses, which B10's tree clears at global route
-  except for two clock pins into clock gates (87 ps at TT); B10 is routed and must go through its final
-  stage, flavour ECO, views and sign-off. The later balancing step, which splits those nets too, overflows global routing by 126
-  over the fourth SRAM (run B11), so `make` from this commit does not rebuild B10;
-* top: T11 must be signed off on B10's routed views; on its routed database 3.2 ps of hold at FF
-  on a partition scan output and 7 data-slew pins remain, which need buffers and so a routing
-  change;
+* top: one clock pin over 60 ps at TT (86.6 ps, T13). The leaf into it runs 101 um on M2 and
+  was not split, since the balancing step splits only nets whose sinks are all registers or
+  clock gates, and the tree builder had hung a load inverter on it. The fix (let the step pass
+  over load cells) needs a new tree, so a new top run and sign-off;
+* flat timing: hold at FF in func (-8.3 ps) and at TT and FF in shift (-4.3 and -19.7 ps) on
+  PE credit inputs into the partition's free-running credit registers, which its tree clocks
+  about 94 ps after the register that the input budgets count from; each level meets its own
+  budgets, so the fix is in the partition's tree or in the credit input's budget;
 * the routing ECO stage (`make top-eco-route`, `make bank-eco-route`, `flow/lib/eco_route.tcl`)
   runs its repair, but its incremental detailed routing did not converge on T9 (202 router
   violations after its full pass, with shorts among them), so the final stages do not read it;
-* flat timing (`make flat-timing`, T9 on B9): hold in func at SS -18.5 ps and at TT -32.7 ps on
-  the spine path that T11 no longer misses, and on credit inputs into B9's late free-running
-  registers; not run on T11;
-* the drop sum and the scan shift were not run on T11.
+  T13 needed no buffer after routing, only the flavour ECO;
+* `make` from this commit does not rebuild B10: the partition's flow shares the balancing step
+  with the top, whose later version (nets into clock gates split too) overflows the partition's
+  global routing (run B11), and the synthesis script has changed since 53c59e6; a rebuild of the
+  pair from a fresh clone (release 1.0) has not been run;
+* power ratios, the drop sum and the hand-off views are still those of earlier runs (B9 and
+  T9, B8 and T5, B9 and T6): `make power-check` was started on B10 and T13 at the end of this round and has no figures here;
+* release 1.0 is not made, since the top is not signed off.
 
 Known weaknesses: the partition's mutant score sits at the bar (26 of 30), so one new survivor
 after an RTL change fails CI; dense bitmap and run-length tiles stay below the goal's row rate,
@@ -119,14 +131,15 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make pin-order-check    # the routed top's PE-edge pins against doc/pe_pin_order.csv
 
 `build/` holds every result and is rebuilt from the committed files. The partition's flow is
-pinned at 8 threads, as B10 was run, and the top's at 7, as T9 and T11 were. On 8 threads the partition took about 1.5 hours to GDS in B8
-(detailed routing 46 minutes) and 4.5 hours in B9 on a slower machine (detailed routing 2 h 38
-min), and the top's detailed routing took 1 h 46 min in T11 on 7 threads beside the partition's.
-The partition's detailed routing peaks at about 18.5 GB and the top's at about 14 GB, and the
-top's mutant proofs in CI take two Yosys processes of 8 and 9 GB, so on a 47 GB machine no more
-than the two detailed routes should run side by side (B10's was killed for memory twice). A whole sign-off run takes about 25 minutes for the partition and over
-an hour for the top, most of it in DRC. A trial of CI in a clean clone with an empty HOME (commit
+pinned at 8 threads, as B10 was run, and the top's at 12, as T13 was (T9 and T11 ran at 7). On 8
+threads the partition took about 1.5 hours to GDS in B8 (detailed routing 46 minutes) and its
+detailed routing 2 h 32 min in B10; the top took about 1 h 45 min from synthesis to its flavour
+ECO in T13, 59 minutes of it in detailed routing on 12 threads. The partition's detailed routing
+peaks at about 18.5 GB and the top's at about 15 GB, and the top's mutant proofs in CI take two
+Yosys processes of 8 and 9 GB, so on a 47 GB machine no more than the two detailed routes should
+run side by side (B10's was killed for memory twice). A whole sign-off run took about 30 minutes for the partition (B10, 6 jobs) and 60 minutes for the top
+(T13, 13 jobs), most of it in DRC. A trial of CI in a clean clone with an empty HOME (commit
 6732a22), run at low priority beside two detailed routes, passed 7 of its 8 steps in 85 minutes;
 the eighth, the top's function step, was stopped for memory and passed when run again alone in
 the same clone (its mutants took 22 minutes). CI passed 8 of 8 in 46 minutes at commit f6619c9
-and took about 25 minutes alone in an earlier trial.
+and took about 25 minutes alone in an earlier trial; the last landing's CI took 38 minutes.
