@@ -106,7 +106,10 @@ row, survives; the balancing step can only add delay, so branches that the tree 
 late stay late (about 55 ps in B10); the power check's annotation share counts ports and
 partition pins as well as cell outputs (106%), so it shows that activity reached the netlist, not
 the exact share; synthesized cell counts move by up to about 1% between RTL edits that leave the
-logic alone.
+logic alone. The partition's routed margins are thin (setup +4.2 ps at SS, hold +0.09 ps at FF in
+B10's sign-off run), and its hold at FF rests on nine flavour swaps, the last a register. The
+views of B10 were written from a checkout of 53c59e6 with later view and ECO scripts, as its
+record says.
 
 ## Tools
 
