@@ -299,7 +299,8 @@ over 101 um of M2, 28 um of M3 and 28 um of M4. The balancing step splits a net 
 if all its sinks are registers or clock gates, and the tree builder's load inverter kept this one
 whole. The fix is to let the step pass over load cells, which needs a new tree and so a new run;
 the pin stands in ``signoff/pending``, and with that row the ``clocks`` check ends OPEN
-(``--only clocks``, commit fb3b9fd).
+(``--only clocks``, commit fb3b9fd) and a second whole run (commit 020d21f, ``--record``) ends
+SIGNOFF OPEN, 28 checks passed and ``clocks`` open.
 
 Flat timing of T13 on B10 (``make flat-timing`` on the two sign-off runs' netlists and
 parasitics)::

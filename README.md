@@ -18,7 +18,7 @@ and top run T13. The RTL is that of commit 530d97a (frozen), and the bench that 
 f6619c9. B10 was placed, routed and finished with the flow of commit 53c59e6, with the flavour
 ECO and view scripts of commit 2de9eaa; its whole sign-off run from commit 44e7e21 ended
 **SIGNOFF PASS**. T13 ran from synthesis with the flow of commit 2de9eaa on B10's views and
-GDS; its whole sign-off run from commit 74ef1cd ended SIGNOFF FAIL on `clocks` alone (one clock pin at 86.6 ps at TT against 60), with the other 28 checks passed, `levels`, DRC and LVS among them; with that pin's row in `signoff/pending` the `clocks` check ends OPEN (`--only clocks`, commit fb3b9fd). Flat timing of the pair misses hold at FF (and at TT in shift) on four PE credit inputs. Own checks on the pair (scan shift, four-state, SLVT share, channels, pin
+GDS; its whole sign-off run from commit 74ef1cd ended SIGNOFF FAIL on `clocks` alone (one clock pin at 86.6 ps at TT against 60), with the other 28 checks passed, `levels`, DRC and LVS among them; with that pin's row in `signoff/pending`, a second whole run (commit 020d21f, `--record`) ended SIGNOFF OPEN, with `clocks` open and the other 28 checks passed. Flat timing of the pair misses hold at FF (and at TT in shift) on four PE credit inputs. Own checks on the pair (scan shift, four-state, SLVT share, channels, pin
 order, flat timing) ran from commit 74ef1cd on the netlists of those sign-off runs. The power
 ratios and the drop sum are still those of B9 and T9 (see below). Every miss is in
 `signoff/pending`.
