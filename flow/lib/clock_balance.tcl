@@ -15,7 +15,6 @@ set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::delay_master [[ord::get_db] findMaster $::clock_balance_delay_cell]
 set ::balance_index 0
-set ::split_index 0
 
 proc clock_sinks {net} {
   set sinks {}
@@ -38,10 +37,9 @@ proc net_driver {net} {
   return ""
 }
 
-# Registers only: clock gates, SRAMs and hardened partitions have their own place in the tree.
 proc is_register {inst} {
   set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
 }
 
 proc is_clock_gate {inst} {
@@ -87,42 +85,17 @@ proc clock_leaves {} {
     if {![dict exists $domain $net]} {
       continue
     }
-    # A leaf drives registers and no further clock net. A net that drives both is a branch.
     set registers 0
-    set branch 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
         incr registers
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set branch 1
-          }
-        }
       }
     }
-    if {$registers > 0 && !$branch} {
+    if {$registers > 0} {
       lappend leaves $net
     }
   }
   return $leaves
-}
-
-# Clock pins of the registers in the domain, on leaves and branches alike
-proc register_pins {} {
-  set pins {}
-  dict for {net unused} [clock_domain $::clock_balance_port] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
 }
 
 proc new_clock_net {name} {
@@ -154,36 +127,9 @@ proc delay_pin {iterm} {
   }
 }
 
-# Nets that a split may serve: those whose sinks are all registers or clock gates. In run B10
-# one net from a BUFx12 into four clock gates 79 um apart was the worst clock pin at TT (87 ps at
-# global route), since only leaves into registers were split.
-proc split_candidates {} {
-  set nets {}
-  dict for {net unused} [clock_domain $::clock_balance_port] {
-    set sinks [clock_sinks $net]
-    if {[llength $sinks] < 2} {
-      continue
-    }
-    set ok 1
-    foreach iterm $sinks {
-      set inst [$iterm getInst]
-      if {![is_register $inst] && ![is_clock_gate $inst]} {
-        set ok 0
-        break
-      }
-    }
-    if {$ok} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# split long nets into registers and clock gates, until none is over the span (three rounds)
+# split long leaves
 set split 0
-for {set split_round 0} {$split_round < 3} {incr split_round} {
-set split_before $split
-foreach net [split_candidates] {
+foreach net [clock_leaves] {
   set driver [net_driver $net]
   set sinks [clock_sinks $net]
   if {$driver eq "" || [is_clock_gate [$driver getInst]] || [llength $sinks] < 2} {
@@ -224,10 +170,9 @@ foreach net [split_candidates] {
       set input_net [$iterm getNet]
     }
   }
-  set name "[$driver_inst getName]_split$::split_index"
+  set name "[$driver_inst getName]_split"
   set twin [odb::dbInst_create $::block $master $name]
-  set far_net [new_clock_net "[$net getName]_split$::split_index"]
-  incr ::split_index
+  set far_net [new_clock_net "[$net getName]_split"]
   foreach iterm [$twin getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input_net
@@ -255,78 +200,45 @@ foreach net [split_candidates] {
   }
   incr split
 }
-if {$split == $split_before} {
-  break
-}
-}
-puts "clock_balance: $split nets split over $::clock_balance_max_span um"
-
-# A net with one sink far from its driver gets a repeater half way, unless the sink is a fixed
-# trunk buffer, whose spacing is planned. In run T11 a lone free register 126 um from its group's
-# driver had 178 ps of clock slew at TT, and neither the split above nor the tree builder serves
-# a net of one sink.
-set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set repeated 0
-dict for {net unused} [clock_domain $::clock_balance_port] {
-  set sinks [clock_sinks $net]
-  set driver [net_driver $net]
-  if {[llength $sinks] != 1 || $driver eq "" || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
-    continue
-  }
-  set sink [lindex $sinks 0]
-  if {[[$sink getInst] getPlacementStatus] in {FIRM LOCKED}} {
-    continue
-  }
-  lassign [$driver getAvgXY] ok driver_x driver_y
-  lassign [$sink getAvgXY] ok sink_x sink_y
-  if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) <= $::clock_balance_max_span * $::dbu} {
-    continue
-  }
-  set name "clock_repeater_$repeated"
-  set repeater [odb::dbInst_create $::block $repeater_master $name]
-  set out_net [new_clock_net "${name}_net"]
-  $sink disconnect
-  $sink connect $out_net
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $out_net
-  $repeater setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
-  $repeater setPlacementStatus PLACED
-  incr repeated
-}
-puts "clock_balance: $repeated repeaters on long nets of one sink"
+puts "clock_balance: $split leaves split over $::clock_balance_max_span um"
 
 # Branches by clock gate. A register belongs to the first gate above it; the root gate is not
 # counted, so the registers behind it alone and the free ones form a branch each.
 proc register_branches {} {
   set branches [dict create]
-  foreach iterm [register_pins] {
-    set branch "root"
-    set current [$iterm getNet]
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [net_driver $current]
-      if {$driver eq ""} {
-        set branch "free"
-        break
+  foreach net [clock_leaves] {
+    foreach iterm [clock_sinks $net] {
+      if {![is_register [$iterm getInst]]} {
+        continue
       }
-      set inst [$driver getInst]
-      if {[is_clock_gate $inst]} {
-        if {![string match u_root_gate* [$inst getName]]} {
-          set branch [$inst getName]
+      set branch "root"
+      set current $net
+      for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver $current]
+        if {$driver eq ""} {
+          set branch "free"
+          break
         }
-        break
-      }
-      set current ""
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          set current [$input getNet]
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+          if {![string match u_root_gate* [$inst getName]]} {
+            set branch [$inst getName]
+          }
+          break
+        }
+        set current ""
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            set current [$input getNet]
+          }
+        }
+        if {$current eq "" || $current eq "NULL"} {
+          set branch "free"
+          break
         }
       }
-      if {$current eq "" || $current eq "NULL"} {
-        set branch "free"
-        break
-      }
+      dict lappend branches $branch $iterm
     }
-    dict lappend branches $branch $iterm
   }
   return $branches
 }
@@ -341,8 +253,12 @@ proc mean_arrival {iterms} {
 
 proc arrival_summary {label} {
   set values {}
-  foreach iterm [register_pins] {
-    lappend values [pin_arrival $iterm]
+  foreach net [clock_leaves] {
+    foreach iterm [clock_sinks $net] {
+      if {[is_register [$iterm getInst]]} {
+        lappend values [pin_arrival $iterm]
+      }
+    }
   }
   set values [lsort -real $values]
   set count [llength $values]
@@ -455,16 +371,8 @@ for {set round 0} {$round < 6} {incr round} {
     }
     incr delayed
   }
-  # registers on a net that also drives the clock further, one at a time
-  set leaves [clock_leaves]
-  foreach iterm [register_pins] {
-    if {[lsearch -exact $leaves [$iterm getNet]] < 0 && [pin_arrival $iterm] < $target - $tolerance} {
-      delay_pin $iterm
-      incr delayed
-    }
-  }
   estimate_parasitics -placement
-  puts "clock_balance: leaf round $round, $delayed leaves and registers delayed"
+  puts "clock_balance: leaf round $round, $delayed leaves delayed"
   if {!$delayed} {
     break
   }

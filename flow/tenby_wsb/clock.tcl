@@ -22,7 +22,7 @@ set ::clock_balance_port core_clk
 set ::clock_balance_delay_cell BUFx4_ASAP7_75t_L
 set ::clock_balance_max_span 40
 set ::clock_balance_tolerance 5
-source $::env(TOP_ROOT)/flow/lib/clock_balance.tcl
+source $::env(TOP_ROOT)/flow/tenby_wsb/clock_balance.tcl
 detailed_placement
 check_placement
 read_sdc $::env(TOP_SDC)

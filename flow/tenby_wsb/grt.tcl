@@ -61,5 +61,20 @@ foreach name [partition_return_clock_pins] {
 set ::grt_repair_hold_uncertainty 30
 puts "grt: [llength $::grt_repair_hold_pins] register clock pins behind partition outputs, hold repaired\
   with $::grt_repair_hold_uncertainty ps of uncertainty"
+
+# The partitions' inputs are repaired for hold with 35 ps of uncertainty at the partition clock
+# pins. A partition view's hold arc holds the partition's own clock latency without the 5% of
+# on-chip variation that the SDC puts on it, so flat timing reads each input's hold about 16 to
+# 19 ps worse than the top does at FF (run T13: pe_row_credit[4] into u_bank2 +7.5 ps at the top
+# in func and -8.3 ps flat; -1.1 ps and -19.7 ps in shift, whose port budgets count from a
+# register about 9 ps earlier than func's and which this repair, on the func SDC, does not read).
+# The pins stay listed here, since the repair script reads the SDC again first, and the
+# uncertainty is taken off after it.
+set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == wsb_bank"] -filter "name == core_clk"]
+if {[llength $partition_clock_pins] != 8} {
+  utl::error FLW 942 "[llength $partition_clock_pins] partition clock pins, 8 expected"
+}
+set_clock_uncertainty -hold 35 $partition_clock_pins
 source $::env(TOP_ROOT)/flow/lib/grt_repair.tcl
+unset_clock_uncertainty -hold $partition_clock_pins
 source $::env(TOP_ROOT)/flow/tenby_wsb/connect.tcl

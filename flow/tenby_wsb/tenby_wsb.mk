@@ -118,7 +118,7 @@ top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
 
 $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
 	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
-	  $(TOP_ROOT)/flow/lib/clock_balance.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	  $(TOP_FLOW)/clock_balance.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
 	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_INSERTION),$(call top_settings,routing))
 
 # The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
