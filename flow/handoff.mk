@@ -10,8 +10,8 @@ HANDOFF_LEVELS := wsb_bank tenby_wsb
 
 # The run names the record in runs/, and the commit is the checkout's unless told otherwise.
 # Set HANDOFF_COMMIT when the databases were built from another commit than the one checked out.
-HANDOFF_RUN_wsb_bank ?= B9
-HANDOFF_RUN_tenby_wsb ?= T6
+HANDOFF_RUN_wsb_bank ?= B10
+HANDOFF_RUN_tenby_wsb ?= T14
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no -- rtl flow constraints),-dirty)
 HANDOFF_COMMIT_wsb_bank ?= $(HANDOFF_COMMIT)
 HANDOFF_COMMIT_tenby_wsb ?= $(HANDOFF_COMMIT)

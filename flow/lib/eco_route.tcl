@@ -104,11 +104,37 @@ proc misses {setup_margin hold_margin} {
     || [slew_misses] || [sta::max_capacitance_violation_count]}]
 }
 
+# A level may name clock pins (ECO_HOLD_PINS, a pattern for get_pins) whose hold checks are
+# repaired with more uncertainty (ECO_HOLD_UNCERTAINTY, ps), taken off again after the repair.
+set hold_pins [expr {[env_var_exists_and_non_empty ECO_HOLD_PINS] ? [get_pins $::env(ECO_HOLD_PINS)] : {}}]
+if {[env_var_exists_and_non_empty ECO_HOLD_PINS] && ![llength $hold_pins]} {
+  utl::error FLW 935 "no pin matches ECO_HOLD_PINS $::env(ECO_HOLD_PINS)"
+}
+
+proc hold_margins_on {} {
+  if {[llength $::hold_pins]} {
+    set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) $::hold_pins
+  }
+}
+
+proc hold_margins_off {} {
+  if {[llength $::hold_pins]} {
+    unset_clock_uncertainty -hold $::hold_pins
+  }
+}
+
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps"
+puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps[expr {[llength $hold_pins] ?\
+  ", hold uncertainty $::env(ECO_HOLD_UNCERTAINTY) ps at [llength $hold_pins] clock pins" : ""}]"
 report_figures input
-if {![misses $setup_margin $hold_margin]} {
+hold_margins_on
+if {[llength $hold_pins]} {
+  report_figures "input, hold margins"
+}
+set input_misses [misses $setup_margin $hold_margin]
+hold_margins_off
+if {!$input_misses} {
   puts "ECO: nothing below the margins at any corner, so the database is copied unchanged"
   file copy -force $::env(ECO_DB) $::env(ECO_OUT).odb
   exit
@@ -150,11 +176,18 @@ set pins [net_pins]
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 est::set_parasitics_src placement
-free_constants
-repair_design_helper
-hold_constants
+# A level may leave slew to a later step (ECO_REPAIR_DESIGN = 0): on the routed top T13 the
+# placement estimates found 92 slew misses where the extraction had one, and the 80 buffers of
+# that repair left the incremental routing at 158 violations 20 minutes into its first repair pass.
+if {![env_var_exists_and_non_empty ECO_REPAIR_DESIGN] || $::env(ECO_REPAIR_DESIGN)} {
+  free_constants
+  repair_design_helper
+  hold_constants
+}
 repair_timing_helper -setup
+hold_margins_on
 repair_timing_helper -hold
+hold_margins_off
 
 # legalize new and resized cells
 set locked {}
@@ -400,6 +433,11 @@ set spef $::env(OBJECTS_DIR)/eco_route_output.spef
 write_spef $spef
 read_parasitics [dict map {corner file} $spefs {set spef}]
 report_figures output
+if {[llength $hold_pins]} {
+  hold_margins_on
+  report_figures "output, hold margins"
+  hold_margins_off
+}
 if {[misses 0 0]} {
   utl::warn FLW 934 "setup, hold, slew or capacitance still fails after the ECO"
 }

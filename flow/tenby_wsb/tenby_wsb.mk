@@ -161,24 +161,32 @@ $(TOP_WORK)/route.odb: $(TOP_STAMPS)/route.sum
 
 top-route: $(TOP_WORK)/route.odb
 
-# Timing ECO on the routed top: slew, setup and hold repair on extracted parasitics at the three
+# Timing ECO on the routed top: setup and hold repair on extracted parasitics at the three
 # corners, then incremental routing of the changed nets, written as 5_2_eco_route.odb (a copy of
-# its input when nothing needs repair). scan_en and test_mode are freed while slew is repaired,
-# since the clock gates' SE pins on them are otherwise hidden by the SDC's constants. The final
-# stage does not read it: on T9 its incremental routing did not converge (202 router violations
-# after the full pass, shorts among them), so the flavour ECO after the final stage mends timing.
+# its input when nothing needs repair). The final stage does not read it yet: its incremental
+# detailed routing has not been seen to converge on a routed top (T9, and a trial on T13 with
+# slew repair on), so the flavour ECO after the final stage mends timing. Slew is left to the
+# flavour ECO, since a slew repair on placement estimates put 80 buffers into T13 for one pin
+# over (see flow/lib/eco_route.tcl). scan_en and test_mode are freed while slew is counted, since
+# the clock gates' SE pins on them are otherwise hidden by the SDC's constants. Hold is repaired
+# to zero, and the partitions' inputs with 45 ps of uncertainty at
+# the partition clock pins: a partition view's hold arcs hold its own clock latency without the
+# SDC's 5% of on-chip variation, so flat timing read those inputs 16 to 19 ps worse than the top
+# at FF in run T13, and its port budgets count from a register up to 9 ps earlier than the top's
+# (the register of mean arrival among all the cluster's registers).
 TOP_ECO_CORNERS := slow typical fast
 TOP_ECO_FREE_PORTS := scan_en test_mode
+TOP_ECO_HOLD := HOLD_SLACK_MARGIN=0 ECO_HOLD_PINS='u_bank*/core_clk' ECO_HOLD_UNCERTAINTY=45 ECO_REPAIR_DESIGN=0
 
 $(TOP_STAMPS)/eco_route.sum: $(TOP_WORK)/route.odb top-force
 	$(call top_digest,$(TOP_WORK)/route.odb $(TOP_ROOT)/flow/lib/eco_route.tcl $(TOP_ROOT)/flow/lib/extract.tcl \
 	  $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_TT) $(WSB_BANK_LIB_FF), \
-	  $(TOP_ECO_CORNERS) $(TOP_ECO_FREE_PORTS) $(call top_settings,layout))
+	  $(TOP_ECO_CORNERS) $(TOP_ECO_FREE_PORTS) $(TOP_ECO_HOLD) $(call top_settings,layout))
 
 $(TOP_WORK)/eco_route.odb: $(TOP_STAMPS)/eco_route.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	  CORNERS="$(TOP_ECO_CORNERS)" ECO_DB=$(TOP_WORK)/route.odb ECO_SDC=$(TOP_SDC) \
-	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_eco_route
+	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_eco_route $(TOP_ECO_HOLD)
 	cp $(TOP_RESULTS)/5_2_eco_route.odb $@
 
 top-eco-route: $(TOP_WORK)/eco_route.odb
