@@ -218,6 +218,65 @@ proc path_output_pins {pin} {
 # its own inputs keep their setup room and lose no hold. A fixed bar of 50 ps of setup slack
 # before the swap left B10's SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) alone.
 set hold_setup_room 10
+
+# A level may repair the hold of the registers that its data inputs feed with more uncertainty
+# (ECO_PORT_HOLD_UNCERTAINTY, ps, in place of the SDC's at their clock pins), taken off again
+# before the figures. Flat timing of the cluster counts the input budgets from the register of
+# mean arrival among all the cluster's registers, which at FF is clocked about 5 ps before the
+# top's own (run T14: 453.4 against 458.3 ps), so an input that meets hold at the top by less
+# than that misses it flat (T14: gbuf_tile_data[246], +0.6 ps at the top and -3.8 ps flat).
+# The registers are found by walking forward from the data inputs through logic cells to the
+# registers' data and scan inputs (not their scan enables, which scan_en reaches).
+proc port_fed_clock_pins {} {
+  set clock_pins {}
+  set seen [dict create]
+  set nets {}
+  foreach port [all_inputs -no_clocks] {
+    lappend nets {*}[get_nets -quiet [get_full_name $port]]
+  }
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "wsb_bank"} {
+          continue
+        }
+        # registers and clock gates by their clock pin, since the database's names of bracketed
+        # registers are escaped and the timer's are not
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $clock_pin]} {
+          if {[get_property $pin name] in {D SI}} {
+            lappend clock_pins {*}$clock_pin
+          }
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend next {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $clock_pins]
+}
+
+set port_hold_pins {}
+if {[env_var_exists_and_non_empty ECO_PORT_HOLD_UNCERTAINTY]} {
+  set port_hold_pins [port_fed_clock_pins]
+  if {![llength $port_hold_pins]} {
+    utl::error FLW 936 "ECO_PORT_HOLD_UNCERTAINTY is set, but no register is fed from a data input"
+  }
+  set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $port_hold_pins
+  puts "ECO: hold uncertainty $::env(ECO_PORT_HOLD_UNCERTAINTY) ps at [llength $port_hold_pins] registers fed from data inputs"
+  report_figures "input, port hold margins"
+}
+
 for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   set count 0
   foreach endpoint [hold_endpoints] {
@@ -277,6 +336,10 @@ for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
   }
 }
 
+if {[llength $port_hold_pins]} {
+  report_figures "output, port hold margins"
+  unset_clock_uncertainty -hold $port_hold_pins
+}
 sta::delays_invalid
 report_figures output
 foreach pin [slew_misses] {
