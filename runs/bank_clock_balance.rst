@@ -184,3 +184,21 @@ has to go round the SRAMs. B10, whose global route is clean, is routed as
 the partition of the final pair instead, with the flow of its own commit (53c59e6). The top's
 run T11 uses B10's views, so the pair is consistent, but ``make`` from a later commit builds the
 partition with the later balancing step and meets this overflow.
+
+B10 rebuilt from an empty build folder
+--------------------------------------
+
+The pair was built again on a new machine of the same kind, from a fresh checkout with an
+empty ``build/``, by ``make bank-views`` (8 threads) from commit 1725b9f, whose partition flow
+is that of B10: ``flow/lib/clock_balance.tcl`` is again the version of commit 53c59e6 (the top
+now has its own copy, ``flow/tenby_wsb/clock_balance.tcl``), and the synthesis script gives a
+netlist equal to B10's. The run took 85 minutes from synthesis to views, 57 of them in detailed
+routing (18.6 GB peak). It repeated B10 exactly: global route ended at setup +0.29 ps and hold
++10.0 ps, detailed routing went through the same counts (21,333, 4,715, 3,973, 199, 17, 12, 12
+and 0 violations), the flavour ECO swapped the same 41 cells with the same figures as above
+(setup +4.2 ps at SS, hold +0.1 ps at FF), and the views give the same mean register arrivals
+(489.3, 363.1 and 291.6 ps at SS, TT and FF). Its whole sign-off run (commit 1725b9f,
+``--record``, 4 jobs, 19 minutes) ended SIGNOFF PASS, 28 checks passed, with the figures of
+B10's earlier run (setup +4.197 ps at SS, hold +0.09 ps at FF, 45,648 cells, 0 DRC
+violations). B10 is therefore reproducible from the committed files, and its earlier
+mixed-commit history no longer matters for the views that the top reads.

@@ -324,11 +324,116 @@ on the routed netlists (``xcheck_unknown 0``), all 19 scan chains of the cluster
 (Verilator) and both partition chains too (Icarus), the SLVT share is 0.40% of 387,757 cells,
 the six channels are 8.64 um, and the routed top's 2,305 PE-edge pins match the pin order table.
 
+T14: leaves with load cells split, partition inputs repaired with 35 ps
+-----------------------------------------------------------------------
+
+T14 is T13 with two changes (commit 3f078cb; the flow of commit 1725b9f, which changes only the
+routing ECO stage that the final stage does not read). The top's balancing step is its own copy
+(``flow/tenby_wsb/clock_balance.tcl``), and it now splits a leaf whose sinks are registers and
+the tree builder's load cells, which had kept T13's 101 um leaf whole. And the hold repair at
+global route takes the partitions' inputs with 35 ps of uncertainty at the partition clock pins
+(``flow/tenby_wsb/grt.tcl``). The second change comes from reading T13's flat misses again: the
+partition's credit registers are clocked at the partition's own mean, not late, and the
+difference between flat timing and the top lies in the partition view. Its hold arcs carry the
+partition's clock latency (about 290 ps at FF) without the SDC's 5% of on-chip variation, so
+flat timing reads each partition input's hold 16 to 19 ps worse than the top (T13,
+``u_bank2/pe_row_credit[0]``: +7.5 ps at the top and -8.3 ps flat in func at FF).
+
+A first T14 was cut off in detailed routing when its machine was shut down. T14 was then run on
+a new machine from an empty ``build/``, by ``make top-eco`` (12 threads) on the rebuilt B10's
+views, in about an hour from synthesis to the flavour ECO. (T13's times below are from the earlier,
+slower machine.) The tree::
+
+   clock_balance: partition pins at 328.8 ps, partition insertion 489.3 ps
+   clock_balance: 15 nets split over 40 um
+   clock_balance: target 818.1 ps
+   clock_balance: balanced: 3587 registers, arrival 722.3 to 842.0 ps, mean 825.7, 5% to 95% 815.2 to 838.2
+   clock_balance: 830 delay cells
+
+Global route had no overflow; its two repairs added 169 and 26 slew buffers and 120 and 250 hold
+buffers, and ended at setup +2.3 ps and hold +32.5 ps at SS in the stage report (22,482 cells,
+77.4% used). Detailed routing took 21 minutes (6,621, 665, 388, 5, 4, 4 and 0 violations, 15.3 GB
+peak). The flavour ECO::
+
+   ECO input  slow setup WNS    21.4 ps TNS       0.0 ps, hold WNS    18.3 ps
+   ECO input  fast setup WNS   293.9 ps TNS       0.0 ps, hold WNS    -2.7 ps
+   ECO input slew misses: 1
+   ECO output slow setup WNS    21.4 ps TNS       0.0 ps, hold WNS    18.3 ps
+   ECO output fast setup WNS   293.9 ps TNS       0.0 ps, hold WNS     0.7 ps
+   ECO output slew misses: 0
+   ECO: 3 cells swapped (1 to SLVT, 2 to RVT)
+
+The whole sign-off run of T14 (commit 1725b9f with T13's clock-pin row taken out of
+``signoff/pending``, 10 jobs, ``--record``, 32 minutes) ended **SIGNOFF PASS**, 29 checks passed
+(``levels`` on the rebuilt B10's PASS; frozen, antenna, rebuilt, faults and record not
+applicable)::
+
+   setup_slack_func_SS_ns=0.021396  hold_slack_func_FF_ns=0.000722  hold_slack_func_TT_ns=0.010378
+   clock_arrival_core_clk_func_SS_ns=0.7773  clock_skew_ns=0.1398  port_skew_ns=0.0181
+   clock_slew_ps=30.172  ir_drop_pct=1.537  power_mw=121.47 (macro_power_mw=111.75)
+   placed_cells=22482  drc_violations=0  router_violations=0
+   mutants_percent=90.0  control_mutants_percent=90.0
+
+============================================  ================  ================
+Figure                                        T13               T14
+============================================  ================  ================
+nets split by the balancing step              5                 15
+register arrival at SS after balancing        721.9 to 864.0    722.3 to 842.0
+delay cells of the balancing step             824               830
+hold buffers, tree stage and global route     1,872 and 451     1,817 and 370
+cells after global route                      22,573            22,482
+detailed routing (12 threads)                 59 min            21 min
+after the flavour ECO: setup SS, hold FF      +22.4, +1.7 ps    +21.4, +0.7 ps
+worst clock pin slew at TT (sign-off)         86.6 ps           30.2 ps
+port skew (sign-off)                          31.5 ps           18.1 ps
+sign-off verdict                              FAIL on clocks    PASS
+============================================  ================  ================
+
+Flat timing of T14 on B10 (``make flat-timing`` on the two sign-off runs' netlists and
+parasitics)::
+
+   FLAT func SS setup_wns_ps 4.2 hold_wns_ps 18.3
+   FLAT func TT setup_wns_ps 208.5 hold_wns_ps 7.7
+   FLAT func FF setup_wns_ps 296.2 hold_wns_ps -3.8
+   FLAT shift SS setup_wns_ps 7397.5 hold_wns_ps 29.6
+   FLAT shift TT setup_wns_ps 7558.7 hold_wns_ps 17.3
+   FLAT shift FF setup_wns_ps 7650.4 hold_wns_ps 6.8
+
+The credit inputs no longer miss, in either mode. The one path that misses is a global-buffer
+input, ``gbuf_tile_data[246]`` into ``u_ingress.u_tile.out_data[246]``, whose hold the top meets
+by 0.6 ps: flat timing counts the input budgets from the register of mean arrival among all the
+cluster's registers (``u_bank6/g_child[1].u_child.pe_row_data[31]``, 453.4 ps at FF), which is
+clocked 4.9 ps before the top's own (``u_status.clear_done``, 458.3 ps). At FF, 10 of the top's
+register inputs meet hold by less than 5 ps and 100 more by less than 10 ps.
+
+The flavour ECO can now repair the registers fed from data inputs with more hold uncertainty
+(``ECO_PORT_HOLD_UNCERTAINTY``, commit 9c83b0f, off by default). A trial at 20 ps on T14's final
+database found 1,116 such registers and swapped 26 cells (25 to RVT), with hold at FF +4.0 ps at
+the top and setup unchanged. With those swaps written into T14's sign-off netlist (23 of them;
+the other three were already in it or were not found by name) and the same parasitics, flat
+timing in func at FF read hold +0.1 ps. The trial's swap loop took 45 minutes on 2 threads, and
+the setting is not in the top's flow yet, so T14 stands as signed off, with the miss in
+``signoff/pending``.
+
+The routing ECO stage (``make top-eco-route``, hold only, with 45 ps of uncertainty at the
+partition clock pins and no slew repair) was tried on T14's routed database. It found 2 hold
+misses at FF (-2.7 ps) and 5 partition inputs under the extra uncertainty, and added 7 BUFx2
+cells. Incremental routing held the other 25,074 nets as special wiring, and one violation
+stayed through its three iterations, after which OpenROAD stopped with a double free. The stage
+has still not been seen to converge, and the final stage does not read it.
+
+The own checks on the pair (on the sign-off netlists, commit 9c83b0f, whose changes touch none
+of them): the four-state check finds no unknown control output on the RTL or on the routed
+netlists (``xcheck_unknown 0``); both partition chains shift clean (Icarus) and all 19 chains of
+the cluster (Verilator); the SLVT share is 0.41% of 387,666 cells; the six channels are 8.64 um,
+the partition is 57.1% used at 3.95:1; the drop sum is 1.25 x (0.207 + 1.537) = 2.180%; and the
+routed top's 2,305 PE-edge pins match the pin order table.
+
 What was not checked
 --------------------
 
 T7, T8 and T10 were stopped after the clock tree step, once their trees had been read, and
-T12 in detailed routing. Flat timing was run on T9 and T13. Power ratios and the drop sum were
-not redone on T13 and B10 (the power check was started at the end of this round and has no
-figures here). The own checks (SLVT share, channels, drop sum, power ratios and
+T12 in detailed routing. Flat timing was run on T9, T13 and T14. The flavour ECO's port hold
+margin was tried on T14 alone, and its flat figure comes from the sign-off netlist with the swaps
+written in, not from a new extraction or sign-off run. The own checks (SLVT share, channels, drop sum, power ratios and
 the four-state check on netlists) and the scan shift of the top were not run on T9.
