@@ -88,6 +88,9 @@ Open, each with its figure in `signoff/pending`:
   on T9, and on T14 (hold only, 7 buffers) one violation through three iterations, after which
   OpenROAD stopped with a double free. The final stages do not read it; the flavour ECO mends the
   last picoseconds;
+* the hand-off folders were not packed from B10 and T14: `make handoff` refuses databases newer
+  than their sign-off run, and the ECO stages were rerun after the sign-off runs (same ODB,
+  netlist and views, new GDS bytes), so both levels need their sign-off run again first;
 * release 1.0 is not made. `signoff run --release` was started at both levels while the ECO
   stages were being rerun to show that the new option changes nothing when off; the rerun wrote
   the partition's GDS again with new bytes (same ODB, netlist and views), so those two runs read
