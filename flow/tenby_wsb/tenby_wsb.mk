@@ -212,10 +212,16 @@ top-final: $(TOP_WORK)/final.odb
 # partition. ORFS then writes the final database and GDS of the variant eco.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/tenby_wsb/eco
 TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
+# Flat timing counts the input budgets from the register of mean arrival among all the cluster's
+# registers, which sits a few picoseconds before the top's own reference at FF (T14 on B10: 453.4
+# against 458.3 ps). The top alone then met gbuf_tile_data[246] by 0.6 ps, and flat timing missed
+# it by 3.8. The flavour ECO therefore counts 20 ps more hold uncertainty at the registers fed from
+# data inputs, and takes it off before the final figures (flow/lib/vt_swap.tcl).
+TOP_ECO_PORT_HOLD := ECO_PORT_HOLD_UNCERTAINTY=20
 
 $(TOP_STAMPS)/eco.sum: $(TOP_WORK)/final.odb top-force
 	$(call top_digest,$(TOP_WORK)/final.odb $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/vt_swap.tcl \
-	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS),)
+	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS),$(TOP_ECO_PORT_HOLD))
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
@@ -223,7 +229,7 @@ $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	  EXTRACT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap \
 	  ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill $(TOP_ECO_PORT_HOLD)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
