@@ -562,17 +562,18 @@ partition. Its window runs from the moment every even child resumes until the fi
 finishes its long tile, and the run fails if a running child falls under 0.8 of its lane rate
 or a store takes no write in the window.
 
-The figures are those of the final pair, partition run B10 and top run T14, routed, with
-sign-off's extracted parasitics at TT and the bench's activity on the routed netlists
-(``make power-check``, commit 9c83b0f). Standard-cell power, in mW:
+The figures are those of the final pair of release 1.0, partition run B10 and top run T15,
+routed, with sign-off's extracted parasitics at TT and the bench's activity on the routed
+netlists (``make power-check`` on the netlists of B10's release run and T15's recorded sign-off
+run, commit bdbd9e5). Standard-cell power, in mW:
 
 ==============================  =========  ===========  ============  ==================
 Level                           Full load  Idle         Partial load  SRAMs at full load
 ==============================  =========  ===========  ============  ==================
-top (own cells)                 8.32       4.04         7.60          none
+top (own cells)                 8.29       4.01         7.58          none
 partition, each                 16.99 to   0.26         9.87 to       9.69 to 9.70
                                 17.17                   10.12
-cluster                         144.80     6.13         87.42         77.56
+cluster                         144.78     6.09         87.40         77.56
 ratio to full load (budget)     100%       4.2% (15%)   60.4% (70%)
 ==============================  =========  ===========  ============  ==================
 
@@ -580,12 +581,12 @@ The SRAM figures come from the typical-only model of the macro and are estimates
 left out of the ratios. At idle most of what remains is the top's own, the trunk and the fabric
 domain, because every partition's root gate is closed. The annotation share that the check
 prints (105% of cell outputs) counts ports and partition pins as well, so it shows that the
-activity reached the netlist, not the exact share of outputs. Earlier figures of runs B9 and
-T9 were 4.0% and 59.5%.
+activity reached the netlist, not the exact share of outputs. Earlier figures were 4.0% and
+59.5% (B9 and T9) and 4.2% and 60.4% (B10 and T14).
 
 Measured drop of the final pair (sign-off ``ir`` at full load, ``make ir-sum``): partition
-0.207% (B10), top 1.537% (T14, fed at the bumps), sum at 1.25 x full load
-1.25 x (0.207 + 1.537) = 2.180%, against 3%.
+0.207% (B10), top 1.545% (T15, fed at the bumps), sum at 1.25 x full load
+1.25 x (0.207 + 1.545) = 2.190%, against 3%.
 
 The idle budget rests on the root gates. With every partition idle its gate is closed, and
 what still switches is the trunk up to the gates, the few ungated flops of each partition, the

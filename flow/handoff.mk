@@ -11,7 +11,7 @@ HANDOFF_LEVELS := wsb_bank tenby_wsb
 # The run names the record in runs/, and the commit is the checkout's unless told otherwise.
 # Set HANDOFF_COMMIT when the databases were built from another commit than the one checked out.
 HANDOFF_RUN_wsb_bank ?= B10
-HANDOFF_RUN_tenby_wsb ?= T14
+HANDOFF_RUN_tenby_wsb ?= T15
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no -- rtl flow constraints),-dirty)
 HANDOFF_COMMIT_wsb_bank ?= $(HANDOFF_COMMIT)
 HANDOFF_COMMIT_tenby_wsb ?= $(HANDOFF_COMMIT)
@@ -111,8 +111,9 @@ handoff-views-tenby_wsb:
 			VIEW_DIR=$(abspath $(HANDOFF_TOP_VIEWS)) || exit 1; \
 	done
 
+# The top's views are written below, so they are left out of the first input check.
 handoff-tenby_wsb:
-	$(call handoff_inputs,$(call handoff_sources,$(filter-out tenby_wsb.lef=% tenby_wsb_%.lib=%,$(HANDOFF_FILES_tenby_wsb))))
+	$(call handoff_inputs,$(call handoff_sources,$(foreach entry,$(HANDOFF_FILES_tenby_wsb),$(if $(findstring $(HANDOFF_TOP_VIEWS)/,$(entry)),,$(entry)))))
 	$(call handoff_fresh,tenby_wsb,$(HANDOFF_TOP_DB))
 	openroad -python -no_splash -threads 1 scripts/check_pin_order.py $(HANDOFF_TOP_DB) $(PIN_ORDER_TABLE)
 	$(MAKE) --no-print-directory handoff-views-tenby_wsb

@@ -202,3 +202,23 @@ and 0 violations), the flavour ECO swapped the same 41 cells with the same figur
 B10's earlier run (setup +4.197 ps at SS, hold +0.09 ps at FF, 45,648 cells, 0 DRC
 violations). B10 is therefore reproducible from the committed files, and its earlier
 mixed-commit history no longer matters for the views that the top reads.
+
+B10 built a second time, and its release run
+--------------------------------------------
+
+The machine was replaced again, and B10 was built a third time from an empty ``build/`` by
+``make bank-views BANK_THREADS=8`` (commit 8b6aeb6, whose partition flow is that of commit
+1725b9f), from 17:53 to 19:26 by the machine's clock, 93 minutes from synthesis to views. It
+repeated B10 again: the same router counts (21,333 and 4,715 violations after the first two
+passes, 0 at the end), the same views (mean register arrival 489.3, 363.1 and 291.6 ps at SS, TT
+and FF). The release run of the sign-off command on it (``signoff run signoff/wsb_bank.toml
+--release``, commit 8b6aeb6, 4 jobs beside the top's flow, 22 minutes) ended **SIGNOFF PASS**,
+29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), and its
+``record`` check found all 25 main figures within 2% of B10's record::
+
+   setup_slack_ns=0.004197 hold_slack_ns=9e-05 synth_cells=40401 die_area_um2=15911
+   cell_area_um2=6128.7 wire_length_um=4.0798e+05 power_mw=13.968 timed_endpoints=24316
+
+A first attempt gave ``--release`` and ``--record`` together, which the command refuses (SIGNOFF
+ERROR: a release compares its figures with the record, so the record is written in a run of
+its own).

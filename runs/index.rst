@@ -391,6 +391,36 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `B10 <bank_clock_balance.rst>`_
+     - wsb_bank
+     - B10 built a third time from an empty build folder (commit 8b6aeb6); release run
+     - routed (sign-off)
+     - +4.2
+     - 0
+     - +0.09 (FF)
+     - n/a
+     - 0
+     - 57.1% of 249.7 x 63.7 um
+   * - `T15 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - T14's flow, flavour ECO with 20 ps more hold uncertainty at registers fed from data inputs; B10's views
+     - global route
+     - +5.9
+     - 0
+     - +32.4
+     - 0
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T15 <top_clock_entry.rst>`_
+     - tenby_wsb
+     - as above, flavour ECO; release 1.0
+     - routed (sign-off)
+     - +14.4
+     - 0
+     - +2.9 (FF)
+     - n/a
+     - 0
+     - 77.4% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -409,5 +439,5 @@ figures of B6 and B7 come from the stage report with global-route parasitics, an
 figure is what the flow's hold repair left at FF. Those of B9 come from the flow's log after the
 second repair, the worst of SS and FF, and those of B10, T9 and T11 from the stage report, which
 reads the committed SDC after the parasitics, at SS. T11's routed figures come from a partial
-sign-off run (slack, clocks and electrical) on B10's global-route views, and those of B10, T13 and T14
-from their whole sign-off runs.
+sign-off run (slack, clocks and electrical) on B10's global-route views, and those of B10, T13, T14
+and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.rst <release-1.0.rst>`_.

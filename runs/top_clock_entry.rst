@@ -429,11 +429,101 @@ the cluster (Verilator); the SLVT share is 0.41% of 387,666 cells; the six chann
 the partition is 57.1% used at 3.95:1; the drop sum is 1.25 x (0.207 + 1.537) = 2.180%; and the
 routed top's 2,305 PE-edge pins match the pin order table.
 
+T15: the port hold margin in the top's flavour ECO
+--------------------------------------------------
+
+T15 is T14's flow with the port hold margin switched on in the top's flavour ECO
+(``TOP_ECO_PORT_HOLD`` in ``flow/tenby_wsb/tenby_wsb.mk``, ``ECO_PORT_HOLD_UNCERTAINTY`` = 20 ps,
+commit 8b6aeb6). It ran on a new machine from an empty ``build/``, by ``make top-eco``
+(``TOP_THREADS=12``) on the views of B10 built the same evening, from 19:26 to 20:16 by the
+machine's clock: 50 minutes from synthesis to the flavour ECO, 24 of them in detailed routing
+(14.8 GB peak).
+
+T15 did not repeat T14 before the ECO, although the top's flow up to the final stage, its RTL and
+B10's views are unchanged and the sign-off command counts the same 13,998 synthesized cells.
+The tree came out slightly different, and so did every stage after it. Where the two runs first part
+was not traced, since T14's build folder went with its machine::
+
+   clock_balance: 16 nets split over 40 um
+   clock_balance: target 818.1 ps
+   clock_balance: balanced: 3587 registers, arrival 722.4 to 845.0 ps, mean 827.4, 5% to 95% 815.0 to 839.4
+   clock_balance: 817 delay cells
+
+Global route had no overflow. Its two repairs added 161 and 23 slew buffers and 187 and 260
+hold buffers, and ended at setup +5.9 ps and hold +32.4 ps at SS in the stage report (22,522
+cells, 77.4% used). Detailed routing went through 6,702, 574, 390, 6 and 0 violations. The
+final stage read setup -0.6 ps at SS on one endpoint, and the flavour ECO::
+
+   ECO input  slow setup WNS    -0.6 ps TNS      -0.6 ps, hold WNS    15.7 ps
+   ECO input  fast setup WNS   292.4 ps TNS       0.0 ps, hold WNS     2.9 ps
+   ECO: hold uncertainty 20 ps at 1116 registers fed from data inputs
+   ECO input, port hold margins fast setup WNS   292.4 ps TNS       0.0 ps, hold WNS    -3.9 ps
+   ECO output, port hold margins fast setup WNS   292.4 ps TNS       0.0 ps, hold WNS     0.0 ps
+   ECO output slow setup WNS    14.4 ps TNS       0.0 ps, hold WNS    15.7 ps
+   ECO output fast setup WNS   292.4 ps TNS       0.0 ps, hold WNS     2.9 ps
+   ECO: 25 cells swapped (10 to SLVT, 15 to RVT)
+
+The whole sign-off run of T15 (commit 8b6aeb6, 10 jobs, ``--record``, 44 minutes beside the
+own checks) ended **SIGNOFF PASS**, 29 checks passed (``levels`` on B10's release run; frozen,
+antenna, rebuilt, faults and record not applicable)::
+
+   setup_slack_func_SS_ns=0.014399  hold_slack_func_FF_ns=0.002898  hold_slack_func_TT_ns=0.008392
+   clock_arrival_core_clk_func_SS_ns=0.7649  clock_skew_ns=0.1128  port_skew_ns=0.0272
+   clock_slew_ps=36.566  ir_drop_pct=1.545  power_mw=121.42 (macro_power_mw=111.75)
+   placed_cells=22522  drc_violations=0  router_violations=0
+   mutants_percent=90.0  control_mutants_percent=90.0
+
+The release run (``signoff run signoff/tenby_wsb.toml --release``, commit bdbd9e5, which adds
+T15's record to commit 8b6aeb6, 8 jobs beside the own checks, 47 minutes) ended **SIGNOFF
+PASS**, 30 checks passed (frozen, antenna, rebuilt and faults not applicable), ``record``
+among them with all 27 main figures within 2% of T15's record.
+
+Flat timing of T15 on B10 (``make flat-timing``, 2 threads, on the two sign-off runs'
+netlists and parasitics)::
+
+   FLAT func SS setup_wns_ps 4.2 hold_wns_ps 15.7
+   FLAT func TT setup_wns_ps 193.9 hold_wns_ps 8.4
+   FLAT func FF setup_wns_ps 284.4 hold_wns_ps 0.1
+   FLAT shift SS setup_wns_ps 7393.3 hold_wns_ps 30.9
+   FLAT shift TT setup_wns_ps 7557.6 hold_wns_ps 18.3
+   FLAT shift FF setup_wns_ps 7649.9 hold_wns_ps 1.8
+
+The global-buffer input that missed with T14 now passes. The worst hold path at FF is inside the
+partitions, from ``u_intake.write_data[176]`` into SRAM 2 of each partition, at +0.1 ps, which is
+B10's own hold margin (+0.09 ps in its sign-off run).
+
+============================================  ================  ================
+Figure                                        T14               T15
+============================================  ================  ================
+nets split by the balancing step              15                16
+register arrival at SS after balancing        722.3 to 842.0    722.4 to 845.0
+delay cells of the balancing step             830               817
+hold buffers, tree stage and global route     1,817 and 370     1,808 and 447
+cells after global route                      22,482            22,522
+detailed routing (12 threads)                 21 min            24 min
+flavour ECO swaps                             3                 25
+after the flavour ECO: setup SS, hold FF      +21.4, +0.7 ps    +14.4, +2.9 ps
+worst clock pin slew at TT (sign-off)         30.2 ps           36.6 ps
+port skew (sign-off)                          18.1 ps           27.2 ps
+flat timing, hold at FF in func               -3.8 ps           +0.1 ps
+sign-off verdict                              PASS              PASS
+============================================  ================  ================
+
 What was not checked
 --------------------
 
 T7, T8 and T10 were stopped after the clock tree step, once their trees had been read, and
-T12 in detailed routing. Flat timing was run on T9, T13 and T14. The flavour ECO's port hold
-margin was tried on T14 alone, and its flat figure comes from the sign-off netlist with the swaps
+T12 in detailed routing. Flat timing was run on T9, T13, T14 and T15. The flavour ECO's port hold
+margin was tried on T14 by hand, and its flat figure there comes from the sign-off netlist with the swaps
 written in, not from a new extraction or sign-off run. The own checks (SLVT share, channels, drop sum, power ratios and
 the four-state check on netlists) and the scan shift of the top were not run on T9.
+The routing ECO stage was not run on T15. Where T15's flow first parted from T14's was not
+traced, and the count of T15's register inputs that meet hold at FF by less than 10 ps was not
+taken.
+
+The own checks on T15 and B10 (on the sign-off netlists: B10's release run, T15's recorded run)
+all passed: no unknown control output on the RTL or the netlists (``xcheck_unknown 0``); both
+partition chains (Icarus) and all 19 chains of the cluster (Verilator) shift clean; SLVT 0.41%
+of 387,706 cells; six channels of 8.64 um, the partition 57.1% used at 3.95:1; drop sum
+1.25 x (0.207 + 1.545) = 2.190%; the routed top's 2,305 PE-edge pins match the pin order table;
+power at TT 144.78 mW at full load, 6.09 mW idle (4.2%) and 87.40 mW at partial load (60.4%).
