@@ -88,6 +88,18 @@ bench's activity on the routed netlists: full load 144.78 mW of
 standard cells (SRAMs 77.56 mW, estimated), idle 6.09 mW (4.2%, budget 15%), partial load
 87.40 mW (60.4%, budget 70%).
 
+Worst remaining paths, from the sign-off runs' reports (func):
+
+================  =========  ========================================================================
+Level, check      Slack      Path
+================  =========  ========================================================================
+B10 setup, SS     +4.2 ps    ``g_child[0].u_child.head[3]`` into the enable of a child's clock gate
+B10 hold, FF      +0.1 ps    ``u_intake.write_data[176]`` into the write data of SRAM 2
+T15 setup, SS     +14.4 ps   ``u_spine.back_err[0][12]`` into ``u_status.first_tag[2]``
+T15 hold, FF      +2.9 ps    ``u_ingress.u_tile.out_data[102]`` into ``u_dispatch.spine_data[102]``
+flat hold, FF     +0.1 ps    B10's own path above, in each partition
+================  =========  ========================================================================
+
 What stays open
 ---------------
 

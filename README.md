@@ -32,7 +32,10 @@ T15 is T14's flow with the top's flavour ECO now counting 20 ps more hold uncert
 registers fed from data inputs; its recorded sign-off run and its release run (commit bdbd9e5,
 which adds only the record) ended SIGNOFF PASS, `levels` among their checks. Flat timing, the
 own checks, the power ratios and the drop sum ran on the netlists and parasitics of B10's
-release run and T15's recorded run.
+release run and T15's recorded run. The worst remaining paths are listed in
+`runs/release-1.0.rst`: the partition's setup into a child's clock gate (+4.2 ps at SS) and its
+SRAM write-data hold (+0.1 ps at FF), the top's spine error return into the status registers
+(+14.4 ps at SS) and its tile-data hold into the dispatcher (+2.9 ps at FF).
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
