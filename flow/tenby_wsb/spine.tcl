@@ -102,10 +102,14 @@ foreach x $column_x {
       }
     }
   }
+  # Sorted by name: an odb handle's text is the object's address, so a list sorted on handles
+  # comes out in another order in each session, and the group's members with it. That made two
+  # builds of the top from the same inputs part at this stage.
   set kept {}
-  foreach inst [lsort -unique $members] {
-    if {![dict exists $assigned $inst]} {
-      dict set assigned $inst $column
+  foreach name [lsort -unique [lmap inst $members {$inst getName}]] {
+    set inst [$block findInst $name]
+    if {![dict exists $assigned $name]} {
+      dict set assigned $name $column
       lappend kept $inst
     }
   }
