@@ -20,8 +20,10 @@ WSB_BANK_LIB_FF ?= $(WSB_BANK_VIEWS)/wsb_bank_FF.lib
 WSB_BANK_INSERTION ?= $(WSB_BANK_VIEWS)/wsb_bank_SS.insertion
 WSB_BANK_GDS ?= $(TOP_ROOT)/build/wsb_bank/results/asap7/wsb_bank/eco/6_final.gds
 # Views written from the partition's clock tree carry its insertion delay as clock tree path
-# groups, and ideal-clock views from placement carry none.
-WSB_BANK_VIEW_STAGE := $(if $(shell grep -l max_clock_tree_path $(WSB_BANK_LIB_SS) 2>/dev/null),cts,place)
+# groups, and ideal-clock views from placement carry none. The views may be built by the same
+# make that builds the top, so the shell reads them when a stage runs, never make when it reads
+# this file.
+WSB_BANK_VIEW_STAGE = $$(grep -q max_clock_tree_path $(WSB_BANK_LIB_SS) 2>/dev/null && echo cts || echo place)
 
 # outline sizes (um), derived in the plan
 TOP_WEST_WIDTH ?= 36
@@ -124,6 +126,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
 # The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sum
 	@test "$(WSB_BANK_VIEW_STAGE)" = cts || { echo "partition views in $(WSB_BANK_VIEWS) have no clock tree"; exit 1; }
+	@echo "partition views in $(WSB_BANK_VIEWS) come from its clock tree or later"
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_cts \
@@ -193,11 +196,13 @@ top-eco-route: $(TOP_WORK)/eco_route.odb
 
 # filler cells, then the final database, netlist and GDS with the partition's layout merged in
 $(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
-	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl,)
+	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl \
+	  $(TOP_ROOT)/scripts/gds_stamp.py,)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	  do-6_report do-gds
+	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_RESULTS)/6_final.gds
 	RENAME_DB=$(TOP_RESULTS)/6_final.odb RENAME_OUT=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl
 	cp $(TOP_RESULTS)/6_final.odb $@
@@ -221,7 +226,7 @@ TOP_ECO_PORT_HOLD := ECO_PORT_HOLD_UNCERTAINTY=20
 
 $(TOP_STAMPS)/eco.sum: $(TOP_WORK)/final.odb top-force
 	$(call top_digest,$(TOP_WORK)/final.odb $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/vt_swap.tcl \
-	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS),$(TOP_ECO_PORT_HOLD))
+	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py,$(TOP_ECO_PORT_HOLD))
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
@@ -232,6 +237,7 @@ $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill $(TOP_ECO_PORT_HOLD)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report do-gds
+	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ECO_RESULTS)/6_final.gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
 top-eco: $(TOP_WORK)/eco.odb

@@ -51,17 +51,18 @@ BANK_KEY_eco_route := $(call bank_key,flow/lib/eco_route.tcl flow/lib/extract.tc
 	flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_route) $(BANK_ECO_CORNERS))
 BANK_KEY_final := $(call bank_key,/dev/null,$(BANK_KEY_route))
 BANK_KEY_eco := $(call bank_key,flow/lib/extract.tcl flow/lib/vt_swap.tcl flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_KEY_final))
+BANK_KEY_gds := $(call bank_key,scripts/gds_stamp.py,$(BANK_KEY_eco))
 BANK_KEY_views := $(call bank_key,flow/lib/views.tcl $(BANK_SDCS),$(BANK_KEY_$(BANK_VIEW_STAGE)))
 
 # A rerun stage clears its own stamp and the later ones, and the views' if they
 # come from one of those stages.
-BANK_STAGES := synth floorplan place cts grt route final eco
+BANK_STAGES := synth floorplan place cts grt route final eco gds
 bank_stamp = $(BANK_STAMPS)/$(1).$(BANK_KEY_$(1))
 bank_clear = rm -f $(foreach stage,$(wordlist $(1),99,$(BANK_STAGES)),$(BANK_STAMPS)/$(stage).*) \
 	$(if $(filter $(BANK_VIEW_STAGE),$(wordlist $(1),99,$(BANK_STAGES))),$(BANK_STAMPS)/views.*)
 bank_done = mkdir -p $(BANK_STAMPS) && touch $@
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-eco-route bank-final bank-eco bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-eco-route bank-final bank-eco bank-views bank-gds \
 	bank-report bank-report-cts bank-report-grt bank-report-route bank-report-final bank-check bank-clock-report \
 	ci-bank-place bank-clean
 
@@ -75,6 +76,7 @@ bank-eco-route: $(call bank_stamp,eco_route)
 bank-final: $(call bank_stamp,final)
 bank-eco: $(call bank_stamp,eco)
 bank-views: $(call bank_stamp,views)
+bank-gds: $(call bank_stamp,gds)
 
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
 # synthesis stage fails on it here.
@@ -145,6 +147,13 @@ $(call bank_stamp,eco): | $(call bank_stamp,final)
 		ECO_SPEF=$(abspath $(BANK_ECO_RESULTS))/6_0_input.spef ECO_OUT=$(abspath $(BANK_ECO_RESULTS))/6_1_fill
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@$(bank_done)
+
+# Fixed dates in both GDS files (base and eco), so that an unchanged rebuild gives the same bytes
+# (scripts/gds_stamp.py). The views do not read the GDS, so they do not wait for this.
+$(call bank_stamp,gds): | $(call bank_stamp,eco)
+	@rm -f $(BANK_STAMPS)/gds.*
+	$(PYTHON) scripts/gds_stamp.py $(BANK_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds
 	@$(bank_done)
 
 # Abstract views for the top: a LEF and one Liberty model per corner, each
