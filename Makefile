@@ -58,16 +58,36 @@ top-synth-early:
 # hand-off and layout
 views: bank-views
 
-layout: bank-final bank-views top-eco
+# The partition to its views and GDS, then the top in a make of its own, which reads the views
+# as they are once built.
+layout:
+	$(MAKE) --no-print-directory bank-views bank-gds
+	$(MAKE) --no-print-directory top-eco
 
-# Each level is signed off whole, the partition first. A failing verdict does not stop the
-# later runs, and the target fails at the end if any of them failed.
-signoff: layout
-	@status=0; \
-	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --out build/signoff/wsb_bank || status=1; \
-	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --out build/signoff/tenby_wsb || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(THREADS) || status=1; \
-	test $$status -eq 0
+# Each level is signed off whole. The partition's run goes beside the top's flow, which does not
+# read it, and the top's run follows both, since its levels check reads the partition's run. The
+# own checks then run side by side. A failing verdict does not stop the later runs, and the
+# target fails at the end if any of them failed. Each step's wall time is printed.
+SIGNOFF_BANK_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 10
+OWN_JOBS ?= 5
+signoff:
+	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
+	step() { echo "signoff: $$1 $$2 after $$(( ($$(date +%s) - start) / 60 )) min"; }; \
+	$(MAKE) --no-print-directory bank-views bank-gds || { step "partition flow" FAILED; exit 1; }; \
+	step "partition views and GDS" done; \
+	( $(SIGNOFF) run signoff/wsb_bank.toml -j $(SIGNOFF_BANK_JOBS) --out build/signoff/wsb_bank \
+	  > build/signoff/wsb_bank.log 2>&1; echo $$? > build/signoff/wsb_bank.status ) & \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	step "top flow" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
+	wait; tail -n 25 build/signoff/wsb_bank.log; \
+	test "$$(cat build/signoff/wsb_bank.status)" = 0 || status=1; \
+	step "partition sign-off" "exit status $$(cat build/signoff/wsb_bank.status)"; \
+	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb || status=1; \
+	step "top sign-off" done; \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks || status=1; \
+	step "own checks" done; \
+	echo "signoff: exit status $$status"; test $$status -eq 0
 
 include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk

@@ -63,15 +63,29 @@ flat-timing:
 # channel-check needs the placed top, which CI does not build
 own-checks-ci: xcheck vt-check
 
-# after a whole sign-off run of both levels
+# after a whole sign-off run of both levels; independent, so make -j runs them side by side
 OWN_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
-own-checks:
+OWN_SCAN_THREADS ?= 2
+OWN_POWER_THREADS ?= 4
+OWN_FLAT_THREADS ?= 2
+OWN_CHECKS := own-xcheck-rtl own-xcheck-netlist own-scan-bank own-scan-top own-vt own-channel own-ir own-power own-flat
+.PHONY: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+own-xcheck-rtl:
 	$(OWN_MAKE) xcheck
+own-xcheck-netlist:
 	$(OWN_MAKE) xcheck BANK_NETLIST=$(OWN_BANK_FINAL) TOP_NETLIST=$(OWN_TOP_FINAL)
-	$(OWN_MAKE) scan-check LEVEL=wsb_bank NETLIST=$(OWN_BANK_FINAL) SCAN_SIMULATOR=icarus
-	$(OWN_MAKE) scan-check LEVEL=tenby_wsb NETLIST=$(OWN_TOP_FINAL) BANK_NETLIST=$(OWN_BANK_FINAL)
+own-scan-bank:
+	$(OWN_MAKE) scan-check LEVEL=wsb_bank NETLIST=$(OWN_BANK_FINAL) SCAN_SIMULATOR=icarus OWN_THREADS=$(OWN_SCAN_THREADS)
+own-scan-top:
+	$(OWN_MAKE) scan-check LEVEL=tenby_wsb NETLIST=$(OWN_TOP_FINAL) BANK_NETLIST=$(OWN_BANK_FINAL) OWN_THREADS=$(OWN_SCAN_THREADS)
+own-vt:
 	$(OWN_MAKE) vt-check VT_INPUTS="$(OWN_BANK_FINAL):8 $(OWN_TOP_FINAL)"
+own-channel:
 	$(OWN_MAKE) channel-check CHANNEL_TOP=$(OWN_TOP_FINAL_DB) CHANNEL_BANK=$(OWN_BANK_FINAL_DB)
+own-ir:
 	$(OWN_MAKE) ir-sum
-	$(OWN_MAKE) power-check
-	$(OWN_MAKE) flat-timing
+own-power:
+	$(OWN_MAKE) power-check OWN_THREADS=$(OWN_POWER_THREADS)
+own-flat:
+	$(OWN_MAKE) flat-timing OWN_THREADS=$(OWN_FLAT_THREADS)
