@@ -42,14 +42,38 @@ early: bank-place top-synth-early
 	$(SIGNOFF) run signoff/wsb_bank.toml -j $(THREADS) --early $(BANK_RESULTS)/3_place.odb --out $(CHECKS)/wsb_bank.early
 	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(THREADS) --early build/tenby_wsb/synth.v --out $(CHECKS)/tenby_wsb.early
 
-# what CI runs on every landing, one target at a time (.ci/run counts them)
-CI_STEPS := model-test cases-check xcheck function-bank function-top ci-bank-place vt-check early
+# what CI runs on every landing: three lanes side by side, each a list of steps run one after
+# the other (a lane's later step may read what its earlier one built). The function checks take
+# most of the time, mutants above all, so each gets a lane of its own; the partition's placement
+# and the early constraint checks on it take the third. Every step runs whatever failed before it,
+# its log is printed whole once the lanes are done, and the target fails if any step failed.
+# Threads: signoff jobs for the two function lanes, and the partition's placement.
+CI_LANE_1 := model-test cases-check xcheck function-bank
+CI_LANE_2 := function-top
+CI_LANE_3 := ci-bank-place vt-check early
+CI_STEPS := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_BANK_JOBS ?= 4
+CI_TOP_JOBS ?= 8
+CI_PLACE_THREADS ?= 4
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: passed"; \
-		else failed=$$((failed + 1)); echo "ci step $$step: FAILED"; fi; \
-	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@mkdir -p build/ci; rm -f build/ci/*.status build/ci/*.log; \
+	lane() { threads=$$1; shift; for step in "$$@"; do start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $$threads > build/ci/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$step.status; done; }; \
+	start=$$(date +%s); \
+	lane "THREADS=$(CI_BANK_JOBS)" $(CI_LANE_1) & \
+	lane "THREADS=$(CI_TOP_JOBS)" $(CI_LANE_2) & \
+	lane "THREADS=$(CI_BANK_JOBS) BANK_THREADS=$(CI_PLACE_THREADS) TOP_THREADS=$(CI_PLACE_THREADS)" $(CI_LANE_3) & \
+	wait; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci step $$step"; cat build/ci/$$step.log; \
+	done; \
+	for step in $(CI_STEPS); do \
+	  if [ -f build/ci/$$step.status ]; then read result seconds < build/ci/$$step.status; else result=FAILED; seconds=0; fi; \
+	  echo "ci step $$step: $$result ($$seconds s)"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "ci: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) min"; test $$failed -eq 0
 
 top-synth-early:
 	$(MAKE) --no-print-directory bank-views BANK_VIEW_STAGE=place
