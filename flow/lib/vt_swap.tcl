@@ -100,6 +100,13 @@ proc driver_of {pin_name} {
   return NULL
 }
 
+# Targets: a level may ask for setup and hold slack above zero (ECO_SETUP_TARGET and
+# ECO_HOLD_TARGET, ps), so that a rebuild that differs in small ways still passes. Unset, both
+# are zero, as for run B10.
+set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 0}]
+set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 0}]
+puts "ECO: setup target $setup_target ps, hold target $hold_target ps"
+
 report_figures input
 
 # slew
@@ -117,9 +124,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # setup
-for {set round 0} {$round < 5 && [sta::worst_slack -max] < 0} {incr round} {
+for {set round 0} {$round < 5 && [sta::worst_slack -max] < $setup_target} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 50 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -170,7 +177,7 @@ proc hold_endpoints {} {
     lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"]
   }
   foreach pin $pins {
-    if {![catch {get_property $pin slack_min} slack] && [string is double -strict $slack] && $slack < 0} {
+    if {![catch {get_property $pin slack_min} slack] && [string is double -strict $slack] && $slack < $::hold_target} {
       lappend endpoints $pin
     }
   }
@@ -217,7 +224,7 @@ proc path_output_pins {pin} {
 # endpoint's hold got better; the register that launches the path is tried last, and kept only if
 # its own inputs keep their setup room and lose no hold. A fixed bar of 50 ps of setup slack
 # before the swap left B10's SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) alone.
-set hold_setup_room 10
+set hold_setup_room [expr {max(10, $setup_target)}]
 
 # A level may repair the hold of the registers that its data inputs feed with more uncertainty
 # (ECO_PORT_HOLD_UNCERTAINTY, ps, in place of the SDC's at their clock pins), taken off again
@@ -277,7 +284,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_HOLD_UNCERTAINTY]} {
   report_figures "input, port hold margins"
 }
 
-for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
+for {set round 0} {$round < 5 && [sta::worst_slack -min] < $hold_target} {incr round} {
   set count 0
   foreach endpoint [hold_endpoints] {
     foreach pin [path_output_pins $endpoint] {
@@ -311,7 +318,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
           set setup [get_property $input slack_max]
           set hold [get_property $input slack_min]
           if {([string is double -strict $setup] && $setup < $hold_setup_room && $setup < $setup_before)
-              || ([string is double -strict $hold] && $hold < 0 && $hold < $hold_before_input)} {
+              || ([string is double -strict $hold] && $hold < $hold_target && $hold < $hold_before_input)} {
             set spoiled 1
           }
         }
@@ -326,7 +333,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -min] < 0} {incr round} {
         continue
       }
       incr count
-      if {[get_property $endpoint slack_min] >= 0} {
+      if {[get_property $endpoint slack_min] >= $hold_target} {
         break
       }
     }
@@ -352,6 +359,8 @@ foreach line $swapped {
 puts "ECO: [llength $swapped] cells swapped ([llength [lsearch -all $swapped *_SL]] to SLVT, [llength [lsearch -all $swapped *_R]] to RVT)"
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   puts "ECO: setup or hold still fails after the flavour swaps"
+} elseif {[sta::worst_slack -max] < $setup_target || [sta::worst_slack -min] < $hold_target} {
+  puts "ECO: setup or hold meets zero but not its target after the flavour swaps"
 }
 
 write_db $::env(ECO_OUT).odb

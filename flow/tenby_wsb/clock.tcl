@@ -21,10 +21,13 @@ puts [format "clock_balance: partition pins at %.1f ps, partition insertion %.1f
 set ::clock_balance_port core_clk
 set ::clock_balance_delay_cell BUFx4_ASAP7_75t_L
 set ::clock_balance_max_span 40
+set ::clock_balance_max_tree_reach 80
 set ::clock_balance_tolerance 5
 source $::env(TOP_ROOT)/flow/tenby_wsb/clock_balance.tcl
 detailed_placement
 check_placement
+source $::env(TOP_ROOT)/flow/tenby_wsb/clock_check.tcl
+check_clock_repairs cts
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -200,15 +200,14 @@ proc split_candidates {} {
   return $nets
 }
 
-# split long nets into registers and clock gates, until none is over the span (three rounds)
-set split 0
-for {set split_round 0} {$split_round < 3} {incr split_round} {
-set split_before $split
-foreach net [split_candidates] {
+# Split a net at the widest gap in x between its sinks when the sinks span more than max_span
+# (um): a second driver of the same cell, fed from the same net, takes the far side, and each
+# driver goes to the middle of its sinks. Returns 1 if the net was split.
+proc split_net {net max_span} {
   set driver [net_driver $net]
   set sinks [clock_sinks $net]
   if {$driver eq "" || [is_clock_gate [$driver getInst]] || [llength $sinks] < 2} {
-    continue
+    return 0
   }
   set points {}
   foreach iterm $sinks {
@@ -219,8 +218,8 @@ foreach net [split_candidates] {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
   set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
-  if {$span <= $::clock_balance_max_span} {
-    continue
+  if {$span <= $max_span} {
+    return 0
   }
 
   # cut at the widest gap in x
@@ -274,11 +273,19 @@ foreach net [split_candidates] {
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $inst setPlacementStatus PLACED
   }
-  incr split
+  return 1
 }
-if {$split == $split_before} {
-  break
-}
+
+# split long nets into registers and clock gates, until none is over the span (three rounds)
+set split 0
+for {set split_round 0} {$split_round < 3} {incr split_round} {
+  set split_before $split
+  foreach net [split_candidates] {
+    incr split [split_net $net $::clock_balance_max_span]
+  }
+  if {$split == $split_before} {
+    break
+  }
 }
 puts "clock_balance: $split nets split over $::clock_balance_max_span um"
 
@@ -315,6 +322,60 @@ dict for {net unused} [clock_domain $::clock_balance_port] {
   incr repeated
 }
 puts "clock_balance: $repeated repeaters on long nets of one sink"
+
+# Long nets of the tree itself. The tree builder's H-trees span a whole column, and the root net
+# of a column's clock gates reaches about 130 um each way from its buffer (284 um of
+# half-perimeter in column 2). With its clock net repair on, the tree builder hung wire buffers on
+# such a branch in a rebuild of T15's flow, and the first of them saw 357 ps of slew in sign-off.
+# The repair is now off (TOP_CTS_ARGS), and the driver of every net of the tree whose farthest
+# sink lies over clock_balance_max_tree_reach (um) from it is made a BUFx16f, which drives such a
+# branch without a stage more. The planned trunk's fixed buffers are left as they are. Splitting
+# those nets instead was tried and dropped: each split hung a twin driver on the net above it,
+# which grew until it reached a fixed trunk buffer (221 um on column 2's gate driver), and the
+# splits made one gate's branch 115 ps later than the rest.
+proc net_reach {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set reach 0
+  foreach iterm [clock_sinks $net] {
+    lassign [$iterm getAvgXY] ok x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return [expr {double($reach) / $::dbu}]
+}
+
+proc long_clock_nets {limit} {
+  set long {}
+  dict for {net unused} [clock_domain $::clock_balance_port] {
+    set reach [net_reach $net]
+    if {$reach > $limit} {
+      lappend long [list $reach [$net getName] [[[[net_driver $net] getInst] getMaster] getName]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $long]
+}
+
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+dict for {net unused} [clock_domain $::clock_balance_port] {
+  set driver [net_driver $net]
+  if {$driver eq "" || [net_reach $net] <= $::clock_balance_max_tree_reach} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} || ![string match BUFx12_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $strong_master
+  incr upsized
+}
+puts "clock_balance: $upsized drivers of tree nets reaching over $::clock_balance_max_tree_reach um made BUFx16f"
+foreach long [lrange [long_clock_nets $::clock_balance_max_tree_reach] 0 9] {
+  puts [format "clock_balance: long tree net %-40s reach %6.1f um, driver %s" {*}[lrange $long 1 1] [lindex $long 0] [lindex $long 2]]
+}
 
 # Branches by clock gate. A register belongs to the first gate above it; the root gate is not
 # counted, so the registers behind it alone and the free ones form a branch each.

@@ -69,6 +69,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/stitch.tcl
 export POST_RESIZE_TCL = $(TOP_ROOT)/flow/tenby_wsb/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
+# Setup is repaired to 20 ps past zero here and after the tree and global route. Within 50 ps of
+# zero at SS, T15's sign-off had twelve endpoints, all behind two registers, and the same flow
+# rebuilt gave +14.4 and +33.8 ps. Routing added about 8 ps to T15 after global route.
+export SETUP_SLACK_MARGIN = 20
 
 # clock tree
 # trunk.tcl builds the core_clk trunk and taps, and hands the tree builder the nets below them.
@@ -80,7 +84,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/tenby_wsb/connect.tcl
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/trunk.tcl
 export TOP_CLOCK_DELAY_STAGES = 6
 export TOP_CLOCK_GATE_ADVANCE = 2
-export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# The tree builder's clock net repair is left off: with it on, a rebuild of T15's flow got wire
+# buffers on a branch of column 2's clock gates, with 357 ps of slew at the first of them in
+# sign-off. clock_balance.tcl gives the long branches strong drivers instead, and the stages stop
+# if a resizer buffer sits on a clock net (clock_check.tcl).
+export TOP_CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/tenby_wsb/clock.tcl
 # Hold is repaired 10 ps past zero, for routed parasitics. Most scan links between neighbouring

@@ -78,3 +78,6 @@ set_clock_uncertainty -hold 35 $partition_clock_pins
 source $::env(TOP_ROOT)/flow/lib/grt_repair.tcl
 unset_clock_uncertainty -hold $partition_clock_pins
 source $::env(TOP_ROOT)/flow/tenby_wsb/connect.tcl
+
+source $::env(TOP_ROOT)/flow/tenby_wsb/clock_check.tcl
+check_clock_repairs grt

@@ -120,7 +120,7 @@ top-place: $(TOP_WORK)/placed.odb $(TOP_REPORTS)/place.txt
 
 $(TOP_STAMPS)/cts.sum: $(TOP_WORK)/placed.odb top-force
 	$(call top_digest,$(TOP_WORK)/placed.odb $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/clock.tcl \
-	  $(TOP_FLOW)/clock_balance.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
+	  $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_check.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
 	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_INSERTION),$(call top_settings,routing))
 
 # The tree is balanced against the partitions' own insertion delay, which ideal-clock views lack.
@@ -144,7 +144,7 @@ top-cts: $(TOP_WORK)/cts.odb $(TOP_REPORTS)/cts_clock.txt
 
 # global route with timing repair, then detailed route
 $(TOP_STAMPS)/grt.sum: $(TOP_WORK)/cts.odb top-force
-	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_ROOT)/flow/lib/grt_repair.tcl \
+	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_check.tcl $(TOP_ROOT)/flow/lib/grt_repair.tcl \
 	  $(TOP_FLOW)/connect.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,$(call top_settings,layout))
 
 $(TOP_WORK)/grt.odb: $(TOP_STAMPS)/grt.sum
@@ -223,10 +223,14 @@ TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 # it by 3.8. The flavour ECO therefore counts 20 ps more hold uncertainty at the registers fed from
 # data inputs, and takes it off before the final figures (flow/lib/vt_swap.tcl).
 TOP_ECO_PORT_HOLD := ECO_PORT_HOLD_UNCERTAINTY=20
+# The flavour ECO aims past zero, so that a rebuild that differs in small ways still passes: 25
+# ps of setup at SS, where only a dozen endpoints of T15 lay within 50 ps, and 6 ps of hold at
+# FF, where 64 lay within 10 ps (see runs/top_repeat.rst).
+TOP_ECO_TARGETS := ECO_SETUP_TARGET=25 ECO_HOLD_TARGET=6
 
 $(TOP_STAMPS)/eco.sum: $(TOP_WORK)/final.odb top-force
 	$(call top_digest,$(TOP_WORK)/final.odb $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/vt_swap.tcl \
-	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py,$(TOP_ECO_PORT_HOLD))
+	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py,$(TOP_ECO_PORT_HOLD) $(TOP_ECO_TARGETS))
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
@@ -234,7 +238,7 @@ $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	  EXTRACT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap \
 	  ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_input.spef \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill $(TOP_ECO_PORT_HOLD)
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill $(TOP_ECO_PORT_HOLD) $(TOP_ECO_TARGETS)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ECO_RESULTS)/6_final.gds
