@@ -3,9 +3,37 @@ Release 1.0
 
 Release 1.0 of tenby-wsb is the cluster signed off at both levels on one pair of runs:
 partition run B10 (``wsb_bank``) and top run T15 (``tenby_wsb``), both built from commit 8b6aeb6.
-The release commit is tagged ``v1.0``; it differs from commit 8b6aeb6 only in records and
-documents (the sign-off record of T15, this file, the hand-off manifests, the README and the
-notes) and in one fix to the hand-off packing, which reads the databases and does not build them.
+Release 1.0 is commit 5e81e30 (no tag of that name is in the repository); its figures come
+from the runs of commit 8b6aeb6. It differs from commit 8b6aeb6 only in records and documents (the
+sign-off record of T15, this file, the hand-off manifests, the README and the notes) and in one
+fix to the hand-off packing, which reads the databases and does not build them.
+
+Release 1.0 does not rebuild to sign-off as one command. ``make signoff`` was later run once from
+a fresh clone of commit 5e81e30 with an empty ``build/``, on a machine like that of the final
+pair (15 cores, 47 GB):
+
+* The command stopped after the top's placement, before its clock tree::
+
+      partition views in build/wsb_bank/views have no clock tree
+      make: *** [flow/tenby_wsb/tenby_wsb.mk:126: build/tenby_wsb/cts.odb] Error 1
+
+  The top's flow decided whether the partition's views came from a clock tree when make read its
+  files, before the same make had built the views.
+* Started a second time in the same folder, it went on from the top's placement and ran to the
+  end. The partition repeated B10 exactly (SIGNOFF PASS, 29 checks, every figure equal to the
+  record). The top, rebuilt from the same commit on those views, ended **SIGNOFF FAIL** on slack
+  and electrical::
+
+      fail hold/func/FF: -0.014194 ns, u_spine.stage_valid[0][10]$_SDFFCE_PN0P_/QN to u_spine.stage_valid[1][2]$_SDFFCE_PN0P_/D; 1 of 9700 endpoints
+      fail hold/shift/FF: the same path, -0.014194 ns
+      fail slew/func/SS: 1 pins over; worst wire11983/A 0.357 ns (at most 0.32), the same pin in every mode and corner
+
+  Its setup at SS was +33.8 ps (T15: +14.4 ps), and flat timing failed (func FF hold -14.3 ps,
+  shift FF hold -12.3 ps). The own checks passed, and the top's static drop came out at 1.847%
+  (T15: 1.545%). ``make signoff`` ended with exit status 2.
+
+So T15 is one build of the top's flow, and the next build from the same files was not signed
+off. Release 1.0.1 (``runs/release-1.0.1.rst``) finds and fixes the causes.
 
 What the release holds
 ----------------------
