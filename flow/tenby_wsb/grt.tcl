@@ -58,9 +58,103 @@ foreach name [partition_return_clock_pins] {
   }
   lappend ::grt_repair_hold_pins $pin
 }
+set return_count [llength $::grt_repair_hold_pins]
+
+# Registers fed, through buffers only, from a register on another branch of the trunk (another
+# column's or the west band's clock gates, or their free registers) are repaired the same way.
+# Their clocks are balanced against each other only on the tree's estimate at SS, and between
+# global route and the routed, extracted top at FF such a pair moved by 18 ps in run T16: the scan
+# link from u_spine.stage_valid[0][5] (column 0's gates) into u_spine.back_tag[0][102] (column 1's)
+# met hold by 10 ps here and missed it by 8.2 ps before the flavour ECO. The rebuild of release 1.0
+# failed sign-off on such a hop too (column 1 into column 2, -14.2 ps at FF).
+proc trunk_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clock_(gate|free)_driver_[a-z0-9]+} [$driver getName] branch]} {
+      return $branch
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+proc launch_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      return $inst
+    }
+    if {$depth < 3 && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [launch_register [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set cross_pins {}
+set branches [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  dict set branches [$inst getName] [trunk_branch $inst]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $branches $name] || [dict get $branches $name] eq ""} {
+    continue
+  }
+  foreach pin {D SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [launch_register [$iterm getNet] 0]
+    if {$source eq "" || ![dict exists $branches [$source getName]]} {
+      continue
+    }
+    set source_branch [dict get $branches [$source getName]]
+    if {$source_branch ne "" && $source_branch ne [dict get $branches $name]} {
+      lappend cross_pins "$name/CLK"
+      break
+    }
+  }
+}
+foreach name [lsort -unique $cross_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne [string map {\\ {}} $name]} {
+    utl::error FLW 945 "no single clock pin $name fed from another branch of the trunk"
+  }
+  lappend ::grt_repair_hold_pins $pin
+}
 set ::grt_repair_hold_uncertainty 30
-puts "grt: [llength $::grt_repair_hold_pins] register clock pins behind partition outputs, hold repaired\
-  with $::grt_repair_hold_uncertainty ps of uncertainty"
+puts "grt: $return_count register clock pins behind partition outputs and [llength [lsort -unique $cross_pins]] fed\
+  from another branch of the trunk, hold repaired with $::grt_repair_hold_uncertainty ps of uncertainty"
 
 # The partitions' inputs are repaired for hold with 35 ps of uncertainty at the partition clock
 # pins. A partition view's hold arc holds the partition's own clock latency without the 5% of
