@@ -178,10 +178,15 @@ proc hold_endpoints {} {
   }
   foreach pin $pins {
     if {![catch {get_property $pin slack_min} slack] && [string is double -strict $slack] && $slack < $::hold_target} {
-      lappend endpoints $pin
+      lappend endpoints [list $slack $pin]
     }
   }
-  return $endpoints
+  # With a hold target, the worst first and at most hold_endpoint_limit of them a round, which
+  # bounds the time; without one, in the timer's order, as for run B10.
+  if {$::hold_target > 0} {
+    set endpoints [lrange [lsort -real -index 0 $endpoints] 0 [expr {$::hold_endpoint_limit - 1}]]
+  }
+  return [lmap entry $endpoints {lindex $entry 1}]
 }
 
 proc path_output_pins {pin} {
@@ -225,6 +230,7 @@ proc path_output_pins {pin} {
 # its own inputs keep their setup room and lose no hold. A fixed bar of 50 ps of setup slack
 # before the swap left B10's SRAM write-data hold (-4.2 ps at FF behind an LVT inverter) alone.
 set hold_setup_room [expr {max(10, $setup_target)}]
+set hold_endpoint_limit 100
 
 # A level may repair the hold of the registers that its data inputs feed with more uncertainty
 # (ECO_PORT_HOLD_UNCERTAINTY, ps, in place of the SDC's at their clock pins), taken off again
@@ -279,8 +285,12 @@ if {[env_var_exists_and_non_empty ECO_PORT_HOLD_UNCERTAINTY]} {
   if {![llength $port_hold_pins]} {
     utl::error FLW 936 "ECO_PORT_HOLD_UNCERTAINTY is set, but no register is fed from a data input"
   }
-  set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $port_hold_pins
-  puts "ECO: hold uncertainty $::env(ECO_PORT_HOLD_UNCERTAINTY) ps at [llength $port_hold_pins] registers fed from data inputs"
+  # The hold target counts at these registers too, so their margin is taken down by it: they
+  # end as far past zero as they did without a target. Counted on top of it, T17's ECO worked
+  # on every one of them for over 13 minutes without an end in sight.
+  set port_uncertainty [expr {max(0, $::env(ECO_PORT_HOLD_UNCERTAINTY) - $hold_target)}]
+  set_clock_uncertainty -hold $port_uncertainty $port_hold_pins
+  puts "ECO: hold uncertainty $port_uncertainty ps at [llength $port_hold_pins] registers fed from data inputs"
   report_figures "input, port hold margins"
 }
 
