@@ -56,6 +56,9 @@ set db [ord::get_db]
 set swapped {}
 proc swap_to_slvt {inst} {
   global db swapped
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
     return 0
@@ -146,6 +149,9 @@ for {set round 0} {$round < 5 && [sta::worst_slack -max] < $setup_target} {incr 
 # hold: the slower RVT twin on failing paths, where setup has room
 proc swap_to_rvt {inst} {
   global db swapped
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
     return 0

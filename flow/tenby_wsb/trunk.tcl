@@ -55,6 +55,7 @@ set ::trunk_rows [lsort -integer -index 0 [lmap row [$block getRows] {
   list [[$row getBBox] yMin] [[$row getBBox] yMax] [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth]
 }]]
 set ::trunk_taken [dict create]
+set ::trunk_insts {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -105,6 +106,7 @@ proc clock_buffer {name master x y input_net {net_name ""}} {
   $inst setOrient $orient
   $inst setLocation $candidate $row_bottom
   $inst setPlacementStatus FIRM
+  lappend ::trunk_insts $inst
   dict lappend ::trunk_taken $row_bottom [list $candidate [expr {$candidate + $width}] [expr {$row_bottom + $height}]]
   return $net
 }
@@ -217,3 +219,14 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm ahb_hclk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets {*}$::env(TOP_CTS_ARGS)]
+
+# The trunk's buffers are kept as drawn, once their supplies are connected (global_connect passes
+# over a dont_touch cell). In T17 the setup repair at global route made the trunk's first buffer,
+# its east half and column 3's tap SLVT, which clocked the east half ahead of the west and made
+# flat timing miss hold at FF by 3.2 ps on pe_row_credit[2] into u_bank1 (+0.1 ps with those
+# buffers put back to LVT on the same parasitics).
+global_connect
+foreach inst $::trunk_insts {
+  $inst setDoNotTouch 1
+}
+puts "Clock: [llength $::trunk_insts] trunk, tap and delay-line buffers kept as drawn"
