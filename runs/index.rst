@@ -421,6 +421,66 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.4% of 1061.0 x 158.8 um
+   * - `A <top_repeat.rst>`_
+     - tenby_wsb
+     - T15's flow with the spine strips in name order (the failing rebuild of release 1.0 again); B10's views
+     - global route
+     - +6.9
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T16 <top_repeat.rst>`_
+     - tenby_wsb
+     - no clock net repair, BUFx16f on long branches, setup margin 20 ps, ECO targets; B10's views
+     - global route
+     - +23.2
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T16 <top_repeat.rst>`_
+     - tenby_wsb
+     - as above, routed, before the flavour ECO (stopped)
+     - routed (flow's extraction)
+     - +30.1
+     - 0
+     - -8.2 (FF)
+     - n/a
+     - 0
+     - 77.4% of 1061.0 x 158.8 um
+   * - `T17 <top_repeat.rst>`_
+     - tenby_wsb
+     - T16 with 30 ps of hold uncertainty at registers fed from another trunk branch; B10's views
+     - global route
+     - +23.2
+     - 0
+     - +9.8
+     - 0
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T17 <top_repeat.rst>`_
+     - tenby_wsb
+     - as above, flavour ECO aiming at 25 ps of setup and 6 ps of hold (commit f180346)
+     - routed (sign-off)
+     - +44.9
+     - 0
+     - +6.1 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T18 <top_repeat.rst>`_
+     - tenby_wsb
+     - T17 with the trunk's 55 buffers kept as drawn (commit a753ae6); B10's views
+     - global route
+     - +26.7
+     - 0
+     - +9.8
+     - 0
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -440,4 +500,7 @@ figure is what the flow's hold repair left at FF. Those of B9 come from the flow
 second repair, the worst of SS and FF, and those of B10, T9 and T11 from the stage report, which
 reads the committed SDC after the parasitics, at SS. T11's routed figures come from a partial
 sign-off run (slack, clocks and electrical) on B10's global-route views, and those of B10, T13, T14
-and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.rst <release-1.0.rst>`_.
+and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.rst <release-1.0.rst>`_. A, T16 and T17's global-route
+hold figures are the worst over SS and FF from the flow's log after its second repair; T16's
+routed figures come from the flow's own extraction before its flavour ECO; T17's from its whole
+sign-off run. Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_.
