@@ -96,7 +96,7 @@ at FF, -3.2 ps in func and -0.1 ps in shift on ``pe_row_credit[2]`` into
 ``u_bank1/credit_return[0]`` (func +13.2 and +9.5 ps at SS and TT, shift +32.1 and +17.4 ps), with
 setup +4.2 ps at SS inside the partitions. The cause, the global-route repair's Vt swaps on the
 trunk's east half, and the fix (commit a753ae6, the trunk kept as drawn) are in
-``runs/top_repeat.rst``; T18, the top on that fix, was still in detailed routing when this record was written and is not signed off. The power check on T17 had not ended when this record was written; its ratios stand as measured on T15 and B10 in release 1.0.
+``runs/top_repeat.rst``; T18, the top on that fix, was still in detailed routing when this record was written and is not signed off. Power at TT from the bench's activity on the routed T17 and B10 netlists: full load 144.90 mW of standard cells (SRAMs 77.56 mW, estimated), idle 6.17 mW (4.3%, budget 15%), partial load 87.51 mW (60.4%, budget 70%).
 
 Worst remaining paths of T17, from its sign-off run (func):
 

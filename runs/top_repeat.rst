@@ -167,7 +167,7 @@ Flat timing of T17 on B10
 
 The own checks on T17 and B10's release run: four-state check on both netlists (no unknown), scan
 shift of 2 and 19 chains (all pass), SLVT 0.43% of 389,251 cells, channels 8.64 um and the
-partition's outline, drop sum 2.078%, all pass. Flat timing does not: func hold at FF is
+partition's outline, drop sum 2.078%, and the power ratios (idle 4.3%, partial load 60.4% of 144.90 mW), all pass. Flat timing does not: func hold at FF is
 **-3.2 ps**, on ``pe_row_credit[2]`` into ``u_bank1/credit_return[0]`` (and -3.1 ps on
 ``pe_row_credit[10]`` into ``u_bank5``). The other corners pass: func +13.2 ps at SS and +9.5 ps at TT; shift +32.1, +17.4 and -0.1 ps at SS, TT and FF, the last on the same kind of path. Setup flat at SS is +4.2 ps, inside the partitions.
 

@@ -79,8 +79,8 @@ remaining paths are listed in `runs/release-1.0.1.rst`.
 | Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T17 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
 | Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T17) | `make channel-check` | met |
 | Static IR drop at most 3% per rail at 1.25 x full load | partition 0.207% (B10); top 1.455% (T17, fed at the bumps); sum at 1.25 x full load 2.078% | sign-off `ir`, `make ir-sum` | met |
-| Idle power at most 15% of full load | not measured on T17: the power check on T17 and B10 had not ended when this record was written (4.2% on T15 and B10, release 1.0) | `make power-check` | open on T17 (met on T15) |
-| Partial-load power at most 70% of full load | not measured on T17 (60.4% on T15 and B10, release 1.0) | `make power-check` | open on T17 (met on T15) |
+| Idle power at most 15% of full load | 4.3% (6.17 of 144.90 mW of standard cells, TT, bench activity on the routed B10 and T17 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
+| Partial-load power at most 70% of full load | 60.4% (87.51 mW) | `make power-check` | met |
 | No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T17 netlists | `make xcheck` | met |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | half-density bitmap 0.998 (499 rows per 1000 cycles); dense bitmap 0.716 (358) and half-density run-length 0.698 (349), known limits | bench `workload`, `dense`, `rle` | met for the workload's tiles |
 | At most 8 cycles from store read to row | the child's assertion silent in every bench run, also on run-length words ending in byte 15 | bench, all runs | met on RTL |
