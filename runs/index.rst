@@ -481,6 +481,16 @@ routing. The record of each run is in the file named in the first column.
      - 0
      - n/a
      - 77.5% of 1061.0 x 158.8 um
+   * - `T18 <top_repeat.rst>`_
+     - tenby_wsb
+     - as above, flavour ECO; landed flows (partial sign-off: parasitics, slack, clocks, electrical)
+     - routed (sign-off, partial)
+     - +29.4
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree

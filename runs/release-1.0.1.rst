@@ -96,7 +96,7 @@ at FF, -3.2 ps in func and -0.1 ps in shift on ``pe_row_credit[2]`` into
 ``u_bank1/credit_return[0]`` (func +13.2 and +9.5 ps at SS and TT, shift +32.1 and +17.4 ps), with
 setup +4.2 ps at SS inside the partitions. The cause, the global-route repair's Vt swaps on the
 trunk's east half, and the fix (commit a753ae6, the trunk kept as drawn) are in
-``runs/top_repeat.rst``; T18, the top on that fix, was still in detailed routing when this record was written and is not signed off. Power at TT from the bench's activity on the routed T17 and B10 netlists: full load 144.90 mW of standard cells (SRAMs 77.56 mW, estimated), idle 6.17 mW (4.3%, budget 15%), partial load 87.51 mW (60.4%, budget 70%).
+``runs/top_repeat.rst``; T18, the top on that fix, passes a partial sign-off run (parasitics, slack, clocks, electrical: setup +29.4 ps at SS, hold +6.0 ps at FF) and flat timing at FF (func +0.1 ps, shift +0.7 ps); it has had no whole sign-off run. Power at TT from the bench's activity on the routed T17 and B10 netlists: full load 144.90 mW of standard cells (SRAMs 77.56 mW, estimated), idle 6.17 mW (4.3%, budget 15%), partial load 87.51 mW (60.4%, budget 70%).
 
 Worst remaining paths of T17, from its sign-off run (func):
 
@@ -115,7 +115,7 @@ What stays open
 
 * ``make signoff`` as one command on the landed flows, from a fresh clone with an empty
   ``build/``: not run (above).
-* Flat timing at FF on T17 (-3.2 ps func, -0.1 ps shift); T18, with the fix, not yet signed off.
+* Flat timing at FF on T17 (-3.2 ps func, -0.1 ps shift); T18, with the fix, passes it at FF but has had no whole sign-off run, and flat timing at SS and TT was not run on it.
 * The ``.odb`` files of two builds differ in bytes from global route on (pin access grouping),
   though their layouts are identical.
 * No release run (``signoff run --release``) and no ``make handoff`` on T17.

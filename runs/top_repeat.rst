@@ -180,7 +180,15 @@ and the west partitions' input registers behind the slower west half. Put back t
 netlist, on the same parasitics, the same flat run gives +0.1 ps at func FF (B10's own
 write-data path, as in release 1.0). The trunk's buffers are now kept as drawn (``dont_touch``,
 ``flow/tenby_wsb/trunk.tcl``), and the flavour ECO leaves such cells alone; run T18 is T17's
-flow with that change, from the clock tree on: it passed the clock tree (the same balance as T17, no resizer buffer on a clock net) and global route with every trunk buffer still LVT (setup +26.7 ps, hold +9.8 ps at global route, against T17's +23.2 and +9.8), and was still in detailed routing when this record was written. It is not signed off, and flat timing has not run on it.
+flow with that change, from the clock tree on: it passed the clock tree (the same balance as T17, no resizer buffer on a clock net) and global
+route with every trunk buffer still LVT (setup +26.7 ps, hold +9.8 ps at global route, against
+T17's +23.2 and +9.8), routed clean (6,793, 754, 361, 5 and 0 violations), and its flavour ECO
+swapped 86 cells (1 to SLVT, 85 to RVT). A partial sign-off run (``--only
+parasitics,slack,clocks,electrical``, all four pass) gives +29.4 ps of setup at SS and +6.0, +14.0
+and +24.9 ps of hold at FF, TT and SS, clock pin slew 43.1 ps and port skew 19.4 ps. Flat timing
+of T18 on B10 at FF passes: func hold +0.1 ps (B10's own write-data path, as in release 1.0) and
+shift hold +0.7 ps. T18 has had no whole sign-off run, and flat timing at SS and TT was not run on
+it.
 
 
 Static drop

@@ -42,10 +42,10 @@ Top run T17, built by the flows of commit f180346 on partition run B10's views, 
 PASS** in a whole sign-off run, recorded in `runs/signoff.csv` (+44.9 ps of setup at SS, +6.1 ps
 of hold at FF, 29 checks). Flat timing of T17 on B10 misses hold at FF by 3.2 ps in func and 0.1
 ps in shift: the global-route repair had made the trunk's east half SLVT. The landed flows (commit
-a753ae6) keep the trunk as drawn; run T18 on them passed its clock tree and global route with the trunk left LVT (setup +26.7 ps, hold +9.8 ps at global route) and was still in detailed routing when this record was written: it is not signed off.
+a753ae6) keep the trunk as drawn; run T18 on them, built from the clock tree on, kept every trunk buffer LVT, and a partial sign-off run of it (parasitics, slack, clocks, electrical: all pass) gives +29.4 ps of setup at SS and +6.0 ps of hold at FF; flat timing of T18 on B10 passes at FF, func +0.1 ps (B10's own path, as in release 1.0) and shift +0.7 ps. T18 has not had a whole sign-off run.
 
-Open: `make signoff` as one command on the landed flows, a top on them signed off whole with flat
-timing passing (T18), and the items listed below.
+Open: `make signoff` as one command on the landed flows, a whole sign-off run and flat timing at
+every corner on T18 (or the one command's top), and the items listed below.
 
 ## Release 1.0
 
@@ -69,7 +69,7 @@ remaining paths are listed in `runs/release-1.0.1.rst`.
 |---|---|---|---|
 | Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition +4.2 ps at SS (B10); top +44.9 ps at SS (T17), met at every corner and mode; flat timing of T17 on B10 +4.2 ps at SS (inside the partitions, B10's own path) | sign-off B10 and T17, `make flat-timing` | met |
 | Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses; its insertion is 111 ps at SS | sign-off T17 | met |
-| Hold 10 ps, at every corner | partition +0.09 ps at FF (B10); top +6.1 ps at FF, +11.2 ps at TT, +13.7 ps at SS (T17, func and shift alike); flat timing of T17 on B10 in func +13.2, +9.5 and **-3.2** ps at SS, TT and FF (`pe_row_credit[2]` into `u_bank1/credit_return[0]`, counted from the cluster's register of mean arrival in `u_bank3`), in shift +32.1, +17.4 and **-0.1** ps | sign-off B10 and T17, `make flat-timing` | **missed** flat at FF (T17); cause found, fix landed, T18 unfinished |
+| Hold 10 ps, at every corner | partition +0.09 ps at FF (B10); top +6.1 ps at FF, +11.2 ps at TT, +13.7 ps at SS (T17, func and shift alike); flat timing of T17 on B10 in func +13.2, +9.5 and **-3.2** ps at SS, TT and FF (`pe_row_credit[2]` into `u_bank1/credit_return[0]`, counted from the cluster's register of mean arrival in `u_bank3`), in shift +32.1, +17.4 and **-0.1** ps | sign-off B10 and T17, `make flat-timing` | **missed** flat at FF on T17; on T18 (landed flows) flat at FF passes, func +0.1 and shift +0.7 ps, and T18's partial sign-off holds +6.0 ps at FF |
 | Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B10 netlist (Icarus); all 19 chains of the cluster shift clean on the routed T17 and B10 netlists (Verilator, from all zeros, all ones and a random start); shift timing met at each level | `make scan-check`, sign-off (shift mode) | met |
 | Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | partition met, every port register within 33.0 ps of the mean at SS (window 58.8 ps; B10); top met, port skew 19.2 ps (T17) | sign-off `slack`, `clocks`; `make bank-clock-report` | met |
 | Clock-pin slew at most 60 ps at TT | partition worst 36.9 ps (B10); top worst 40.8 ps (T17) | sign-off `clocks` | met |
