@@ -142,25 +142,27 @@ $(TOP_REPORTS)/cts_clock.txt: $(TOP_STAMPS)/cts_report.sum
 
 top-cts: $(TOP_WORK)/cts.odb $(TOP_REPORTS)/cts_clock.txt
 
-# global route with timing repair, then detailed route
+# global route with timing repair, then detailed route. Each saved database after global route
+# leaves out the router's pin access points, whose order in the database follows its threads
+# (flow/lib/drop_access_points.tcl), so that two builds give the same bytes.
 $(TOP_STAMPS)/grt.sum: $(TOP_WORK)/cts.odb top-force
 	$(call top_digest,$(TOP_WORK)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_check.tcl $(TOP_ROOT)/flow/lib/grt_repair.tcl \
-	  $(TOP_FLOW)/connect.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,$(call top_settings,layout))
+	  $(TOP_ROOT)/flow/lib/drop_access_points.tcl $(TOP_FLOW)/connect.tcl $(TOP_ROOT)/constraints/tenby_wsb_func.sdc,$(call top_settings,layout))
 
 $(TOP_WORK)/grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-5_1_grt
-	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	DROP_DB=$(TOP_RESULTS)/5_1_grt.odb DROP_OUT=$@ openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_grt \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=grt
 
 top-grt: $(TOP_WORK)/grt.odb
 
 $(TOP_STAMPS)/route.sum: $(TOP_WORK)/grt.odb top-force
-	$(call top_digest,$(TOP_WORK)/grt.odb,)
+	$(call top_digest,$(TOP_WORK)/grt.odb $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
 
 $(TOP_WORK)/route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) do-5_2_route
-	cp $(TOP_RESULTS)/5_2_route.odb $@
+	DROP_DB=$(TOP_RESULTS)/5_2_route.odb DROP_OUT=$@ openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 
 top-route: $(TOP_WORK)/route.odb
 
@@ -182,7 +184,7 @@ TOP_ECO_FREE_PORTS := scan_en test_mode
 TOP_ECO_HOLD := HOLD_SLACK_MARGIN=0 ECO_HOLD_PINS='u_bank*/core_clk' ECO_HOLD_UNCERTAINTY=45 ECO_REPAIR_DESIGN=0
 
 $(TOP_STAMPS)/eco_route.sum: $(TOP_WORK)/route.odb top-force
-	$(call top_digest,$(TOP_WORK)/route.odb $(TOP_ROOT)/flow/lib/eco_route.tcl $(TOP_ROOT)/flow/lib/extract.tcl \
+	$(call top_digest,$(TOP_WORK)/route.odb $(TOP_ROOT)/flow/lib/eco_route.tcl $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/drop_access_points.tcl \
 	  $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_TT) $(WSB_BANK_LIB_FF), \
 	  $(TOP_ECO_CORNERS) $(TOP_ECO_FREE_PORTS) $(TOP_ECO_HOLD) $(call top_settings,layout))
 
@@ -190,14 +192,14 @@ $(TOP_WORK)/eco_route.odb: $(TOP_STAMPS)/eco_route.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	  CORNERS="$(TOP_ECO_CORNERS)" ECO_DB=$(TOP_WORK)/route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_FREE_PORTS="$(TOP_ECO_FREE_PORTS)" ECO_OUT=$(TOP_RESULTS)/5_2_eco_route $(TOP_ECO_HOLD)
-	cp $(TOP_RESULTS)/5_2_eco_route.odb $@
+	DROP_DB=$(TOP_RESULTS)/5_2_eco_route.odb DROP_OUT=$@ openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 
 top-eco-route: $(TOP_WORK)/eco_route.odb
 
 # filler cells, then the final database, netlist and GDS with the partition's layout merged in
 $(TOP_STAMPS)/final.sum: $(TOP_WORK)/route.odb top-force
 	$(call top_digest,$(TOP_WORK)/route.odb $(WSB_BANK_GDS) $(TOP_ROOT)/flow/lib/rename_nets.tcl \
-	  $(TOP_ROOT)/scripts/gds_stamp.py,)
+	  $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
@@ -205,7 +207,7 @@ $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sum
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_RESULTS)/6_final.gds
 	RENAME_DB=$(TOP_RESULTS)/6_final.odb RENAME_OUT=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl
-	cp $(TOP_RESULTS)/6_final.odb $@
+	DROP_DB=$(TOP_RESULTS)/6_final.odb DROP_OUT=$@ openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_final \
 	  REPORT_DB=$@ REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORTS) REPORT_STAGE=final
 	cd $(TOP_ROOT) && REPORT_DB=$@ REPORT_IMAGE=$(TOP_REPORTS)/final.png REPORT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
@@ -230,7 +232,7 @@ TOP_ECO_TARGETS := ECO_SETUP_TARGET=25 ECO_HOLD_TARGET=6
 
 $(TOP_STAMPS)/eco.sum: $(TOP_WORK)/final.odb top-force
 	$(call top_digest,$(TOP_WORK)/final.odb $(TOP_ROOT)/flow/lib/extract.tcl $(TOP_ROOT)/flow/lib/vt_swap.tcl \
-	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py,$(TOP_ECO_PORT_HOLD) $(TOP_ECO_TARGETS))
+	  $(TOP_SDC) $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF) $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ROOT)/flow/lib/drop_access_points.tcl,$(TOP_ECO_PORT_HOLD) $(TOP_ECO_TARGETS))
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
@@ -242,6 +244,7 @@ $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sum
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ECO_RESULTS)/6_final.gds
+	DROP_DB=$(TOP_ECO_RESULTS)/6_final.odb DROP_OUT=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
 top-eco: $(TOP_WORK)/eco.odb
