@@ -10,20 +10,20 @@ tenby_wsb,bench_partial_start_ns,2427
 tenby_wsb,bench_rle_rows_per_kcycle,349
 tenby_wsb,bench_window_end_ns,3004
 tenby_wsb,bench_window_start_ns,2428
-tenby_wsb,cell_area_um2,3240.67
+tenby_wsb,cell_area_um2,3241.32
 tenby_wsb,core_area_um2,168443
 tenby_wsb,die_area_um2,171082
 tenby_wsb,excepted_endpoints,471
 tenby_wsb,exceptions,16
-tenby_wsb,hold_slack_ns,0.006052
+tenby_wsb,hold_slack_ns,0.006006
 tenby_wsb,max_delays_ns,14.352
 tenby_wsb,period_ns,1.176
-tenby_wsb,power_mw,121.643
+tenby_wsb,power_mw,121.622
 tenby_wsb,row_rate_per_child,0.998
-tenby_wsb,setup_slack_ns,0.044889
+tenby_wsb,setup_slack_ns,0.029398
 tenby_wsb,synth_cells,13998
 tenby_wsb,timed_endpoints,24034
-tenby_wsb,wire_length_um,449745
+tenby_wsb,wire_length_um,449763
 wsb_bank,bench_child_rows_per_kcycle,499
 wsb_bank,bench_cycles,3750
 wsb_bank,bench_dense_rows_per_kcycle,358

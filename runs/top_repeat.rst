@@ -157,10 +157,25 @@ its ECO, on the same machine at 12 threads. Compared stage by stage:
   byte for byte (SHA-1 335ec6f8), with its fixed dates;
 * so F's layout is T17's, and its sign-off verdict is T17's; F itself was not signed off.
 
-The remaining byte difference comes from the router's pin access step at the start of global
-route, which runs on all 12 threads and stores the same access points grouped in another order.
-It was not pinned to one thread here, so "the same database" holds for the layout and netlist
-(DEF and GDS), not for the ``.odb`` file's bytes.
+The remaining byte difference comes from the router's pin access points. ``pin_access`` at the
+start of global route, and detailed routing's own pin access step (which it runs again in full),
+compute the same points in every build, but on 12 threads they enter the database's access point
+table in the order in which the threads finish, and each instance's pin access class number
+(0 to 3) follows that order: in A and B, 7,038 and 7,043 instances had class 2. With the points
+dropped from a database (every instance's preferred points cleared, the 20,917 points of A's
+global route destroyed in table order, the masters' pin access cleared, every instance's class
+set back to -1, as before global route), A and B became byte-identical at global route, and T17
+and F at global route, detailed route and after the flavour ECO (run 2026-12-23 on the saved
+databases of those builds; before dropping, each pair differed). No later stage reads the points:
+detailed routing computes its own, and the final stage, the flavour ECO and the GDS read none.
+Commit d035520 therefore writes every saved database of the top from global route on without them
+(``flow/lib/drop_access_points.tcl``, run after the global route, detailed route, final and
+flavour ECO stages, the last on the database that sign-off reads); the script stops with
+FLW-0951 if any point is left, which a copy with the destroying steps taken out was seen to do
+(21,592 points left in T17's global route database). The stages themselves still run on the
+databases with the points, so the layouts of T17 and F are unchanged by it. The partition's flow
+is unchanged: its databases keep their points, and only its views and GDS are compared between
+builds.
 
 Flat timing of T17 on B10
 -------------------------
