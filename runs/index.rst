@@ -491,6 +491,26 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `H <release-1.0.1.rst>`_
+     - tenby_wsb
+     - second build of the top on commit d035520 (access points dropped from saved databases); B10's views; whole sign-off run with --record
+     - routed (sign-off)
+     - +29.4
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
+   * - `T19 <release-1.0.1.rst>`_
+     - tenby_wsb
+     - ``make signoff`` on commit d035520 from a fresh clone, empty build/: partition B10 again, top T19 (the same bytes as H)
+     - routed (sign-off)
+     - +29.4
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -513,4 +533,5 @@ sign-off run (slack, clocks and electrical) on B10's global-route views, and tho
 and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.rst <release-1.0.rst>`_. A, T16 and T17's global-route
 hold figures are the worst over SS and FF from the flow's log after its second repair; T16's
 routed figures come from the flow's own extraction before its flavour ECO; T17's from its whole
-sign-off run. Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_.
+sign-off run, and H's and T19's from their whole sign-off runs (T19's partition figures are
+B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_.

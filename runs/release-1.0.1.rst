@@ -1,15 +1,16 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is meant to be the cluster rebuilt by ``make signoff`` as one command, from a fresh
-clone with an empty ``build/``. It is not complete: that command has not yet run to its end on
-the landed flows (commit a753ae6), and flat timing of the last signed-off top, T17, misses hold
-at FF by 3.2 ps (below). What it holds so far was run on one machine (15 cores,
-47 GB) on 2026-12-23. It fixes what made release 1.0 fail to rebuild (``runs/release-1.0.rst``): the command stopped
-before the top's clock tree, two builds of the top from the same inputs differed, and the second
-build of T15's flow failed sign-off. The RTL and the bench are those of release 1.0 (the RTL of
-commit 530d97a, frozen); the partition's flow builds B10 as before. The causes, the changes and
-their before-and-after figures are in ``runs/top_repeat.rst``.
+Release 1.0.1 is the cluster as ``make signoff`` builds and signs it off in one command from a
+fresh clone with an empty ``build/``: commit d035520 (the flows), with the figures of run T19,
+the pair that command built. Commit 88530cb adds only T19's top record to ``runs/signoff.csv``
+and records; the release runs below ran on it, with ``build/`` from d035520. Everything here ran
+on one machine (15 cores, 47 GB) on 2026-12-23, by the machine's clock. The RTL and the bench are
+those of release 1.0 (the RTL of commit 530d97a, frozen); the partition's flow builds B10 as
+before. Release 1.0.1 fixes what made release 1.0 fail to rebuild (``runs/release-1.0.rst``):
+the command stopped before the top's clock tree, two builds of the top from the same inputs
+differed, and the second build of T15's flow failed sign-off. The causes, the changes and their
+before-and-after figures are in ``runs/top_repeat.rst``.
 
 What changed
 ------------
@@ -28,98 +29,153 @@ What changed
   for hold with 30 ps of uncertainty at global route (commit 62df14d); the flavour ECO counts its
   hold target inside the data-input registers' margin and takes the worst endpoints first (commit
   f180346); the trunk's buffers are kept as drawn through the repairs (commit a753ae6).
+* The top's saved databases from global route on leave out the router's pin access points, whose
+  order in the database followed its threads (commit d035520), so that two builds give the same
+  bytes.
 * CI runs its eight steps in three lanes side by side (commit 0c99607).
 
 The one command
 ---------------
 
-``make signoff`` was started twice from a fresh clone with an empty ``build/``, inside a private
-mount of the clone at the project's usual path, and stopped by hand both times while the
-partition was still being built, because a run beside it showed that the top's flow in that
-commit still needed a change:
+``make signoff`` on commit d035520, from a fresh clone with an empty ``build/`` (a link to an
+empty folder), inside a private mount of the clone at the project's usual path, under
+``/usr/bin/time``: exit status 0, 3 hours 30 minutes of wall time (09:25 to 12:55), 18.6 GB peak
+resident memory. Its own step lines:
 
-======================  ======================  ==========================================================
-Commit                  Ran                     Stopped because
-======================  ======================  ==========================================================
-b88264c                 04:45 to 05:20          T16, on that commit's top flow, missed hold by 8.2 ps at FF
-                                                before its flavour ECO (fixed in 62df14d)
-62df14d                 05:21 to 06:31          T17's flavour ECO, with its hold target counted on top of
-                                                the data-input registers' margin, had not ended after 13
-                                                minutes (fixed in f180346)
-======================  ======================  ==========================================================
+=======================================================  ===========  =================================
+Step (threads or jobs)                                   Ended after  Result
+=======================================================  ===========  =================================
+partition, synthesis to views and GDS (8 threads)        96 min       B10 again (below)
+top, synthesis to flavour ECO (12 threads), beside the   146 min      T19 (50 minutes: global route
+partition's sign-off run (4 jobs)                                     8.3, detailed route 21.7)
+partition sign-off run                                   146 min      **SIGNOFF PASS**, 29 checks
+top sign-off run (10 jobs)                               178 min      **SIGNOFF PASS**, 30 checks
+own checks (5 side by side)                              209 min      all pass
+=======================================================  ===========  =================================
 
-The first start had built the partition through its clock tree and the second through global
-route, into detailed routing, each stage with the same stage key as B10; the top had not begun in
-either.
-On commit f180346 the command has not been run; by the stage times in the README it should take
-about three and a half hours (an estimate). Until it has run to its end, with both levels
-SIGNOFF PASS, release 1.0.1 stays open.
+Beside it ran H, a second build of the top (below), and H's sign-off run, so the command's times
+are those of a shared machine. The partition's stages took: synthesis to the clock tree 10
+minutes, global route 15, detailed route 63, final, flavour ECO, views and GDS 8.
 
-What was run on the flows of commit f180346 instead: top run T17, built from synthesis in
-``make top-eco`` on B10's views (the partition's views of release 1.0, which every build of B10
-gives byte for byte), signed off whole with ``--record`` (SIGNOFF PASS, 29 checks, 45 minutes
-with 10 jobs), and the own checks on T17 and B10's release run (``make -k -j 5 own-checks``).
+The partition is B10 once more: its three Liberty views, its LEF and its insertion file
+are byte-identical to B10's, and so is its GDS with B10's dates fixed the same way; its sign-off
+figures equal the record. The top, T19, is T18's layout (the landed flows of commit a753ae6,
+built on B10's views in the last round): every saved database of T19 equals T18's with the access
+points dropped, and its final GDS equals T18's byte for byte (SHA-1 be430f2d).
 
 Two builds of the top
 ---------------------
 
-T17 and F, two builds of the flows of commit f180346 from synthesis on the same views at 12
-threads, side by side on one machine: their databases are byte-identical through the clock tree;
-from global route on the ``.odb`` bytes differ only in how the router's multi-threaded pin access
-step groups the same access points, while the routed DEF, the flavour ECO's log and swaps, the
-DEF after it and the final GDS (SHA-1 335ec6f8) are identical. F was not signed off, since its
-layout is T17's. Details in ``runs/top_repeat.rst``.
+H is a second build of the top from the same commit, from synthesis, on B10's views from an
+earlier build (the same bytes as T19's views), at 12 threads, started two seconds after the
+command on the same machine (09:25 to 10:35). Its sign-off run (``--record``, 6 jobs, 10:50 to
+12:19) ended **SIGNOFF PASS** (29 checks; record not compared, since it wrote the record).
+
+=====================  ==========  ==========
+Saved database         T19         H
+=====================  ==========  ==========
+``synth.v``            6e25b529    6e25b529
+``floorplan.odb``      988c5bf2    988c5bf2
+``placed.odb``         f1af75a2    f1af75a2
+``cts.odb``            8c45f780    8c45f780
+``grt.odb``            42db6cef    42db6cef
+``route.odb``          964ed036    964ed036
+``final.odb``          c327ced8    c327ced8
+``eco.odb``            9a740966    9a740966
+final GDS              be430f2d    be430f2d
+=====================  ==========  ==========
+
+(SHA-1, first eight digits.) The two sign-off runs' 122 figures are equal but for the bench's
+simulation time, and their verdicts are the same.
 
 Figures of the pair
 -------------------
 
 ================================================  ===================  ===================
-Figure                                            B10 (partition)      T17 (top)
+Figure                                            B10 (partition)      T19 (top)
 ================================================  ===================  ===================
-setup slack at SS (func)                          +4.2 ps              +44.9 ps
-hold slack at FF (func and shift)                 +0.09 ps             +6.1 ps
-hold slack at TT, SS                              (release 1.0)        +11.2 ps, +13.7 ps
-worst clock pin slew at TT                        36.9 ps              40.8 ps
-port skew                                         32.1 ps              19.2 ps
-static drop at full load                          0.207%               1.455%
-placed cells                                      45,648               24,067
-cell area                                         (release 1.0)        3,240.7 um2
-power at TT (sign-off's estimate)                 (release 1.0)        121.64 mW
+setup slack at SS (func)                          +4.2 ps              +29.4 ps
+hold slack at FF (func and shift)                 +0.09 ps             +6.0 ps
+hold slack at TT, SS (func)                       +15.8 ps, +30.0 ps   +14.0 ps, +24.9 ps
+worst clock pin slew at TT                        36.9 ps              43.1 ps
+port skew                                         32.1 ps              19.4 ps
+clock skew                                        (not quoted)         113.3 ps
+static drop at full load                          0.207%               1.453%
+placed cells                                      45,648               24,076
+cell area                                         6,128.7 um2          3,241.3 um2
+power at TT (sign-off's estimate)                 13.97 mW             121.62 mW
 mutants, all and control                          26/30, 18/20         27/30, 18/20
-DRC (the command's sample), LVS                   pass                 0 violations, pass
+DRC (the command's sample), LVS                   0 violations, pass   0 violations, pass
 ================================================  ===================  ===================
 
-Drop sum at 1.25 times full load: 1.25 x (0.207 + 1.455) = 2.078%, against 3%. SLVT 0.43% of
-389,251 cells. The own checks on T17's netlists and parasitics with B10's release run: four-state
-check and scan shift (2 and 19 chains) pass, channels and outline pass; flat timing **fails** hold
-at FF, -3.2 ps in func and -0.1 ps in shift on ``pe_row_credit[2]`` into
-``u_bank1/credit_return[0]`` (func +13.2 and +9.5 ps at SS and TT, shift +32.1 and +17.4 ps), with
-setup +4.2 ps at SS inside the partitions. The cause, the global-route repair's Vt swaps on the
-trunk's east half, and the fix (commit a753ae6, the trunk kept as drawn) are in
-``runs/top_repeat.rst``; T18, the top on that fix, passes a partial sign-off run (parasitics, slack, clocks, electrical: setup +29.4 ps at SS, hold +6.0 ps at FF) and flat timing at FF (func +0.1 ps, shift +0.7 ps); it has had no whole sign-off run. Power at TT from the bench's activity on the routed T17 and B10 netlists: full load 144.90 mW of standard cells (SRAMs 77.56 mW, estimated), idle 6.17 mW (4.3%, budget 15%), partial load 87.51 mW (60.4%, budget 70%).
+Own checks, from the same command: four-state check on the RTL and on both routed netlists (no
+unknown control output), scan shift of 2 chains (partition, Icarus) and 19 chains (cluster,
+Verilator, from zeros, ones and a random start), SLVT 0.42% of 389,260 cells, channels of 8.64
+um, drop sum at 1.25 times full load 1.25 x (0.207 + 1.453) = 2.075% against 3%, power at TT
+from the bench's activity (full load 144.89 mW of standard cells, idle 6.16 mW or 4.3% against
+15%, partial load 87.51 mW or 60.4% against 70%; SRAMs 77.56 mW, estimated, left out of the
+ratios), and flat timing of both levels:
 
-Worst remaining paths of T17, from its sign-off run (func):
+=====  ==========================  ==========================
+Mode   setup at SS (TT, FF)        hold at SS, TT, FF
+=====  ==========================  ==========================
+func   +4.2 ps (+206.1, +287.2)    +24.9, +14.0, +0.1 ps
+shift  +7397.0 ps (+7562.1, ...)   +31.7, +17.7, +0.7 ps
+=====  ==========================  ==========================
+
+Flat setup at SS (+4.2 ps) and hold at FF (+0.1 ps) are B10's own paths, as in release 1.0.
+
+Worst remaining paths, from the command's sign-off runs:
 
 ================  =========  ========================================================================
 Level, check      Slack      Path
 ================  =========  ========================================================================
-T17 setup, SS     +44.9 ps   ``u_spine.back_err[0][12]`` into ``u_status.first_tag[5]``
-T17 hold, FF      +6.1 ps    ``u_ingress.u_tile.out_data[59]`` into ``u_dispatch.spine_data[59]``
-T17 hold, SS      +13.7 ps   ``u_spine.back_tag[1][83]`` into ``u_spine.back_tag[0][211]``
+T19 setup, SS     +29.4 ps   ``_22446_`` (an unnamed register of the west band) into
+                             ``u_dispatch.candidate_level[3][10]``
+T19 hold, FF      +6.0 ps    ``u_ingress.u_tile.out_data[53]`` into ``u_dispatch.spine_data[53]``
+T19 hold, TT, SS  +14.0 ps,  ``u_ingress.u_tile.out_data[89]`` into ``u_dispatch.spine_data[89]``
+                  +24.9 ps
 B10 setup, SS     +4.2 ps    ``g_child[0].u_child.head[3]`` into the enable of a child's clock gate
-B10 hold, FF      +0.1 ps    ``u_intake.write_data[176]`` into the write data of SRAM 2
+B10 hold, FF      +0.09 ps   ``u_intake.write_data[176]`` into the write data of SRAM 2
 ================  =========  ========================================================================
+
+The margin the top keeps, and why it is enough: +29.4 ps of setup at SS (the flavour ECO's
+target is 25) and +6.0 ps of hold at FF (target 6). Two builds of T15's flow differed by 19 ps of
+setup and 17 ps of hold, because they were placed differently; builds of this flow from the same
+inputs are now the same bytes (above), so the margin is not spent on rebuilds. It stands against
+changes between the flow's own timing and sign-off's, of which the largest seen in this work was
+18 ps of hold on a scan link (T16); the registers of that kind now get 30 ps of hold uncertainty
+at global route. The partition's margins stay thin (+4.2 ps, +0.09 ps), as in release 1.0.
+
+Release runs and hand-off
+-------------------------
+
+On commit 88530cb (the record of T19's top added; ``build/`` from d035520), in the same
+folder as the command, side by side:
+
+=================================================================  =============  ==============
+Step                                                               Time           Result
+=================================================================  =============  ==============
+``signoff run signoff/wsb_bank.toml --release`` (4 jobs)           12:56 - 13:16  SIGNOFF PASS,
+                                                                                  29 checks
+``signoff run signoff/tenby_wsb.toml --release`` (8 jobs)          12:56 - 13:33  SIGNOFF PASS,
+                                                                                  30 checks
+``make handoff HANDOFF_RUN_tenby_wsb=T19 HANDOFF_COMMIT=d035520``  12:56 - 12:57  hand-off PASS
+and ``make handoff-check``                                                        (18 and 19
+                                                                                  files)
+=================================================================  =============  ==============
+
+The hand-off manifests (every view, its size, SHA-256, run and commit) are in
+``runs/handoff-1.0.1/``.
 
 What stays open
 ---------------
 
-* ``make signoff`` as one command on the landed flows, from a fresh clone with an empty
-  ``build/``: not run (above).
-* Flat timing at FF on T17 (-3.2 ps func, -0.1 ps shift); T18, with the fix, passes it at FF but has had no whole sign-off run, and flat timing at SS and TT was not run on it.
-* The ``.odb`` files of two builds differ in bytes from global route on (pin access grouping),
-  though their layouts are identical.
-* No release run (``signoff run --release``) and no ``make handoff`` on T17.
-* The partition's margins stay thin (B10), as in release 1.0; its flow is unchanged.
+* The partition's margins stay thin (B10), and its flow is unchanged; its own databases keep the
+  router's pin access points, so only its views, GDS and sign-off figures were compared between
+  builds, not its ``.odb`` bytes.
+* The partition's scan stitching breaks ties between flops at one x by odb handle; B10 has
+  repeated four times, but no run shows the order cannot change.
 * The routing ECO stage has not been seen to converge and is not part of the flow.
 * The PE-edge pin order is offered to the PE-array owner and not yet confirmed.
 * Dense bitmap and half-density run-length tiles stay below the row-rate goal.

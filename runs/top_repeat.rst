@@ -206,6 +206,36 @@ shift hold +0.7 ps. T18 has had no whole sign-off run, and flat timing at SS and
 it.
 
 
+The one command, and a second build: T19 and H
+---------------------------------------------
+
+Commit d035520 (the flows of T18 with the access points dropped from the saved databases) was
+built twice from synthesis at 12 threads, side by side, on the same machine: T19 by ``make
+signoff`` from a fresh clone with an empty ``build/`` (its partition built first, and its views
+byte-identical to B10's), and H by ``make top-eco`` on B10's views from an earlier build. Every
+saved database of the two is the same file (SHA-1: synthesis netlist 6e25b529, floorplan
+988c5bf2, placement f1af75a2, clock tree 8c45f780, global route 42db6cef, detailed route
+964ed036, final c327ced8, flavour ECO 9a740966), and so is the final GDS (be430f2d). With the
+access points dropped, T18's saved databases from the previous round equal them too, from global
+route on, and its GDS is the same, so T19 is T18's layout.
+
+H's whole sign-off run (with ``--record``) and T19's (in the command) both ended **SIGNOFF PASS**,
+with the same 122 figures but the bench's simulation time: setup +29.4 ps at SS (``_22446_``, an
+unnamed west-band register, into ``u_dispatch.candidate_level[3][10]``), hold +6.0, +14.0 and
++24.9 ps at FF, TT and SS (``u_ingress.u_tile.out_data`` into ``u_dispatch.spine_data``), clock
+pin slew 43.1 ps, port skew 19.4 ps, static drop 1.453%, 24,076 cells, 3,241.3 um2, power 121.62
+mW. T18's figures moved off T17's by less than the record's 2% (setup by 15.5 ps, against 23.5
+ps), and H's record of them replaces T17's in ``runs/signoff.csv``. T19's own checks all pass,
+flat timing of T19 on B10 included: func +24.9, +14.0 and +0.1 ps of hold at SS, TT and FF and
++4.2 ps of setup at SS; shift +31.7, +17.7 and +0.7 ps of hold (``runs/release-1.0.1.rst``).
+
+Margins: +29.4 ps of setup at SS and +6.0 ps of hold at FF, the flavour ECO's targets of 25 and
+6 ps met. Against T17 the trunk's east half is LVT again, which costs setup (44.9 to 29.4 ps) and
+gives the flat hold at FF back (-3.2 to +0.1 ps). The margin need not cover rebuilds any more,
+since two builds are the same bytes; it covers the difference between the flow's timing and
+sign-off's, of which the largest seen was T16's 18 ps of hold on a scan link between columns, now
+repaired with 30 ps of uncertainty at global route.
+
 Static drop
 -----------
 
@@ -213,4 +243,4 @@ T15's worst VDD drop (1.545%) was at a cell of the west band's logic (``_20019_`
 82.9 um), between bump rows, where the dense ingress and dispatch logic draws most current. The
 rebuild placed that logic differently from the macro placement stage on, so its worst point and
 figure (1.847%) differed; its IR maps were not available here. Two builds that give the same
-database give the same drop.
+database give the same drop: T19 and H both read 1.453% in their sign-off runs.

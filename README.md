@@ -9,43 +9,42 @@ sixteen child decompressors write into the register files of their PE rows. The 
 32-bit AHB-Lite register port on the fabric clock. The specification is in `doc/` (start with
 `doc/plan.rst` and `doc/interface.rst`).
 
-![Routed top of run T17: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t17.png)
+![Routed top of run T19: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t19.png)
 
-## Release 1.0.1 (open)
+## Release 1.0.1
 
-Release 1.0.1 fixes what kept release 1.0 from rebuilding: `make signoff` stopped before the
-top's clock tree when run as one command, two builds of the top from the same inputs differed,
-and the second build of T15's flow failed sign-off (`runs/release-1.0.rst`). The landed flows are
-those of commit a753ae6 (T17 ran those of f180346, before the trunk was kept as drawn); the RTL and
-the bench are release 1.0's. What was found and changed, with
-before-and-after figures, is in `runs/top_repeat.rst`, and the release's state in
-`runs/release-1.0.1.rst`:
+Release 1.0.1 is commit d035520, with the figures of the pair B10 and T19 that `make signoff`
+built and signed off from it in one command, from a fresh clone with an empty `build/`, on
+2026-12-23: exit status 0 after 3 hours 30 minutes, both levels **SIGNOFF PASS** (29 checks for
+the partition, 30 for the top) and every own check passing, flat timing at every mode and corner
+included. Commit 88530cb adds T19's top record; on it, both levels' release runs
+(`signoff run --release`) ended SIGNOFF PASS and the hand-off passed its check
+(`runs/release-1.0.1.rst`). The RTL and the bench are release 1.0's. It fixes what kept release
+1.0 from rebuilding (`runs/release-1.0.rst`), with the causes and before-and-after figures in
+`runs/top_repeat.rst`:
 
 * `make signoff` builds the partition and the top in two makes, and the top reads the partition's
   view stage when its stages run; its steps run side by side and print their times.
-* The top's flow repeats itself in layout: two builds at 12 threads from the same inputs gave
-  byte-identical databases through the clock tree, and then the same routed DEF, flavour ECO and
-  final GDS; from global route on their `.odb` files differ only in how the router's
-  multi-threaded pin access step groups the same access points. The cause of the difference
-  between builds was `flow/tenby_wsb/spine.tcl`, which ordered the spine strips' registers by
-  their odb handles.
+* The top repeats itself byte for byte: H, a second build of the top from the same commit and
+  views, gave the same saved database at every stage (synthesis netlist, floorplan, placement,
+  clock tree, global route, detailed route, final, flavour ECO) and the same final GDS as T19,
+  and its own sign-off run gave the same verdict and figures. Two causes: `flow/tenby_wsb/spine.tcl`
+  ordered the spine strips' registers by odb handle (two builds parted at macro placement), and
+  the router's pin access points entered the database in the order its threads finished (from
+  global route on); the saved databases now leave those points out.
 * The top's tree has no resizer buffer on a clock net (the tree builder's clock net repair is
   off, long branches get BUFx16f drivers, and two stages stop if one appears), setup is repaired
-  to 20 ps past zero, registers fed from another branch of the trunk get 20 ps more hold margin
-  at global route, the flavour ECO aims at 25 ps of setup and 6 ps of hold, and the trunk's 55
-  buffers are kept as drawn through the repairs.
-* Every GDS has fixed dates (`scripts/gds_stamp.py`).
-* CI runs in three lanes side by side: 13 to 14 minutes for its eight steps beside other runs,
-  against about 31 minutes when its steps were run one after another under similar load.
+  to 20 ps past zero, registers fed from another branch of the trunk get 30 ps of hold
+  uncertainty at global route, the flavour ECO aims at 25 ps of setup and 6 ps of hold, and the
+  trunk's 55 buffers are kept as drawn through the repairs. T19 keeps +29.4 ps of setup at SS and
+  +6.0 ps of hold at FF.
+* Every GDS has fixed dates (`scripts/gds_stamp.py`); the partition's GDS from the command equals
+  B10's byte for byte once B10's dates are fixed the same way.
+* CI runs in three lanes side by side: 13 to 14 minutes for its eight steps.
 
-Top run T17, built by the flows of commit f180346 on partition run B10's views, ended **SIGNOFF
-PASS** in a whole sign-off run, recorded in `runs/signoff.csv` (+44.9 ps of setup at SS, +6.1 ps
-of hold at FF, 29 checks). Flat timing of T17 on B10 misses hold at FF by 3.2 ps in func and 0.1
-ps in shift: the global-route repair had made the trunk's east half SLVT. The landed flows (commit
-a753ae6) keep the trunk as drawn; run T18 on them, built from the clock tree on, kept every trunk buffer LVT, and a partial sign-off run of it (parasitics, slack, clocks, electrical: all pass) gives +29.4 ps of setup at SS and +6.0 ps of hold at FF; flat timing of T18 on B10 passes at FF, func +0.1 ps (B10's own path, as in release 1.0) and shift +0.7 ps. T18 has not had a whole sign-off run.
-
-Open: `make signoff` as one command on the landed flows, a whole sign-off run and flat timing at
-every corner on T18 (or the one command's top), and the items listed below.
+The partition of the command is B10 once more (the same views and GDS bytes, the same sign-off
+figures); the top, T19, is the layout of run T18, built by the flows of commit a753ae6 (the same flows but for
+the dropped access points). The hand-off manifests of the pair are in `runs/handoff-1.0.1/`.
 
 ## Release 1.0
 
@@ -59,35 +58,35 @@ whole sign-off run and in a release run. `make signoff` as one command did not c
 
 ## Targets and results
 
-The figures come from partition run B10 (its release run of release 1.0, whose figures every
-later build of B10 has repeated exactly) and top run T17 (commit f180346's flows on B10's views),
-whose records are in `runs/`. T17's whole sign-off run ended SIGNOFF PASS, and the own checks ran
-on its netlists and parasitics with B10's release run: all pass but flat timing at FF. The worst
-remaining paths are listed in `runs/release-1.0.1.rst`.
+The figures come from the pair B10 and T19 that `make signoff` built and signed off in one
+command from commit d035520 (the partition's figures are B10's of release 1.0, which every build
+of B10 has repeated exactly), whose records are in `runs/`. Both sign-off runs ended SIGNOFF
+PASS, and the own checks in the same command all passed. The worst remaining paths are listed in
+`runs/release-1.0.1.rst`.
 
 | Target (the specification's) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition +4.2 ps at SS (B10); top +44.9 ps at SS (T17), met at every corner and mode; flat timing of T17 on B10 +4.2 ps at SS (inside the partitions, B10's own path) | sign-off B10 and T17, `make flat-timing` | met |
-| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses; its insertion is 111 ps at SS | sign-off T17 | met |
-| Hold 10 ps, at every corner | partition +0.09 ps at FF (B10); top +6.1 ps at FF, +11.2 ps at TT, +13.7 ps at SS (T17, func and shift alike); flat timing of T17 on B10 in func +13.2, +9.5 and **-3.2** ps at SS, TT and FF (`pe_row_credit[2]` into `u_bank1/credit_return[0]`, counted from the cluster's register of mean arrival in `u_bank3`), in shift +32.1, +17.4 and **-0.1** ps | sign-off B10 and T17, `make flat-timing` | **missed** flat at FF on T17; on T18 (landed flows) flat at FF passes, func +0.1 and shift +0.7 ps, and T18's partial sign-off holds +6.0 ps at FF |
-| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B10 netlist (Icarus); all 19 chains of the cluster shift clean on the routed T17 and B10 netlists (Verilator, from all zeros, all ones and a random start); shift timing met at each level | `make scan-check`, sign-off (shift mode) | met |
-| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | partition met, every port register within 33.0 ps of the mean at SS (window 58.8 ps; B10); top met, port skew 19.2 ps (T17) | sign-off `slack`, `clocks`; `make bank-clock-report` | met |
-| Clock-pin slew at most 60 ps at TT | partition worst 36.9 ps (B10); top worst 40.8 ps (T17) | sign-off `clocks` | met |
-| Data slew within Liberty's 320 ps | partition none over (B10); top none over (T17) | sign-off `electrical` | met |
-| SLVT at most 25% of cells | 0.43% of 389,251 cells (eight B10 partitions and the T17 top, routed) | `make vt-check` | met |
+| Core clock 1176 ps at SS, 35 ps setup uncertainty, 5% OCV | partition +4.2 ps at SS (B10); top +29.4 ps at SS (T19), met at every corner and mode; flat timing of T19 on B10 +4.2 ps at SS (inside the partitions, B10's own path) | sign-off B10 and T19, `make flat-timing` | met |
+| Fabric clock 4.0 ns, asynchronous | no `ahb_hclk` path among the misses; its insertion is 111 ps at SS | sign-off T19 | met |
+| Hold 10 ps, at every corner | partition +0.09 ps at FF (B10); top +6.0 ps at FF, +14.0 ps at TT, +24.9 ps at SS (T19, func and shift alike); flat timing of T19 on B10 in func +24.9, +14.0 and +0.1 ps at SS, TT and FF (the last B10's own write-data path), in shift +31.7, +17.7 and +0.7 ps | sign-off B10 and T19, `make flat-timing` | met |
+| Scan shift 10 ns, full scan | all 5,726 partition flops and 3,755 top flops are scan flops; both partition chains shift clean on the routed B10 netlist (Icarus); all 19 chains of the cluster shift clean on the routed T19 and B10 netlists (Verilator, from all zeros, all ones and a random start); shift timing met at each level | `make scan-check`, sign-off (shift mode) | met |
+| Port budgets (spine 700 ps, PE 470 ps, shift 2.0 ns) | partition met, every port register within 33.0 ps of the mean at SS (window 58.8 ps; B10); top met, port skew 19.4 ps (T19) | sign-off `slack`, `clocks`; `make bank-clock-report` | met |
+| Clock-pin slew at most 60 ps at TT | partition worst 36.9 ps (B10); top worst 43.1 ps (T19) | sign-off `clocks` | met |
+| Data slew within Liberty's 320 ps | partition none over (B10); top none over, worst 315.6 ps at SS (T19) | sign-off `electrical` | met, top within 5 ps |
+| SLVT at most 25% of cells | 0.42% of 389,260 cells (eight B10 partitions and the T19 top, routed) | `make vt-check` | met |
 | Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.7 um die (3.92:1), 15,911 um2, 57.1% used (B10) | sign-off `size`, `placement`; `make channel-check` | met |
-| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T17 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
-| Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T17) | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load | partition 0.207% (B10); top 1.455% (T17, fed at the bumps); sum at 1.25 x full load 2.078% | sign-off `ir`, `make ir-sum` | met |
-| Idle power at most 15% of full load | 4.3% (6.17 of 144.90 mW of standard cells, TT, bench activity on the routed B10 and T17 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
+| Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T19 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
+| Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T19) | `make channel-check` | met |
+| Static IR drop at most 3% per rail at 1.25 x full load | partition 0.207% (B10); top 1.453% (T19, fed at the bumps); sum at 1.25 x full load 2.075% | sign-off `ir`, `make ir-sum` | met |
+| Idle power at most 15% of full load | 4.3% (6.16 of 144.89 mW of standard cells, TT, bench activity on the routed B10 and T19 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
 | Partial-load power at most 70% of full load | 60.4% (87.51 mW) | `make power-check` | met |
-| No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T17 netlists | `make xcheck` | met |
+| No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T19 netlists | `make xcheck` | met |
 | Row rate per child at least 0.9 (normalized to 16 lanes) | half-density bitmap 0.998 (499 rows per 1000 cycles); dense bitmap 0.716 (358) and half-density run-length 0.698 (349), known limits | bench `workload`, `dense`, `rle` | met for the workload's tiles |
 | At most 8 cycles from store read to row | the child's assertion silent in every bench run, also on run-length words ending in byte 15 | bench, all runs | met on RTL |
-| About 22,000 cells per partition, 14,000 at the top | 40,401 and 13,998 synthesized (the planned size, `doc/plan.rst`), 45,648 (B10) and 24,067 (T17) routed | sign-off `size` | met (at most 1.5 times the locked ceilings) |
-| Testbench: mutants (85% of 30, 70% of 20 control) | partition 26 of 30 and 18 of 20 (B10's run); top 27 of 30 and 18 of 20 (T17's run) | sign-off `mutants` | met, partition at the bar |
+| About 22,000 cells per partition, 14,000 at the top | 40,401 and 13,998 synthesized (the planned size, `doc/plan.rst`), 45,648 (B10) and 24,076 (T19) routed | sign-off `size` | met (at most 1.5 times the locked ceilings) |
+| Testbench: mutants (85% of 30, 70% of 20 control) | partition 26 of 30 and 18 of 20 (B10's run); top 27 of 30 and 18 of 20 (T19's run) | sign-off `mutants` | met, partition at the bar |
 | Testbench: coverage 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off `coverage` | met |
-| Gate-level simulation | 22 of 22 at the partition; top 22 of 22 (T17) | sign-off `gatesim` | met |
+| Gate-level simulation | 22 of 22 at the partition; top 22 of 22 (T19) | sign-off `gatesim` | met |
 
 ## What is closed and what is open
 
@@ -99,29 +98,29 @@ release run, with its hand-off manifests), the integration notes and the PE-edge
 its check (`make pin-order-check`), a clock report by branch and at the port registers
 (`make bank-clock-report`). `signoff/pending` is empty.
 
-This round (release 1.0.1, `runs/top_repeat.rst`):
+Closed this round (release 1.0.1, `runs/release-1.0.1.rst`, `runs/top_repeat.rst`):
 
-* `make signoff` no longer decides the partition's view stage when make reads its files, and runs
-  its steps side by side, each timed;
-* the top's flow repeats itself: the spine strips were ordered by odb handle, which made two
-  builds part at macro placement; two builds of T17's flow give the same layout (identical routed DEF, ECO and final GDS; the `.odb` bytes differ only in pin-access bookkeeping from global route on);
-* both misses of the failing rebuild are fixed at their cause: the tree builder's clock net repair
-  (which put `wire11983` and `max_length11984` on a branch of column 2's gate tree) is off, with
-  strong drivers on long branches and a stop on any resizer buffer in the tree, and registers fed
-  from another branch of the trunk get 20 ps more hold margin at global route; T17 keeps
-  +44.9 ps of setup at SS and +6.1 ps of hold at FF at sign-off;
+* `make signoff` runs as one command from a fresh clone with an empty `build/`: on commit d035520
+  it ended with both levels SIGNOFF PASS and every own check passing, flat timing at every mode
+  and corner included, in 3 hours 30 minutes;
+* the top repeats itself: a second build (H) gave the same bytes at every saved stage, the same
+  final GDS, and the same sign-off verdict and figures; the causes were the spine strips' order
+  by odb handle and the router's pin access points, whose order in the database followed its
+  threads;
+* both misses of release 1.0's failing rebuild are fixed at their cause (the tree builder's clock
+  net repair is off, with strong drivers on long branches and a stop on any resizer buffer in
+  the tree; registers fed from another branch of the trunk get 30 ps of hold uncertainty at
+  global route; the trunk is kept as drawn), and T19 keeps +29.4 ps of setup at SS and +6.0 ps
+  of hold at FF;
 * every GDS has fixed dates;
-* CI runs in three lanes (14 minutes for its eight steps on a loaded machine);
+* CI runs in three lanes (13 to 14 minutes for its eight steps);
 * release 1.0 is named by its commit, 5e81e30, and its record says what failed on it.
 
 Open:
 
-* `make signoff` as one command from a fresh clone with an empty `build/`: started on commits b88264c and 62df14d and stopped by hand both times while the partition was being built, once a run beside it showed the top's flow still needed a change; not run on the flows of this landing. Until it runs to its end with both levels SIGNOFF PASS, release 1.0.1 stays open;
-* T17 is not yet recorded as a release pair with B10: no `signoff run --release` was run on it,
-  and `make handoff` was not run for it;
 * the routing ECO stage (`make top-eco-route`, `make bank-eco-route`, `flow/lib/eco_route.tcl`)
   has not been seen to converge (202 router violations on T9, a double free on T14) and is not
-  part of the flow; it was not run on T15 or T17;
+  part of the flow; it was not run on T15, T17 or T19;
 * the PE-edge pin order is offered to the PE-array owner and not yet confirmed.
 
 Known weaknesses: the partition's mutant score sits at the bar (26 of 30), so one new survivor
@@ -138,12 +137,12 @@ margins are thin: setup +4.2 ps at SS and hold +0.09 ps at FF (B10), its hold at
 nine flavour swaps, the last a register; its flow is left as it was, since B10 repeats exactly.
 The partition's scan stitching (`flow/lib/scan.tcl`) orders flops by odb handle before a stable
 sort by x, so flops at one x at the chain boundary could change order between sessions; B10 has
-repeated exactly, but this was found by reading, not by a run that shows it harmless. The top's
-global route databases of two builds differ in 8 bytes of pin-access bookkeeping (the same access
-points grouped in another order by the multi-threaded pin access step); instances, connections,
-route guides and each pin's access points are equal. T17's hold at global route cost 1,781 hold
-buffers (24,067 cells against T15's 22,522), so its cell area (3,241 um2) and power moved off the
-figures recorded for T15 by more than the record's 2%, and its own record replaces them.
+repeated exactly, but this was found by reading, not by a run that shows it harmless. The
+partition's own databases keep the router's pin access points, so two builds of it were compared
+by their views, GDS and sign-off figures, not by their `.odb` bytes. The top's hold repair at
+global route costs about 1,780 hold buffers (24,076 cells against T15's 22,522), so the top's
+cell area (3,241 um2) lies 3.6% above T15's; T19's record replaces T15's and T17's. The top's
+worst data slew at SS (315.6 ps) lies within 5 ps of Liberty's 320 ps.
 
 ## Tools
 
@@ -168,18 +167,14 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make pin-order-check    # the routed top's PE-edge pins against doc/pe_pin_order.csv
 
 `build/` holds every result and is rebuilt from the committed files. The partition's flow is
-pinned at 8 threads and the top's at 12 (`BANK_THREADS`, `TOP_THREADS`). On the machine of
-release 1.0 (15 cores, 47 GB), from an empty `build/`, the partition took 93 minutes from
-synthesis to its views (detailed routing about 57 minutes, 18.6 GB peak in an earlier build), and
-the top 50 minutes from synthesis to its flavour ECO (T15). T17's stages, beside other runs on the
-same machine: clock tree 3.9 minutes, global route 19.6 (most of it the hold repair), detailed
-route 31.4 (15.1 GB peak), flavour ECO 1.5. The whole sign-off runs took 22 minutes for the
-partition (4 jobs) and 45 minutes for T17 (10 jobs, beside another top build), most of it
-in mutants and DRC; flat timing about 25 minutes on 2 threads and the power check about 40 on 4.
-`make signoff` runs the partition's sign-off beside the top's flow and the own checks side by
-side, so from an empty `build/` it should take about three and a half hours (an estimate from
-the stage times above, not a measurement); it has not yet run
-to its end as one command on the flows of commit f180346. The top's mutant proofs in CI take two
-Yosys processes of 8 and 9 GB, so no more than two detailed routes should run beside them. CI
-(three lanes) passed 8 of 8 steps in 14 minutes on this machine, beside a partition build and a
-top build.
+pinned at 8 threads and the top's at 12 (`BANK_THREADS`, `TOP_THREADS`); at those counts two
+builds of the top give the same bytes. `make signoff` on commit d035520, from a fresh clone with
+an empty `build/`, on a machine of 15 cores and 47 GB shared with a second top build and its
+sign-off run, took 3 hours 30 minutes (18.6 GB peak): the partition 96 minutes from synthesis to
+its views and GDS (detailed routing 63), then the top 50 minutes from synthesis to its flavour
+ECO (global route 8.3, detailed route 21.7) beside the partition's sign-off run (4 jobs), the
+top's sign-off run 32 minutes (10 jobs, most of it mutants and DRC), and the own checks 31
+minutes side by side (the power check the longest). Each step prints its time. The top's mutant
+proofs in CI take two Yosys processes of 8 and 9 GB, so no more than two detailed routes should
+run beside them. CI (three lanes) passed 8 of 8 steps in 13 to 14 minutes on this machine,
+beside a partition build and a top build.
