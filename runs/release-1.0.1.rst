@@ -42,16 +42,16 @@ empty folder), inside a private mount of the clone at the project's usual path, 
 ``/usr/bin/time``: exit status 0, 3 hours 30 minutes of wall time (09:25 to 12:55), 18.6 GB peak
 resident memory. Its own step lines:
 
-=======================================================  ===========  =================================
-Step (threads or jobs)                                   Ended after  Result
-=======================================================  ===========  =================================
-partition, synthesis to views and GDS (8 threads)        96 min       B10 again (below)
-top, synthesis to flavour ECO (12 threads), beside the   146 min      T19 (50 minutes: global route
-partition's sign-off run (4 jobs)                                     8.3, detailed route 21.7)
-partition sign-off run                                   146 min      **SIGNOFF PASS**, 29 checks
-top sign-off run (10 jobs)                               178 min      **SIGNOFF PASS**, 30 checks
-own checks (5 side by side)                              209 min      all pass
-=======================================================  ===========  =================================
+==============================================  ===========  ======================================
+Step (threads or jobs)                          Ended after  Result
+==============================================  ===========  ======================================
+partition, synthesis to views and GDS (8)       96 min       B10 again (below)
+top, synthesis to flavour ECO (12)              146 min      T19 (50 minutes: global route 8.3,
+                                                             detailed route 21.7)
+partition sign-off run (4), beside the top      146 min      **SIGNOFF PASS**, 29 checks
+top sign-off run (10)                           178 min      **SIGNOFF PASS**, 30 checks
+own checks (5 side by side)                     209 min      all pass
+==============================================  ===========  ======================================
 
 Beside it ran H, a second build of the top (below), and H's sign-off run, so the command's times
 are those of a shared machine. The partition's stages took: synthesis to the clock tree 10
@@ -153,17 +153,13 @@ Release runs and hand-off
 On commit 88530cb (the record of T19's top added; ``build/`` from d035520), in the same
 folder as the command, side by side:
 
-=================================================================  =============  ==============
-Step                                                               Time           Result
-=================================================================  =============  ==============
-``signoff run signoff/wsb_bank.toml --release`` (4 jobs)           12:56 - 13:16  SIGNOFF PASS,
-                                                                                  29 checks
-``signoff run signoff/tenby_wsb.toml --release`` (8 jobs)          12:56 - 13:33  SIGNOFF PASS,
-                                                                                  30 checks
-``make handoff HANDOFF_RUN_tenby_wsb=T19 HANDOFF_COMMIT=d035520``  12:56 - 12:57  hand-off PASS
-and ``make handoff-check``                                                        (18 and 19
-                                                                                  files)
-=================================================================  =============  ==============
+===========================================================  =============  =========================
+Step                                                         Time           Result
+===========================================================  =============  =========================
+``signoff run signoff/wsb_bank.toml --release`` (4 jobs)     12:56 - 13:16  SIGNOFF PASS, 29 checks
+``signoff run signoff/tenby_wsb.toml --release`` (8 jobs)    12:56 - 13:33  SIGNOFF PASS, 30 checks
+``make handoff`` and ``make handoff-check`` (T19, d035520)   12:56 - 12:57  PASS (18 and 19 files)
+===========================================================  =============  =========================
 
 The hand-off manifests (every view, its size, SHA-256, run and commit) are in
 ``runs/handoff-1.0.1/``.

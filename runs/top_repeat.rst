@@ -1,5 +1,5 @@
-T16 to T18: a top that repeats itself, and its margins
-=====================================================
+T16 to T19: a top that repeats itself, and its margins
+======================================================
 
 Release 1.0's top, T15, was one build of the top's flow: T14 on the same flow had come out
 slightly different (16 against 15 split nets, 22,522 against 22,482 cells), and a rebuild of
@@ -207,7 +207,7 @@ it.
 
 
 The one command, and a second build: T19 and H
----------------------------------------------
+----------------------------------------------
 
 Commit d035520 (the flows of T18 with the access points dropped from the saved databases) was
 built twice from synthesis at 12 threads, side by side, on the same machine: T19 by ``make

@@ -176,5 +176,6 @@ ECO (global route 8.3, detailed route 21.7) beside the partition's sign-off run 
 top's sign-off run 32 minutes (10 jobs, most of it mutants and DRC), and the own checks 31
 minutes side by side (the power check the longest). Each step prints its time. The top's mutant
 proofs in CI take two Yosys processes of 8 and 9 GB, so no more than two detailed routes should
-run beside them. CI (three lanes) passed 8 of 8 steps in 13 to 14 minutes on this machine,
+run beside them. CI (three lanes) passed 8 of 8 steps in 12 minutes on commit a82e592 (a fresh
+clone, an empty HOME, nothing else running), and in 13 to 14 minutes on this machine
 beside a partition build and a top build.
