@@ -48,7 +48,7 @@ early: bank-place top-synth-early
 # and the early constraint checks on it take the third. Every step runs whatever failed before it,
 # its log is printed whole once the lanes are done, and the target fails if any step failed.
 # Threads: signoff jobs for the two function lanes, and the partition's placement.
-CI_LANE_1 := model-test cases-check xcheck function-bank
+CI_LANE_1 := model-test cases-check xcheck function-bank idle-bench
 CI_LANE_2 := function-top
 CI_LANE_3 := ci-bank-place vt-check early
 CI_STEPS := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
@@ -87,11 +87,14 @@ views: bank-views
 layout:
 	$(MAKE) --no-print-directory bank-views bank-gds
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory idle-eco
 
 # Each level is signed off whole. The partition's run goes beside the top's flow, which does not
 # read it, and the top's run follows both, since its levels check reads the partition's run. The
-# own checks then run side by side. A failing verdict does not stop the later runs, and the
-# target fails at the end if any of them failed. Each step's wall time is printed.
+# release 1.1 ECO on the released top's final database goes beside the top's run, and its own
+# run follows. The own checks of both tops then run side by side. A failing verdict does not stop
+# the later runs, and the target fails at the end if any of them failed. Each step's wall time is
+# printed.
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10
 OWN_JOBS ?= 5
@@ -107,9 +110,20 @@ signoff:
 	wait; tail -n 25 build/signoff/wsb_bank.log; \
 	test "$$(cat build/signoff/wsb_bank.status)" = 0 || status=1; \
 	step "partition sign-off" "exit status $$(cat build/signoff/wsb_bank.status)"; \
-	$(SIGNOFF) run signoff/tenby_wsb.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb || status=1; \
-	step "top sign-off" done; \
-	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks || status=1; \
+	( $(SIGNOFF) run signoff/tenby_wsb.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb \
+	  > build/signoff/tenby_wsb.log 2>&1; echo $$? > build/signoff/tenby_wsb.status ) & \
+	$(MAKE) --no-print-directory idle-eco || status=1; \
+	step "release 1.1 ECO" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
+	wait; tail -n 40 build/signoff/tenby_wsb.log; \
+	test "$$(cat build/signoff/tenby_wsb.status)" = 0 || status=1; \
+	step "top sign-off" "exit status $$(cat build/signoff/tenby_wsb.status)"; \
+	$(SIGNOFF) run signoff/tenby_wsb_idle_irq.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb_idle_irq || status=1; \
+	step "release 1.1 sign-off" done; \
+	( $(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks > build/signoff/own_checks.log 2>&1; \
+	  echo $$? > build/signoff/own_checks.status ) & \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) idle-own-checks || status=1; \
+	wait; cat build/signoff/own_checks.log; \
+	test "$$(cat build/signoff/own_checks.status)" = 0 || status=1; \
 	step "own checks" done; \
 	echo "signoff: exit status $$status"; test $$status -eq 0
 
@@ -117,3 +131,4 @@ include flow/wsb_bank/wsb_bank.mk
 include flow/tenby_wsb/tenby_wsb.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/idle_irq/eco.mk

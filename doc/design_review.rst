@@ -8,7 +8,9 @@ from the first review of the plan. R8 to R11 came from a second set of cases, wo
 the clock gating, the child's read control and the resets. R12 came from the first synthesis
 of the full partition and from the bench's row rate. The change it led to (``LANES`` = 8) was
 reviewed the same way afterwards, from the requirements and the plan alone, and R13 to R15 are
-that review's findings.
+that review's findings. R16 to R20 come from a review of release 1.1's idle interrupt, made from
+the requirements, the interface and the plan alone, by working the resets, the copy's lag, a
+``CTRL`` write as IDLE changes and scan through them cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,61 @@ that review's findings.
        its lane rate or a store takes no write. Status: the running children write 500 rows
        per 1,000 cycles. The partial-load power ratio has not been measured again on this run.
      - ``partial``, and ``make power-check``
+   * - R16
+     - A driver holds the cluster with ``CTRL`` = 0x0 while the global buffer offers a descriptor,
+       and writes 0x5 (``ENABLE`` and ``IDLE_IRQ_EN``). The copy still reads IDLE, so ``ahb_irq``
+       rises two fabric cycles later, before the new ``ENABLE`` reaches the core and the tile is
+       taken. A tile short enough to pass between two copies never clears IDLE at all. The
+       interface offered the bit as a way to wait for a drain without reading ``STATUS``.
+     - high
+     - The interface now says that the idle term only reports the copy of IDLE, and gives the
+       driver's rule: set the bit once ``TILES_ACCEPTED`` shows the batch taken, and read the
+       counters in the handler. The behaviour itself is the one release 1.1 asks for and stays.
+       A sticky drain event carried in the snapshot would remove the hazard in a later revision.
+     - ``idle_irq`` (0x5 written with a descriptor waiting: ``ahb_irq`` rises at n + 2 and falls
+       within the bound once the tile is taken)
+   * - R17
+     - A core reset in mid-traffic with the bit set. The interface did not say whether copies
+       go on being taken while the core is in reset. If they did, a copy with IDLE 1 could
+       arrive before ``CORE_RESET`` reads 1 and pulse ``ahb_irq``; if they did not, IDLE could
+       not read 1 from the first cycle after ``CORE_RESET`` falls, as the interrupt table said.
+     - high
+     - The interface now states what the design does: no copy is taken while the core is in
+       reset, so the fabric shows the last copy from before it until ``CORE_RESET`` reads 1, and
+       while it reads 1 the copies take their reset values, so IDLE reads 1 as it falls.
+     - ``idle_irq`` (core reset at idle and in mid-traffic: ``ahb_irq`` 0 from 7 fabric cycles
+       after ``core_rst_n`` falls, bit kept, STATUS 0x2 and ``ahb_irq`` 1 after the release)
+   * - R18
+     - A core reset of the minimum length in mid-traffic, with the driver waiting on the idle
+       interrupt. All tiles are lost, the counters and ``ERROR_INFO`` are cleared, and afterwards
+       IDLE reads 1, so the interrupt looks like a clean drain.
+     - medium
+     - The interface now says that a core reset also ends with IDLE read as 1 while the counters
+       restart at 0, so the handler's read of the counters tells a reset from a drain. A sticky
+       reset flag in ``STATUS`` is left to a later revision.
+     - ``idle_irq`` (counters read after each core reset)
+   * - R19
+     - A fabric reset alone in mid-traffic, with ``CTRL`` = 0x5 written in the first cycle after
+       the release. Between the synchronizer catching up (3 cycles) and the first copy after the
+       release, the copies hold their reset values, so ``STATUS`` reads 0x2 with tiles in flight
+       and ``ahb_irq`` can be 1 for a cycle or so. The interface said ``STATUS`` reads 0x1 and then
+       the core's value. The bench's new run found the same read, 0x2 at the read whose address
+       phase is two cycles after the release, and the released RTL gives it too.
+     - medium
+     - The interface now states the window and its bound (the first copy arrives within 12
+       fabric cycles of the release). ``STATUS`` is a released register whose behaviour release
+       1.1 keeps, so the design is not changed; holding ``STATUS`` at 0x1 until the first copy
+       arrives would close it in a later revision. The README lists it as a known weakness.
+     - ``idle_irq`` (fabric reset in mid-traffic with the bit written in the first cycle),
+       ``fabric_reset``
+   * - R20
+     - The interface bounded the interrupt's rise at 13 fabric cycles after the cluster has
+       drained, an event that no port shows. A bench that counts from the last row written fails
+       on a correct design, since an aborted tile's granules come back some 40 core cycles after
+       its last beat.
+     - low
+     - The bounds now count from the core's own IDLE, and the interface says how far that lies
+       from port events. The bench checks the lag against its reads of ``STATUS`` and allows the
+       drain time from the last row.
+     - ``idle_irq`` (rise within 17 fabric cycles of the last row, fall within 13 of the
+       descriptor)

@@ -67,7 +67,7 @@ ahb_hready         in     1      ahb_hclk    previous transfer complete
 ahb_hreadyout      out    1      ahb_hclk    this slave's ready
 ahb_hresp          out    1      ahb_hclk    1 for ERROR
 ahb_hrdata         out    32     ahb_hclk    read data
-ahb_irq            out    1      ahb_hclk    error interrupt, active high
+ahb_irq            out    1      ahb_hclk    error or idle interrupt, active high
 test_mode          in     1                  low in func, high in shift
 scan_en            in     1                  low in func, high in shift
 scan_in            in     19                 scan chain inputs
@@ -377,22 +377,23 @@ returns the written value.
 ======  ==============  ===================  ==============  ====================================
 Offset  Register        Access               Reset           Fields
 ======  ==============  ===================  ==============  ====================================
-0x000   CTRL            RW                   0x0000_0001     [0] ENABLE, [1] IRQ_EN
+0x000   CTRL            RW                   0x0000_0001     [0] ENABLE, [1] IRQ_EN, [2] IDLE_IRQ_EN
 0x004   STATUS          RO                   0x0000_0001     [0] CORE_RESET, [1] IDLE, [2] ERROR
 0x008   ERROR_INFO      RO, W1C on [31]      0x0000_0000     [2:0] KIND, [15:8] TAG, [31] VALID
 0x00C   TILES_ACCEPTED  RO                   0x0000_0000     descriptors taken from the stream
 0x010   TILES_DONE      RO                   0x0000_0000     tiles whose rows were all written without error
 0x014   ERROR_COUNT     RO                   0x0000_0000     errors of every kind
-0x018   ID              RO                   0x5753_0801     {16'h5753, LANES[7:0], 8'h01}
+0x018   ID              RO                   0x5753_0802     {16'h5753, LANES[7:0], 8'h02}
 ======  ==============  ===================  ==============  ====================================
 
 Bits not listed read 0, and writes to read-only registers are ignored with an OKAY response.
+``ID[7:0]`` is the revision: 0x01 in releases 1.0 and 1.0.1, 0x02 from release 1.1, which adds
+``CTRL.IDLE_IRQ_EN`` (see `Interrupt`_). Every other register behaves as in revision 0x01.
 
 ``CTRL.ENABLE`` = 0 holds both ready outputs low, so no descriptor or tile beat is taken.
 Tiles whose beats are all in the cluster are still expanded, and a tile in the middle of its
-beats waits. ``CTRL.IRQ_EN`` enables ``ahb_irq``, which is
-a register of ``IRQ_EN`` and ``ERROR_INFO.VALID`` (as read) and so follows them one fabric cycle
-later.
+beats waits. ``CTRL.IRQ_EN`` and ``CTRL.IDLE_IRQ_EN`` enable the two terms of ``ahb_irq``
+(see `Interrupt`_).
 
 ``STATUS.CORE_RESET`` is 1 while the core is held in reset. ``STATUS.IDLE`` is 1 when the
 ingress and descriptor queue are empty, no tile is being taken or discarded, and every
@@ -403,6 +404,61 @@ IDLE. ``STATUS.ERROR`` equals ``ERROR_INFO.VALID``.
 the tag of its descriptor. Writing 1 to bit 31 clears it, and other written bits are ignored.
 The counters count up by one for each event (several in one cycle add up) and wrap at 2^32.
 ``TILES_ACCEPTED`` counts every descriptor taken, legal or not.
+
+Interrupt
+~~~~~~~~~
+
+``ahb_irq`` is a register on ``ahb_hclk``. In each fabric cycle n it takes
+
+    ``(CTRL.IRQ_EN and ERROR_INFO.VALID) or (CTRL.IDLE_IRQ_EN and STATUS.IDLE)``
+
+and shows it in cycle n + 1. The two ``CTRL`` bits are the stored values of cycle n, and the two
+status fields are the values that a read in cycle n would return (so a clear of ``ERROR_INFO``
+in its data phase in cycle n already counts). The driver clears the bit to take the interrupt
+down.
+
+The idle term is a level of the fabric's copy of IDLE, so it says only that the copy reads
+IDLE. A driver that waits for a batch of tiles to drain sets ``IDLE_IRQ_EN`` once
+``TILES_ACCEPTED`` shows that the cluster has taken the batch, and its handler reads the
+counters before it takes the batch as done. Set any earlier, the bit can raise ``ahb_irq`` before
+the work starts: a write of 0x5 (``ENABLE`` and ``IDLE_IRQ_EN``) with descriptors waiting at the
+port raises it two cycles later, before the new ``ENABLE`` reaches the core. A copy is taken
+about every 4 fabric cycles at the nominal clocks, so a busy spell shorter than that can pass
+between two copies and never clear IDLE. A core reset also ends with IDLE read as 1 (see the
+table), while the counters restart at 0.
+
+====================================================  ======================================================================
+Case                                                  ``ahb_irq`` (idle term; the error term is as in revision 0x01)
+====================================================  ======================================================================
+reset value                                           ``IDLE_IRQ_EN`` = 0, ``ahb_irq`` = 0
+``CTRL`` write in its data phase in cycle n           the bit is stored at the end of cycle n, and ``ahb_irq`` follows from
+                                                      cycle n + 2; a write that clears it takes ``ahb_irq`` down in n + 2
+                                                      unless the error term holds it
+``STATUS.IDLE`` changes in cycle n, bit set           ``ahb_irq`` follows in cycle n + 1, rising or falling
+``CTRL`` written in the cycle where IDLE changes      each term uses the old value of its bit and the new IDLE: with the bit
+                                                      newly set, ``ahb_irq`` rises in n + 2 if IDLE is then still 1
+core alone in reset                                   ``IDLE_IRQ_EN`` is kept; while ``STATUS.CORE_RESET`` reads 1, IDLE reads
+                                                      0, so ``ahb_irq`` is 0 from one cycle after ``CORE_RESET`` reads 1 (up
+                                                      to 7 fabric cycles after ``core_rst_n`` falls; until then no new copy
+                                                      is taken and it follows the last copy before the reset)
+first cycles after the core's reset ends              IDLE reads 1 from the first cycle in which ``CORE_RESET`` reads 0, since
+                                                      the core is then empty, so ``ahb_irq`` is 1 from the next cycle with the
+                                                      bit set, and follows the core's IDLE once its first copy arrives
+fabric alone in reset                                 ``ahb_irq`` 0 while ``ahb_hresetn`` is low; the bit is cleared to 0
+first cycle after the fabric's reset ends             ``ahb_irq`` 0, and it stays 0 until the bit (or ``IRQ_EN``) is written;
+                                                      ``STATUS`` reads 0x1, and so IDLE 0, for up to 3 cycles after the release,
+                                                      and then the copies' reset values (IDLE 1) until the first copy after
+                                                      the release arrives, so with the bit written in the first cycle
+                                                      ``ahb_irq`` can be 1 for a few cycles while tiles are in flight
+``ahb_irq`` in ``shift``                              not defined: the flop holding ``IDLE_IRQ_EN`` is in scan chain 18
+====================================================  ======================================================================
+
+``STATUS.IDLE`` is the fabric's copy, up to 12 fabric cycles behind the core (see `Core copies
+and lag`_), so ``ahb_irq`` rises at most 13 fabric cycles after the core's own IDLE rises and
+falls at most 13 fabric cycles after it falls. The core's IDLE is not seen at a port. It falls a
+core cycle or two after a descriptor is taken, and it rises once the last granule and slot of
+the last tile are back, which for an aborted tile can be some 40 core cycles after its last
+beat.
 
 Core copies and lag
 ~~~~~~~~~~~~~~~~~~~
@@ -477,7 +533,9 @@ of ``core_rst_n`` rising. With ``ENABLE`` = 0 they stay low, and no tile is take
 default control.
 
 ``STATUS.CORE_RESET`` reads 1 from 6 fabric cycles after ``core_rst_n`` falls until the core
-has left reset. While it is 1, AHB transfers complete in the fabric registers alone. Writes to
+has left reset. No copy of the core's state is taken while the core is in reset, so until
+``CORE_RESET`` reads 1 the fabric shows the last copy from before the reset. While it reads 1 the
+copies are set to their reset values, so IDLE reads 1 from the first cycle in which it reads 0. While it is 1, AHB transfers complete in the fabric registers alone. Writes to
 ``CTRL`` are kept, writes to ``ERROR_INFO`` have no effect, and ``STATUS.IDLE``,
 ``STATUS.ERROR``, ``ERROR_INFO`` and the counters read 0.
 
@@ -498,7 +556,9 @@ Fabric reset
 While ``ahb_hresetn`` is low the AHB outputs hold their reset state (``ahb_hreadyout`` 1,
 ``ahb_hresp``, ``ahb_hrdata`` and ``ahb_irq`` 0), and transfers are ignored. After the
 release, ``STATUS`` reads its reset value 0x1 until the synchronizer of the core's reset state
-has caught up, which takes at most 3 fabric cycles. The core takes the synchronized fabric reset
+has caught up, which takes at most 3 fabric cycles. The copies then show their reset values
+(IDLE 1, no error, counters 0) until the first copy taken after the release arrives, within 12
+fabric cycles of the release. The core takes the synchronized fabric reset
 within 4 cycles of ``ahb_hresetn`` falling, and it then sets its copy of ``CTRL`` to 0x1 and
 clears its counters and error record. The queue, dispatcher, spine and partitions carry on,
 so a fabric reset loses no tile. Events in the core within a few cycles of either edge of the

@@ -59,6 +59,16 @@ wsb_status        core-side counters, first-error record and idle
 wsb_regs          AHB-Lite slave and registers on ``ahb_hclk``, handshakes to ``core_clk``
 ================  ==============================================================================
 
+Release 1.1 changes ``wsb_regs`` alone, as a functional ECO on the released top's routed
+database (the RTL of release 1.0.1 stays as it is, and the change is a patch that make applies
+to a copy; see `Release 1.1: the idle interrupt`_). A third ``CTRL`` flop on ``ahb_hclk`` holds
+``IDLE_IRQ_EN``, written from ``ahb_hwdata[2]`` with the other two bits and cleared by the fabric
+reset. ``ahb_irq`` gains a second term, ``IDLE_IRQ_EN`` and the fabric's copy of ``STATUS.IDLE``
+as read (``copy_idle`` and not ``held``), ORed with the error term ahead of the same register.
+``CTRL`` reads back three bits, and ``ID[7:0]`` becomes 0x02. Nothing crosses a clock anew: the
+copy of IDLE is the one that the snapshot handshake already brings to the fabric. The new flop is
+a scan flop in chain 18, one longer than before.
+
 Partition units:
 
 =================  ==============================================================================
@@ -629,7 +639,7 @@ Level                  Flops         Chains
 =====================  ============  ===========================================
 partition              5,726         two of 2,863 (``scan_in[1:0]``)
 top, core_clk          3,587         1,793 and 1,794 (chains 16 and 17)
-top, ahb_hclk          168           one (chain 18)
+top, ahb_hclk          168           one (chain 18), 169 in release 1.1
 =====================  ============  ===========================================
 
 The longest chain sets the shift time, 2,863 cycles or about 29 us at 100 MHz. A script of the
@@ -652,3 +662,19 @@ it, and no routed report has called for an RTL change. A later change to the RTL
 from a report, a review finding or a failing test, and the commit that makes it names that
 reason. The partition's outline and cell count above are those of the frozen RTL (40,405 cells
 synthesized).
+
+
+Release 1.1: the idle interrupt
+-------------------------------
+
+The change is made as it would be after sign-off. ``eco/idle_irq/`` holds the RTL and bench
+changes as patches; make applies them to a copy under ``build/`` and synthesizes the copy with
+the top's own synthesis script. A scripted stage then reads the released top's final database,
+finds the registers whose fan-in differs between the two synthesized netlists, copies their
+fan-in cones in (register names match), removes the gates that the change leaves without a
+load, places only the new cells with every other cell held, stitches the new scan flop into
+chain 18 next to its nearest neighbour, and routes the changed nets incrementally. The
+partition stays as released, and the changed top takes its views. A sign-off configuration of
+its own holds the result to the same limits and to the released database by a ``[frozen]``
+table.
+

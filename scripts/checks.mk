@@ -17,8 +17,9 @@ OWN_TOP_FINAL ?= $(OWN_TOP_SIGNOFF)/layout/final.v
 .PHONY: xcheck scan-check vt-check channel-check ir-sum power-check flat-timing own-checks own-checks-ci
 
 # four-state reset check, on the RTL unless netlists are given
+XCHECK_DESIGN ?= designs/tenby_wsb.json
 xcheck:
-	$(PYTHON) scripts/xcheck.py --work $(OWN_WORK)/xcheck$(if $(BANK_NETLIST)$(TOP_NETLIST),_netlist) \
+	$(PYTHON) scripts/xcheck.py --work $(OWN_WORK)/xcheck$(if $(BANK_NETLIST)$(TOP_NETLIST),_netlist) --design $(XCHECK_DESIGN) \
 		$(if $(BANK_NETLIST),--bank-netlist $(BANK_NETLIST)) $(if $(TOP_NETLIST),--top-netlist $(TOP_NETLIST))
 
 # scan shift, for example LEVEL=wsb_bank NETLIST=... or LEVEL=tenby_wsb NETLIST=top.v BANK_NETLIST=bank.v
@@ -44,8 +45,9 @@ channel-check:
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py wsb_bank=$(OWN_BANK_SIGNOFF)/report.json tenby_wsb=$(OWN_TOP_SIGNOFF)/report.json
 
+POWER_BENCH ?= tb
 power-check:
-	$(PYTHON) scripts/power_check.py --work $(OWN_WORK)/power --threads $(OWN_THREADS) \
+	$(PYTHON) scripts/power_check.py --work $(OWN_WORK)/power --threads $(OWN_THREADS) --bench $(POWER_BENCH) \
 		--bank-netlist $(OWN_BANK_FINAL) --top-netlist $(OWN_TOP_FINAL) \
 		--bank-spef $(OWN_BANK_SIGNOFF)/parasitics/TT.spef --top-spef $(OWN_TOP_SIGNOFF)/parasitics/TT.spef
 

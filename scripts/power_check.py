@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--top-spef", default="")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--bench", default="tb", help="folder of the testbench and PE row model")
     args = parser.parse_args()
 
     inputs = [args.bank_netlist, args.top_netlist] + [path for path in (args.bank_spef, args.top_spef) if path]
@@ -83,7 +84,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # netlist simulation of the bench, built again when a source is newer
-    sources = ["tests/power/power_trace.sv", "tb/pe_row_model.sv", "tb/tenby_wsb_tb.sv", "rtl/wsb_pkg.sv",
+    sources = ["tests/power/power_trace.sv", f"{args.bench}/pe_row_model.sv", f"{args.bench}/tenby_wsb_tb.sv", "rtl/wsb_pkg.sv",
                args.bank_netlist, args.top_netlist]
     binary = work / "obj" / "power_trace"
     models_script = Path(__file__).parent / "cell_models.py"

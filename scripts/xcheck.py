@@ -17,9 +17,10 @@ def main():
     parser.add_argument("--bank-netlist", help="the partition's netlist in place of its RTL")
     parser.add_argument("--top-netlist", help="the top's netlist in place of its RTL")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--design", default="designs/tenby_wsb.json", help="the design's json, for its RTL")
     args = parser.parse_args()
 
-    design = json.loads(Path("designs/tenby_wsb.json").read_text())
+    design = json.loads(Path(args.design).read_text())
     files = design["files"]
     package = [path for path in files if path.endswith("_pkg.sv")]
     bank = [path for path in files if path.startswith(BANK_RTL_PREFIX)]

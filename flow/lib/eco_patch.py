@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+"""Functional ECO: copy the fan-in cones of changed registers from a new netlist into a database.
+
+Both synthesized netlists (released and changed RTL) are read, and every register, macro pin
+and output port whose fan-in cone differs between them, or which is new, gets the new cone.
+A cone net whose function already exists as a net of the released netlist, still driven in
+the database by the cell of the same name, is taken from the database instead of copied.
+Gates left without a load are removed. Runs in OpenROAD's Python:
+
+    openroad -python eco_patch.py OLD.v NEW.v START.odb EDITS.tcl REPORT.json LEF... LIB...
+"""
+
+import hashlib
+import json
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PREFIX = os.environ.get("ECO_PREFIX", "eco")
+
+
+def finish(code, message=None):
+    # OpenROAD's Python turns every sys.exit into status 1, so leave directly.
+    if message:
+        print(message)
+    sys.stdout.flush()
+    os._exit(code)
+
+
+# pin directions from LEF
+
+def lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";").upper()
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return directions
+
+
+# cell functions from Liberty
+
+def liberty_functions(paths):
+    """Output pin functions as Python expressions over input pin names, by cell name."""
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as lib:
+            for line in lib:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = text
+    return functions
+
+
+# reduced ordered BDD, enough to compare cones exactly
+
+class Bdd:
+    def __init__(self):
+        self.order = {}
+        self.nodes = [(None, 0, 0), (None, 1, 1)]
+        self.unique = {}
+        self.cache = {}
+        self.false, self.true = Node(self, 0), Node(self, 1)
+
+    def level(self, index):
+        return self.nodes[index][0] if index > 1 else float("inf")
+
+    def make(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        if key not in self.unique:
+            self.unique[key] = len(self.nodes)
+            self.nodes.append(key)
+        return self.unique[key]
+
+    def variable(self, name):
+        if name not in self.order:
+            self.order[name] = len(self.order)
+        return Node(self, self.make(self.order[name], 0, 1))
+
+    def apply(self, operator, left, right):
+        if operator == "and":
+            if left == 0 or right == 0:
+                return 0
+            if left == 1:
+                return right
+            if right == 1 or left == right:
+                return left
+        elif operator == "or":
+            if left == 1 or right == 1:
+                return 1
+            if left == 0:
+                return right
+            if right == 0 or left == right:
+                return left
+        else:
+            if left == right:
+                return 0
+            if left == 0:
+                return right
+            if right == 0:
+                return left
+        if left > right:
+            left, right = right, left
+        key = (operator, left, right)
+        if key in self.cache:
+            return self.cache[key]
+        level = min(self.level(left), self.level(right))
+        left_low, left_high = self.nodes[left][1:] if self.level(left) == level else (left, left)
+        right_low, right_high = self.nodes[right][1:] if self.level(right) == level else (right, right)
+        result = self.make(level, self.apply(operator, left_low, right_low), self.apply(operator, left_high, right_high))
+        self.cache[key] = result
+        return result
+
+
+class Node:
+    def __init__(self, bdd, index):
+        self.bdd, self.index = bdd, index
+
+    def __and__(self, other):
+        return Node(self.bdd, self.bdd.apply("and", self.index, other.index))
+
+    def __or__(self, other):
+        return Node(self.bdd, self.bdd.apply("or", self.index, other.index))
+
+    def __xor__(self, other):
+        return Node(self.bdd, self.bdd.apply("xor", self.index, other.index))
+
+    def __invert__(self):
+        return Node(self.bdd, self.bdd.apply("xor", self.index, 1))
+
+
+# netlist
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|[{},]")
+
+
+def split_expression(text, widths):
+    """Bits of a connection, most significant first: net names or '0' and '1'."""
+    bits = []
+    for token in TOKEN.findall(text):
+        if token in "{},":
+            continue
+        if token.startswith("\\"):
+            bits.append(token[1:])
+            continue
+        constant = re.match(r"(\d+)'([bhd])([0-9a-fA-F_]+)", token)
+        if constant:
+            width = int(constant.group(1))
+            value = int(constant.group(3).replace("_", ""), {"b": 2, "h": 16, "d": 10}[constant.group(2)])
+            bits.extend(str((value >> bit) & 1) for bit in reversed(range(width)))
+            continue
+        select = re.match(r"([A-Za-z_][\w$]*)\s*\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\]", token)
+        if select:
+            name, high = select.group(1), int(select.group(2))
+            low = int(select.group(3)) if select.group(3) is not None else high
+            step = -1 if high >= low else 1
+            bits.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+            continue
+        if token in widths:
+            high, low = widths[token]
+            step = -1 if high >= low else 1
+            bits.extend(f"{token}[{bit}]" for bit in range(high, low + step, step))
+        else:
+            bits.append(token)
+    return bits
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        text = open(path).read()
+        text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+        self.widths = {}
+        self.inputs, self.outputs = set(), set()
+        for kind, high, low, names in re.findall(
+                r"^\s*(input|output|wire|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", text, re.M):
+            for name in names.split(","):
+                name = name.strip().lstrip("\\").strip()
+                bits = [name]
+                if high:
+                    self.widths[name] = (int(high), int(low))
+                    step = -1 if int(high) >= int(low) else 1
+                    bits = [f"{name}[{bit}]" for bit in range(int(high), int(low) + step, step)]
+                if kind == "input":
+                    self.inputs.update(bits)
+                elif kind == "output":
+                    self.outputs.update(bits)
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        cell = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+        for master, name, body in cell.findall(text):
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = name.lstrip("\\")
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
+                bits = split_expression(expression, self.widths)
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            if master not in directions:
+                finish(1, f"cannot run: no LEF gives the pins of {master}")
+            self.cells[name] = (master, pins)
+            for pin, net in pins.items():
+                direction = directions[master].get(pin)
+                if direction is None:
+                    finish(1, f"cannot run: {master} has no pin {pin} in LEF")
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        finish(1, f"cannot run: {net} has two drivers in {path}")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.directions = directions
+        self.memo = {}
+
+    def is_sequential(self, name):
+        master = self.cells[name][0]
+        return bool(SEQUENTIAL.match(master)) or not master.endswith(("_L", "_R", "_SL"))
+
+    def is_register(self, name):
+        # Clock gates are numbered by synthesis, so they count as gates of the clock cone.
+        return self.is_sequential(name) and not self.cells[name][0].startswith("ICG")
+
+    def functions_of(self, nets, functions, bdd):
+        """Exact functions (BDD nodes) of the given nets, over registers, ports and macro outputs."""
+        values = {"0": bdd.false, "1": bdd.true}
+        for net in nets:
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in values:
+                    stack.pop()
+                    continue
+                if top not in self.driver:
+                    values[top] = bdd.variable("port " + top)
+                    stack.pop()
+                    continue
+                name, pin = self.driver[top]
+                master, pins = self.cells[name]
+                if self.is_register(name):
+                    values[top] = bdd.variable(f"reg {name} {pin}")
+                    stack.pop()
+                    continue
+                inputs = [p for p in pins if self.directions[master][p] != "OUTPUT"]
+                pending = [pins[p] for p in inputs if pins[p] not in values]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                base = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_L", master)
+                function = functions.get(base, {}).get(pin)
+                if function is None:
+                    # A clock gate's output stands for itself, named by its inputs' functions.
+                    values[top] = bdd.variable(f"{base} {pin} " + " ".join(f"{p}={values[pins[p]].index}" for p in sorted(inputs)))
+                else:
+                    value = eval(function, {}, {p: values[pins[p]] for p in inputs})
+                    values[top] = value if isinstance(value, Node) else (bdd.true if value else bdd.false)
+                stack.pop()
+        return values
+
+    def endpoints(self):
+        """Register and macro inputs, and output ports: (key, net)."""
+        points = []
+        for name, (master, pins) in self.cells.items():
+            if self.is_register(name):
+                for pin, net in pins.items():
+                    if self.directions[master][pin] != "OUTPUT":
+                        points.append((f"{name}/{pin}", net))
+        for port in self.outputs:
+            points.append((f"port {port}", port))
+        return points
+
+
+def main():
+    old_path, new_path, start, out, report_path, *views = sys.argv[1:]
+    directions = lef_directions([path for path in views if path.endswith(".lef")])
+    functions = liberty_functions([path for path in views if ".lib" in path])
+    old, new = Netlist(old_path, directions), Netlist(new_path, directions)
+    old_points, new_points = dict(old.endpoints()), dict(new.endpoints())
+
+    # Endpoints are compared only in the instances that the RTL change touches. Elsewhere the two
+    # syntheses differ in which of two merged, equal registers keeps its name.
+    scope = os.environ.get("ECO_SCOPE", "").split()
+    if scope:
+        new_points = {key: net for key, net in new_points.items() if key.startswith(tuple(scope))}
+        old_points = {key: net for key, net in old_points.items() if key.startswith(tuple(scope))}
+    bdd = Bdd()
+    new_values = new.functions_of(sorted(new_points.values()), functions, bdd)
+    old_values = old.functions_of(sorted(old_points.values()), functions, bdd)
+    changed = []
+    for key, net in sorted(new_points.items()):
+        if key not in old_points or old_values[old_points[key]].index != new_values[net].index:
+            changed.append((key, net))
+    removed_points = sorted(set(old_points) - set(new_points))
+    new_registers = sorted({key.split("/")[0] for key, _ in changed if key.split("/")[0] in new.cells
+                            and key.split("/")[0] not in old.cells})
+    print(f"ECO: {len(changed)} endpoints changed, {len(new_registers)} new registers, "
+          f"{len(removed_points)} endpoints gone")
+    for key, _ in changed:
+        print(f"ECO changed: {key}")
+    if removed_points and not os.environ.get("ECO_DRY"):
+        finish(1, f"cannot run: registers removed by the change are not handled: {removed_points[:5]}")
+
+    # Names from an escaped Verilog identifier keep their brackets escaped in the database.
+    def find(finder, name):
+        found = finder(name)
+        if found is None and "[" in name:
+            found = finder(name.replace("[", "\\[").replace("]", "\\]"))
+        return found
+
+    # functions of the released netlist that the database still holds
+    import odb
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, start) is None or db.getChip() is None:
+        finish(1, f"cannot run: cannot read {start}")
+    block = db.getChip().getBlock()
+    available = {}
+    for net, (name, pin) in old.driver.items():
+        if old.is_sequential(name) or net not in old_values:
+            continue
+        found = find(block.findNet, net)
+        if found is None:
+            continue
+        driver = [iterm for iterm in found.getITerms() if iterm.isOutputSignal()]
+        inst = find(block.findInst, name)
+        if inst is not None and len(driver) == 1 and driver[0].getInst().getName() == inst.getName() \
+                and driver[0].getMTerm().getName() == pin:
+            available.setdefault(old_values[net].index, net)
+
+    # cells to copy, from each changed endpoint back to registers, ports, constants and reused nets
+    copies, leaves, reused = {}, {}, {}
+    stack = [net for _, net in changed]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ("0", "1"):
+            leaves[net] = ("const", net)
+            continue
+        if net not in new.driver:
+            if net not in new.inputs:
+                finish(1, f"cannot run: {net} has no driver in {new_path}")
+            leaves[net] = ("port", net)
+            continue
+        name, pin = new.driver[net]
+        if new.is_sequential(name):
+            leaves[net] = ("reg", name, pin)
+            continue
+        if new_values[net].index in available:
+            reused[net] = available[new_values[net].index]
+            continue
+        copies[name] = new.cells[name]
+        master, pins = new.cells[name]
+        for input_pin, input_net in pins.items():
+            if directions[master][input_pin] != "OUTPUT":
+                stack.append(input_net)
+
+    # edits, made here to find the dead gates and written out as a Tcl script for the layout session
+    commands = []
+
+    def braced(text):
+        return "{" + text + "}"
+
+    def net_name(net):
+        return f"{PREFIX}.{net}"
+
+    def new_net(name):
+        found = block.findNet(name)
+        if found is None:
+            found = odb.dbNet_create(block, name)
+            commands.append(f"eco_net {braced(name)}")
+        return found
+
+    def connect(inst, pin, net):
+        inst.findITerm(pin).connect(net)
+        commands.append(f"eco_connect {braced(inst.getName())} {pin} {braced(net.getName())}")
+
+    def database_net(net):
+        if net in reused:
+            return find(block.findNet, reused[net])
+        leaf = leaves.get(net)
+        if leaf is None:
+            return new_net(net_name(net))
+        if leaf[0] == "port":
+            bterm = block.findBTerm(net)
+            if bterm is None:
+                finish(1, f"cannot run: no port {net} in {start}")
+            # Inputs reach the logic through their input and hold buffers.
+            port_net = bterm.getNet()
+            while True:
+                loads = [iterm for iterm in port_net.getITerms() if iterm.isInputSignal()]
+                if len(loads) != 1 or not re.match(r"(BUF|HB)", loads[0].getInst().getMaster().getName()):
+                    return port_net
+                port_net = [iterm for iterm in loads[0].getInst().getITerms() if iterm.isOutputSignal()][0].getNet()
+        if leaf[0] == "reg":
+            if leaf[1] in new_registers:
+                return new_net(net_name(net))
+            inst = find(block.findInst, leaf[1])
+            if inst is None:
+                finish(1, f"cannot run: no register {leaf[1]} in {start}")
+            iterm = inst.findITerm(leaf[2])
+            if iterm is None or iterm.getNet() is None:
+                finish(1, f"cannot run: {leaf[1]}/{leaf[2]} is not connected in {start}")
+            return iterm.getNet()
+        finish(1, f"cannot run: constant {net} in a copied cone is not handled")
+
+    def create(master, name):
+        if db.findMaster(master) is None:
+            finish(1, f"cannot run: no master {master}")
+        inst = odb.dbInst_create(block, db.findMaster(master), name)
+        commands.append(f"eco_inst {master} {braced(name)}")
+        return inst
+
+    added = []
+    for name in sorted(copies):
+        master, pins = copies[name]
+        inst = create(master, f"{PREFIX}.{name}")
+        added.append(inst.getName())
+        for pin, net in sorted(pins.items()):
+            connect(inst, pin, database_net(net))
+
+    # new registers as scan flops, stitched in the layout session
+    scan_master = os.environ.get("ECO_SCAN_FLOP", "SDFHx1_ASAP7_75t_L")
+    for name in new_registers:
+        master, pins = new.cells[name]
+        if not master.startswith("DFFHQN"):
+            finish(1, f"cannot run: new register {name} is a {master}, not a DFFHQN")
+        inst = create(scan_master, name)
+        added.append(name)
+        connect(inst, "QN", database_net(pins["QN"]))
+        clock = pins["CLK"]
+        siblings = sorted(find(block.findInst, other).getName() for other, (_, other_pins) in new.cells.items()
+                          if new.is_register(other) and other not in new_registers
+                          and other_pins.get("CLK") == clock and find(block.findInst, other) is not None)
+        commands.append(f"eco_register {braced(name)} {{{' '.join(braced(sibling) for sibling in siblings)}}}")
+
+    # changed endpoints onto their new cones; the old nets keep their other loads
+    old_nets = []
+    for key, net in changed:
+        if key.startswith("port "):
+            finish(1, f"cannot run: output port {key} changed without a register")
+        name, pin = key.split("/")
+        if name in new_registers and pin == "CLK":
+            continue
+        inst = find(block.findInst, name)
+        iterm = inst.findITerm(pin)
+        if iterm.getNet() is not None:
+            old_nets.append(iterm.getNet().getName())
+            iterm.disconnect()
+            commands.append(f"eco_disconnect {braced(inst.getName())} {pin}")
+        connect(inst, pin, database_net(net))
+
+    # gates left without a load
+    removed = []
+    queue = list(old_nets)
+    while queue:
+        net = block.findNet(queue.pop())
+        if net is None:
+            continue
+        sinks = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+        if sinks or net.getBTerms():
+            continue
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if any(SEQUENTIAL.match(inst.getMaster().getName()) or inst.getMaster().isBlock() for inst in drivers):
+            continue
+        for inst in drivers:
+            inputs = [iterm.getNet().getName() for iterm in inst.getITerms()
+                      if iterm.isInputSignal() and iterm.getNet() is not None]
+            removed.append(inst.getName())
+            commands.append(f"eco_remove_inst {braced(inst.getName())}")
+            odb.dbInst_destroy(inst)
+            queue.extend(inputs)
+        commands.append(f"eco_remove_net {braced(net.getName())}")
+        odb.dbNet_destroy(net)
+
+    report = {
+        "changed_endpoints": [key for key, _ in changed],
+        "new_registers": new_registers,
+        "cells_added": added,
+        "cells_removed": removed,
+        "nets_reused": dict(sorted(reused.items())),
+    }
+    with open(report_path, "w") as handle:
+        json.dump(report, handle, indent=1)
+    with open(out, "w") as handle:
+        handle.write(f"# generated by flow/lib/eco_patch.py from {os.path.basename(new_path)}\n")
+        handle.write("\n".join(commands) + "\n")
+    print(f"ECO: {len(added)} cells added, {len(removed)} removed, {len(reused)} nets reused, "
+          f"{len(commands)} edits")
+    finish(0)
+
+
+if __name__ == "__main__":
+    main()
