@@ -515,7 +515,9 @@ PE credits             every child back to 8                                    
 ready outputs          low (see below)                                          follow the core's CTRL, now at its defaults
 CTRL                   fabric value kept, sent again after the reset            0x1, and the core's copy takes 0x1
 counters, ERROR_INFO   cleared                                                  cleared, in the fabric and in the core
-STATUS                 CORE_RESET = 1, other fields read 0                      0x1 for up to 3 fabric cycles, then the core's
+STATUS                 CORE_RESET = 1, other fields read 0                      0x1 for up to 3 fabric cycles, then reset values
+                                                                                (0x2) until the first copy, at most 12 cycles
+                                                                                after the release, then the core's
 AHB outputs            served normally                                          ``ahb_hreadyout`` 1, others 0
 =====================  =======================================================  ===============================================
 

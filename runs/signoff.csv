@@ -24,6 +24,31 @@ tenby_wsb,setup_slack_ns,0.029398
 tenby_wsb,synth_cells,13998
 tenby_wsb,timed_endpoints,24034
 tenby_wsb,wire_length_um,449763
+tenby_wsb-idle_irq,bench_child_rows_per_kcycle,499
+tenby_wsb-idle_irq,bench_cycles,3750
+tenby_wsb-idle_irq,bench_dense_rows_per_kcycle,358
+tenby_wsb-idle_irq,bench_idle_end_ns,2179
+tenby_wsb-idle_irq,bench_idle_start_ns,96
+tenby_wsb-idle_irq,bench_lanes,8
+tenby_wsb-idle_irq,bench_partial_end_ns,3006
+tenby_wsb-idle_irq,bench_partial_start_ns,2427
+tenby_wsb-idle_irq,bench_rle_rows_per_kcycle,349
+tenby_wsb-idle_irq,bench_window_end_ns,3004
+tenby_wsb-idle_irq,bench_window_start_ns,2428
+tenby_wsb-idle_irq,cell_area_um2,3244.04
+tenby_wsb-idle_irq,core_area_um2,168443
+tenby_wsb-idle_irq,die_area_um2,171082
+tenby_wsb-idle_irq,excepted_endpoints,471
+tenby_wsb-idle_irq,exceptions,16
+tenby_wsb-idle_irq,hold_slack_ns,0.006458
+tenby_wsb-idle_irq,max_delays_ns,14.352
+tenby_wsb-idle_irq,period_ns,1.176
+tenby_wsb-idle_irq,power_mw,121.621
+tenby_wsb-idle_irq,row_rate_per_child,0.998
+tenby_wsb-idle_irq,setup_slack_ns,0.030743
+tenby_wsb-idle_irq,synth_cells,14071
+tenby_wsb-idle_irq,timed_endpoints,24038
+tenby_wsb-idle_irq,wire_length_um,450176
 wsb_bank,bench_child_rows_per_kcycle,499
 wsb_bank,bench_cycles,3750
 wsb_bank,bench_dense_rows_per_kcycle,358

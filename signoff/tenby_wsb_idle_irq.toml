@@ -96,3 +96,22 @@ except = ["u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_", "_22308_", "_16606_", "_16
   "_16613_", "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_", "_16624_", "_16625_",
   "_16626_"]
 reason = "the new CTRL flop joins the ahb_hclk tree, and the dead gates of the four old cones are removed"
+
+# Bounds from the patch (runs/eco_idle_irq.rst): eco_patch.py copies 43 gates and the new flop
+# and gives the unread input ahb_hwdata[2] its input buffer, the hold step adds one delay cell
+# ahead of the new flop, 16 dead gates go, and the patch changes the pins of 97 nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 46
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "nets_rerouted"
+max = 97

@@ -90,7 +90,7 @@ idle-route: $(IDLE_WORK)/route.odb
 # final database and GDS through the flow's last stages, with the partition's layout merged in
 $(IDLE_STAMPS)/final.sum: $(IDLE_WORK)/route.odb idle-force
 	$(call idle_digest,$(IDLE_WORK)/route.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(WSB_BANK_GDS) $(TOP_ROOT)/scripts/gds_stamp.py \
-	  $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
+	  $(TOP_ROOT)/flow/lib/rename_nets.tcl $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
 
 $(IDLE_WORK)/final.odb: $(IDLE_STAMPS)/final.sum
 	cp $(IDLE_WORK)/route.odb $(IDLE_ECO_RESULTS)/6_1_fill.odb
@@ -98,6 +98,8 @@ $(IDLE_WORK)/final.odb: $(IDLE_STAMPS)/final.sum
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(IDLE_ECO_RESULTS)/6_final.sdc
 	$(IDLE_ORFS_ECO) do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(IDLE_ECO_RESULTS)/6_final.gds
+	RENAME_DB=$(IDLE_ECO_RESULTS)/6_final.odb RENAME_OUT=$(IDLE_ECO_RESULTS)/6_final.odb \
+	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl
 	DROP_DB=$(IDLE_ECO_RESULTS)/6_final.odb DROP_OUT=$(IDLE_ECO_RESULTS)/6_final.odb openroad -no_splash -exit -threads 1 \
 	  $(TOP_ROOT)/flow/lib/drop_access_points.tcl
 	cp $(IDLE_ECO_RESULTS)/6_final.odb $@

@@ -78,7 +78,7 @@ source $::env(ECO_EDITS)
 global_connect
 puts "ECO: [llength $added] cells added, [dict size $registers] of them registers"
 
-# New cells start at the mean place of the placed cells that they share a net with, and cells that
+# New cells start at the mean place of the placed cells and ports that they share a net with, and cells that
 # touch only new cells follow in later rounds.
 proc center {inst} {
   set box [$inst getBBox]
@@ -97,6 +97,11 @@ for {set round 0} {$round < 10 && [llength $placed_new] < [llength $added]} {inc
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]

@@ -420,8 +420,18 @@ def main():
             bterm = block.findBTerm(net)
             if bterm is None:
                 finish(1, f"cannot run: no port {net} in {start}")
-            # Inputs reach the logic through their input and hold buffers.
+            # Inputs reach the logic through their input and hold buffers. An input that the
+            # released logic left unread gets an input buffer of its own, as the flow gives the
+            # others.
             port_net = bterm.getNet()
+            loads = [iterm for iterm in port_net.getITerms() if iterm.isInputSignal()]
+            if not loads:
+                buffer = create(os.environ.get("ECO_INPUT_BUFFER", "BUFx2_ASAP7_75t_L"), f"{PREFIX}.input_" + re.sub(r"\W", "_", net))
+                added.append(buffer.getName())
+                connect(buffer, "A", port_net)
+                buffered = new_net(net_name("input_" + re.sub(r"\W", "_", net)))
+                connect(buffer, "Y", buffered)
+                return buffered
             while True:
                 loads = [iterm for iterm in port_net.getITerms() if iterm.isInputSignal()]
                 if len(loads) != 1 or not re.match(r"(BUF|HB)", loads[0].getInst().getMaster().getName()):
