@@ -511,6 +511,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `E1 <eco_idle_irq.rst>`_
+     - tenby_wsb
+     - release 1.1 (idle interrupt) as a functional ECO on T19's final database, with B10's views; whole-die detailed route from the guides
+     - routed (sign-off)
+     - +30.7
+     - 0
+     - +6.5 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -534,4 +544,5 @@ and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.
 hold figures are the worst over SS and FF from the flow's log after its second repair; T16's
 routed figures come from the flow's own extraction before its flavour ECO; T17's from its whole
 sign-off run, and H's and T19's from their whole sign-off runs (T19's partition figures are
-B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_.
+B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E1's figures come from its
+whole sign-off run, and release 1.1 is recorded in `release-1.1.rst <release-1.1.rst>`_.

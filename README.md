@@ -11,6 +11,50 @@ sixteen child decompressors write into the register files of their PE rows. The 
 
 ![Routed top of run T19: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t19.png)
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds an idle interrupt: `CTRL.IDLE_IRQ_EN` (bit 2), a second term of `ahb_irq` that is
+high while the bit is set and the fabric's copy of `STATUS.IDLE` reads 1, and revision 0x02 in
+`ID[7:0]` (`doc/interface.rst`, Interrupt). It is made as a functional ECO on the released top:
+`rtl/` and `tb/` stay as in release 1.0.1, the RTL and bench changes are patches in
+`eco/idle_irq/` that make applies to a copy under `build/`, and `make idle-eco` puts the copy's
+changed cones into T19's final database (`flow/lib/eco_patch.py`, `flow/lib/eco_functional.tcl`).
+The changed top is E1, on B10's views; its records are `runs/eco_idle_irq.rst` and
+`runs/release-1.1.rst`, and a picture of the changed region is `runs/img/tenby_wsb_e1_region.png`.
+
+E1's own configuration (`signoff/tenby_wsb_idle_irq.toml`, the same locked limits, a `[frozen]`
+table against T19 and goals on the ECO's figures) ended **SIGNOFF FAIL** on the files of commit
+93874f6: 28 checks passed (`frozen`, `equiv`, `rtl`, `levels`, `drc`, `lvs`, timing, mutants and
+coverage among them), `gatesim` failed on the new bench run from one random start (its sweep of
+`CTRL` writes met no change of IDLE, a gap in the bench's stimulus), and `goals` is open on
+`nets_rerouted`. Both misses stand in `signoff/pending`. Release 1.1 is therefore not signed off.
+
+| Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E1, commit 93874f6) |
+|---|---|---|
+| Setup at SS | +29.4 ps | +30.7 ps |
+| Hold at FF, TT, SS | +6.0, +14.0, +24.9 ps | +6.5, +14.3, +25.0 ps |
+| Clock slew at TT, port skew | 43.1 ps, 19.4 ps | 40.7 ps, 19.7 ps |
+| IR drop (top) | 1.453% | 1.455% |
+| Cells, cell area | 24,076, 3,241.3 um2 | 24,106, 3,244.0 um2 |
+| Mutants | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| DRC, LVS | 0, pass | 0, pass |
+| Scan chain 18 | 168 flops | 169 flops (all 19 chains traced to their outputs) |
+| SLVT share (eight B10 and the top) | 0.42% | 0.42% |
+| ECO: cells added, removed, moved | | 46, 16, 0 |
+| ECO: nets rerouted (goal at most 97) | | 10,257 (open, `tool:` row) |
+
+The routing ECO does not converge incrementally. OpenROAD's detailed router cannot start from its
+own finished wiring on this die: on T19's routed database with nothing changed it shows 98
+violations in the first tenth of its first pass and stops on a pin 560 um from any change
+(DRT-1231). Three incremental tries on the ECO failed the same way, so the ECO stage routes the
+whole die again from the guides (0 violations in 36 minutes), and the wiring of 10,257 nets
+differs from T19's. That stands as a `tool:` row; every other frozen item holds.
+
+Open for release 1.1: `make signoff` now builds the ECO and signs it off after the released top,
+but it has not run as one command from a fresh clone; T19 was not signed off again on these
+files (B10 was, SIGNOFF PASS); the two pending rows above; and the own checks listed in
+`runs/release-1.1.rst`.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit d035520, with the figures of the pair B10 and T19 that `make signoff`
@@ -123,6 +167,16 @@ Open:
   part of the flow; it was not run on T15, T17 or T19;
 * the PE-edge pin order is offered to the PE-array owner and not yet confirmed.
 
+Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
+term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
+descriptor waiting), miss a busy spell shorter than the copy's refresh (about 4 fabric cycles),
+and read a core reset as a drain; after a fabric reset in mid-traffic `STATUS` shows the copies'
+reset values (IDLE 1) until the first copy arrives (one read, two cycles after the release, in
+the bench), so with the bit written in the first cycle `ahb_irq` pulses for a cycle. These are
+released behaviour of `STATUS` or the behaviour asked for, and are documented, not changed. The
+bench's sweep of a `CTRL` write in the cycle where IDLE changes misses the change for some
+random starts (5 of 24 on the RTL).
+
 Known weaknesses: the partition's mutant score sits at the bar (26 of 30), so one new survivor
 after an RTL change fails CI; dense bitmap and run-length tiles stay below the goal's row rate,
 held back by the child's two-word window and run-length read loop; no bench check of its own
@@ -165,6 +219,10 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make handoff       # views, netlists, parasitics and constraints of both levels with a manifest
     make handoff-check # fails on a missing, empty or altered view
     make pin-order-check    # the routed top's PE-edge pins against doc/pe_pin_order.csv
+    make idle-src      # release 1.1: the patched copy of rtl/ and tb/ (eco/idle_irq)
+    make idle-bench    # release 1.1: lock, design and bench on the patched copy (in CI)
+    make idle-eco      # release 1.1: the ECO on the released top's final database, to GDS
+    make idle-own-checks    # release 1.1: the own checks on the changed top with the partition
 
 `build/` holds every result and is rebuilt from the committed files. The partition's flow is
 pinned at 8 threads and the top's at 12 (`BANK_THREADS`, `TOP_THREADS`); at those counts two
