@@ -61,6 +61,37 @@ and not a design check (the bench author found the same on 5 of 24 seeds on the 
 ``nets_rerouted`` misses its bound of 97 because the router had to route the whole die again (a
 ``tool:`` row, with the evidence in ``runs/eco_idle_irq.rst``).
 
+Own checks of E1 with B10
+-------------------------
+
+``make idle-own-checks`` ran on E1's and B10's sign-off netlists and parasitics:
+
+=======================================  ===================================================
+Check                                    Outcome
+=======================================  ===================================================
+four-state reset, RTL (with the patch)   pass, no control output unknown
+four-state reset, netlists               pass
+scan shift, top (Verilator)              all 19 chains clean from all zeros, all ones and a
+                                         random start; chain 18 has 169 flops
+scan shift, partition (Icarus)           2 of 2 chains pass
+flat timing, func                        pass at SS, TT and FF: setup +4.2 ps at SS (B10's own
+                                         path), hold +25.0, +14.3 and +0.1 ps
+flat timing, shift                       pass at SS and TT (hold +31.0 and +18.6 ps); FF was
+                                         still running when this record was written
+pin order, channels                      pass (2,305 PE-edge pins; channels 8.64 um)
+drop sum                                 2.077% at 1.25 x full load (at most 3%)
+SLVT share                               0.42% of 389,290 cells
+idle and partial-load power ratios       cannot run: Verilator stops with an internal error
+                                         (``V3Localize.cpp:210: AstVarRef not under
+                                         function``) when it builds the power trace with the
+                                         release 1.1 bench, so both ratios are unmeasured on
+                                         E1; sign-off's own power figure is 121.62 mW, the
+                                         same as T19's
+=======================================  ===================================================
+
+CI (``.ci/run`` on a fresh clone of 93874f6 with an empty HOME) passed 9 of 9 steps in 13
+minutes, the new ``idle-bench`` step (lock, design and bench on the patched copy) among them.
+
 Not done
 --------
 

@@ -50,10 +50,17 @@ violations in the first tenth of its first pass and stops on a pin 560 um from a
 whole die again from the guides (0 violations in 36 minutes), and the wiring of 10,257 nets
 differs from T19's. That stands as a `tool:` row; every other frozen item holds.
 
+The own checks on E1 with B10 pass: four-state reset, scan shift of all 19 chains (chain 18 now
+169 flops), flat timing in func at SS, TT and FF and in shift at SS and TT, pin order, channels,
+drop sum (2.077%) and SLVT share (0.42%). The power ratios could not run: Verilator stops with an
+internal error building the power trace with the release 1.1 bench, so the idle and
+partial-load ratios are unmeasured on E1. CI passed 9 of 9 steps in 13 minutes on a fresh clone
+of 93874f6.
+
 Open for release 1.1: `make signoff` now builds the ECO and signs it off after the released top,
 but it has not run as one command from a fresh clone; T19 was not signed off again on these
-files (B10 was, SIGNOFF PASS); the two pending rows above; and the own checks listed in
-`runs/release-1.1.rst`.
+files (B10 was, SIGNOFF PASS); the two pending rows above; flat timing in shift at FF, which was
+still running when this was written; and the power ratios.
 
 ## Release 1.0.1
 
@@ -84,7 +91,8 @@ included. Commit 88530cb adds T19's top record; on it, both levels' release runs
   +6.0 ps of hold at FF.
 * Every GDS has fixed dates (`scripts/gds_stamp.py`); the partition's GDS from the command equals
   B10's byte for byte once B10's dates are fixed the same way.
-* CI runs in three lanes side by side: 13 to 14 minutes for its eight steps.
+* CI runs in three lanes side by side: 13 to 14 minutes for its eight steps (nine from release
+  1.1 on, with the patched copy's bench).
 
 The partition of the command is B10 once more (the same views and GDS bytes, the same sign-off
 figures); the top, T19, is the layout of run T18, built by the flows of commit a753ae6 (the same flows but for
