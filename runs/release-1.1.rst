@@ -76,8 +76,7 @@ scan shift, top (Verilator)              all 19 chains clean from all zeros, all
 scan shift, partition (Icarus)           2 of 2 chains pass
 flat timing, func                        pass at SS, TT and FF: setup +4.2 ps at SS (B10's own
                                          path), hold +25.0, +14.3 and +0.1 ps
-flat timing, shift                       pass at SS and TT (hold +31.0 and +18.6 ps); FF was
-                                         still running when this record was written
+flat timing, shift                       pass at SS, TT and FF (hold +31.0, +18.6 and +0.2 ps)
 pin order, channels                      pass (2,305 PE-edge pins; channels 8.64 um)
 drop sum                                 2.077% at 1.25 x full load (at most 3%)
 SLVT share                               0.42% of 389,290 cells

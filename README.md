@@ -51,7 +51,7 @@ whole die again from the guides (0 violations in 36 minutes), and the wiring of 
 differs from T19's. That stands as a `tool:` row; every other frozen item holds.
 
 The own checks on E1 with B10 pass: four-state reset, scan shift of all 19 chains (chain 18 now
-169 flops), flat timing in func at SS, TT and FF and in shift at SS and TT, pin order, channels,
+169 flops), flat timing in func and shift at SS, TT and FF, pin order, channels,
 drop sum (2.077%) and SLVT share (0.42%). The power ratios could not run: Verilator stops with an
 internal error building the power trace with the release 1.1 bench, so the idle and
 partial-load ratios are unmeasured on E1. CI passed 9 of 9 steps in 13 minutes on a fresh clone
@@ -59,8 +59,7 @@ of 93874f6.
 
 Open for release 1.1: `make signoff` now builds the ECO and signs it off after the released top,
 but it has not run as one command from a fresh clone; T19 was not signed off again on these
-files (B10 was, SIGNOFF PASS); the two pending rows above; flat timing in shift at FF, which was
-still running when this was written; and the power ratios.
+files (B10 was, SIGNOFF PASS); the two pending rows above; and the power ratios.
 
 ## Release 1.0.1
 
