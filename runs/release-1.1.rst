@@ -27,6 +27,7 @@ sign-off of E1 (its configuration, ``--record``)         SIGNOFF FAIL: 28 checks
                                                          failed on the bench's sweep from one start
                                                          (seed2), ``goals`` open on ``nets_rerouted``
 sign-off of B10 on these files                           SIGNOFF PASS (29 checks)
+sign-off of T19 on these files                           SIGNOFF PASS (30 checks, ``record`` within 2%)
 own checks of E1 with B10 (``make idle-own-checks``)     see below
 =======================================================  ============================================
 
@@ -96,5 +97,5 @@ Not done
 
 ``make signoff`` builds the ECO and signs it off after the released top, but it has not been run
 as one command from a fresh clone on this commit, so that part of the release is open. The
-released T19 was not signed off again on these files; its last whole run is that of release
-1.0.1 (``runs/release-1.0.1.rst``), and neither its RTL, constraints nor flows changed since.
+released B10 and T19 were signed off again on these files, each SIGNOFF PASS, but from the
+databases built for release 1.0.1 and not from a rebuild.

@@ -58,8 +58,8 @@ partial-load ratios are unmeasured on E1. CI passed 9 of 9 steps in 13 minutes o
 of 93874f6.
 
 Open for release 1.1: `make signoff` now builds the ECO and signs it off after the released top,
-but it has not run as one command from a fresh clone; T19 was not signed off again on these
-files (B10 was, SIGNOFF PASS); the two pending rows above; and the power ratios.
+but it has not run as one command from a fresh clone; B10 and T19 were signed off again on these
+files from their release 1.0.1 databases (both SIGNOFF PASS), not rebuilt; the two pending rows above; and the power ratios.
 
 ## Release 1.0.1
 
