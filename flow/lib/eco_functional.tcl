@@ -280,94 +280,135 @@ puts "ECO: [llength $rerouted] nets to route: [lsort $rerouted]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $::env(ECO_OUT)_grt.odb
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-
-# The router can stop on a pin without an access point (DRT-1231) of a net that the ECO left
-# alone, whose old wires take the only way in. Such nets lose their wires too, and it runs again.
 proc nets_in_message {message} {
   set nets {}
   foreach word [split $message " "] {
     set word [string trim $word "()\[\],.:;'\""]
-    set net [$::block findNet $word]
-    set split [string last / $word]
-    if {$net eq "NULL" && $split > 0} {
-      set inst [$::block findInst [string range $word 0 [expr {$split - 1}]]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+    foreach name [list $word [string map {\\ ""} $word]] {
+      set net [$::block findNet $name]
+      set split [string last / $name]
+      if {$net eq "NULL" && $split > 0} {
+        set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
         }
       }
-    }
-    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-      lappend nets $net
+      if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
     }
   }
   return [lsort -unique $nets]
 }
 
-# The router cannot start from its own finished wiring: read back, T19's routed database (with or
-# without fill, access points and the flavour ECO) gave 98 to 151 violations in the first tenth
-# of its first pass and stopped there on a scan enable pin 560 um from any change (DRT-1231),
-# whichever ripup mode that pass had. So every wire goes and the router runs as in the flow, from
-# the guides, which global routing changed only on the changed nets. It is deterministic at a
-# fixed thread count, so away from the change it draws the same wires again.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-proc route_changed_nets {route_args} {
-  detailed_route {*}$route_args
-}
-
-# The router's error names the pin only in the log, which the flow writes beside this session.
-proc route_logged {route_args log} {
-  if {[catch {route_changed_nets $route_args} message]} {
-    after 2000
-    set lines [lsearch -all -inline -regexp [split [exec cat $log] "\n"] {\[ERROR DRT-[0-9]+\]}]
-    error "$message: [lindex $lines end]"
-  }
-}
-
+# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
+# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
+# this database read back from .odb the router could not start from its own wiring: T19's routed
+# database with nothing changed gave 98 violations in the first tenth of its first pass and
+# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
+# no access point is routed too, and the scratch session runs again.
+set scratch $::env(OBJECTS_DIR)/eco_scratch
+write_def $scratch.def
+write_guides $scratch.guide
+set script_dir [file dirname [file normalize [info script]]]
+set to_route [lsort -unique $rerouted]
 set route_start [clock seconds]
-set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {[catch {route_logged $route_args $route_log} message]} {incr attempt} {
-  puts "ECO: detailed routing attempt $attempt stopped: $message"
-  set nets [nets_in_message $message]
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
-    error $message
+for {set attempt 1} {1} {incr attempt} {
+  set file [open $scratch.nets w]
+  puts $file [join $to_route "\n"]
+  close $file
+  set failed [catch {exec env SCRATCH_DEF=$scratch.def SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
+    SCRATCH_OUT=${scratch}_routed $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $script_dir/eco_scratch_route.tcl > $scratch.log 2>@1} message]
+  set lines [split [exec cat $scratch.log] "\n"]
+  puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0195|Completing|DRT-0199|ERROR|Error}] "\n"]
+  if {!$failed} {
+    break
+  }
+  set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
+  set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
+  if {$attempt == 3 || ![llength $nets]} {
+    utl::error FLW 965 "ECO: scratch routing failed: $message"
   }
   foreach net $nets {
-    puts "ECO: wires of [$net getName] removed after DRT-1231"
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted [$net getName]
+    puts "ECO: [$net getName] routed too after DRT-1231"
+    lappend to_route [$net getName]
   }
+  set to_route [lsort -unique $to_route]
 }
-set violations [drt::detailed_route_num_drvs]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "ECO: antenna repair, round $round"
-  repair_antennas
-  route_changed_nets $route_args
-  set violations [drt::detailed_route_num_drvs]
+# wires of the routed nets back
+# The router writes no pin references into wires, so they copy between the two databases as long
+# as the block vias agree. The copy is checked against the scratch session's DEF.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy ${scratch}_routed.odb
+set copy_block [[$copy getChip] getBlock]
+set vias [lmap via [$block getVias] { $via getName }]
+set copy_vias [lmap via [$copy_block getVias] { $via getName }]
+if {$vias ne $copy_vias} {
+  utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
 }
-puts "ECO: detailed routing took $route_minutes min and left $violations violations"
-puts "ECO: [llength [lsort -unique $rerouted]] nets routed"
-if {$violations} {
+foreach name $to_route {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+}
+odb::dbDatabase_destroy $copy
+
+# DEF entries of the named nets, keyed without escapes
+proc def_nets {path names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ ""} $name] 1
+  }
+  set entries [dict create]
+  set inside 0
+  set current ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*- (\S+)} $line -> name]} {
+      set name [string map {\\ ""} $name]
+      set current [expr {[dict exists $wanted $name] ? $name : ""}]
+    }
+    if {$current ne ""} {
+      dict append entries $current "$line\n"
+    }
+  }
+  close $file
+  return $entries
+}
+
+write_def $scratch.check.def
+set mismatched {}
+set scratch_entries [def_nets ${scratch}_routed.def $to_route]
+set entries [def_nets $scratch.check.def $to_route]
+foreach name [lmap name $to_route { string map {\\ ""} $name }] {
+  if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
+      || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
+    lappend mismatched $name
+  }
+}
+if {[llength $mismatched]} {
+  utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
+}
+set rerouted $to_route
+
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts [format "ECO: detailed routing took %.1f min, %d antenna violations" $route_minutes $antennas]
+puts "ECO: [llength $rerouted] nets routed"
+if {$antennas} {
   write_db $::env(ECO_OUT)_failed.odb
-  utl::error FLW 965 "ECO: $violations routing violations left"
+  utl::error FLW 965 "ECO: $antennas antenna violations after routing"
 }
 write_db $::env(ECO_OUT)_routed.odb
 
