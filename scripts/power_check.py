@@ -92,9 +92,13 @@ def main():
     if not binary.is_file() or binary.stat().st_mtime < newest:
         models = work / "cells.v"
         subprocess.run([sys.executable, str(models_script), "--verilator", str(models)], check=True)
-        run(["verilator", "--binary", "--timing", "--trace-saif", "-j", args.threads, "--top-module", "power_trace",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Mdir", str(work / "obj"), "-o", "power_trace",
-             *sources, str(models)], work / "build.log", args.timeout)
+
+        # Every forked branch is built as a task. Otherwise Verilator 5.046 puts the trace activity
+        # flag of one join_none branch of the release 1.1 bench (run_bus) outside any function and
+        # stops with an internal error in V3Localize.
+        run(["verilator", "--binary", "--timing", "--trace-saif", "-ftaskify-all-forked", "-j", args.threads,
+             "--top-module", "power_trace", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
+             "-Mdir", str(work / "obj"), "-o", "power_trace", *sources, str(models)], work / "build.log", args.timeout)
 
     # Each run goes once to find its window, then again to trace it.
     power = {}
