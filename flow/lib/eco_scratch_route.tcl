@@ -28,7 +28,13 @@ set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  dict set held [$net getName] [expr {$wire ne "NULL"}]
+  $net clearGuides
+  $net setSpecial
+  if {$wire eq "NULL"} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -45,9 +51,6 @@ foreach net [$block getNets] {
     }
   }
   odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-  dict set held [$net getName] 1
 }
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -77,11 +80,13 @@ puts "ECO scratch: $violations violations left"
 set copy [odb::dbDatabase_create]
 odb::read_db $copy $held_copy
 set copy_block [[$copy getChip] getBlock]
-dict for {name flag} $held {
+dict for {name wired} $held {
   set net [$block findNet $name]
   $net destroySWires
   $net clearSpecial
-  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+  if {$wired} {
+    [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+  }
 }
 odb::dbDatabase_destroy $copy
 file delete $held_copy
