@@ -304,6 +304,86 @@ proc nets_in_message {message} {
   return [lsort -unique $nets]
 }
 
+# A violation that the router leaves between a held wire and a changed net lies where a new cell
+# has its pin under that wire, which the router may not move. The new cells on that net within a
+# micron of it move two microns away from it, with every other cell held, and get new guides.
+proc cells_at_held_wires {report to_route} {
+  set routed [dict create]
+  foreach name $to_route {
+    dict set routed [string map {\\ ""} $name] 1
+  }
+  set moves {}
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string map {\\ ""} [string range $source 4 end] }]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      set changed [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
+      if {[llength $changed] && [llength $changed] < [llength $nets]} {
+        set x [expr {round(($x1 + $x2) / 2.0 * $::dbu)}]
+        set y [expr {round(($y1 + $y2) / 2.0 * $::dbu)}]
+        foreach name $changed {
+          foreach net [$::block getNets] {
+            if {[string map {\\ ""} [$net getName]] ne $name} {
+              continue
+            }
+            foreach iterm [$net getITerms] {
+              set inst [$iterm getInst]
+              if {[dict exists $::start_places [$inst getName]]} {
+                continue
+              }
+              set box [$inst getBBox]
+              if {$x > [$box xMin] - $::dbu && $x < [$box xMax] + $::dbu && $y > [$box yMin] - $::dbu && $y < [$box yMax] + $::dbu} {
+                lappend moves [list $inst $x $y]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique -index 0 $moves]
+}
+
+proc move_new_cells {moves} {
+  global_route -start_incremental
+  set moved {}
+  foreach move $moves {
+    lassign $move inst x y
+    lassign [center $inst] cx cy
+    set step [expr {$cx < $x ? -2 * $::dbu : 2 * $::dbu}]
+    set location [$inst getLocation]
+    $inst setLocation [expr {[lindex $location 0] + $step}] [lindex $location 1]
+    lappend moved $inst
+    puts "ECO: [$inst getName] moved [expr {$step / double($::dbu)}] um, clear of a held wire at\
+      ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+}
+
 # Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
 # unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
 # this database read back from .odb the router could not start from its own wiring: T19's routed
@@ -330,7 +410,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
   set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
-  if {$attempt == 3 || ![llength $nets]} {
+  set moves [expr {[llength $errors] ? {} : [cells_at_held_wires ${scratch}_routed_drc.rpt $to_route]}]
+  if {$attempt == 3 || (![llength $nets] && ![llength $moves])} {
     utl::error FLW 965 "ECO: scratch routing failed: $message"
   }
   foreach net $nets {
@@ -338,6 +419,11 @@ for {set attempt 1} {1} {incr attempt} {
     lappend to_route [$net getName]
   }
   set to_route [lsort -unique $to_route]
+  if {[llength $moves]} {
+    move_new_cells $moves
+    write_def $scratch.def
+    write_guides $scratch.guide
+  }
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
