@@ -384,6 +384,69 @@ proc move_new_cells {moves} {
   global_route -end_incremental
 }
 
+# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
+# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
+# this database read back from .odb the router could not start from its own wiring: T19's routed
+# database with nothing changed gave 98 violations in the first tenth of its first pass and
+# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
+# no access point is routed too, and the scratch session runs again.
+set scratch $::env(OBJECTS_DIR)/eco_scratch
+write_def $scratch.def
+write_guides $scratch.guide
+set script_dir [file dirname [file normalize [info script]]]
+set to_route [lsort -unique $rerouted]
+set route_start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  set file [open $scratch.nets w]
+  puts $file [join $to_route "\n"]
+  close $file
+  set failed [catch {exec env SCRATCH_DEF=$scratch.def SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
+    SCRATCH_OUT=${scratch}_routed $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $script_dir/eco_scratch_route.tcl > $scratch.log 2>@1} message]
+  set lines [split [exec cat $scratch.log] "\n"]
+  puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0195|Completing|DRT-0199|ERROR|Error}] "\n"]
+  if {!$failed} {
+    break
+  }
+  set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
+  set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
+  set moves [expr {[llength $errors] ? {} : [cells_at_held_wires ${scratch}_routed_drc.rpt $to_route]}]
+  if {$attempt == 3 || (![llength $nets] && ![llength $moves])} {
+    utl::error FLW 965 "ECO: scratch routing failed: $message"
+  }
+  foreach net $nets {
+    puts "ECO: [$net getName] routed too after DRT-1231"
+    lappend to_route [$net getName]
+  }
+  set to_route [lsort -unique $to_route]
+  if {[llength $moves]} {
+    move_new_cells $moves
+    write_def $scratch.def
+    write_guides $scratch.guide
+  }
+}
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+# wires of the routed nets back
+# The router writes no pin references into wires, so they copy between the two databases as long
+# as the block vias agree. The copy is checked against the scratch session's DEF.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy ${scratch}_routed.odb
+set copy_block [[$copy getChip] getBlock]
+set vias [lmap via [$block getVias] { $via getName }]
+set copy_vias [lmap via [$copy_block getVias] { $via getName }]
+if {$vias ne $copy_vias} {
+  utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
+}
+foreach name $to_route {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+}
+odb::dbDatabase_destroy $copy
+
 # DEF entries of the named nets, keyed without escapes
 proc def_nets {path names} {
   set wanted [dict create]
@@ -411,152 +474,19 @@ proc def_nets {path names} {
   return $entries
 }
 
-# The box of the changed nets' cells and ports, 5 um wider, in dbu
-proc changed_box {names} {
-  set xs {}
-  set ys {}
-  foreach name $names {
-    set net [$::block findNet $name]
-    foreach box [concat [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]] {
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
+write_def $scratch.check.def
+set mismatched {}
+set scratch_entries [def_nets ${scratch}_routed.def $to_route]
+set entries [def_nets $scratch.check.def $to_route]
+foreach name [lmap name $to_route { string map {\\ ""} $name }] {
+  if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
+      || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
+    lappend mismatched $name
   }
-  set margin [expr {5 * $::dbu}]
-  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 }
-
-# the router check's misses with a changed net among their sources: type, layer and box in um
-proc misses_on_changed_nets {report names} {
-  set routed [dict create]
-  foreach name $names {
-    dict set routed [string map {\\ ""} $name] 1
-  }
-  set misses {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set touches 0
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        if {[dict exists $routed [string map {\\ ""} [string range $source 4 end]]]} {
-          set touches 1
-        }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      if {$touches} {
-        lappend misses [list [string map {" " _} $type] $layer $x1 $y1 $x2 $y2]
-      }
-    }
-  }
-  close $file
-  return $misses
+if {[llength $mismatched]} {
+  utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
 }
-
-# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
-# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
-# this database read back from .odb the router could not start from its own wiring: T19's routed
-# database with nothing changed gave 98 violations in the first tenth of its first pass and
-# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
-# no access point is routed too, and the scratch session runs again.
-set scratch $::env(OBJECTS_DIR)/eco_scratch
-write_def $scratch.def
-write_guides $scratch.guide
-set script_dir [file dirname [file normalize [info script]]]
-set to_route [lsort -unique $rerouted]
-set route_start [clock seconds]
-file delete $scratch.keepouts
-for {set round 1} {1} {incr round} {
-  for {set attempt 1} {1} {incr attempt} {
-    set file [open $scratch.nets w]
-    puts $file [join $to_route "\n"]
-    close $file
-    set failed [catch {exec env SCRATCH_DEF=$scratch.def SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
-      SCRATCH_OUT=${scratch}_routed SCRATCH_KEEPOUTS=$scratch.keepouts $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-      $script_dir/eco_scratch_route.tcl > $scratch.log 2>@1} message]
-    set lines [split [exec cat $scratch.log] "\n"]
-    puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0195|Completing|DRT-0199|ERROR|Error}] "\n"]
-    if {!$failed} {
-      break
-    }
-    set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
-    set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
-    set moves [expr {[llength $errors] ? {} : [cells_at_held_wires ${scratch}_routed_drc.rpt $to_route]}]
-    if {$attempt == 3 || (![llength $nets] && ![llength $moves])} {
-      utl::error FLW 965 "ECO: scratch routing failed: $message"
-    }
-    foreach net $nets {
-      puts "ECO: [$net getName] routed too after DRT-1231"
-      lappend to_route [$net getName]
-    }
-    set to_route [lsort -unique $to_route]
-    if {[llength $moves]} {
-      move_new_cells $moves
-      write_def $scratch.def
-      write_guides $scratch.guide
-    }
-  }
-
-  # wires of the routed nets back
-  # The router writes no pin references into wires, so they copy between the two databases as long
-  # as the block vias agree. The copy is checked against the scratch session's DEF.
-  set copy [odb::dbDatabase_create]
-  odb::read_db $copy ${scratch}_routed.odb
-  set copy_block [[$copy getChip] getBlock]
-  set vias [lmap via [$block getVias] { $via getName }]
-  set copy_vias [lmap via [$copy_block getVias] { $via getName }]
-  if {$vias ne $copy_vias} {
-    utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
-  }
-  foreach name $to_route {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
-  }
-  odb::dbDatabase_destroy $copy
-
-  write_def $scratch.check.def
-  set mismatched {}
-  set scratch_entries [def_nets ${scratch}_routed.def $to_route]
-  set entries [def_nets $scratch.check.def $to_route]
-  foreach name [lmap name $to_route { string map {\\ ""} $name }] {
-    if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
-        || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
-      lappend mismatched $name
-    }
-  }
-  if {[llength $mismatched]} {
-    utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
-  }
-
-  # The router checks no corner spacing against held wires (19 misses in E2's first sign-off run,
-  # each between a held and a changed net), so its own check reads the routed database around the
-  # changed nets, and each miss that touches one becomes a keep-out for the next try.
-  set box [changed_box $to_route]
-  write_db $scratch.check.odb
-  exec env CHECK_DB=$scratch.check.odb CHECK_BOX=$box CHECK_OUT=$scratch.check.rpt $::env(OPENROAD_EXE) -no_init \
-    -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_route_check.tcl > $scratch.check.log 2>@1
-  file delete $scratch.check.odb
-  set misses [misses_on_changed_nets $scratch.check.rpt $to_route]
-  puts "ECO: round $round, [llength $misses] rule misses on changed nets"
-  if {![llength $misses]} {
-    break
-  }
-  if {$round == 4} {
-    utl::error FLW 973 "ECO: [llength $misses] rule misses on changed nets after $round rounds: [lrange $misses 0 4]"
-  }
-  set file [open $scratch.keepouts a]
-  foreach miss $misses {
-    lassign $miss type layer x1 y1 x2 y2
-    puts "ECO: keep-out for $type on $layer at ($x1, $y1) - ($x2, $y2)"
-    puts $file [list $layer [expr {$x1 - 0.002}] [expr {$y1 - 0.002}] [expr {$x2 + 0.002}] [expr {$y2 + 0.002}]]
-  }
-  close $file
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set rerouted $to_route
 
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]

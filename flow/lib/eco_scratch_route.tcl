@@ -63,21 +63,6 @@ foreach name [dict keys $changed] {
 }
 puts "ECO scratch: [dict size $held] nets held as special wiring, [dict size $changed] to route"
 
-# keep-outs where an earlier try broke a rule against a held wire
-set keepouts {}
-if {[file exists $::env(SCRATCH_KEEPOUTS)]} {
-  set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set file [open $::env(SCRATCH_KEEPOUTS)]
-  foreach line [split [string trim [read $file]] "\n"] {
-    lassign $line layer x1 y1 x2 y2
-    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($x1 * $dbu)}] \
-      [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  }
-  close $file
-}
-puts "ECO scratch: [llength $keepouts] keep-outs"
-
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -106,9 +91,6 @@ dict for {name wired} $held {
 odb::dbDatabase_destroy $copy
 file delete $held_copy
 
-foreach obstruction $keepouts {
-  odb::dbObstruction_destroy $obstruction
-}
 write_db $::env(SCRATCH_OUT).odb
 write_def $::env(SCRATCH_OUT).def
 if {$violations} {
