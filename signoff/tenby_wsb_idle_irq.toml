@@ -99,7 +99,8 @@ reason = "the new CTRL flop joins the ahb_hclk tree, and the dead gates of the f
 
 # Bounds from the patch (runs/eco_idle_irq.rst): eco_patch.py copies 43 gates and the new flop
 # and gives the unread input ahb_hwdata[2] its input buffer, the hold step adds one delay cell
-# ahead of the new flop, 16 dead gates go, and the patch changes the pins of 97 nets.
+# ahead of the new flop, and 16 dead gates go. The patch changes the pins of 97 nets (51 that
+# stay and 46 new ones) and removes the 16 output nets of the dead gates, so 113 nets differ.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -114,4 +115,4 @@ max = 16
 
 [[goal]]
 figure = "nets_rerouted"
-max = 97
+max = 113
