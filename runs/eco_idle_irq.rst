@@ -1,12 +1,15 @@
-E1: the idle interrupt as a functional ECO on T19
-=================================================
+E1 and E2: the idle interrupt as a functional ECO on T19
+========================================================
 
 Release 1.1 adds ``CTRL.IDLE_IRQ_EN`` and the second term of ``ahb_irq`` (``doc/interface.rst``,
 Interrupt) and moves ``ID[7:0]`` to 0x02. The RTL of release 1.0.1 stays as it is. The change is
 ``eco/idle_irq/rtl.patch`` and the bench's is ``eco/idle_irq/tb.patch``; make applies both to a
 copy under ``build/eco_idle_irq/src`` and synthesizes the copy with the top's own script and
-settings. E1 is the layout that the ECO stage made from the released top's final database (T19
-after its flavour ECO), on partition B10's views, at 12 threads, on 2026-12-23.
+settings. E1 and E2 are layouts that the ECO stage made from the released top's final database
+(T19 after its flavour ECO), on partition B10's views, at 12 threads. E1 (2026-12-23) routed the
+whole die again. E2 (2026-12-24, commit b0b7a01's stage on T19 as rebuilt by ``make signoff``)
+routes only the changed nets, and is the layout of release 1.1. The patch, placement, scan
+and hold steps gave the same result in both.
 
 The patch
 ---------
@@ -77,7 +80,7 @@ placed at the port as the flow places the others.
 Routing
 -------
 
-The routing ECO did not converge as an incremental route. The attempts, each on the edited
+E1's routing ECO did not converge as an incremental route. The attempts, each on the edited
 database after ``global_route -end_incremental`` (which routed the 97 nets and left the other
 guides as they were):
 
@@ -88,8 +91,8 @@ Try     Router setting                                      Outcome
                                                             stops: ``[ERROR DRT-1231] Pin
                                                             u_spine.column_data\[470\]$_DFFE_PP_/SE does not
                                                             have access point``, 560 um from any change
-2       unchanged nets held as special wiring, as in        161 violations at a tenth and the same DRT-1231;
-        ``flow/lib/eco_route.tcl``                          with that pin's net (``net11779``, 61 pins)
+2       unchanged nets held as special wiring in the same   161 violations at a tenth and the same DRT-1231;
+        session, as in ``flow/lib/eco_route.tcl``           with that pin's net (``net11779``, 61 pins)
                                                             unwired, 321 violations at a tenth; stopped
 3       first pass routes only unwired nets (ripup mode     same DRT-1231; after it, 812 violations at the end
         3), repair passes only at markers (mode 0)          of pass 0 and 534 at four tenths of pass 1, about
@@ -98,16 +101,97 @@ Try     Router setting                                      Outcome
 probe   pass 0 in mode 3 on T19's own ``route.odb``, and    98 violations at a tenth and the same DRT-1231 on
         on ORFS's ``5_2_route.odb`` with its access         both, with no change at all
         points, nothing edited
-5       every wire removed, guides kept, stock              6,651, 771, 363, 10 and 0 violations after its
-        ``detailed_route``                                  five passes, 27 minutes; 0 antenna violations
+5 (E1)  every wire removed, guides kept, stock              6,651, 771, 363, 10 and 0 violations after its
+        ``detailed_route``                                  five passes, 27 minutes; 0 antenna violations,
+                                                            but 10,257 nets rerouted
+6       scratch session read from DEF, every unchanged      154, 23, 11 and 1 violations after the first four
+        net held as special wiring, only the 97 nets        passes, then 5 that 56 more passes left in place,
+        routed                                              all at one spot (below)
+7 (E2)  as 6, with the new cell at that spot moved 2 um     126, 16, 10 and 0 violations after four passes;
+                                                            0 antenna violations; 13.5 minutes for 6 and 7;
+                                                            sign-off then found 19 corner spacing misses
+                                                            against held wires (below)
+8       as 7, with a keep-out at each of the 19 misses      142, 28, 22 and 9 violations after four passes,
+                                                            then 8 to 14 up to the 29th pass; stopped
 ======  ==================================================  ==================================================
 
-The probe shows the cause: the router cannot start from its own finished wiring on this die. Read
-back, the routing that it drew for T19 (clean at the end of its own run, and at sign-off) shows
-violations in its first pass and a pin without an access point, whatever the ripup mode, with
-or without fill, access points or the flavour ECO. That is a fault of OpenROAD's detailed router
-on a well-formed input, and after the three attempts it stands as a ``tool:`` row in
-``signoff/pending``. Try 5, the closing notes' fallback, routes the whole die again from the
-guides, so its wiring differs from T19's on 10,257 nets, against the 97 that the patch touches:
-the goal ``nets_rerouted`` (at most 97) fails, with its figure, on that row. Every other frozen
-item (ports, pins, pin order, outline, placement, clock tree) holds.
+The probe shows what stops the router in tries 1 to 4: read back from ``.odb``, the wiring that
+it drew for T19 (clean at the end of its own run, and at sign-off) shows violations in its first
+pass and a pin without an access point, whatever the ripup mode, with or without fill, access
+points or the flavour ECO. Try 5 routed the whole die again from the guides, so E1's wiring
+differs from T19's on 10,257 nets and missed the goal ``nets_rerouted`` (at most 97).
+
+Try 6 follows the closing notes of the sign-off command for held wires: the ECO session writes
+its edited database as DEF with the guides, and a second OpenROAD session
+(``flow/lib/eco_scratch_route.tcl``) reads the DEF, turns every unchanged net's wires into
+special wiring, keeps guides for the 97 changed nets only, and routes them. That session gets no
+DRT-1231, since its pin access is computed afresh and no held net needs it. The changed nets'
+wires are then copied into the ECO's database, and each copied net's DEF entry is compared with
+the scratch session's (they must be the same text). The held nets are never touched in the ECO's
+database.
+
+Try 6 left five violations of one kind at one place, which 56 repair passes did not move::
+
+    violation type: Metal Spacing
+        srcs: net:_08965_ net:eco._05247_
+        bbox = (14.8950, 41.1120) - (14.8990, 41.1300) on Layer M2
+
+plus the end-of-line rules at the same box. ``eco._14934_`` (an ``OAI22x1``, new) had been
+legalized between ``_19135_`` and ``_19134_``, whose net ``_08965_`` runs over it on M2, so its
+output pin could only be reached against that held wire's line end, which the router may not
+move. The stage now reads the router's report: where a violation lies between a held net and a
+changed one, the new cells on the changed net within a micron of it move two microns away, with
+every other cell locked, get new guides, and the scratch session runs again (at most three
+times). In try 7, ``eco._14934_`` moved 2 um to the left and the 97 nets routed clean. No start
+cell moved, and no unchanged net was routed.
+
+After routing, fill goes back: 106,011 of T19's 106,241 fill cells return to their places under
+their names (103 of them with their start flavour restored), and 231 new fill cells close the
+gaps around the new cells.
+
+Sign-off of E2 found what the router had not checked. Its ``routing`` check and the kit's deck
+(``drc``) each report 19 corner-to-corner spacing misses, 5 on M2 (``M2.S.6``) and 14 on M3
+(``M3.S.6``), 20 nm required::
+
+    Corner Spacing/M2: _00807_ and _06771_ at 14.533 37.971 um
+    Corner Spacing/M3: _00443_ and eco._05256_ at 9.063 40.740 um
+    Corner Spacing/M3: _12012_ and net11557 at 22.239 42.995 um
+
+Every one lies between a changed net and a held one. The router's own check, run on E2's routed
+database around the changed nets, lists the same 19 (on T19's final database the same box
+shows none of them, and three others where sign-off passes T19), so the router checks corner
+spacing between the wires that it routes but not against special wiring. Try 8 put a keep-out (the miss's box, 2 nm wider) at each spot and routed again in the
+scratch session; the router then stalled at 8 to 14 violations, and it was stopped at its 29th
+pass. Its code was taken out again, so the stage as committed makes E2. The 19 misses stand in
+``signoff/pending`` under ``routing`` and ``drc``. Freeing the held nets at those spots (letting
+the router move them) is the next thing to try; it would reroute up to 19 more nets.
+
+What changed against T19
+------------------------
+
+Sign-off's ``frozen`` check counts 113 nets rerouted in E2. A comparison of the two final DEF
+files (the check's ``start.def`` and ``final.def``) shows which: 51 nets that stay and whose pins
+changed, the 46 new nets, and the 16 nets removed with the dead gates. No other net's wiring
+changed. The goal on ``nets_rerouted`` was first set at 97, the nets whose pins change, which left
+out the 16 removed nets that the figure also counts; it is now 113, the patch's full count.
+
+================================  ===============  ===============
+Figure (sign-off)                 T19              E2
+================================  ===============  ===============
+setup at SS                       +29.4 ps         +29.4 ps
+hold at FF, TT, SS                +6.0, +14.0,     +6.0, +14.0,
+                                  +24.9 ps         +24.9 ps
+clock slew at TT, port skew       43.1, 19.4 ps    43.1, 19.1 ps
+IR drop                           1.453%           1.453%
+cells placed, cell area           24,076,          24,106,
+                                  3,241.3 um2      3,244.0 um2
+wire length                       449,763 um       450,200 um
+power                             121.62 mW        121.62 mW
+cells added, removed, moved                        46, 16, 0
+nets rerouted                                      113 (goal at most 113)
+================================  ===============  ===============
+
+Figures are from the sign-off runs of T19 and E2 inside ``make signoff`` on 2026-12-24
+(``runs/release-1.1.rst``). The picture of the changed region is
+``runs/img/tenby_wsb_e2_region.png`` (``flow/lib/image_region.tcl``, 4 um around the new cells);
+the new cells are drawn like the others and are not marked in it.

@@ -19,47 +19,42 @@ high while the bit is set and the fabric's copy of `STATUS.IDLE` reads 1, and re
 `rtl/` and `tb/` stay as in release 1.0.1, the RTL and bench changes are patches in
 `eco/idle_irq/` that make applies to a copy under `build/`, and `make idle-eco` puts the copy's
 changed cones into T19's final database (`flow/lib/eco_patch.py`, `flow/lib/eco_functional.tcl`).
-The changed top is E1, on B10's views; its records are `runs/eco_idle_irq.rst` and
-`runs/release-1.1.rst`, and a picture of the changed region is `runs/img/tenby_wsb_e1_region.png`.
+The changed nets alone are routed, in a scratch session read from DEF with every other net held
+as special wiring (`flow/lib/eco_scratch_route.tcl`). The changed top is E2, on B10's views; its
+records are `runs/eco_idle_irq.rst` and `runs/release-1.1.rst`, and a picture of the changed
+region is `runs/img/tenby_wsb_e2_region.png`.
 
-E1's own configuration (`signoff/tenby_wsb_idle_irq.toml`, the same locked limits, a `[frozen]`
-table against T19 and goals on the ECO's figures) ended **SIGNOFF FAIL** on the files of commit
-93874f6: 28 checks passed (`frozen`, `equiv`, `rtl`, `levels`, `drc`, `lvs`, timing, mutants and
-coverage among them), `gatesim` failed on the new bench run from one random start (its sweep of
-`CTRL` writes met no change of IDLE, a gap in the bench's stimulus), and `goals` is open on
-`nets_rerouted`. Both misses stand in `signoff/pending`. Release 1.1 is therefore not signed off.
+`make signoff` ran from a fresh clone on 2026-12-24. It rebuilt B10 and T19 with the same bytes
+as release 1.0.1 (final database, GDS and views) and signed both off again (**SIGNOFF PASS**, 29
+and 30 checks). Its ECO stage failed once (5 router violations at one new cell) and was rerun by
+hand on the next commit, b0b7a01, which made E2; the command's sign-off run of E2 then ended
+SIGNOFF FAIL with 28 checks passed (`frozen`, `equiv`, `rtl`, `levels`, `gatesim`, timing,
+`lvs` and `record` among them). Two misses remain open: 19 corner spacing misses between new
+wires and held ones (`routing` and `drc`), which the router does not check against held wiring,
+and which stand in `signoff/pending`. The third, `nets_rerouted` at 113 against a bound of 97,
+came from a bound that left out the 16 nets removed with the dead gates; the bound is now 113,
+the patch's own count, and no net outside the patch was rerouted. Release 1.1 is therefore not
+signed off.
 
-| Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E1, commit 93874f6) |
+| Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E2, commit f219b63) |
 |---|---|---|
-| Setup at SS | +29.4 ps | +30.7 ps |
-| Hold at FF, TT, SS | +6.0, +14.0, +24.9 ps | +6.5, +14.3, +25.0 ps |
-| Clock slew at TT, port skew | 43.1 ps, 19.4 ps | 40.7 ps, 19.7 ps |
-| IR drop (top) | 1.453% | 1.455% |
+| Setup at SS | +29.4 ps | +29.4 ps |
+| Hold at FF, TT, SS | +6.0, +14.0, +24.9 ps | +6.0, +14.0, +24.9 ps |
+| Clock slew at TT, port skew | 43.1 ps, 19.4 ps | 43.1 ps, 19.1 ps |
+| IR drop (top) | 1.453% | 1.453% |
 | Cells, cell area | 24,076, 3,241.3 um2 | 24,106, 3,244.0 um2 |
-| Mutants | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| DRC, LVS | 0, pass | 0, pass |
-| Scan chain 18 | 168 flops | 169 flops (all 19 chains traced to their outputs) |
-| SLVT share (eight B10 and the top) | 0.42% | 0.42% |
+| Power (sign-off) | 121.62 mW | 121.62 mW |
+| Mutants | 90% | 90% |
+| DRC, LVS | 0, pass | 19 corner spacing misses (open), pass |
+| Scan chain 18 | 168 flops | 169 flops |
 | ECO: cells added, removed, moved | | 46, 16, 0 |
-| ECO: nets rerouted (goal at most 97) | | 10,257 (open, `tool:` row) |
+| ECO: nets rerouted (goal at most 113) | | 113 (51 changed, 46 new, 16 removed) |
 
-The routing ECO does not converge incrementally. OpenROAD's detailed router cannot start from its
-own finished wiring on this die: on T19's routed database with nothing changed it shows 98
-violations in the first tenth of its first pass and stops on a pin 560 um from any change
-(DRT-1231). Three incremental tries on the ECO failed the same way, so the ECO stage routes the
-whole die again from the guides (0 violations in 36 minutes), and the wiring of 10,257 nets
-differs from T19's. That stands as a `tool:` row; every other frozen item holds.
+Figures of both columns come from the sign-off runs inside that `make signoff` (T19's rebuilt
+database is T19's). E1, the first layout (2026-12-23, commit 93874f6), routed the whole die again
+and rerouted 10,257 nets; its figures are in its row of `runs/index.rst`.
 
-The own checks on E1 with B10 pass: four-state reset, scan shift of all 19 chains (chain 18 now
-169 flops), flat timing in func and shift at SS, TT and FF, pin order, channels,
-drop sum (2.077%) and SLVT share (0.42%). The power ratios could not run: Verilator stops with an
-internal error building the power trace with the release 1.1 bench, so the idle and
-partial-load ratios are unmeasured on E1. CI passed 9 of 9 steps in 13 minutes on a fresh clone
-of 93874f6.
-
-Open for release 1.1: `make signoff` now builds the ECO and signs it off after the released top,
-but it has not run as one command from a fresh clone; B10 and T19 were signed off again on these
-files from their release 1.0.1 databases (both SIGNOFF PASS), not rebuilt; the two pending rows above; and the power ratios.
+The own checks on E2 with B10 are recorded in `runs/release-1.1.rst`.
 
 ## Release 1.0.1
 
@@ -147,7 +142,7 @@ the self-checking testbench (eleven runs with per-kind row rates, mutants and co
 constraints by mode and level, release 1.0 (B10 and T15, each SIGNOFF PASS in a whole run and a
 release run, with its hand-off manifests), the integration notes and the PE-edge pin order with
 its check (`make pin-order-check`), a clock report by branch and at the port registers
-(`make bank-clock-report`). `signoff/pending` is empty.
+(`make bank-clock-report`). `signoff/pending` holds only release 1.1's two rows.
 
 Closed this round (release 1.0.1, `runs/release-1.0.1.rst`, `runs/top_repeat.rst`):
 
@@ -174,15 +169,34 @@ Open:
   part of the flow; it was not run on T15, T17 or T19;
 * the PE-edge pin order is offered to the PE-array owner and not yet confirmed.
 
+Open for release 1.1:
+
+* 19 corner spacing misses in E2 between new wires and held ones (`signoff/pending`, `routing`
+  and `drc`), so E2 is not signed off; keep-outs at the spots did not converge, and letting the
+  router move the held nets there is the next try;
+* `make signoff` as one command: on 2026-12-24 it rebuilt and signed off both released levels,
+  but its ECO stage failed once and was rerun by hand on the next commit (`runs/release-1.1.rst`);
+* the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
+  ECO's own session and has not been moved to the scratch session.
+
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
 descriptor waiting), miss a busy spell shorter than the copy's refresh (about 4 fabric cycles),
 and read a core reset as a drain; after a fabric reset in mid-traffic `STATUS` shows the copies'
 reset values (IDLE 1) until the first copy arrives (one read, two cycles after the release, in
 the bench), so with the bit written in the first cycle `ahb_irq` pulses for a cycle. These are
-released behaviour of `STATUS` or the behaviour asked for, and are documented, not changed. The
-bench's sweep of a `CTRL` write in the cycle where IDLE changes misses the change for some
-random starts (5 of 24 on the RTL).
+released behaviour of `STATUS` or the behaviour asked for, and are documented, not changed.
+The bench's `idle_irq` run now aims `CTRL` writes at every third fabric cycle through six tiles,
+so a write meets both changes of IDLE from every start (seeds 1 to 100 on the RTL); that rests
+on the copy landing every third fabric cycle at the nominal clocks, an RTL detail that the
+interface does not promise, and at other clocks the aimed writes fall back to chance (the run's
+coverage check then fails rather than passes). Which kind of write (set or clear) meets the rise
+of IDLE is not controlled, so the case of a newly set bit at the rise is met by chance from each
+start, and during the aimed tiles one fabric cycle in six has no `ahb_irq` check. The power check
+builds its trace with Verilator's hidden option `-ftaskify-all-forked`, which a later Verilator
+may drop (the build would then fail). The scratch routing's keep-out of a new cell (a 2 um move)
+is taken only where the router reports a violation against a held wire, and the router does not
+report corner spacing there.
 
 Known weaknesses: the partition's mutant score sits at the bar (26 of 30), so one new survivor
 after an RTL change fails CI; dense bitmap and run-length tiles stay below the goal's row rate,
