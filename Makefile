@@ -92,7 +92,8 @@ layout:
 # Each level is signed off whole. The partition's run goes beside the top's flow, which does not
 # read it, and the top's run follows both, since its levels check reads the partition's run. The
 # release 1.1 ECO on the released top's final database goes beside the top's run, and its own
-# run follows. The own checks of both tops then run side by side. A failing verdict does not stop
+# run follows. The own checks of the two tops then run one set after the other, since side by
+# side their two power trace builds (about 12 GB each) ran out of memory. A failing verdict does not stop
 # the later runs, and the target fails at the end if any of them failed. Each step's wall time is
 # printed.
 SIGNOFF_BANK_JOBS ?= 4
@@ -119,12 +120,10 @@ signoff:
 	step "top sign-off" "exit status $$(cat build/signoff/tenby_wsb.status)"; \
 	$(SIGNOFF) run signoff/tenby_wsb_idle_irq.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb_idle_irq || status=1; \
 	step "release 1.1 sign-off" done; \
-	( $(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks > build/signoff/own_checks.log 2>&1; \
-	  echo $$? > build/signoff/own_checks.status ) & \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks || status=1; \
+	step "own checks, release 1.0.1" done; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) idle-own-checks || status=1; \
-	wait; cat build/signoff/own_checks.log; \
-	test "$$(cat build/signoff/own_checks.status)" = 0 || status=1; \
-	step "own checks" done; \
+	step "own checks, release 1.1" done; \
 	echo "signoff: exit status $$status"; test $$status -eq 0
 
 include flow/wsb_bank/wsb_bank.mk
