@@ -68,15 +68,55 @@ the widened ``idle_irq`` sweep included), ``bench``, ``coverage``, ``mutants`` (
   removed with the dead gates; every one of the 113 is a net of the patch, and the bound is now
   113.
 
-A second sign-off run of E2 on the corrected configuration (f219b63, ``--record``) is given in
-the README with its verdict.
+A second sign-off run of E2 on the corrected configuration (commit f219b63, ``-j 8 --record``,
+its own ``--out``) ended **SIGNOFF OPEN**: 28 checks passed, ``goals`` among them (5 of 5, with
+``nets_rerouted`` 113 at a bound of 113), and the only failures were the two pending rows::
+
+    OPEN  routing      5 of 7 items passed, 709 s
+    OPEN  drc          3 of 5 items passed, 3062 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN tenby_wsb-idle_irq (not signed off): 28 passed; open: routing, drc; not
+    applicable: antenna, rebuilt, faults, record
+
+Its figures replace E1's in ``runs/signoff.csv``. E2 is not signed off until the 19 corners are
+cleared.
 
 Own checks
 ----------
 
-The own checks of both releases ran at the end of the command, on its sign-off runs' netlists and
-parasitics (T19 and E2, each with B10). Their outcomes are in the README's table. With
-``-ftaskify-all-forked`` the power trace now builds with the release 1.1 bench (Verilator 5.046
+The own checks of both releases ran at the end of the command, side by side, on its sign-off
+runs' netlists and parasitics (T19 and E2, each with B10):
+
+=======================================  =============================  =============================
+Check                                    T19 with B10                   E2 with B10
+=======================================  =============================  =============================
+four-state reset, RTL and netlists       pass                           pass (the patched RTL)
+scan shift, top (Verilator)              19 of 19 chains                19 of 19 chains, chain 18 of
+                                                                        169 flops
+scan shift, partition (Icarus)           2 of 2 chains                  2 of 2 chains
+flat timing, func                        pass: setup +4.2 ps at SS,     pass: setup +4.2 ps at SS,
+                                         hold +24.9, +14.0, +0.1 ps     hold +24.9, +14.0, +0.1 ps
+flat timing, shift                       pass: hold +31.7, +17.7,       pass: hold +31.6, +17.6,
+                                         +0.7 ps                        +0.7 ps
+pin order, channels                      pass, 0 misses                 pass, 0 misses
+drop sum                                 2.075% (at most 3%)            2.075%
+SLVT share                               0.42% of 389,260 cells         0.42% of 389,290 cells
+idle and partial-load power ratios       cannot run: killed (out of     killed in the command; run
+                                         memory), not run again         again alone: idle 4.3%,
+                                                                        partial load 60.4% of
+                                                                        144.89 mW (pass)
+=======================================  =============================  =============================
+
+Flat timing is given at SS, TT and FF. The two power trace builds, about 12 GB each, ran together
+with the rest of both sets and the machine ran out of memory: the kernel killed both Verilator
+processes (status 137), so neither check gave a figure in the command. The power check of E2 was
+run again by hand afterwards, alone (``make power-check`` with E2's netlists and the patched
+bench, 05:28 to 06:20), and passed. T19's database and netlists are
+the same bytes as those of release 1.0.1, whose power ratios passed. ``make signoff`` now runs the
+two sets one after the other (4c516e9).
+
+With ``-ftaskify-all-forked`` the power trace builds with the release 1.1 bench (Verilator 5.046
 had stopped with an internal error in V3Localize), and the released bench gives byte-identical
 activity files with and without the option.
 

@@ -40,15 +40,15 @@ tenby_wsb-idle_irq,core_area_um2,168443
 tenby_wsb-idle_irq,die_area_um2,171082
 tenby_wsb-idle_irq,excepted_endpoints,471
 tenby_wsb-idle_irq,exceptions,16
-tenby_wsb-idle_irq,hold_slack_ns,0.006458
+tenby_wsb-idle_irq,hold_slack_ns,0.006005
 tenby_wsb-idle_irq,max_delays_ns,14.352
 tenby_wsb-idle_irq,period_ns,1.176
-tenby_wsb-idle_irq,power_mw,121.621
+tenby_wsb-idle_irq,power_mw,121.623
 tenby_wsb-idle_irq,row_rate_per_child,0.998
-tenby_wsb-idle_irq,setup_slack_ns,0.030743
+tenby_wsb-idle_irq,setup_slack_ns,0.029395
 tenby_wsb-idle_irq,synth_cells,14071
 tenby_wsb-idle_irq,timed_endpoints,24038
-tenby_wsb-idle_irq,wire_length_um,450176
+tenby_wsb-idle_irq,wire_length_um,450200
 wsb_bank,bench_child_rows_per_kcycle,499
 wsb_bank,bench_cycles,3750
 wsb_bank,bench_dense_rows_per_kcycle,358

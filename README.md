@@ -29,14 +29,16 @@ as release 1.0.1 (final database, GDS and views) and signed both off again (**SI
 and 30 checks). Its ECO stage failed once (5 router violations at one new cell) and was rerun by
 hand on the next commit, b0b7a01, which made E2; the command's sign-off run of E2 then ended
 SIGNOFF FAIL with 28 checks passed (`frozen`, `equiv`, `rtl`, `levels`, `gatesim`, timing,
-`lvs` and `record` among them). Two misses remain open: 19 corner spacing misses between new
-wires and held ones (`routing` and `drc`), which the router does not check against held wiring,
-and which stand in `signoff/pending`. The third, `nets_rerouted` at 113 against a bound of 97,
+`lvs` and `record` among them). A second run on the corrected configuration ended **SIGNOFF
+OPEN** (28 passed, open only on the two pending rows). Of the first run's three failures, two
+remain open: 19 corner spacing misses between new wires and held ones (`routing` and `drc`),
+which the router does not check against held wiring, and which stand in `signoff/pending`. The
+third, `nets_rerouted` at 113 against a bound of 97,
 came from a bound that left out the 16 nets removed with the dead gates; the bound is now 113,
 the patch's own count, and no net outside the patch was rerouted. Release 1.1 is therefore not
 signed off.
 
-| Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E2, commit f219b63) |
+| Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E2, stage of b0b7a01, sign-off of f219b63) |
 |---|---|---|
 | Setup at SS | +29.4 ps | +29.4 ps |
 | Hold at FF, TT, SS | +6.0, +14.0, +24.9 ps | +6.0, +14.0, +24.9 ps |
@@ -54,7 +56,21 @@ Figures of both columns come from the sign-off runs inside that `make signoff` (
 database is T19's). E1, the first layout (2026-12-23, commit 93874f6), routed the whole die again
 and rerouted 10,257 nets; its figures are in its row of `runs/index.rst`.
 
-The own checks on E2 with B10 are recorded in `runs/release-1.1.rst`.
+The own checks on E2 with B10, at the end of the same command, pass: four-state reset on the
+patched RTL and both netlists, scan shift of all 19 chains (chain 18 now 169 flops), flat timing
+in func and shift at SS, TT and FF (hold at FF +0.1 ps in func, +0.7 ps in shift), pin order,
+channels, drop sum (2.075%) and SLVT share (0.42%). Both power trace builds ran out of memory in the
+command, side by side; run again by hand alone, E2's power ratios pass (idle 4.3% and partial load
+60.4% of 144.89 mW of standard cells, at most 15% and 70%). T19's were not run again; its files
+are the bytes whose ratios passed in release 1.0.1, and `make signoff` now runs the two sets of own
+checks one after the other.
+
+Closed for release 1.1: the specification and review (R16 to R20); the patches and the copy;
+the bench's `idle_irq` sweep, which now meets both changes of IDLE from every start (`gatesim`
+24 of 24 on E2); routing of the changed nets alone, with every unchanged net's wiring kept
+(`nets_rerouted` at the patch's own count); the power trace's Verilator build with the release
+1.1 bench; B10 and T19 rebuilt byte for byte by `make signoff` and signed off again; CI with the
+patched copy's bench.
 
 ## Release 1.0.1
 
@@ -178,6 +194,8 @@ Open for release 1.1:
   but its ECO stage failed once and was rerun by hand on the next commit (`runs/release-1.1.rst`);
 * the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
   ECO's own session and has not been moved to the scratch session.
+* T19's power ratios were not measured in this command (its power trace build was killed when the
+  machine ran out of memory); its files are those whose ratios passed in release 1.0.1.
 
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
