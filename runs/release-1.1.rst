@@ -124,3 +124,4 @@ CI
 --
 
 CI runs ``idle-bench`` (lock, design and bench on the patched copy) beside the released steps.
+``.ci/run`` on a fresh clone of fb2f430 with an empty HOME passed 9 of 9 steps in 14 minutes.
