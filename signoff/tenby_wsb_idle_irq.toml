@@ -101,6 +101,10 @@ reason = "the new CTRL flop joins the ahb_hclk tree, and the dead gates of the f
 # and gives the unread input ahb_hwdata[2] its input buffer, the hold step adds one delay cell
 # ahead of the new flop, and 16 dead gates go. The patch changes the pins of 97 nets (51 that
 # stay and 46 new ones) and removes the 16 output nets of the dead gates, so 113 nets differ.
+# The router checks no corner spacing against held wiring, so the ECO stage frees the held net
+# at each miss that its own check finds and lets the router move it; in E3 it freed 19 and the
+# router moved 5 of them (_00443_, _01771_, _06774_, net11557, net11744), which the bound on
+# nets_rerouted adds to the patch's 113.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -115,4 +119,4 @@ max = 16
 
 [[goal]]
 figure = "nets_rerouted"
-max = 113
+max = 118

@@ -76,7 +76,7 @@ IDLE_HOLD := ECO_HOLD_TARGET=6 ECO_PORT_HOLD_UNCERTAINTY=20 ECO_HOLD_CELL=HB2xp6
 
 $(IDLE_STAMPS)/route.sum: $(IDLE_WORK)/edits.tcl idle-force
 	$(call idle_digest,$(IDLE_WORK)/edits.tcl $(IDLE_START) $(TOP_ROOT)/flow/lib/eco_functional.tcl \
-	  $(TOP_ROOT)/flow/lib/eco_scratch_route.tcl $(TOP_SDC) \
+	  $(TOP_ROOT)/flow/lib/eco_scratch_route.tcl $(TOP_ROOT)/flow/lib/eco_route_check.tcl $(TOP_SDC) \
 	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(IDLE_HOLD))
 
 $(IDLE_WORK)/route.odb: $(IDLE_STAMPS)/route.sum

@@ -384,69 +384,6 @@ proc move_new_cells {moves} {
   global_route -end_incremental
 }
 
-# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
-# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
-# this database read back from .odb the router could not start from its own wiring: T19's routed
-# database with nothing changed gave 98 violations in the first tenth of its first pass and
-# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
-# no access point is routed too, and the scratch session runs again.
-set scratch $::env(OBJECTS_DIR)/eco_scratch
-write_def $scratch.def
-write_guides $scratch.guide
-set script_dir [file dirname [file normalize [info script]]]
-set to_route [lsort -unique $rerouted]
-set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  set file [open $scratch.nets w]
-  puts $file [join $to_route "\n"]
-  close $file
-  set failed [catch {exec env SCRATCH_DEF=$scratch.def SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
-    SCRATCH_OUT=${scratch}_routed $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $script_dir/eco_scratch_route.tcl > $scratch.log 2>@1} message]
-  set lines [split [exec cat $scratch.log] "\n"]
-  puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0195|Completing|DRT-0199|ERROR|Error}] "\n"]
-  if {!$failed} {
-    break
-  }
-  set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
-  set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
-  set moves [expr {[llength $errors] ? {} : [cells_at_held_wires ${scratch}_routed_drc.rpt $to_route]}]
-  if {$attempt == 3 || (![llength $nets] && ![llength $moves])} {
-    utl::error FLW 965 "ECO: scratch routing failed: $message"
-  }
-  foreach net $nets {
-    puts "ECO: [$net getName] routed too after DRT-1231"
-    lappend to_route [$net getName]
-  }
-  set to_route [lsort -unique $to_route]
-  if {[llength $moves]} {
-    move_new_cells $moves
-    write_def $scratch.def
-    write_guides $scratch.guide
-  }
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-
-# wires of the routed nets back
-# The router writes no pin references into wires, so they copy between the two databases as long
-# as the block vias agree. The copy is checked against the scratch session's DEF.
-set copy [odb::dbDatabase_create]
-odb::read_db $copy ${scratch}_routed.odb
-set copy_block [[$copy getChip] getBlock]
-set vias [lmap via [$block getVias] { $via getName }]
-set copy_vias [lmap via [$copy_block getVias] { $via getName }]
-if {$vias ne $copy_vias} {
-  utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
-}
-foreach name $to_route {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
-}
-odb::dbDatabase_destroy $copy
-
 # DEF entries of the named nets, keyed without escapes
 proc def_nets {path names} {
   set wanted [dict create]
@@ -474,11 +411,207 @@ proc def_nets {path names} {
   return $entries
 }
 
+# The box of the named nets' cells and ports, 5 um wider, in dbu
+proc nets_box {names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    foreach box [concat [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]] {
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set margin [expr {5 * $::dbu}]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+# Misses in a router's report between a routed net and a held one: a list of
+# {type routed held layer x y}, the point in um. With corner_only, only corner spacing counts.
+# Every line of the report must parse.
+proc held_misses {report routed corner_only} {
+  set routed_set [dict create]
+  foreach name $routed {
+    dict set routed_set [string map {\\ ""} $name] 1
+  }
+  set misses {}
+  set file [open $report]
+  set type ""
+  set nets {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {
+        string map {\\ ""} [string range $source 4 end] }]]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
+      if {[llength $nets] == 2 && (!$corner_only || $type eq "Corner Spacing")} {
+        lassign $nets a b
+        set point [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        if {[dict exists $routed_set $a] && ![dict exists $routed_set $b]} {
+          lappend misses [list $type $a $b $layer {*}$point]
+        } elseif {[dict exists $routed_set $b] && ![dict exists $routed_set $a]} {
+          lappend misses [list $type $b $a $layer {*}$point]
+        }
+      }
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 975 "ECO: unparsed line in a routing report: $line"
+    }
+  }
+  close $file
+  return $misses
+}
+
+# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
+# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
+# this database read back from .odb the router could not start from its own wiring: T19's routed
+# database with nothing changed gave 98 violations in the first tenth of its first pass and
+# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
+# no access point is routed too, and the scratch session runs again.
+#
+# A held wire can leave the router stuck: in the first round a new cell that has its pin beside
+# one moves clear of it. The router also checks no corner spacing between the wires that it
+# routes and special wiring (E2 was left with 19 such misses), so each round's result is checked
+# in a session of its own (eco_route_check.tcl). Each miss, of either kind, between a routed net
+# and a held one frees the held net: the next round starts from the last one's wiring, the freed
+# nets stay ordinary nets with their wires, which the router then checks against and may move,
+# and the routed net of each miss is routed again. At most six rounds.
+set scratch $::env(OBJECTS_DIR)/eco_scratch
+write_def $scratch.def
+write_guides $scratch.guide
+set script_dir [file dirname [file normalize [info script]]]
+set to_route [lsort -unique $rerouted]
+set freed {}
+set redo {}
+set route_start [clock seconds]
+set input $scratch.def
+set max_rounds 6
+for {set round 1} {1} {incr round} {
+  set out ${scratch}_r$round
+  for {set attempt 1} {1} {incr attempt} {
+    set file [open $scratch.nets w]
+    puts $file [join $to_route "\n"]
+    close $file
+    set file [open $scratch.freed w]
+    puts $file [join $freed "\n"]
+    close $file
+    set later {}
+    if {$round > 1} {
+      set file [open $scratch.redo w]
+      puts $file [join $redo "\n"]
+      close $file
+      set later [list SCRATCH_REDO=$scratch.redo]
+    }
+    set failed [catch {exec env SCRATCH_DEF=$input SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
+      SCRATCH_FREED=$scratch.freed {*}$later SCRATCH_OUT=$out DETAILED_ROUTE_END_ITERATION=24 $::env(OPENROAD_EXE) \
+      -no_init -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_scratch_route.tcl > $out.log 2>@1} message]
+    set lines [split [exec cat $out.log] "\n"]
+    puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0199|ERROR|Error}] "\n"]
+    if {!$failed} {
+      break
+    }
+    set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
+    set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
+    if {[llength $nets]} {
+      if {$attempt == 3} {
+        utl::error FLW 965 "ECO: scratch routing failed in round $round: $message"
+      }
+      foreach net $nets {
+        puts "ECO: [$net getName] routed too after DRT-1231"
+        lappend to_route [$net getName]
+      }
+      set to_route [lsort -unique $to_route]
+      continue
+    }
+    if {![file exists $out.odb] || ![file exists ${out}_drc.rpt]} {
+      utl::error FLW 965 "ECO: scratch routing failed in round $round: $message"
+    }
+    set moves [expr {$round == 1 ? [cells_at_held_wires ${out}_drc.rpt $to_route] : {}}]
+    if {[llength $moves] && $attempt < 3} {
+      move_new_cells $moves
+      write_def $scratch.def
+      write_guides $scratch.guide
+      continue
+    }
+    break
+  }
+
+  set routed [concat $to_route $freed]
+  set misses {}
+  if {$failed} {
+    set misses [held_misses ${out}_drc.rpt $routed 0]
+    puts "ECO: round $round, the router left [llength $misses] violations between routed and held nets"
+  } else {
+    set box [nets_box $routed]
+    if {[catch {exec env CHECK_DB=$out.odb CHECK_BOX=$box CHECK_OUT=$out.check.rpt $::env(OPENROAD_EXE) -no_init \
+        -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_route_check.tcl > $out.check.log 2>@1} message]
+        || ![file exists $out.check.rpt]} {
+      utl::error FLW 976 "ECO: the routing check of round $round did not run: $message"
+    }
+    set misses [held_misses $out.check.rpt $routed 1]
+    puts "ECO: round $round, the check found [llength $misses] corner spacing misses between routed and held nets"
+    if {![llength $misses]} {
+      break
+    }
+  }
+  if {![llength $misses] || $round == $max_rounds} {
+    utl::error FLW 973 "ECO: round $round left [llength $misses] misses between routed and held nets\
+      [expr {$failed ? "and the router failed: $message" : ""}]: [lrange $misses 0 4]"
+  }
+  set input $out.def
+  set redo {}
+  foreach miss $misses {
+    lassign $miss type name held layer x y
+    puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
+    lappend freed $held
+    lappend redo $name
+  }
+  set freed [lsort -unique $freed]
+  set redo [lsort -unique $redo]
+}
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+# The freed nets whose wiring the router changed are copied back with the changed nets.
+set moved_freed {}
+if {[llength $freed]} {
+  set before [def_nets $scratch.def $freed]
+  set after [def_nets $out.def $freed]
+  foreach name $freed {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $before $key] || ![dict exists $after $key] || [dict get $before $key] ne [dict get $after $key]} {
+      lappend moved_freed $name
+    }
+  }
+}
+puts "ECO: [llength $freed] nets freed, [llength $moved_freed] of them moved by the router: $moved_freed"
+set to_copy [lsort -unique [concat $to_route $moved_freed]]
+
+# wires of the routed nets back
+# The router writes no pin references into wires, so they copy between the two databases as long
+# as the block vias agree. The copy is checked against the scratch session's DEF.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $out.odb
+set copy_block [[$copy getChip] getBlock]
+set vias [lmap via [$block getVias] { $via getName }]
+set copy_vias [lmap via [$copy_block getVias] { $via getName }]
+if {$vias ne $copy_vias} {
+  utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
+}
+foreach name $to_copy {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+}
+odb::dbDatabase_destroy $copy
+
 write_def $scratch.check.def
 set mismatched {}
-set scratch_entries [def_nets ${scratch}_routed.def $to_route]
-set entries [def_nets $scratch.check.def $to_route]
-foreach name [lmap name $to_route { string map {\\ ""} $name }] {
+set scratch_entries [def_nets $out.def $to_copy]
+set entries [def_nets $scratch.check.def $to_copy]
+foreach name [lmap name $to_copy { string map {\\ ""} $name }] {
   if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
       || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
     lappend mismatched $name
@@ -487,7 +620,7 @@ foreach name [lmap name $to_route { string map {\\ ""} $name }] {
 if {[llength $mismatched]} {
   utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
 }
-set rerouted $to_route
+set rerouted $to_copy
 
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts [format "ECO: detailed routing took %.1f min, %d antenna violations" $route_minutes $antennas]

@@ -2,6 +2,12 @@
 # other net held as special wiring. On a database read back from .odb the router could not start
 # from its own wiring (DRT-1231 on pins far from any change), so the held nets become fixed
 # shapes here and only the changed nets are routed.
+#
+# The router checks no corner spacing between the wires that it routes and special wiring, so a
+# later round names, in SCRATCH_FREED, unchanged nets that stay ordinary nets with their wires and
+# guides: the router sees every rule against them and may move them. In such a round SCRATCH_REDO
+# names the nets whose wires are taken up again; every other changed net keeps the wires that the
+# round before gave it.
 source $::env(SCRIPTS_DIR)/util.tcl
 foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -10,25 +16,68 @@ read_def $::env(SCRATCH_DEF)
 read_guides $::env(SCRATCH_GUIDES)
 set block [ord::get_db_block]
 
-set file [open $::env(SCRATCH_NETS)]
-set changed [dict create]
-foreach name [split [string trim [read $file]] "\n"] {
-  dict set changed $name 1
+proc name_set {path} {
+  set names [dict create]
+  if {$path ne "" && [file exists $path]} {
+    set file [open $path]
+    foreach name [split [string trim [read $file]] "\n"] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $file
+  }
+  return $names
 }
-close $file
+set changed [name_set $::env(SCRATCH_NETS)]
+set freed [name_set [expr {[info exists ::env(SCRATCH_FREED)] ? $::env(SCRATCH_FREED) : ""}]]
+set later_round [info exists ::env(SCRATCH_REDO)]
+set redo [name_set [expr {$later_round ? $::env(SCRATCH_REDO) : ""}]]
 
 # The held nets get their own wires back from a copy of this session's database, whose vias and
 # pins have the same ids.
 set held_copy $::env(SCRATCH_OUT)_held.odb
 write_db $held_copy
 
+# The wire path iterator leaves out the router's patches (RECT in DEF), so the held nets' patches
+# are read from the DEF itself.
+proc def_patches {path} {
+  set patches [dict create]
+  set inside 0
+  set current ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [string map {\\ ""} $name]
+    }
+    if {[regexp {(?:NEW|ROUTED|FIXED|COVER) (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+        -> layer x y dx1 dy1 dx2 dy2]} {
+      dict lappend patches $current [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    } elseif {[string first RECT $line] >= 0} {
+      utl::error FLW 974 "ECO scratch: unparsed patch in the DEF: $line"
+    }
+  }
+  close $file
+  return $patches
+}
+set patches [def_patches $::env(SCRATCH_DEF)]
+set tech [[ord::get_db] getTech]
+
 set held [dict create]
+set held_patches 0
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [dict exists $freed [$net getName]]} {
     continue
   }
   dict set held [$net getName] [expr {$wire ne "NULL"}]
@@ -50,9 +99,26 @@ foreach net [$block getNets] {
       }
     }
   }
+  set key [string map {\\ ""} [$net getName]]
+  if {[dict exists $patches $key]} {
+    foreach patch [dict get $patches $key] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr held_patches
+    }
+  }
   odb::dbWire_destroy $wire
 }
 foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 970 "ECO scratch: no net $name"
+  }
+  if {[$net getWire] ne "NULL" && (!$later_round || [dict exists $redo $name])} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name [dict keys $redo] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 970 "ECO scratch: no net $name"
@@ -61,7 +127,8 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO scratch: [dict size $held] nets held as special wiring, [dict size $changed] to route"
+puts "ECO scratch: [dict size $held] nets held as special wiring ($held_patches patches), [dict size $freed] freed, [dict size $changed] to route\
+  ([expr {$later_round ? "[dict size $redo] nets taken up again, the others keep their wires" : "all"}])"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
