@@ -48,7 +48,7 @@ tenby_wsb-idle_irq,row_rate_per_child,0.998
 tenby_wsb-idle_irq,setup_slack_ns,0.029395
 tenby_wsb-idle_irq,synth_cells,14071
 tenby_wsb-idle_irq,timed_endpoints,24038
-tenby_wsb-idle_irq,wire_length_um,450200
+tenby_wsb-idle_irq,wire_length_um,450201
 wsb_bank,bench_child_rows_per_kcycle,499
 wsb_bank,bench_cycles,3750
 wsb_bank,bench_dense_rows_per_kcycle,358
