@@ -1,15 +1,17 @@
-E1 and E2: the idle interrupt as a functional ECO on T19
-========================================================
+E1 to E3: the idle interrupt as a functional ECO on T19
+=======================================================
 
 Release 1.1 adds ``CTRL.IDLE_IRQ_EN`` and the second term of ``ahb_irq`` (``doc/interface.rst``,
 Interrupt) and moves ``ID[7:0]`` to 0x02. The RTL of release 1.0.1 stays as it is. The change is
 ``eco/idle_irq/rtl.patch`` and the bench's is ``eco/idle_irq/tb.patch``; make applies both to a
 copy under ``build/eco_idle_irq/src`` and synthesizes the copy with the top's own script and
-settings. E1 and E2 are layouts that the ECO stage made from the released top's final database
+settings. E1, E2 and E3 are layouts that the ECO stage made from the released top's final database
 (T19 after its flavour ECO), on partition B10's views, at 12 threads. E1 (2026-12-23) routed the
 whole die again. E2 (2026-12-24, commit b0b7a01's stage on T19 as rebuilt by ``make signoff``)
-routes only the changed nets, and is the layout of release 1.1. The patch, placement, scan
-and hold steps gave the same result in both.
+routes only the changed nets, and left 19 corner spacing misses against held wires. E3
+(2026-12-24, commit b990365's stage on the same T19) also frees the held net at each miss and
+lets the router move it; it is the layout of release 1.1. The patch, placement, scan and hold
+steps gave the same result in all three.
 
 The patch
 ---------
@@ -113,6 +115,11 @@ probe   pass 0 in mode 3 on T19's own ``route.odb``, and    98 violations at a t
                                                             against held wires (below)
 8       as 7, with a keep-out at each of the 19 misses      142, 28, 22 and 9 violations after four passes,
                                                             then 8 to 14 up to the 29th pass; stopped
+9 (E3)  as 7, with the held nets' patches held too, each    round 1 (two tries, the second after the cell
+        round checked in a session of its own, and the      move of 7): 4 violations against held ``_00323_``;
+        held net at each miss freed for the next round      rounds 2 to 5: 15, 4, 1 and 0 corner spacing
+                                                            misses in the check; 19 nets freed, 5 moved;
+                                                            14.6 minutes; sign-off: **SIGNOFF PASS**
 ======  ==================================================  ==================================================
 
 The probe shows what stops the router in tries 1 to 4: read back from ``.odb``, the wiring that
@@ -162,12 +169,55 @@ database around the changed nets, lists the same 19 (on T19's final database the
 shows none of them, and three others where sign-off passes T19), so the router checks corner
 spacing between the wires that it routes but not against special wiring. Try 8 put a keep-out (the miss's box, 2 nm wider) at each spot and routed again in the
 scratch session; the router then stalled at 8 to 14 violations, and it was stopped at its 29th
-pass. Its code was taken out again, so the stage as committed makes E2. The 19 misses stand in
-``signoff/pending`` under ``routing`` and ``drc``. Freeing the held nets at those spots (letting
-the router move them) is the next thing to try; it would reroute up to 19 more nets.
+pass. Its code was taken out again. The 19 misses stood in ``signoff/pending`` under
+``routing`` and ``drc`` until E3.
+
+Why the router misses them (probes on E2's scratch files, 2026-12-24): the router's check run in
+a fresh session on the scratch result with the held nets still special finds none of the 19; the
+same database with the held nets restored as ordinary wiring shows all 19. Run in the routing
+session itself, after routing, the check finds nothing either, since it reads the router's own
+state. So the router neither avoids nor reports corner spacing between the wires it routes and
+special wiring. A second probe found that the wire path iterator, which turns a held net's wires
+into special wiring, leaves out the router's patches (``RECT`` in DEF): 41,047 patches on 20,126
+nets were missing from the held wiring of tries 6 to 8.
+
+Try 9 (E3) acts on both. The held nets' patches are read from the DEF and held too (40,748 in the
+scratch DEF). Each round's result is checked by the router's own check in a session of its own
+(``flow/lib/eco_route_check.tcl``, over the box of the routed nets' cells, 5 um wider), and each
+miss between a routed net and a held one frees the held net: the next round starts from the last
+one's wiring, the freed nets stay ordinary nets with their wires and guides, so the router checks
+against them and may move them, and the routed net of each miss is routed again. The router's
+own leftovers (a failed round) free their held nets the same way. Probes before the stage showed
+why it starts from the last round's wiring: freeing the 17 held nets of E2's misses and routing
+all 97 nets again from nothing cleared the 19 but left 13 new corner misses elsewhere, while
+keeping the routed wiring and routing only the 11 nets of the misses again left 5.
+
+E3's rounds (``eco_scratch_r*.log`` under ``build/eco_idle_irq/objects``)::
+
+    round 1, try 1: 9 violations left (the 5 of try 6, and 4 against held _00323_, whose patch
+                    the router now sees); eco._14934_ moved -2.0 um, clear of a held wire
+    round 1, try 2: 4 violations left: Metal Spacing and end-of-line rules on M2 at
+                    (26.30, 45.18) between routed net10680 and held _00323_: _00323_ freed
+    round 2: 0 violations; the check found 15 corner spacing misses (14 of E2's spots): 14 nets freed
+    round 3: 0 violations; the check found 4 (held _12010_, _00442_, _00930_): freed
+    round 4: 0 violations; the check found 1 (held _01771_): freed
+    round 5: 0 violations; the check found 0
+    19 nets freed, 5 of them moved by the router: _00443_ _01771_ _06774_ net11557 net11744
+
+Routing took 14.6 minutes over all rounds; 0 antenna violations. The 19 freed nets that the router
+left in place keep T19's wiring, since only the moved ones are copied back into the ECO's
+database, each checked against the scratch DEF. The round-limit is six, and a round that can
+neither route cleanly nor name a held net stops the stage (``FLW-0973``).
+
+The stage's report reader stops on any line that it cannot parse (``FLW-0975``); given a report
+with a ``comment:`` line it stopped so, and given E2's routing (round 2 above) it found the
+misses, so the check was seen to fail on a bad input as well as to pass.
 
 What changed against T19
 ------------------------
+
+Sign-off's ``frozen`` check counts 118 nets rerouted in E3: the patch's 113 and the 5 freed nets
+that the router moved. The goal on ``nets_rerouted`` is 118 with that reason in the configuration.
 
 Sign-off's ``frozen`` check counts 113 nets rerouted in E2. A comparison of the two final DEF
 files (the check's ``start.def`` and ``final.def``) shows which: 51 nets that stay and whose pins
@@ -175,23 +225,28 @@ changed, the 46 new nets, and the 16 nets removed with the dead gates. No other 
 changed. The goal on ``nets_rerouted`` was first set at 97, the nets whose pins change, which left
 out the 16 removed nets that the figure also counts; it is now 113, the patch's full count.
 
-================================  ===============  ===============
-Figure (sign-off)                 T19              E2
-================================  ===============  ===============
-setup at SS                       +29.4 ps         +29.4 ps
-hold at FF, TT, SS                +6.0, +14.0,     +6.0, +14.0,
-                                  +24.9 ps         +24.9 ps
-clock slew at TT, port skew       43.1, 19.4 ps    43.1, 19.1 ps
-IR drop                           1.453%           1.453%
-cells placed, cell area           24,076,          24,106,
-                                  3,241.3 um2      3,244.0 um2
-wire length                       449,763 um       450,200 um
-power                             121.62 mW        121.62 mW
-cells added, removed, moved                        46, 16, 0
-nets rerouted                                      113 (goal at most 113)
-================================  ===============  ===============
+================================  ===============  ===============  ===============
+Figure (sign-off)                 T19              E2               E3
+================================  ===============  ===============  ===============
+setup at SS                       +29.4 ps         +29.4 ps         +29.4 ps
+hold at FF, TT, SS                +6.0, +14.0,     +6.0, +14.0,     +6.0, +14.0,
+                                  +24.9 ps         +24.9 ps         +24.9 ps
+clock slew at TT, port skew       43.1, 19.4 ps    43.1, 19.1 ps    43.1, 19.0 ps
+IR drop                           1.453%           1.453%           1.453%
+cells placed, cell area           24,076,          24,106,          24,106,
+                                  3,241.3 um2      3,244.0 um2      3,244.0 um2
+wire length                       449,763 um       450,200 um       450,201 um
+power                             121.62 mW        121.62 mW        121.62 mW
+DRC (deck), routing check         0, pass          19, 19 misses    0, pass
+cells added, removed, moved                        46, 16, 0        46, 16, 0
+nets rerouted                                      113 (goal at     118 (goal at
+                                                   most 113)        most 118)
+================================  ===============  ===============  ===============
 
-Figures are from the sign-off runs of T19 and E2 inside ``make signoff`` on 2026-12-24
-(``runs/release-1.1.rst``). The picture of the changed region is
-``runs/img/tenby_wsb_e2_region.png`` (``flow/lib/image_region.tcl``, 4 um around the new cells);
-the new cells are drawn like the others and are not marked in it.
+Figures of T19 and E2 are from their sign-off runs inside ``make signoff`` on 2026-12-24, and
+E3's from its sign-off run on commit b990365's configuration with the bound at 118 and no pending
+row (``signoff run signoff/tenby_wsb_idle_irq.toml -j 6 --record``, its own ``--out``, 08:26 to
+09:19): **SIGNOFF PASS**, 30 checks passed (``runs/release-1.1.rst``). The pictures of the changed
+region are ``runs/img/tenby_wsb_e2_region.png`` and ``runs/img/tenby_wsb_e3_region.png``
+(``flow/lib/image_region.tcl``, 4 um around the new cells); the new cells are drawn like the
+others and are not marked in them.

@@ -531,6 +531,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 19
      - 77.5% of 1061.0 x 158.8 um
+   * - `E3 <eco_idle_irq.rst>`_
+     - tenby_wsb
+     - release 1.1 on the same T19: as E2 with the held nets' patches held, each round checked in a session of its own and the held net at each miss freed (five rounds, 19 freed, 5 moved); SIGNOFF PASS
+     - routed (sign-off)
+     - +29.4
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
      - stock clock tree
@@ -554,5 +564,5 @@ and T15 from their whole sign-off runs. Release 1.0 is recorded in `release-1.0.
 hold figures are the worst over SS and FF from the flow's log after its second repair; T16's
 routed figures come from the flow's own extraction before its flavour ECO; T17's from its whole
 sign-off run, and H's and T19's from their whole sign-off runs (T19's partition figures are
-B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E1's and E2's figures come from
+B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E1's, E2's and E3's figures come from
 their whole sign-off runs (E2's DRC figure is the deck's count), and release 1.1 is recorded in `release-1.1.rst <release-1.1.rst>`_.
