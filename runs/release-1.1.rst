@@ -33,8 +33,9 @@ sign-off                                                     moved, 0 router vio
                                                              violations (routing 18.5 min)
 top sign-off run (10)                           213 min      **SIGNOFF PASS**, 30 checks
 release 1.1 sign-off run (10)                   254 min      **SIGNOFF PASS**, 31 checks
-own checks, release 1.0.1 and release 1.1       running when     (below)
-                                                this was written
+own checks, release 1.0.1 (T19 with B10)       295 min      all pass (below)
+own checks, release 1.1 (E3 with B10)           336 min      all pass (below)
+whole command                                   337 min      **exit status 0** (5:36:48 wall clock)
 ==============================================  ===========  ======================================
 
 The ECO stage's rounds in the command are those of E3's first build, line for line::
@@ -120,8 +121,13 @@ idle and partial-load power ratios       pass, idle 4.3% and partial load 60.4% 
                                          (10:35 to 10:53)
 =======================================  ===================================================
 
-The command's own checks of both releases (its last two steps) were still running when this
-record was written (11:15); their result is not recorded here.
+The command's own checks of both releases (its last two steps, one set after the other) all
+passed: for T19 with B10, four-state reset, 19 of 19 and 2 of 2 scan chains, flat timing in func
+(setup +4.2 ps at SS, hold +24.9, +14.0, +0.1 ps) and shift (hold +31.7, +17.7, +0.7 ps), channels,
+drop sum 2.075%, SLVT 0.42% of 389,260 cells, power ratios idle 4.3% and partial load 60.4%; for
+E3 with B10 the same figures as in the table above (shift hold +31.6, +17.6, +0.2 ps, SLVT 0.42% of
+389,290 cells, pin order 2,305 pins, power ratios 4.3% and 60.4%). The command ended with exit
+status 0 after 5 hours 37 minutes.
 
 The first one-command run
 -------------------------

@@ -33,7 +33,8 @@ run, `routing` and `drc` among them; `signoff/pending` is empty). `make signoff`
 on 2026-12-24: it rebuilt B10 and T19 with the same bytes as release 1.0.1 and signed both off
 again (**SIGNOFF PASS**, 29 and 30 checks), its ECO stage made E3 unaided (the same bytes as E3's
 first build), and its own sign-off run of E3 ended **SIGNOFF PASS** (31 checks, `record` among
-them) after 254 minutes; its two sets of own checks were still running when this was written.
+them) after 254 minutes; both sets of own checks then passed, and the command ended with exit
+status 0 after 5 hours 37 minutes.
 
 | Figure | Release 1.0.1 (T19, commit d035520) | Release 1.1 (E3, stage and configuration of b990365) |
 |---|---|---|
@@ -66,7 +67,8 @@ the bench's `idle_irq` sweep, which meets both changes of IDLE from every start 
 24); routing of the changed nets alone, converged, with every other net's wiring kept but for 5
 held nets that the router moved at corner spacing misses; E3 signed off on its ECO configuration;
 the power trace's Verilator build with the release 1.1 bench; B10 and T19 rebuilt byte for byte
-by `make signoff` and signed off again; CI with the patched copy's bench.
+by `make signoff` and signed off again; `make signoff` as one command from a fresh clone, exit
+status 0 with E3 built and signed off unaided; CI with the patched copy's bench.
 
 ## Release 1.0.1
 
@@ -183,9 +185,6 @@ Open:
 
 Open for release 1.1:
 
-* the second one-command run's own checks (its last two steps) had not ended when this was
-  written, so its exit status is not recorded; the own checks of E3 passed in a run of their own
-  on the same bytes;
 * the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
   ECO's own session and has not been moved to the scratch session.
 
