@@ -27,6 +27,9 @@ The design has two modes. In ``func`` the inputs ``test_mode`` and ``scan_en`` a
 In ``shift`` both are held high and both clocks run at 10 ns. No port is on a divided or
 generated clock.
 
+In ``func``, ``ahb_hclk`` may stop between AHB transfers. The core keeps the ``CTRL`` that it
+last received, and reads are current again 16 fabric cycles after the clock restarts.
+
 Both resets are active low and act synchronously, because no flop in the design has an
 asynchronous reset. The source of
 ``core_rst_n`` may assert it at any time and releases it in any cycle, and it must stay low for
@@ -85,17 +88,18 @@ Global buffer streams
 Both streams follow the usual valid/ready rules. A transfer happens in a cycle where valid and
 ready are both high. Once the source raises valid it keeps valid high and the data (with
 ``gbuf_tile_last``) unchanged until the transfer. Valid never waits for ready. Ready may
-depend on valid, and it is low in any cycle in which the cluster does not take the transfer.
+be high without valid, and a cycle with valid and ready both high is always a transfer.
 
 The streams are paired in order. The n-th descriptor taken belongs to the n-th tile, and a
-tile is every beat up to and including the next beat with ``gbuf_tile_last``. The cluster
-takes beats of tile n only after it has taken descriptor n, so the global buffer may hold back
-tile n until then. It must offer tile n without waiting for a later descriptor to be taken, and
-it must offer descriptors without waiting for tile beats to be taken.
+tile is every beat up to and including the next beat with ``gbuf_tile_last``. The global
+buffer may hold back tile n until descriptor n is taken, and the cluster may take up to two
+beats of tile n before it. The global buffer must offer tile n without waiting for a later
+descriptor to be taken, and it must offer descriptors without waiting for tile beats to be taken.
 
-A descriptor goes into an 8-entry queue. The tile of the descriptor at the head of the queue is
-taken at the pace given under `Dispatch`_. Both ready outputs are low while ``CTRL.ENABLE`` is
-0 in the core, and during a core reset as described under `Resets`_.
+A descriptor goes into an 8-entry queue. With the two-entry ingress buffer in front of it, the
+cluster takes up to 10 descriptors while the head waits. The tile of the descriptor at the head
+of the queue is taken at the pace given under `Dispatch`_. Both ready outputs are low while
+``CTRL.ENABLE`` is 0 in the core, and during a core reset as described under `Resets`_.
 
 Descriptor
 ----------
@@ -236,9 +240,9 @@ one                                 at most one in any 2 cycles
 none                                one in every cycle
 ==================================  ==================================
 
-The pacing counts at the spine. The ingress buffer lets beats at the port bunch by one or two
-cycles, and over any window of 8 cycles or more the port rate follows the table. A 128-beat
-tile is therefore taken in about 512 cycles when both children are busy.
+The pacing counts at the spine. The ingress buffer holds two beats, so over any window of 8
+cycles or more the port takes at most two beats more than the table gives. A 128-beat tile is
+therefore taken in about 512 cycles when both children are busy.
 
 PE row port
 -----------
@@ -261,9 +265,10 @@ rows of a tile in order. It writes at most one row every 16 / ``LANES`` cycles, 
 row every two cycles with ``LANES`` = 8. The specification's goal for the workload is at least
 0.9 of that rate per child, taken as ``child_rows_per_kcycle`` x 16 / (1000 x ``LANES``),
 while every child expands half-density bitmap tiles and writes arrive. With ``LANES`` = 8 a
-child can keep its full rate while the PE row returns each credit within 10 cycles of its row
-(3 cycles with ``LANES`` = 16). Fully dense bitmap tiles, and run-length tiles of half
-density or more, run slower, at the rates given in the plan.
+child can keep its full rate while the PE row returns each credit within 10 cycles of its row.
+With ``LANES`` = 16 the read loop keeps a child below its full rate, and credits returned
+within 3 cycles of their rows do not slow it further. Fully dense bitmap tiles, and run-length
+tiles of half density or more, run slower, at the rates given in the plan.
 
 A child starts a tile only after its last beat is in the store. From then on, with credits in
 hand, the first row that a store word completes is written at the port at most 8 cycles after
@@ -345,8 +350,9 @@ Return path
 ``ret_gran``, ``ret_slot``, ``ret_done`` and ``ret_err`` are one-cycle pulses, one for each
 event, and ``ret_err_over`` and ``ret_err_tag`` are read only with ``ret_err``. A child releases at most one granule a
 cycle, and it releases every granule of a segment once the segment's last word has been read
-(or at once, for an aborted segment). ``ret_done`` or ``ret_err`` comes in the same cycle as
-the segment's ``ret_slot``, and an aborted segment has neither. The order of a segment's
+(or, for an aborted segment, without reading it once the child reaches it, after the segments
+queued ahead of it). ``ret_done`` or ``ret_err`` comes in the same cycle as the segment's
+``ret_slot``, and an aborted segment has neither. The order of a segment's
 ``ret_gran`` pulses against its ``ret_slot`` is free, because the dispatcher counts granules
 and slots apart.
 
@@ -371,7 +377,7 @@ data phase is the next cycle. IDLE and BUSY transfers get an OKAY response and h
 Only 32-bit transfers (``ahb_hsize`` = 2) are served. Any other size gets the two-cycle ERROR
 response (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high) and has no effect.
 Unmapped offsets read 0 and ignore writes with an OKAY response. ``ahb_hrdata`` is 0 except
-in the data phase of a served read. A read that directly follows a write to the same register
+in the data phase of a served read. A read that directly follows a write to ``CTRL``
 returns the written value.
 
 ======  ==============  ===================  ==============  ====================================
@@ -413,9 +419,9 @@ Interrupt
     ``(CTRL.IRQ_EN and ERROR_INFO.VALID) or (CTRL.IDLE_IRQ_EN and STATUS.IDLE)``
 
 and shows it in cycle n + 1. The two ``CTRL`` bits are the stored values of cycle n, and the two
-status fields are the values that a read in cycle n would return (so a clear of ``ERROR_INFO``
-in its data phase in cycle n already counts). The driver clears the bit to take the interrupt
-down.
+status fields are the values that a read whose address phase is in cycle n would return (so a
+clear of ``ERROR_INFO`` in its data phase in cycle n already counts). The driver clears the bit
+to take the interrupt down.
 
 The idle term is a level of the fabric's copy of IDLE, so it says only that the copy reads
 IDLE. A driver that waits for a batch of tiles to drain sets ``IDLE_IRQ_EN`` once
@@ -491,7 +497,7 @@ its tile's beats are taken from the stream and discarded, up to and including th
 ceil(beats / 4) - ceil(k / 4). For a long tile, beat number ``beats`` goes down with
 ``spine_last`` and ``spine_abort``, and later beats are discarded up to and including the one
 with ``gbuf_tile_last``. The child releases an aborted segment's granules without reading them,
-and gives back its slot. The partition reports nothing for it.
+and gives back its slot when it reaches the segment. The partition reports nothing for it.
 
 Kinds 4 and 5 are content errors, found by the child as it parses the tile and reported on
 ``ret_err``. In an underrun the partial row is not written. In an overrun by a run-length pair,

@@ -252,7 +252,8 @@ pulse is registered on entry and then counted. At 8 lanes a row reaches the port
 its credit is spent, so a credit returned in the cycle after its row can be spent again 7 cycles
 after it was spent, and each cycle the PE waits adds one. Eight credits cover 16 cycles at one
 row every two cycles, so the child keeps its full rate while the PE returns each credit within
-10 cycles of its row. At 16 lanes the same count gives 3 cycles. Credits are not checked at the
+10 cycles of its row. At 16 lanes the read loop keeps a child below its full rate, and credits
+returned within 3 cycles of their rows do not slow it further. Credits are not checked at the
 read, because one word can complete 16 bitmap rows or, in run-length form, 256.
 
 Row rates
@@ -289,7 +290,7 @@ Figure                                         LANES = 8    Goal's scale  LANES 
 =============================================  ===========  ============  ============
 ``child_rows_per_kcycle`` (``workload``)       499          0.998         515
 ``dense_rows_per_kcycle`` (``dense``)          358          0.716         360
-``rle_rows_per_kcycle`` (``rle``)              349          0.698         not measured
+``rle_rows_per_kcycle`` (``rle``)              349          0.698         348
 =============================================  ===========  ============  ============
 
 * The figures at 8 lanes come from the bench on the RTL as committed with ``LANES`` = 8, run
@@ -298,8 +299,10 @@ Figure                                         LANES = 8    Goal's scale  LANES 
   ``FIGURE dense_rows_per_kcycle`` and ``FIGURE rle_rows_per_kcycle``. The ``rle`` run counts
   32 half-density run-length tiles of 64 rows from each tile's first row to its last, after the
   case's own tiles. All eleven runs passed.
-* The figures at 16 lanes come from the same bench built on a copy of that RTL with ``LANES``
-  = 16, outside the repository.
+* The figures at 16 lanes come from the same bench and command on a copy of that RTL with
+  ``LANES`` = 16, outside the repository, and the ``rle`` figure from a copy of commit 45ea98b.
+  There every run but ``partial`` passes, since a running child stays under 0.8 of its 16-lane
+  rate.
 * The dense and run-length rates miss the goal's 0.9, held back by the two-word window and the
   run-length read loop. They stand as known limits of this design.
 
