@@ -48,9 +48,9 @@ early: bank-place top-synth-early
 # and the early constraint checks on it take the third. Every step runs whatever failed before it,
 # its log is printed whole once the lanes are done, and the target fails if any step failed.
 # Threads: signoff jobs for the two function lanes, and the partition's placement.
-CI_LANE_1 := model-test cases-check xcheck function-bank idle-bench
+CI_LANE_1 := model-test cases-check xcheck function-bank idle-bench credit-bench
 CI_LANE_2 := function-top
-CI_LANE_3 := ci-bank-place vt-check early
+CI_LANE_3 := ci-bank-place vt-check early credit-bank-bench credit-xcheck
 CI_STEPS := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_BANK_JOBS ?= 4
 CI_TOP_JOBS ?= 8
@@ -88,42 +88,51 @@ layout:
 	$(MAKE) --no-print-directory bank-views bank-gds
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory idle-eco
+	$(MAKE) --no-print-directory credit-bank-views credit-eco
 
 # Each level is signed off whole. The partition's run goes beside the top's flow, which does not
-# read it, and the top's run follows both, since its levels check reads the partition's run. The
-# release 1.1 ECO on the released top's final database goes beside the top's run, and its own
-# run follows. The own checks of the two tops then run one set after the other, since side by
-# side their two power trace builds (about 12 GB each) ran out of memory. A failing verdict does not stop
-# the later runs, and the target fails at the end if any of them failed. Each step's wall time is
-# printed.
+# read it, and so does release 1.2's partition ECO. The top's run follows both, since its levels
+# check reads the partition's run. The release 1.1 ECO on the released top's final database and
+# release 1.2's partition run go beside the top's run, and release 1.1's run beside release 1.2's
+# top ECO, which starts from release 1.1's database. The own checks of the three tops then run
+# one set after the other, since side by side their power trace builds (about 12 GB each) ran out
+# of memory. A failing verdict does not stop the later runs, and the target fails at the end if
+# any of them failed. Each step's wall time is printed.
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10
 OWN_JOBS ?= 5
 signoff:
 	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
 	step() { echo "signoff: $$1 $$2 after $$(( ($$(date +%s) - start) / 60 )) min"; }; \
+	run() { $(SIGNOFF) run signoff/$$1.toml -j $$2 --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
+	  echo $$? > build/signoff/$$1.status; }; \
+	verdict() { tail -n $$2 build/signoff/$$1.log; test "$$(cat build/signoff/$$1.status)" = 0 || status=1; \
+	  step "sign-off of $$1" "exit status $$(cat build/signoff/$$1.status)"; }; \
 	$(MAKE) --no-print-directory bank-views bank-gds || { step "partition flow" FAILED; exit 1; }; \
 	step "partition views and GDS" done; \
-	( $(SIGNOFF) run signoff/wsb_bank.toml -j $(SIGNOFF_BANK_JOBS) --out build/signoff/wsb_bank \
-	  > build/signoff/wsb_bank.log 2>&1; echo $$? > build/signoff/wsb_bank.status ) & \
+	run wsb_bank $(SIGNOFF_BANK_JOBS) & \
+	( $(MAKE) --no-print-directory credit-bank-views > build/signoff/credit_bank.log 2>&1; echo $$? > build/signoff/credit_bank.status ) & \
 	$(MAKE) --no-print-directory top-eco || status=1; \
 	step "top flow" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
-	wait; tail -n 25 build/signoff/wsb_bank.log; \
-	test "$$(cat build/signoff/wsb_bank.status)" = 0 || status=1; \
-	step "partition sign-off" "exit status $$(cat build/signoff/wsb_bank.status)"; \
-	( $(SIGNOFF) run signoff/tenby_wsb.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb \
-	  > build/signoff/tenby_wsb.log 2>&1; echo $$? > build/signoff/tenby_wsb.status ) & \
+	wait; verdict wsb_bank 25; \
+	tail -n 5 build/signoff/credit_bank.log; test "$$(cat build/signoff/credit_bank.status)" = 0 || status=1; \
+	step "release 1.2 partition ECO" "exit status $$(cat build/signoff/credit_bank.status)"; \
+	run tenby_wsb $(SIGNOFF_TOP_JOBS) & \
+	run wsb_bank_credit_clear $(SIGNOFF_BANK_JOBS) & \
 	$(MAKE) --no-print-directory idle-eco || status=1; \
 	step "release 1.1 ECO" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
-	wait; tail -n 40 build/signoff/tenby_wsb.log; \
-	test "$$(cat build/signoff/tenby_wsb.status)" = 0 || status=1; \
-	step "top sign-off" "exit status $$(cat build/signoff/tenby_wsb.status)"; \
-	$(SIGNOFF) run signoff/tenby_wsb_idle_irq.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tenby_wsb_idle_irq || status=1; \
-	step "release 1.1 sign-off" done; \
+	wait; verdict tenby_wsb 40; verdict wsb_bank_credit_clear 25; \
+	run tenby_wsb_idle_irq $(SIGNOFF_TOP_JOBS) & \
+	$(MAKE) --no-print-directory credit-eco || status=1; \
+	step "release 1.2 top ECO" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
+	wait; verdict tenby_wsb_idle_irq 40; \
+	run tenby_wsb_credit_clear $(SIGNOFF_TOP_JOBS); verdict tenby_wsb_credit_clear 40; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks || status=1; \
 	step "own checks, release 1.0.1" done; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) idle-own-checks || status=1; \
 	step "own checks, release 1.1" done; \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) credit-own-checks || status=1; \
+	step "own checks, release 1.2" done; \
 	echo "signoff: exit status $$status"; test $$status -eq 0
 
 include flow/wsb_bank/wsb_bank.mk
@@ -131,3 +140,4 @@ include flow/tenby_wsb/tenby_wsb.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/idle_irq/eco.mk
+include eco/credit_clear/eco.mk

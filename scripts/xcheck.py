@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-BANK_RTL_PREFIX = ("rtl/bank_", "rtl/wsb_bank.sv")
+BANK_RTL_NAMES = ("bank_", "wsb_bank.sv")
 
 
 def main():
@@ -23,7 +23,7 @@ def main():
     design = json.loads(Path(args.design).read_text())
     files = design["files"]
     package = [path for path in files if path.endswith("_pkg.sv")]
-    bank = [path for path in files if path.startswith(BANK_RTL_PREFIX)]
+    bank = [path for path in files if Path(path).name.startswith(BANK_RTL_NAMES)]
     top = [path for path in files if path not in bank and path not in package]
     if args.bank_netlist:
         bank = [args.bank_netlist]
