@@ -81,3 +81,9 @@ reason = "the status snapshot is held in the core domain while a snapshot reques
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
 reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only write-data bits 0, 1 and 31 are stored"
+
+# Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
+# window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.
+[power]
+from_ns = 2428
+to_ns = 3004

@@ -120,3 +120,9 @@ max = 16
 [[goal]]
 figure = "nets_rerouted"
 max = 118
+
+# Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
+# window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.
+[power]
+from_ns = 2428
+to_ns = 3004

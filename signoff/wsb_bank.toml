@@ -63,3 +63,10 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "synchronous reset from a scan flop, no synchronizer to bypass; port kept for a uniform test interface"
+
+# Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
+# window_end_ns) with every SRAM at 2.5 mW.
+[power]
+from_ns = 2428
+to_ns = 3004
+macro_mw.fakeram_256x64 = 2.5

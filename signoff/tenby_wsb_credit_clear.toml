@@ -1,0 +1,129 @@
+# tenby_wsb, release 1.2: release 1.1's top with the pending ERROR_INFO clear added by a
+# functional ECO (eco/credit_clear), on the views of release 1.2's partition. The same locked
+# limits as the released top, with a [frozen] table against release 1.1's final database.
+include = ["signoff/tenby_wsb.limits.toml", "signoff/tenby_wsb.bumps.toml"]
+name = "tenby_wsb-credit_clear"
+design = "designs/tenby_wsb_credit_clear.json"
+
+[files]
+synth = "build/eco_credit_clear/synth.v"
+odb = "build/eco_credit_clear/results/asap7/tenby_wsb/credit_clear/6_final.odb"
+gds = "build/eco_credit_clear/results/asap7/tenby_wsb/credit_clear/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "wsb_bank"
+lef = "build/eco_credit_clear/bank/views/wsb_bank.lef"
+gds = "build/eco_credit_clear/bank/results/asap7/wsb_bank/credit_clear/6_final.gds"
+lib = { slow = "build/eco_credit_clear/bank/views/wsb_bank_SS.lib", typical = "build/eco_credit_clear/bank/views/wsb_bank_TT.lib", fast = "build/eco_credit_clear/bank/views/wsb_bank_FF.lib" }
+report = "build/signoff/wsb_bank_credit_clear/report.json"
+
+# Scan ports have no functional budget in the specification; they are held to a half cycle in
+# func and to 2 ns in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tenby_wsb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tenby_wsb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control_acknowledge", "u_regs.control_request", "u_regs.snapshot_acknowledge", "u_regs.snapshot_request", "u_reset.core_running"]
+reason = "toggle handshakes between the register port and the core, and the core's running flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_reset.u_fabric_rst_sync.meta"]
+modes = ["func"]
+reason = "asynchronous fabric reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_rst_sync.meta"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_enable", "u_regs.hold_clear"]
+reason = "CTRL is held in the fabric domain while a control request is open, and the core loads it when its synchronized copy of control_request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_tiles_done", "u_regs.snapshot_tiles_accepted", "u_regs.snapshot_record_valid", "u_regs.snapshot_record_tag", "u_regs.snapshot_clear_done", "u_regs.snapshot_record_kind", "u_regs.snapshot_idle", "u_regs.snapshot_error_count"]
+reason = "the status snapshot is held in the core domain while a snapshot request is open, and the fabric copies it when its synchronized copy of snapshot_request changes"
+
+# The register port is word-wide: the byte offset is not decoded, SEQ and NONSEQ transfers are
+# taken alike, and the writable registers hold only CTRL bits 0 to 2 and the clear bit 31 of
+# ERROR_INFO.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only write-data bits 0 to 2 and 31 are stored"
+
+# The released top's final database is the start. Only the patch's cells may be added; no start
+# cell moves, and the clock tree and ports stay as they were.
+[frozen]
+start = "build/eco_idle_irq/results/asap7/tenby_wsb/idle_irq/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The removed cells are the gates of the old cones of ahb_irq and ahb_hrdata[2:0] that the change
+# leaves without a load, as flow/lib/eco_patch.py lists them in build/eco_idle_irq/edits.json.
+except = ["u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_", "_22308_", "_16606_", "_16607_", "_16608_", "_16609_",
+  "_16613_", "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_", "_16624_", "_16625_",
+  "_16626_"]
+reason = "the new CTRL flop joins the ahb_hclk tree, and the dead gates of the four old cones are removed"
+
+# Bounds from the patch (runs/eco_idle_irq.rst): eco_patch.py copies 43 gates and the new flop
+# and gives the unread input ahb_hwdata[2] its input buffer, the hold step adds one delay cell
+# ahead of the new flop, and 16 dead gates go. The patch changes the pins of 97 nets (51 that
+# stay and 46 new ones) and removes the 16 output nets of the dead gates, so 113 nets differ.
+# The router checks no corner spacing against held wiring, so the ECO stage frees the held net
+# at each miss that its own check finds and lets the router move it; in E3 it freed 19 and the
+# router moved 5 of them (_00443_, _01771_, _06774_, net11557, net11744), which the bound on
+# nets_rerouted adds to the patch's 113.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 46
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "nets_rerouted"
+max = 118
+
+# Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
+# window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.
+[power]
+from_ns = 2428
+to_ns = 3004
