@@ -92,12 +92,12 @@ layout:
 
 # Each level is signed off whole. The partition's run goes beside the top's flow, which does not
 # read it, and so does release 1.2's partition ECO. The top's run follows both, since its levels
-# check reads the partition's run. The release 1.1 ECO on the released top's final database and
-# release 1.2's partition run go beside the top's run, and release 1.1's run beside release 1.2's
-# top ECO, which starts from release 1.1's database. The own checks of the three tops then run
-# one set after the other, since side by side their power trace builds (about 12 GB each) ran out
-# of memory. A failing verdict does not stop the later runs, and the target fails at the end if
-# any of them failed. Each step's wall time is printed.
+# check reads the partition's run. Release 1.2's partition run and the two ECOs on the released
+# top's final database (release 1.1's, then release 1.2's) go beside the top's run, and the two
+# ECO tops' runs follow one after the other. The own checks of the three tops then run one set
+# after the other, since side by side their power trace builds (about 12 GB each) ran out of memory. A
+# failing verdict does not stop the later runs, and the target fails at the end if any of them
+# failed. Each step's wall time is printed.
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10
 OWN_JOBS ?= 5
@@ -121,11 +121,10 @@ signoff:
 	run wsb_bank_credit_clear $(SIGNOFF_BANK_JOBS) & \
 	$(MAKE) --no-print-directory idle-eco || status=1; \
 	step "release 1.1 ECO" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
-	wait; verdict tenby_wsb 40; verdict wsb_bank_credit_clear 25; \
-	run tenby_wsb_idle_irq $(SIGNOFF_TOP_JOBS) & \
 	$(MAKE) --no-print-directory credit-eco || status=1; \
 	step "release 1.2 top ECO" $$([ $$status -eq 0 ] && echo done || echo FAILED); \
-	wait; verdict tenby_wsb_idle_irq 40; \
+	wait; verdict tenby_wsb 40; verdict wsb_bank_credit_clear 25; \
+	run tenby_wsb_idle_irq $(SIGNOFF_TOP_JOBS); verdict tenby_wsb_idle_irq 40; \
 	run tenby_wsb_credit_clear $(SIGNOFF_TOP_JOBS); verdict tenby_wsb_credit_clear 40; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks || status=1; \
 	step "own checks, release 1.0.1" done; \

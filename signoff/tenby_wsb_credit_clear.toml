@@ -1,6 +1,7 @@
-# tenby_wsb, release 1.2: release 1.1's top with the pending ERROR_INFO clear added by a
-# functional ECO (eco/credit_clear), on the views of release 1.2's partition. The same locked
-# limits as the released top, with a [frozen] table against release 1.1's final database.
+# tenby_wsb, release 1.2: the released top with release 1.1's idle interrupt and the pending
+# ERROR_INFO clear added by one functional ECO (eco/idle_irq and eco/credit_clear), on the views
+# of release 1.2's partition. The same locked limits as the released top, with a [frozen] table
+# against the released top's final database.
 include = ["signoff/tenby_wsb.limits.toml", "signoff/tenby_wsb.bumps.toml"]
 name = "tenby_wsb-credit_clear"
 design = "designs/tenby_wsb_credit_clear.json"
@@ -89,7 +90,7 @@ reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only wri
 # The released top's final database is the start. Only the patch's cells may be added; no start
 # cell moves, and the clock tree and ports stay as they were.
 [frozen]
-start = "build/eco_idle_irq/results/asap7/tenby_wsb/idle_irq/6_final.odb"
+start = "build/tenby_wsb/results/asap7/tenby_wsb/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The removed cells are the gates of the old cones of ahb_irq and ahb_hrdata[2:0] that the change
 # leaves without a load, as flow/lib/eco_patch.py lists them in build/eco_idle_irq/edits.json.

@@ -50,7 +50,10 @@ CREDIT_BANK_ORFS = mkdir -p $(CREDIT_BANK_WORK) && flock $(CREDIT_BANK_WORK)/.lo
 CREDIT_BANK_BASE := $(CREDIT_BANK_WORK)/results/asap7/wsb_bank/base
 CREDIT_BANK_RESULTS := $(CREDIT_BANK_WORK)/results/asap7/wsb_bank/credit_clear
 CREDIT_BANK_START := $(abspath $(BANK_ECO_RESULTS))/6_final.odb
-CREDIT_BANK_SCOPE := g_child[0].u_child. g_child[1].u_child.
+# The change reaches only the credit counters. Their cones' BDDs took over 34 GB before the run
+# was stopped, so the counters' data inputs take their new cones, and a cone net is matched to an
+# old one by random simulation (ECO_SIGNATURES in eco_patch.py).
+CREDIT_BANK_SCOPE := g_child[0].u_child.credits g_child[1].u_child.credits
 CREDIT_BANK_SDC := $(abspath flow/wsb_bank/flow.sdc)
 CREDIT_BANK_VIEWS := $(CREDIT_BANK_WORK)/views
 CREDIT_BANK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -76,7 +79,7 @@ $(CREDIT_STAMPS)/bank_edits.sum: $(CREDIT_BANK_WORK)/synth.v credit-force
 	$(call credit_digest,$(BANK_RESULTS)/1_2_yosys.v $(CREDIT_BANK_WORK)/synth.v $(CREDIT_BANK_START) flow/lib/eco_patch.py,$(CREDIT_BANK_SCOPE))
 
 $(CREDIT_BANK_WORK)/edits.tcl: $(CREDIT_STAMPS)/bank_edits.sum
-	ECO_SCOPE="$(CREDIT_BANK_SCOPE)" openroad -python -no_splash flow/lib/eco_patch.py \
+	ulimit -v 16000000; ECO_SIGNATURES=1 ECO_SCOPE="$(CREDIT_BANK_SCOPE)" openroad -python -no_splash flow/lib/eco_patch.py \
 	  $(BANK_RESULTS)/1_2_yosys.v $(CREDIT_BANK_WORK)/synth.v $(CREDIT_BANK_START) $@.new $(CREDIT_BANK_WORK)/edits.json $(CREDIT_BANK_LEFS)
 	mv $@.new $@
 
@@ -125,8 +128,8 @@ $(CREDIT_BANK_VIEWS)/done: $(CREDIT_STAMPS)/bank_views.sum
 credit-bank-views: $(CREDIT_BANK_VIEWS)/done
 
 # Top: the copy's synthesis on the changed partition's views, the changed cones of the register
-# port on release 1.1's final database, incremental routing, and the GDS with the changed
-# partition merged in.
+# port (release 1.1's and release 1.2's changes together) on the released top's final database,
+# incremental routing, and the GDS with the changed partition merged in.
 CREDIT_TOP_VIEWS := WSB_BANK_LEF=$(CREDIT_BANK_VIEWS)/wsb_bank.lef WSB_BANK_LIB_SS=$(CREDIT_BANK_VIEWS)/wsb_bank_SS.lib \
   WSB_BANK_LIB_TT=$(CREDIT_BANK_VIEWS)/wsb_bank_TT.lib WSB_BANK_LIB_FF=$(CREDIT_BANK_VIEWS)/wsb_bank_FF.lib \
   WSB_BANK_INSERTION=$(CREDIT_BANK_VIEWS)/wsb_bank_SS.insertion WSB_BANK_GDS=$(CREDIT_BANK_RESULTS)/6_final.gds
@@ -136,7 +139,7 @@ CREDIT_VERILOG = $(CREDIT_SRC)/rtl/wsb_pkg.sv $(filter-out $(CREDIT_SRC)/rtl/wsb
 CREDIT_RESULTS := $(CREDIT_WORK)/results/asap7/tenby_wsb/base
 CREDIT_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=credit_clear,$(CREDIT_ORFS))
 CREDIT_ECO_RESULTS := $(CREDIT_WORK)/results/asap7/tenby_wsb/credit_clear
-CREDIT_START := $(IDLE_ECO_RESULTS)/6_final.odb
+CREDIT_START := $(TOP_ECO_RESULTS)/6_final.odb
 CREDIT_SCOPE := u_regs.
 CREDIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -156,12 +159,12 @@ $(CREDIT_WORK)/synth.v: $(CREDIT_STAMPS)/synth.sum
 
 credit-synth: $(CREDIT_WORK)/synth.v
 
-$(CREDIT_STAMPS)/edits.sum: $(CREDIT_WORK)/synth.v $(IDLE_WORK)/final.odb credit-force
-	$(call credit_digest,$(IDLE_WORK)/synth.v $(CREDIT_WORK)/synth.v $(CREDIT_START) $(TOP_ROOT)/flow/lib/eco_patch.py,$(CREDIT_SCOPE))
+$(CREDIT_STAMPS)/edits.sum: $(CREDIT_WORK)/synth.v $(TOP_WORK)/eco.odb credit-force
+	$(call credit_digest,$(TOP_WORK)/synth.v $(CREDIT_WORK)/synth.v $(CREDIT_START) $(TOP_ROOT)/flow/lib/eco_patch.py,$(CREDIT_SCOPE))
 
 $(CREDIT_WORK)/edits.tcl: $(CREDIT_STAMPS)/edits.sum
 	ECO_SCOPE="$(CREDIT_SCOPE)" openroad -python -no_splash $(TOP_ROOT)/flow/lib/eco_patch.py \
-	  $(IDLE_WORK)/synth.v $(CREDIT_WORK)/synth.v $(CREDIT_START) $@.new $(CREDIT_WORK)/edits.json $(CREDIT_LEFS)
+	  $(TOP_WORK)/synth.v $(CREDIT_WORK)/synth.v $(CREDIT_START) $@.new $(CREDIT_WORK)/edits.json $(CREDIT_LEFS)
 	mv $@.new $@
 
 credit-edits: $(CREDIT_WORK)/edits.tcl
@@ -180,14 +183,24 @@ $(CREDIT_WORK)/route.odb: $(CREDIT_STAMPS)/route.sum
 
 credit-route: $(CREDIT_WORK)/route.odb
 
-$(CREDIT_STAMPS)/final.sum: $(CREDIT_WORK)/route.odb credit-force
-	$(call credit_digest,$(CREDIT_WORK)/route.odb $(IDLE_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_final.gds \
+# M8 and M9 grid mend for the top's full-load drop, on the routed database
+$(CREDIT_STAMPS)/grid.sum: $(CREDIT_WORK)/route.odb credit-force
+	$(call credit_digest,$(CREDIT_WORK)/route.odb $(CREDIT_ECO)/grid_mend.tcl,)
+
+$(CREDIT_WORK)/grid.odb: $(CREDIT_STAMPS)/grid.sum
+	ECO_DB=$(CREDIT_WORK)/route.odb ECO_OUT=$(CREDIT_ECO_RESULTS)/6_0_grid.odb openroad -no_splash -exit -threads 1 \
+	  $(CREDIT_ECO)/grid_mend.tcl > $(CREDIT_WORK)/grid.log 2>&1 || { tail -20 $(CREDIT_WORK)/grid.log; exit 1; }
+	grep -E 'FLW-004[0-4]' $(CREDIT_WORK)/grid.log
+	cp $(CREDIT_ECO_RESULTS)/6_0_grid.odb $@
+
+$(CREDIT_STAMPS)/final.sum: $(CREDIT_WORK)/grid.odb credit-force
+	$(call credit_digest,$(CREDIT_WORK)/grid.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_final.gds \
 	  $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ROOT)/flow/lib/rename_nets.tcl $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
 
 $(CREDIT_WORK)/final.odb: $(CREDIT_STAMPS)/final.sum
-	cp $(CREDIT_WORK)/route.odb $(CREDIT_ECO_RESULTS)/6_1_fill.odb
-	cp $(IDLE_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_1_fill.sdc
-	cp $(IDLE_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_final.sdc
+	cp $(CREDIT_WORK)/grid.odb $(CREDIT_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_final.sdc
 	$(CREDIT_ORFS_ECO) do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(CREDIT_ECO_RESULTS)/6_final.gds
 	RENAME_DB=$(CREDIT_ECO_RESULTS)/6_final.odb RENAME_OUT=$(CREDIT_ECO_RESULTS)/6_final.odb \

@@ -165,6 +165,35 @@ class Node:
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|[{},]")
 
 
+# random simulation signatures, for cones too wide for BDDs
+
+SIGNATURE_BITS = 4096
+SIGNATURE_MASK = (1 << SIGNATURE_BITS) - 1
+
+
+class Signature:
+    __slots__ = ("index",)
+
+    def __init__(self, index):
+        self.index = index
+
+    def __and__(self, other):
+        return Signature(self.index & other.index)
+
+    def __or__(self, other):
+        return Signature(self.index | other.index)
+
+    def __xor__(self, other):
+        return Signature(self.index ^ other.index)
+
+    def __invert__(self):
+        return Signature(~self.index & SIGNATURE_MASK)
+
+
+def leaf_signature(key):
+    return Signature(random.Random(key).getrandbits(SIGNATURE_BITS))
+
+
 def split_expression(text, widths):
     """Bits of a connection, most significant first: net names or '0' and '1'."""
     bits = []
@@ -291,6 +320,41 @@ class Netlist:
                 stack.pop()
         return values
 
+    def signatures_of(self, nets, functions):
+        """Signatures of the given nets under the same random values of registers, ports and macros."""
+        values = {"0": Signature(0), "1": Signature(SIGNATURE_MASK)}
+        for net in nets:
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in values:
+                    stack.pop()
+                    continue
+                if top not in self.driver:
+                    values[top] = leaf_signature("port " + top)
+                    stack.pop()
+                    continue
+                name, pin = self.driver[top]
+                master, pins = self.cells[name]
+                if self.is_register(name):
+                    values[top] = leaf_signature(f"reg {name} {pin}")
+                    stack.pop()
+                    continue
+                inputs = [p for p in pins if self.directions[master][p] != "OUTPUT"]
+                pending = [pins[p] for p in inputs if pins[p] not in values]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                base = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_L", master)
+                function = functions.get(base, {}).get(pin)
+                if function is None:
+                    values[top] = leaf_signature(f"{base} {pin} " + " ".join(f"{p}={values[pins[p]].index}" for p in sorted(inputs)))
+                else:
+                    value = eval(function, {}, {p: values[pins[p]] for p in inputs})
+                    values[top] = value if isinstance(value, Signature) else Signature(SIGNATURE_MASK if value else 0)
+                stack.pop()
+        return values
+
     def endpoints(self):
         """Register and macro inputs, and output ports: (key, net)."""
         points = []
@@ -317,13 +381,21 @@ def main():
     if scope:
         new_points = {key: net for key, net in new_points.items() if key.startswith(tuple(scope))}
         old_points = {key: net for key, net in old_points.items() if key.startswith(tuple(scope))}
-    bdd = Bdd()
-    new_values = new.functions_of(sorted(new_points.values()), functions, bdd)
-    old_values = old.functions_of(sorted(old_points.values()), functions, bdd)
-    changed = []
-    for key, net in sorted(new_points.items()):
-        if key not in old_points or old_values[old_points[key]].index != new_values[net].index:
-            changed.append((key, net))
+    # With ECO_SIGNATURES, every data input in the scope takes its new cone, and a cone net is
+    # reused where an old net has the same random simulation signature. Signatures do not prove
+    # that two nets are equal, so sign-off's equivalence check of the result has the last word.
+    if os.environ.get("ECO_SIGNATURES"):
+        changed = sorted((key, net) for key, net in new_points.items() if key.endswith("/D"))
+        new_values = new.signatures_of([net for _, net in changed], functions)
+        old_values = old.signatures_of(sorted(old.driver), functions)
+    else:
+        bdd = Bdd()
+        new_values = new.functions_of(sorted(new_points.values()), functions, bdd)
+        old_values = old.functions_of(sorted(old_points.values()), functions, bdd)
+        changed = []
+        for key, net in sorted(new_points.items()):
+            if key not in old_points or old_values[old_points[key]].index != new_values[net].index:
+                changed.append((key, net))
     removed_points = sorted(set(old_points) - set(new_points))
     new_registers = sorted({key.split("/")[0] for key, _ in changed if key.split("/")[0] in new.cells
                             and key.split("/")[0] not in old.cells})
