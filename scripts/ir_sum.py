@@ -8,6 +8,8 @@ from pathlib import Path
 
 LIMIT_PCT = 3.0
 SCALE = 1.25
+# the workload's full-load window, 2428 to 3004 ns, as the sign-off configurations set it
+FULL_LOAD_NS = 576
 LEVELS = {"wsb_bank": "build/signoff/wsb_bank/report.json", "tenby_wsb": "build/signoff/tenby_wsb/report.json"}
 RAIL_FIGURE = re.compile(r"^ir_drop_(\w+)_pct$")
 
@@ -24,6 +26,10 @@ def level_drops(name, path):
         sys.exit(f"cannot run: {path} has no ir check or figures ({error})")
     if status not in ("pass", "fail") or "ir_drop_pct" not in figures:
         sys.exit(f"cannot run: the ir check of {name} did not measure (status {status})")
+    # A drop taken over any other stretch of the workload is not a full-load figure.
+    if figures.get("workload_ns") != FULL_LOAD_NS:
+        sys.exit(f"cannot run: the power of {name} covers {figures.get('workload_ns')} ns, not the "
+                 f"{FULL_LOAD_NS} ns full-load window")
     rails = {match.group(1): float(value) for key, value in figures.items() if (match := RAIL_FIGURE.match(key))}
     return rails or {"worst": float(figures["ir_drop_pct"])}
 

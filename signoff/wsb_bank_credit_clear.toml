@@ -79,5 +79,11 @@ macro_mw.fakeram_256x64 = 2.5
 [frozen]
 start = "build/wsb_bank/results/asap7/wsb_bank/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = ["_63131_", "_63133_", "_63134_", "_63135_", "_63136_", "_63137_", "_63138_", "_63139_",
+  "_63140_", "_63141_", "_63142_", "_63143_", "_63144_", "_63145_", "_63146_", "_63147_",
+  "_63148_", "_63149_", "_68355_", "_68357_", "_68360_", "_68361_", "_68362_", "_68365_",
+  "_68366_", "_68367_", "_68370_", "_68371_", "_68372_", "_68373_", "_68375_", "_68376_",
+  "_70332_", "_70333_", "_70334_", "_70335_", "_72420_", "_72421_", "_72422_", "_72423_"]
+# The removed cells are the gates of the credit counters' old cones that the change leaves
+# without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/bank/edits.json.
 reason = "the dead gates of the credit counters' old cones are removed"

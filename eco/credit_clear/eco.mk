@@ -127,30 +127,30 @@ $(CREDIT_BANK_VIEWS)/done: $(CREDIT_STAMPS)/bank_views.sum
 
 credit-bank-views: $(CREDIT_BANK_VIEWS)/done
 
-# Top: the copy's synthesis on the changed partition's views, the changed cones of the register
-# port (release 1.1's and release 1.2's changes together) on the released top's final database,
-# incremental routing, and the GDS with the changed partition merged in.
-CREDIT_TOP_VIEWS := WSB_BANK_LEF=$(CREDIT_BANK_VIEWS)/wsb_bank.lef WSB_BANK_LIB_SS=$(CREDIT_BANK_VIEWS)/wsb_bank_SS.lib \
-  WSB_BANK_LIB_TT=$(CREDIT_BANK_VIEWS)/wsb_bank_TT.lib WSB_BANK_LIB_FF=$(CREDIT_BANK_VIEWS)/wsb_bank_FF.lib \
-  WSB_BANK_INSERTION=$(CREDIT_BANK_VIEWS)/wsb_bank_SS.insertion WSB_BANK_GDS=$(CREDIT_BANK_RESULTS)/6_final.gds
-CREDIT_ORFS = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(CREDIT_WORK),$(subst flock $(TOP_WORK)/.lock,flock $(CREDIT_WORK)/.lock,$(subst mkdir -p $(TOP_WORK),mkdir -p $(CREDIT_WORK),$(TOP_ORFS)))) $(CREDIT_TOP_VIEWS)
+# Top: the copy's synthesis, the changed cones of the register port (release 1.1's and release
+# 1.2's changes together) on the released top's final database, incremental routing, the grid
+# mend, and the GDS with the changed partition merged in. The partition's ECO leaves its ports
+# and abstract as they were, so the top's stages up to the grid mend read the released partition's
+# views, and the final stage checks that the two LEFs are the same.
+CREDIT_ORFS = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(CREDIT_WORK),$(subst flock $(TOP_WORK)/.lock,flock $(CREDIT_WORK)/.lock,$(subst mkdir -p $(TOP_WORK),mkdir -p $(CREDIT_WORK),$(TOP_ORFS))))
 CREDIT_RTL = $(patsubst $(TOP_ROOT)/rtl/%,$(CREDIT_SRC)/rtl/%,$(TOP_RTL))
 CREDIT_VERILOG = $(CREDIT_SRC)/rtl/wsb_pkg.sv $(filter-out $(CREDIT_SRC)/rtl/wsb_pkg.sv,$(CREDIT_RTL))
 CREDIT_RESULTS := $(CREDIT_WORK)/results/asap7/tenby_wsb/base
 CREDIT_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=credit_clear,$(CREDIT_ORFS))
+CREDIT_ORFS_FINAL = $(CREDIT_ORFS_ECO) WSB_BANK_GDS=$(CREDIT_BANK_RESULTS)/6_final.gds
 CREDIT_ECO_RESULTS := $(CREDIT_WORK)/results/asap7/tenby_wsb/credit_clear
 CREDIT_START := $(TOP_ECO_RESULTS)/6_final.odb
 CREDIT_SCOPE := u_regs.
 CREDIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(CREDIT_BANK_VIEWS)/wsb_bank.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(WSB_BANK_LEF) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
 
 .PHONY: credit-synth credit-edits credit-route credit-eco credit-own-checks
 
-$(CREDIT_STAMPS)/synth.sum: $(CREDIT_SRC)/applied $(CREDIT_BANK_VIEWS)/done credit-force
+$(CREDIT_STAMPS)/synth.sum: $(CREDIT_SRC)/applied credit-force
 	$(call credit_digest,$(CREDIT_RTL) $(TOP_ROOT)/constraints/tenby_wsb_func.sdc \
-	  $(TOP_ROOT)/flow/lib/synth.tcl $(CREDIT_BANK_VIEWS)/wsb_bank_SS.lib,$(TOP_DONT_USE) $(call top_settings,floorplan))
+	  $(TOP_ROOT)/flow/lib/synth.tcl $(WSB_BANK_LIB_SS),$(TOP_DONT_USE) $(call top_settings,floorplan))
 
 $(CREDIT_WORK)/synth.v: $(CREDIT_STAMPS)/synth.sum
 	$(CREDIT_ORFS) VERILOG_FILES="$(CREDIT_VERILOG)" do-yosys-canonicalize do-yosys do-1_synth
@@ -172,7 +172,7 @@ credit-edits: $(CREDIT_WORK)/edits.tcl
 $(CREDIT_STAMPS)/route.sum: $(CREDIT_WORK)/edits.tcl credit-force
 	$(call credit_digest,$(CREDIT_WORK)/edits.tcl $(CREDIT_START) $(TOP_ROOT)/flow/lib/eco_functional.tcl \
 	  $(TOP_ROOT)/flow/lib/eco_scratch_route.tcl $(TOP_ROOT)/flow/lib/eco_route_check.tcl $(TOP_SDC) \
-	  $(CREDIT_BANK_VIEWS)/wsb_bank_SS.lib $(CREDIT_BANK_VIEWS)/wsb_bank_FF.lib,$(IDLE_HOLD) $(TOP_THREADS))
+	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(IDLE_HOLD) $(TOP_THREADS))
 
 $(CREDIT_WORK)/route.odb: $(CREDIT_STAMPS)/route.sum
 	mkdir -p $(CREDIT_ECO_RESULTS)
@@ -193,15 +193,16 @@ $(CREDIT_WORK)/grid.odb: $(CREDIT_STAMPS)/grid.sum
 	grep -E 'FLW-004[0-4]' $(CREDIT_WORK)/grid.log
 	cp $(CREDIT_ECO_RESULTS)/6_0_grid.odb $@
 
-$(CREDIT_STAMPS)/final.sum: $(CREDIT_WORK)/grid.odb credit-force
+$(CREDIT_STAMPS)/final.sum: $(CREDIT_WORK)/grid.odb $(CREDIT_BANK_VIEWS)/done credit-force
 	$(call credit_digest,$(CREDIT_WORK)/grid.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_final.gds \
 	  $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_ROOT)/flow/lib/rename_nets.tcl $(TOP_ROOT)/flow/lib/drop_access_points.tcl,)
 
 $(CREDIT_WORK)/final.odb: $(CREDIT_STAMPS)/final.sum
+	cmp $(WSB_BANK_LEF) $(CREDIT_BANK_VIEWS)/wsb_bank.lef
 	cp $(CREDIT_WORK)/grid.odb $(CREDIT_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_ECO_RESULTS)/6_final.sdc
-	$(CREDIT_ORFS_ECO) do-6_report do-gds
+	$(CREDIT_ORFS_FINAL) do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/scripts/gds_stamp.py $(CREDIT_ECO_RESULTS)/6_final.gds
 	RENAME_DB=$(CREDIT_ECO_RESULTS)/6_final.odb RENAME_OUT=$(CREDIT_ECO_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads 1 $(TOP_ROOT)/flow/lib/rename_nets.tcl

@@ -12,7 +12,20 @@ source $::env(SCRIPTS_DIR)/util.tcl
 foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(SCRATCH_DEF)
+# The DEF writer gives a partial placement blockage both SOFT and PARTIAL, which the DEF reader
+# refuses (DEFPARS-6543). Placement blockages mean nothing to the router, so those are left out.
+set file [open $::env(SCRATCH_DEF)]
+set text [read $file]
+close $file
+set text [regsub -all -line {^\s*- PLACEMENT .*\+ PARTIAL .*;\n} $text {}]
+set text [regsub {BLOCKAGES \d+ ;\nEND BLOCKAGES\n} $text {}]
+set blockages [regexp -all -line {^\s*- (LAYER|PLACEMENT) } [regexp -inline {BLOCKAGES \d+ ;.*?END BLOCKAGES} $text]]
+regsub {BLOCKAGES \d+ ;} $text "BLOCKAGES $blockages ;" text
+set def [file rootname $::env(SCRATCH_OUT)]_input.def
+set file [open $def w]
+puts -nonewline $file $text
+close $file
+read_def $def
 read_guides $::env(SCRATCH_GUIDES)
 set block [ord::get_db_block]
 
