@@ -597,9 +597,10 @@ prints (105% of cell outputs) counts ports and partition pins as well, so it sho
 activity reached the netlist, not the exact share of outputs. Earlier figures were 4.0% and
 59.5% (B9 and T9) and 4.2% and 60.4% (B10 and T14).
 
-Measured drop of the final pair (sign-off ``ir`` at full load, ``make ir-sum``): partition
-0.207% (B10), top 1.545% (T15, fed at the bumps), sum at 1.25 x full load
-1.25 x (0.207 + 1.545) = 2.190%, against 3%.
+Measured drop at full load (sign-off ``ir`` over the full-load window, see `IR drop`_):
+partition 0.367% (B10, and B11 has its grid), top 1.624% with release 1.2's grid (E4) and 2.27%
+with the released one (T19), sum at 1.25 x full load 1.25 x (0.367 + 1.624) = 2.49%, against
+3%.
 
 The idle budget rests on the root gates. With every partition idle its gate is closed, and
 what still switches is the trunk up to the gates, the few ungated flops of each partition, the
@@ -625,9 +626,24 @@ Static drop scales with current, so sign-off holds each level to its share divid
 full load. The top takes the larger share because each rail's bumps are 70.7 um apart and the
 eight partitions' SRAMs draw through the M8 and M9 straps. For the analysis each SRAM draws
 2.5 mW when accessed every cycle and 0.1 mW when disabled. At full load each store port is
-busy in most cycles, so every macro is taken at 2.5 mW, 80 mW for the cluster's 32. The M8 and
-M9 straps are made as wide as the top's share needs. A script of the project adds the two
-levels' sign-off drops, scaled by 1.25, and checks the sum against 3%.
+busy in most cycles, so every macro is taken at 2.5 mW, 80 mW for the cluster's 32.
+
+Sign-off's ``power`` and ``ir`` checks run at full load at both levels. Their power covers the
+workload's full-load window only, 2428 to 3004 ns (the bench prints it as ``FIGURE
+window_start_ns`` and ``window_end_ns``), and the partition's configuration adds 2.5 mW to
+each SRAM. Sign-off adds that figure to the SRAM model's own power, which is about 2.55 mW in
+the window, so each SRAM counts about 5 mW and the drops are on the safe side. At the top each
+partition draws its own run's full-load power (30.6 mW for B10). ``make ir-sum`` refuses a
+report whose power covers anything but the 576 ns window.
+
+The released top's grid (T19, with 1.6 um M8 and M9 straps) drops 2.27% at full load, over its
+share. Release 1.2 mends it on the routed top with metal alone (``eco/credit_clear/grid_mend.tcl``):
+every M8 and M9 strap is widened to 2.0 um about its centre line, so the bump feeds stay on their
+straps, each gap between one pair's VDD and the next pair's VSS gets two 1.3 um M8 straps, and
+the V7 and V8 arrays are rebuilt on the new overlaps. A study with the kit's resistances on the
+placed top put most of the drop in the M9 spreading from the bumps and in M8 (about 5 and 2 mV
+of 14 mV at the worst partition), and less than 0.3 mV in the vias. The partition's own grid
+ends on its M6 pins and keeps its share (0.367% for B10).
 
 Test
 ----

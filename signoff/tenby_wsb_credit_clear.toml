@@ -92,36 +92,36 @@ reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only wri
 [frozen]
 start = "build/tenby_wsb/results/asap7/tenby_wsb/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The removed cells are the gates of the old cones of ahb_irq and ahb_hrdata[2:0] that the change
-# leaves without a load, as flow/lib/eco_patch.py lists them in build/eco_idle_irq/edits.json.
-except = ["u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_", "_22308_", "_16606_", "_16607_", "_16608_", "_16609_",
-  "_16613_", "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_", "_16624_", "_16625_",
-  "_16626_"]
-reason = "the new CTRL flop joins the ahb_hclk tree, and the dead gates of the four old cones are removed"
+# The removed cells are the gates of the old cones of the register port that the change leaves
+# without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/edits.json.
+except = ["u_regs.clear_confirmed$_SDFFE_PN1P_", "u_regs.clear_pending$_SDFFE_PN0P_",
+  "u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_", "_16491_", "_16492_", "_16496_", "_16497_",
+  "_16498_", "_16499_", "_16500_", "_16501_", "_16502_", "_16503_", "_16504_", "_16505_",
+  "_16506_", "_16507_", "_16508_", "_16509_", "_16607_", "_16608_", "_16609_", "_16613_",
+  "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_", "_16624_",
+  "_16625_", "_16626_", "_19493_", "_19494_", "_19495_", "_19496_", "_21119_", "_21120_",
+  "_21132_", "_21133_", "_21914_", "_21915_", "_22274_", "_22275_", "_22308_", "place9264"]
+reason = "the three new flops of the register port join the ahb_hclk tree, and the dead gates of the old cones are removed"
 
-# Bounds from the patch (runs/eco_idle_irq.rst): eco_patch.py copies 43 gates and the new flop
-# and gives the unread input ahb_hwdata[2] its input buffer, the hold step adds one delay cell
-# ahead of the new flop, and 16 dead gates go. The patch changes the pins of 97 nets (51 that
-# stay and 46 new ones) and removes the 16 output nets of the dead gates, so 113 nets differ.
-# The router checks no corner spacing against held wiring, so the ECO stage frees the held net
-# at each miss that its own check finds and lets the router move it; in E3 it freed 19 and the
-# router moved 5 of them (_00443_, _01771_, _06774_, net11557, net11744), which the bound on
-# nets_rerouted adds to the patch's 113.
+# Bounds from the patch (runs/release-1.2.rst): eco_patch.py copies 68 gates and the 3 new flops
+# of both register-port changes, the hold step adds one delay cell, and 44 dead gates go. The
+# patch routes 147 nets (changed and new) and removes the 44 output nets of the dead gates, and
+# the router moved 3 of the 24 held nets that the stage freed, so 194 nets may differ.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 46
+max = 72
 
 [[goal]]
 figure = "cells_removed"
-max = 16
+max = 44
 
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 194
 
 # Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
 # window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.

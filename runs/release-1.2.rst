@@ -1,0 +1,125 @@
+Release 1.2: the credit refund, the pending clear and the full-load grid
+=====================================================================
+
+Release 1.2 mends two faults of the released RTL and signs the drop off at full load. The RTL
+and bench of release 1.0.1 stay as they are. Both mends are one patch in ``eco/credit_clear``
+(``rtl.patch``, with ``tb.patch`` for the bench), which make applies to a copy after release
+1.1's patches. The partition's change goes into the released partition's final database (B10)
+as a functional ECO, which gives B11, and both register-port changes (release 1.1's and this
+one's) go into the released top's final database (T19) as one functional ECO, followed by a
+metal-only mend of the top's M8 and M9 grid, which gives E4 on B11.
+
+Faults and mends
+----------------
+
+**Lost PE credit** (``bank_child``). A row's credit is spent on its first chunk. At 8 lanes a
+run-length tile whose bytes end after the first chunk of a row (a partial row of 8 to 15 bytes)
+ends its segment in UNDERRUN with the row never written, and the credit was never given back, so
+after eight such underruns a child wrote nothing until a core reset. The mend gives the credit
+back in the cycle of the underrun when the row is open (``refund``), through the same counter.
+
+**Old record after two close clears** (``wsb_regs``). Each ``ERROR_INFO`` clear flipped a toggle
+that the control handshake samples about every 4 fabric cycles, so two clears between samples
+cancelled, and a second flip brought the toggle back to the value of snapshots taken before the
+core saw either clear, which then read as current. The mend holds a clear as pending until a
+snapshot shows that the core has taken the previous one, and only then flips the toggle. A clear
+written after an earlier one has gone to the core therefore still reaches the core, and every
+snapshot taken before the core saw the last clear carries the other toggle value.
+
+**Drop below full load**. The ``ir`` checks took the power of the whole workload run with the
+SRAMs at their model's figure (13.97 mW for the partition, 121.62 mW for the top). Every
+configuration now takes the full-load window (2428 to 3004 ns) and adds 2.5 mW to each SRAM.
+
+Tests
+-----
+
+``tb.patch`` extends two of the twelve runs that sign-off allows, since a thirteenth is refused
+(``fail bench/runs: 13 runs (at most 12)``). Both were run on the copy without ``rtl.patch``
+and failed, and pass with it:
+
+* ``errors`` ends with run-length underruns on child 0 while its PE row holds every credit
+  (partial rows of 8, 15, 7 and 0 bytes and a bitmap underrun), and each 16-row tile after them
+  must write exactly the rows that the remaining credits allow (7, then 4, then 8 with every
+  credit back). Without the mend::
+
+      ERROR: after an underrun by 8 bytes: child 0 wrote 6 rows of tile 41 on 7 credits held by its PE row (cycle 8230, 9679 ns)
+
+* ``idle_irq`` ends with pairs of ``ERROR_INFO`` clears 0 to 7 fabric cycles apart, each at four
+  offsets against the control handshake, then single clears, each followed by a read in every
+  fabric cycle (120 or more) that must show no error, with ``ahb_irq`` low, and by a new error
+  that must be reported. Without the mend::
+
+      ERROR: two clears 0 cycles apart at offset 0, tag 42: register 004 reads 00000006 in fabric cycle 3360, 5 cycles after the first clear, expected 00000002
+
+With the mend the bench passes at both levels (16 of 16 and 15 of 15 items), every other run
+with the same cycle counts and figures as before. Before the mend, gap 0 failed at every offset,
+gaps 1 and 2 at some, and gaps of 3 or more never.
+
+The drop check of the project, ``make ir-sum``, refuses a report whose power does not cover the
+576 ns window; on a copy of B10's report with ``workload_ns`` set to the whole run it stopped
+with ``cannot run: the power of wsb_bank covers 4542 ns, not the 576 ns full-load window``.
+
+The partition's ECO
+-------------------
+
+``eco_patch.py`` compares the changed registers' cones as BDDs. Over the children's whole scope
+that took over 34 GB and the run was stopped; with nets that keep their RTL name as cut points
+it still passed 16 GB. The partition's scope is therefore the credit counters alone, whose data
+inputs take their new cones, and a cone net is matched to an old net of the released netlist by
+a 4096-bit random simulation signature (``ECO_SIGNATURES``). Signatures do not prove equality,
+so sign-off's ``equiv`` check of the result has the last word. A structural match was tried
+first and reused almost nothing, because ABC maps the flattened partition differently after any
+change. The stage reports::
+
+    ECO: 8 endpoints changed, 0 new registers, 0 endpoints gone
+    ECO: 408 cells added, 40 removed, 159 nets reused, 2316 edits
+    ECO: 0 hold buffers added
+
+The scratch router's first session stopped on the partition's partial soft placement blockages,
+which the DEF writer gives both keywords and the DEF reader refuses (DEFPARS-6543); the scratch
+session now leaves them out, since placement blockages mean nothing to the router.
+
+The top's ECO and grid mend
+---------------------------
+
+The top's stage copies both register-port changes onto T19 in one ECO::
+
+    ECO: 71 cells added, 44 removed, 19 nets reused, 521 edits
+    ECO: 1 hold buffers added
+    ECO: round 1, the router left 1 violations between routed and held nets
+    ECO: round 2, the check found 21 corner spacing misses between routed and held nets
+    ECO: round 3, the check found 3 corner spacing misses between routed and held nets
+    ECO: round 4, the check found 0 corner spacing misses between routed and held nets
+    ECO: 24 nets freed, 3 of them moved by the router: _00323_ _00324_ net10678
+    ECO: detailed routing took 16.0 min, 0 antenna violations
+
+The grid mend (``eco/credit_clear/grid_mend.tcl``) then widens every M8 and M9 strap to 2.0 um
+about its centre line and adds two 1.3 um M8 straps in each gap between one pair's VDD and the
+next pair's VSS, and rebuilds the V7 and V8 arrays on the new overlaps::
+
+    [INFO FLW-0041] M8: 58 straps, 28 of them in the gaps
+    [INFO FLW-0044] VDD: 410914 V7 cuts and 292026 V8 cuts
+    [INFO FLW-0044] VSS: 419041 V7 cuts and 292026 V8 cuts
+
+It was sized from a study on the placed top with OpenROAD's solver and the kit's resistances
+(0.401 ohm a square on M7 to M9), which read 1.480% at the workload's average load against
+sign-off's 1.453% on T19. At full load (partitions at 27.1 mW there) the study split the worst
+partition's 14.1 mV as 3.7 mV of spreading in M9, 2.2 in M8, 1.6 in M7, 0.3 in the vias and
+6.4 along the partition's M6 pins, which M8 and M9 cannot reach. Its DRC check streamed M7 to M9
+of the placed top before and after the mend through the kit deck's V7, M8, M9 and V8 rules: the
+only rule seen, V7.M8.AUX.2, was there before the mend too, so the mend adds no new class.
+Sign-off's own ``drc`` on E4 is the check that counts.
+
+Drop at full load (sign-off ``ir``, partitions at B10's full-load 30.6 mW, each SRAM at its
+model's power plus 2.5 mW):
+
+=========================================  =========  =========  ================
+Database                                   VSS        VDD        Run
+=========================================  =========  =========  ================
+B10 (partition, share 0.4%)                0.367%     0.304%     power and ir only
+T19 (top, share 2.0%)                      2.265%     2.173%     power and ir only
+E4's routed top after the grid mend        1.624%     1.590%     power and ir only
+=========================================  =========  =========  ================
+
+The power figures of those runs are 30.62 mW for the partition (20.19 mW of it the four SRAMs)
+and 253.1 mW for the top (244.9 mW of it the eight partitions).
