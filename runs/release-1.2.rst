@@ -82,7 +82,9 @@ session now leaves them out, since placement blockages mean nothing to the route
 The top's ECO and grid mend
 ---------------------------
 
-The top's stage copies both register-port changes onto T19 in one ECO::
+The top's stage copies both register-port changes onto T19 in one ECO. Its first build's
+rounds are below; its stage checked only corner spacing between each round's routing and the
+held wiring::
 
     ECO: 71 cells added, 44 removed, 19 nets reused, 521 edits
     ECO: 1 hold buffers added
@@ -92,6 +94,24 @@ The top's stage copies both register-port changes onto T19 in one ECO::
     ECO: round 4, the check found 0 corner spacing misses between routed and held nets
     ECO: 24 nets freed, 3 of them moved by the router: _00323_ _00324_ net10678
     ECO: detailed routing took 16.0 min, 0 antenna violations
+
+A partial sign-off run of that build (all checks but ``levels``, with B10's views and GDS in
+place of B11's, which did not exist yet) failed ``routing`` and ``lvs`` on three shorts that the
+router had left against held wiring and neither it nor the stage's check had reported::
+
+    fail rules/Short/M2: 3 in .../routing/violations.txt: _03745_ and clknet_leaf_19_clock_free_west at 15.540 47.097 um, _12012_ and inst:u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_ at 10.189 44.127 um, clknet_leaf_19_clock_free_west and eco._04695_ at 15.389 47.097 um
+    fail shorts: 2 shorts: _12012_ to the inside of u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_, _03745_ to clknet_leaf_19_clock_free_west to eco._04695_
+
+Two routed nets crossed a held clock leaf net, and a held net ran over the new flop. The stage's
+check now acts on a miss of any kind between a routed net and a held one, and on a miss between
+a new cell and a held net, and frees the held net either way. The second build found the three
+shorts in its check and freed both held nets, which the router moved::
+
+    ECO: Short on M2 at (10.189499999999999, 44.127) between a new cell and held _12012_: _12012_ freed
+    ECO: Short on M2 at (15.5405, 47.097) between routed _03745_ and held clknet_leaf_19_clock_free_west: clknet_leaf_19_clock_free_west freed
+    ECO: round 4, the check found 0 misses between routed or new and held nets
+    ECO: 27 nets freed, 5 of them moved by the router: _00323_ _00324_ _12012_ clknet_leaf_19_clock_free_west net10678
+    ECO: detailed routing took 20.2 min, 0 antenna violations
 
 The grid mend (``eco/credit_clear/grid_mend.tcl``) then widens every M8 and M9 strap to 2.0 um
 about its centre line and adds two 1.3 um M8 straps in each gap between one pair's VDD and the

@@ -106,7 +106,8 @@ reason = "the three new flops of the register port join the ahb_hclk tree, and t
 # Bounds from the patch (runs/release-1.2.rst): eco_patch.py copies 68 gates and the 3 new flops
 # of both register-port changes, the hold step adds one delay cell, and 44 dead gates go. The
 # patch routes 147 nets (changed and new) and removes the 44 output nets of the dead gates, and
-# the router moved 3 of the 24 held nets that the stage freed, so 194 nets may differ.
+# the router moved 5 of the 27 held nets that the stage freed (_00323_, _00324_, _12012_,
+# clknet_leaf_19_clock_free_west and net10678), so 196 nets may differ.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -121,7 +122,7 @@ max = 44
 
 [[goal]]
 figure = "nets_rerouted"
-max = 194
+max = 196
 
 # Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
 # window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.

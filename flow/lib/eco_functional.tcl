@@ -429,8 +429,9 @@ proc nets_box {names} {
 
 # Misses in a router's report between a routed net and a held one: a list of
 # {type routed held layer x y}, the point in um. With corner_only, only corner spacing counts.
+# Otherwise a miss between a held net and one of new_cells counts too, with no routed net.
 # Every line of the report must parse.
-proc held_misses {report routed corner_only} {
+proc held_misses {report routed corner_only {new_cells {}}} {
   set routed_set [dict create]
   foreach name $routed {
     dict set routed_set [string map {\\ ""} $name] 1
@@ -442,9 +443,12 @@ proc held_misses {report routed corner_only} {
   while {[gets $file line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set nets {}
+      set insts {}
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {
         string map {\\ ""} [string range $source 4 end] }]]
+      set insts [lsort -unique [lmap source [regexp -all -inline {inst:\S+} $sources] {
+        string map {\\ ""} [string range $source 5 end] }]]
     } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
       if {[llength $nets] == 2 && (!$corner_only || $type eq "Corner Spacing")} {
         lassign $nets a b
@@ -454,6 +458,10 @@ proc held_misses {report routed corner_only} {
         } elseif {[dict exists $routed_set $b] && ![dict exists $routed_set $a]} {
           lappend misses [list $type $b $a $layer {*}$point]
         }
+      } elseif {!$corner_only && [llength $nets] == 1 && [llength $insts] == 1
+                && [lindex $insts 0] in $new_cells && ![dict exists $routed_set [lindex $nets 0]]} {
+        set point [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        lappend misses [list $type "" [lindex $nets 0] $layer {*}$point]
       }
     } elseif {[string trim $line] ne ""} {
       utl::error FLW 975 "ECO: unparsed line in a routing report: $line"
@@ -472,11 +480,14 @@ proc held_misses {report routed corner_only} {
 #
 # A held wire can leave the router stuck: in the first round a new cell that has its pin beside
 # one moves clear of it. The router also checks no corner spacing between the wires that it
-# routes and special wiring (E2 was left with 19 such misses), so each round's result is checked
-# in a session of its own (eco_route_check.tcl). Each miss, of either kind, between a routed net
-# and a held one frees the held net: the next round starts from the last one's wiring, the freed
-# nets stay ordinary nets with their wires, which the router then checks against and may move,
-# and the routed net of each miss is routed again. At most six rounds.
+# routes and special wiring (E2 was left with 19 such misses), and it left shorts to a held clock
+# net and between a held net and a new flop in E4's first build, so each round's result is
+# checked in a session of its own (eco_route_check.tcl). Each miss of any kind between a routed
+# net and a held one, or between a new cell and a held net, frees the held net: the next round
+# starts from the last one's wiring, the freed nets stay ordinary nets with their wires, which the
+# router then checks against and may move, and the routed net of each miss is routed again. At
+# most six rounds.
+set new_cells [lmap inst [concat $added $hold_buffers] { string map {\\ ""} [$inst getName] }]
 set scratch $::env(OBJECTS_DIR)/eco_scratch
 write_def $scratch.def
 write_guides $scratch.guide
@@ -549,8 +560,8 @@ for {set round 1} {1} {incr round} {
         || ![file exists $out.check.rpt]} {
       utl::error FLW 976 "ECO: the routing check of round $round did not run: $message"
     }
-    set misses [held_misses $out.check.rpt $routed 1]
-    puts "ECO: round $round, the check found [llength $misses] corner spacing misses between routed and held nets"
+    set misses [held_misses $out.check.rpt $routed 0 $new_cells]
+    puts "ECO: round $round, the check found [llength $misses] misses between routed or new and held nets"
     if {![llength $misses]} {
       break
     }
@@ -563,9 +574,13 @@ for {set round 1} {1} {incr round} {
   set redo {}
   foreach miss $misses {
     lassign $miss type name held layer x y
-    puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
+    if {$name eq ""} {
+      puts "ECO: $type on $layer at ($x, $y) between a new cell and held $held: $held freed"
+    } else {
+      puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
+      lappend redo $name
+    }
     lappend freed $held
-    lappend redo $name
   }
   set freed [lsort -unique $freed]
   set redo [lsort -unique $redo]

@@ -11,6 +11,30 @@ sixteen child decompressors write into the register files of their PE rows. The 
 
 ![Routed top of run T19: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t19.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 mends two faults and signs the drop off at full load (`runs/release-1.2.rst`). A
+run-length underrun whose partial row had 8 to 15 bytes lost the PE credit of that row, and two
+`ERROR_INFO` clears closer than the control handshake could bring the old record back. Both
+mends are one patch in `eco/credit_clear`, which make applies to a copy after release 1.1's
+patches, with bench checks that fail without the mends (the `errors` and `idle_irq` runs). The
+`power` and `ir` checks of every configuration now take the workload's full-load window (2428 to
+3004 ns) with each SRAM at its model's power plus 2.5 mW. The released top's grid (T19) drops
+2.27% there, over its 2.0% share, so release 1.2's top carries a metal-only mend of its M8 and
+M9 straps (`eco/credit_clear/grid_mend.tcl`), which brings it to 1.62%. The partition (B10)
+drops 0.367%, within its 0.4%.
+
+The layout of release 1.2 is a functional ECO on each released level: B11 on B10 (the credit
+counters' cones, `make credit-bank-views`) and E4 on T19 (both register-port changes in one ECO,
+then the grid mend, `make credit-eco`). E4's first build left three shorts against held wiring
+that the stage's check, then limited to corner spacing, did not act on; sign-off's `routing` and
+`lvs` found them in a partial run with B10 in place of B11. The check now acts on any miss
+between routed or new cells and held nets, and the second build freed and moved both held nets
+(a clock leaf net among them). B11's routing had not converged when these records were written:
+its 408 new cells and 630 nets in the dense partition left 46 to 190 router violations in each
+try of its first round. So neither level of release 1.2 has a sign-off run, and E4's final
+database waits for B11's GDS.
+
 ## Release 1.1
 
 Release 1.1 adds an idle interrupt: `CTRL.IDLE_IRQ_EN` (bit 2), a second term of `ahb_irq` that is
@@ -29,7 +53,7 @@ picture of the changed region is `runs/img/tenby_wsb_e3_region.png`.
 
 E3 (the stage of commit b990365 on T19) ended **SIGNOFF PASS** on its ECO configuration
 (`signoff/tenby_wsb_idle_irq.toml`, 30 checks passed, `frozen`, `equiv`, `levels` against B10's
-run, `routing` and `drc` among them; `signoff/pending` is empty). `make signoff` ran again as one command from a fresh clone
+run, `routing` and `drc` among them, with `signoff/pending` then empty). `make signoff` ran again as one command from a fresh clone
 on 2026-12-24: it rebuilt B10 and T19 with the same bytes as release 1.0.1 and signed both off
 again (**SIGNOFF PASS**, 29 and 30 checks), its ECO stage made E3 unaided (the same bytes as E3's
 first build), and its own sign-off run of E3 ended **SIGNOFF PASS** (31 checks, `record` among
@@ -50,7 +74,8 @@ status 0 after 5 hours 37 minutes.
 | ECO: cells added, removed, moved | | 46, 16, 0 |
 | ECO: nets rerouted (goal at most 118) | | 118 (51 changed, 46 new, 16 removed, 5 held nets moved by the router) |
 
-T19's column comes from its sign-off run inside `make signoff` on 2026-12-24 (T19's rebuilt
+The drop figures of both columns were taken over the whole workload run. At full load T19 and E3
+drop 2.27%, over the top's 2.0% share (`signoff/pending`, Release 1.2 above). T19's column comes from its sign-off run inside `make signoff` on 2026-12-24 (T19's rebuilt
 database is T19's); E3's from its own sign-off run on 2026-12-24 (`runs/release-1.1.rst`). E1
 (2026-12-23, commit 93874f6) routed the whole die again and rerouted 10,257 nets; E2 (commit
 b0b7a01) left 19 corner spacing misses; their figures are in `runs/index.rst`.
@@ -137,7 +162,7 @@ PASS, and the own checks in the same command all passed. The worst remaining pat
 | Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.7 um die (3.92:1), 15,911 um2, 57.1% used (B10) | sign-off `size`, `placement`; `make channel-check` | met |
 | Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T19 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
 | Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T19) | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load | partition 0.207% (B10); top 1.453% (T19, fed at the bumps); sum at 1.25 x full load 2.075% | sign-off `ir`, `make ir-sum` | met |
+| Static IR drop at most 3% per rail at 1.25 x full load | at full load (the workload's full-load window, SRAMs at their model's power plus 2.5 mW): partition 0.367% (B10, share 0.4%); top 2.27% on T19 (share 2.0%), 1.62% with release 1.2's M8 and M9 mend on E4's routed top; sum at 1.25 x full load 3.29% with T19 (over 3%), 2.49% with the mend | sign-off `power` and `ir` (runs of those two checks), `make ir-sum` | not met by T19 and E3 (top over its share, `signoff/pending`); met with release 1.2's grid, not yet signed off |
 | Idle power at most 15% of full load | 4.3% (6.16 of 144.89 mW of standard cells, TT, bench activity on the routed B10 and T19 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
 | Partial-load power at most 70% of full load | 60.4% (87.51 mW) | `make power-check` | met |
 | No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T19 netlists | `make xcheck` | met |
@@ -156,7 +181,7 @@ the self-checking testbench (eleven runs with per-kind row rates, mutants and co
 constraints by mode and level, release 1.0 (B10 and T15, each SIGNOFF PASS in a whole run and a
 release run, with its hand-off manifests), the integration notes and the PE-edge pin order with
 its check (`make pin-order-check`), a clock report by branch and at the port registers
-(`make bank-clock-report`). `signoff/pending` is empty.
+(`make bank-clock-report`). `signoff/pending` holds the full-load drop of T19 and E3.
 
 Closed this round (release 1.0.1, `runs/release-1.0.1.rst`, `runs/top_repeat.rst`):
 
@@ -188,6 +213,16 @@ Open for release 1.1:
 * the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
   ECO's own session and has not been moved to the scratch session.
 
+Open for release 1.2:
+
+* B11, the partition's functional ECO, has not converged (the scratch router's tries left 60 to
+  190 violations around the 408 new cells), so B11 has no GDS or views yet, E4's final database
+  and GDS wait for them, and neither level of release 1.2 has a sign-off run;
+* the partition's ECO copies 408 cells for a two-line change, because the counters' cones share
+  almost no net with the released netlist (130 of 345 cone gates have a match by signature);
+  a new run of the partition from the patched copy is the alternative;
+* release 1.2's own checks (`make credit-own-checks`) have not been run.
+
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
 descriptor waiting), miss a busy spell shorter than the copy's refresh (about 4 fabric cycles),
@@ -204,9 +239,10 @@ of IDLE is not controlled, so the case of a newly set bit at the rise is met by 
 start, and during the aimed tiles one fabric cycle in six has no `ahb_irq` check. The power check
 builds its trace with Verilator's hidden option `-ftaskify-all-forked`, which a later Verilator
 may drop (the build would then fail). The ECO stage's own routing check covers the box of the
-routed and freed nets' cells, 5 um wider, and acts only on corner spacing (the rule that the
-router does not check against held wiring); a rule miss of another kind against a held wire
-outside the router's view would reach sign-off. Freeing a held net lets the router move it, so the
+routed and freed nets' cells, 5 um wider; a miss outside it would reach sign-off. In release 1.1
+the check acted on corner spacing alone. Release 1.2 made it act on every miss between routed or
+new cells and held nets, after E4's first build kept three shorts, and E3 has not been built
+again with that check, so it is not shown that the stage still makes E3's bytes. Freeing a held net lets the router move it, so the
 count of rerouted nets (118) is the patch's 113 and what the router chose; a different router or
 thread count may free and move others. The first try of the first round runs until its pass limit
 (24) before the stuck new cell is moved.
@@ -257,6 +293,11 @@ is required, with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), O
     make idle-bench    # release 1.1: lock, design and bench on the patched copy (in CI)
     make idle-eco      # release 1.1: the ECO on the released top's final database, to GDS
     make idle-own-checks    # release 1.1: the own checks on the changed top with the partition
+    make credit-src    # release 1.2: the patched copy of rtl/ and tb/ (eco/idle_irq, then eco/credit_clear)
+    make credit-bench  # release 1.2: lock, design and bench on the copy (credit-bank-bench at the partition; both in CI)
+    make credit-bank-views  # release 1.2: the partition's ECO on the released partition, its GDS and views
+    make credit-eco    # release 1.2: the top's ECO on the released top, the M8 and M9 grid mend, to GDS
+    make credit-own-checks  # release 1.2: the own checks on the changed pair
 
 `build/` holds every result and is rebuilt from the committed files. The partition's flow is
 pinned at 8 threads and the top's at 12 (`BANK_THREADS`, `TOP_THREADS`); at those counts two
