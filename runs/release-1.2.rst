@@ -113,6 +113,29 @@ shorts in its check and freed both held nets, which the router moved::
     ECO: 27 nets freed, 5 of them moved by the router: _00323_ _00324_ _12012_ clknet_leaf_19_clock_free_west net10678
     ECO: detailed routing took 20.2 min, 0 antenna violations
 
+Partial sign-off runs on E4's two builds, with B10's views and GDS in place of B11's
+(``levels`` and ``record`` cannot pass that way, and the second run left out the function checks
+and ``drc``, which the first had passed with the same grid):
+
+==================================  ===================  ===================
+Check or figure                     first build          second build
+==================================  ===================  ===================
+routing, lvs                        fail (3 shorts)      pass
+drc                                 pass                 not run
+frozen, equiv, slack, clocks        pass                 pass
+bench, gatesim, mutants, coverage   pass                 not run
+setup at SS, hold at FF             +29.0, +6.1 ps       +29.0, +6.1 ps
+port skew, clock slew at TT         18.9, 43.1 ps        18.9, 43.1 ps
+drop at full load (VSS, VDD)        1.624%, 1.590%       1.624%, 1.590%
+cells added, removed, moved         72, 44, 0            72, 44, 0
+nets rerouted                       196                  198
+==================================  ===================  ===================
+
+The count of rerouted nets is the DEF's: in the second build 72 new nets, 44 gone, 80 with other
+pins or wiring (the 5 moved held nets and one net renamed where it shared an instance's name
+among them), and the two supply nets that the grid mend redraws. The configuration's bound is
+198.
+
 The grid mend (``eco/credit_clear/grid_mend.tcl``) then widens every M8 and M9 strap to 2.0 um
 about its centre line and adds two 1.3 um M8 straps in each gap between one pair's VDD and the
 next pair's VSS, and rebuilds the V7 and V8 arrays on the new overlaps::
@@ -143,3 +166,35 @@ E4's routed top after the grid mend        1.624%     1.590%     power and ir on
 
 The power figures of those runs are 30.62 mW for the partition (20.19 mW of it the four SRAMs)
 and 253.1 mW for the top (244.9 mW of it the eight partitions).
+
+A picture of E4's changed region (second build, 4 um around the new cells, which are
+highlighted) is ``img/tenby_wsb_e4_region.png``.
+
+The partition's routing
+-----------------------
+
+B11's scratch routing of its 630 nets did not converge in the session. Each try of its first
+round ran to the router's 24-pass limit and left violations against held wiring, mostly shorts
+and end-of-line spacing around the new cells (``eco_scratch_r1_drc.rpt`` after the first try:
+112 Short, 54 Lef58EolKeepOut, 14 Lef58SpacingEndOfLine and 9 Metal Spacing)::
+
+    ECO scratch: 45747 nets held as special wiring (84449 patches), 0 freed, 630 to route (all)
+    ECO scratch: 189 violations left
+    ECO scratch: 103 violations left
+
+Between tries the stage moved 107 and then 43 of the new cells 2 um clear of held wires, and
+the third try was still at 46 to 71 violations near its pass limit when these records were
+written. The later rounds free the held nets at the misses, as they did for the top, but at
+about 25 minutes a try they did not fit in the session. B11 therefore has no final database, GDS
+or views, E4's final database and GDS (which merge B11's GDS) are not built, and neither level
+of release 1.2 has a whole sign-off run or own checks.
+
+Not done
+--------
+
+* B11's routing, views and sign-off, E4's final stage and whole sign-off with B11, release 1.2's
+  own checks, and a one-command ``make signoff`` with the release 1.2 steps.
+* E3 has not been built again with the stage's wider check, so it is not shown that the stage
+  still makes E3's bytes.
+* The drop figures count each SRAM at its model's power plus 2.5 mW (about 5 mW in the window),
+  not the 2.5 mW of the analysis, since sign-off adds ``power.macro_mw`` to the model's figure.

@@ -104,10 +104,11 @@ except = ["u_regs.clear_confirmed$_SDFFE_PN1P_", "u_regs.clear_pending$_SDFFE_PN
 reason = "the three new flops of the register port join the ahb_hclk tree, and the dead gates of the old cones are removed"
 
 # Bounds from the patch (runs/release-1.2.rst): eco_patch.py copies 68 gates and the 3 new flops
-# of both register-port changes, the hold step adds one delay cell, and 44 dead gates go. The
-# patch routes 147 nets (changed and new) and removes the 44 output nets of the dead gates, and
-# the router moved 5 of the 27 held nets that the stage freed (_00323_, _00324_, _12012_,
-# clknet_leaf_19_clock_free_west and net10678), so 196 nets may differ.
+# of both register-port changes, the hold step adds one delay cell, and 44 dead gates go. Of the
+# nets, 72 are new, 44 go, and 80 change their pins or wiring (5 of them held nets that the
+# router moved after the stage freed them: _00323_, _00324_, _12012_,
+# clknet_leaf_19_clock_free_west and net10678, and one renamed where it shared an instance's
+# name), and the grid mend redraws VDD and VSS, so 198 nets differ.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -122,7 +123,7 @@ max = 44
 
 [[goal]]
 figure = "nets_rerouted"
-max = 196
+max = 198
 
 # Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
 # window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.
