@@ -35,6 +35,13 @@ its 408 new cells and 630 nets in the dense partition left 46 to 190 router viol
 try of its first round. So neither level of release 1.2 has a sign-off run, and E4's final
 database waits for B11's GDS.
 
+A partial sign-off run of E4's second build (the stages of commit 2747ccc) with B10's views and
+GDS in place of B11's passed `routing`, `lvs`, `frozen`, `equiv`, `slack`, `clocks` and `ir`:
+setup +29.0 ps at SS, hold +6.1 ps at FF, port skew 18.9 ps, clock slew 43.1 ps, drop 1.624% at
+full load, 72 cells added, 44 removed, none moved, 198 nets rerouted (the bound). Its first
+build's run passed `drc` with the same grid, and `bench`, `gatesim` and `mutants` on the copy.
+The bench on the copy passes at both levels in CI.
+
 ## Release 1.1
 
 Release 1.1 adds an idle interrupt: `CTRL.IDLE_IRQ_EN` (bit 2), a second term of `ahb_irq` that is
@@ -222,6 +229,13 @@ Open for release 1.2:
   almost no net with the released netlist (130 of 345 cone gates have a match by signature);
   a new run of the partition from the patched copy is the alternative;
 * release 1.2's own checks (`make credit-own-checks`) have not been run.
+
+Known weaknesses of release 1.2: the partition's ECO matches cone nets to old nets by random
+simulation signatures, which do not prove equality (sign-off's `equiv` check of B11 is the
+proof, not yet run); the drop figures count each SRAM at its model's power plus 2.5 mW, about
+5 mW in the window, because sign-off adds `power.macro_mw` to the model's figure, so they are
+higher than the analysis asks; the bench's `partial` run fails on a 16-lane copy (517 rows per
+1000 cycles against its 0.8 bar), a configuration that is not built.
 
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
