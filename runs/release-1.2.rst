@@ -182,10 +182,19 @@ and end-of-line spacing around the new cells (``eco_scratch_r1_drc.rpt`` after t
     ECO scratch: 189 violations left
     ECO scratch: 103 violations left
 
-Between tries the stage moved 107 and then 43 of the new cells 2 um clear of held wires, and
-the third try was still at 46 to 71 violations near its pass limit when these records were
-written. The later rounds free the held nets at the misses, as they did for the top, but at
-about 25 minutes a try they did not fit in the session. B11 therefore has no final database, GDS
+Between tries the stage moved 107 and then 43 of the new cells 2 um clear of held wires. The
+third try ended with 61 violations, 51 of them against held nets, which round 2 freed (36 nets);
+round 2 ended with 15 violations, only one of them against a held net, and round 3 was running
+when these records were written::
+
+    ECO: round 1, the router left 51 violations between routed and held nets
+    ECO scratch: 45715 nets held as special wiring (84245 patches), 36 freed, 630 to route (42 nets taken up again, the others keep their wires)
+    ECO scratch: 15 violations left
+    ECO: round 2, the router left 1 violations between routed and held nets
+
+The other 14 lie between the routed nets themselves, which a later round routes again only
+where they meet a freed net, so the stage may end on its six-round limit (FLW-0973) rather
+than converge. At about 25 minutes a round this did not fit in the session. B11 therefore has no final database, GDS
 or views, E4's final database and GDS (which merge B11's GDS) are not built, and neither level
 of release 1.2 has a whole sign-off run or own checks.
 

@@ -31,8 +31,9 @@ that the stage's check, then limited to corner spacing, did not act on; sign-off
 `lvs` found them in a partial run with B10 in place of B11. The check now acts on any miss
 between routed or new cells and held nets, and the second build freed and moved both held nets
 (a clock leaf net among them). B11's routing had not converged when these records were written:
-its 408 new cells and 630 nets in the dense partition left 46 to 190 router violations in each
-try of its first round. So neither level of release 1.2 has a sign-off run, and E4's final
+its 408 new cells and 630 nets in the dense partition left 61 to 189 router violations in each
+try of its first round and 15 after its second (one against a held net), with its third round
+running. So neither level of release 1.2 has a sign-off run, and E4's final
 database waits for B11's GDS.
 
 A partial sign-off run of E4's second build (the stages of commit 2747ccc) with B10's views and
