@@ -223,8 +223,8 @@ Open for release 1.1:
 
 Open for release 1.2:
 
-* B11, the partition's functional ECO, has not converged (the scratch router's tries left 60 to
-  190 violations around the 408 new cells), so B11 has no GDS or views yet, E4's final database
+* B11, the partition's functional ECO, has not converged (the scratch router left 61 to 189
+  violations around the 408 new cells in its first round's tries and 15 after its second), so B11 has no GDS or views yet, E4's final database
   and GDS wait for them, and neither level of release 1.2 has a sign-off run;
 * the partition's ECO copies 408 cells for a two-line change, because the counters' cones share
   almost no net with the released netlist (130 of 345 cone gates have a match by signature);
