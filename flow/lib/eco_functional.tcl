@@ -471,171 +471,248 @@ proc held_misses {report routed corner_only {new_cells {}}} {
   return $misses
 }
 
-# Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
-# unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
-# this database read back from .odb the router could not start from its own wiring: T19's routed
-# database with nothing changed gave 98 violations in the first tenth of its first pass and
-# stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
-# no access point is routed too, and the scratch session runs again.
-#
-# A held wire can leave the router stuck: in the first round a new cell that has its pin beside
-# one moves clear of it. The router also checks no corner spacing between the wires that it
-# routes and special wiring (E2 was left with 19 such misses), and it left shorts to a held clock
-# net and between a held net and a new flop in E4's first build, so each round's result is
-# checked in a session of its own (eco_route_check.tcl). Each miss of any kind between a routed
-# net and a held one, or between a new cell and a held net, frees the held net: the next round
-# starts from the last one's wiring, the freed nets stay ordinary nets with their wires, which the
-# router then checks against and may move, and the routed net of each miss is routed again. At
-# most six rounds.
-set new_cells [lmap inst [concat $added $hold_buffers] { string map {\\ ""} [$inst getName] }]
-set scratch $::env(OBJECTS_DIR)/eco_scratch
-write_def $scratch.def
-write_guides $scratch.guide
-set script_dir [file dirname [file normalize [info script]]]
-set to_route [lsort -unique $rerouted]
-set freed {}
-set redo {}
-set route_start [clock seconds]
-set input $scratch.def
-set max_rounds 6
-for {set round 1} {1} {incr round} {
-  set out ${scratch}_r$round
-  for {set attempt 1} {1} {incr attempt} {
-    set file [open $scratch.nets w]
-    puts $file [join $to_route "\n"]
+# Detailed routing. With ECO_OPEN_ROUTE = 1 the router takes this database as it stands, in a
+# session of its own (eco_open_route.tcl), and every net stays an ordinary net that it may move:
+# where the new cells stand close together, as the partition's credit counters do, held wiring
+# left the router no way round (B11's scratch routing kept 61 violations after its first round and
+# 15 after its second, most of them between two routed nets). The session's result is kept under
+# a key of its input's and script's digests and its settings, and a later run with the same key
+# takes it again. Every net's wires are then copied back, and the copy is checked against the
+# session's DEF.
+if {[env_var_equals ECO_OPEN_ROUTE 1]} {
+  set script_dir [file dirname [file normalize [info script]]]
+  set open $::env(OBJECTS_DIR)/eco_open
+  set route_start [clock seconds]
+  set input $::env(ECO_OUT)_grt.odb
+  set key [list [lindex [exec sha256sum $input] 0] [lindex [exec sha256sum $script_dir/eco_open_route.tcl] 0] \
+    $::env(ECO_OPEN_ROUTE_ITERATIONS) $::env(NUM_CORES)]
+  set last [expr {[file exists $open.key] ? [string trim [exec cat $open.key]] : ""}]
+  if {$last eq $key && [file exists $open.odb] && [file exists $open.def]} {
+    puts "ECO: open routing taken from the last run with the same key ($key)"
+  } else {
+    file delete -force $open.key $open.odb $open.def
+    if {[catch {exec env OPEN_DB=$input OPEN_OUT=$open OPEN_ITERATIONS=$::env(ECO_OPEN_ROUTE_ITERATIONS) \
+        $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_open_route.tcl \
+        > $open.log 2>@1} message]} {
+      puts [join [lsearch -all -inline -regexp [split [exec cat $open.log] "\n"] {ECO open|DRT-0199|ERROR|Error}] "\n"]
+      utl::error FLW 965 "ECO: open routing failed: $message"
+    }
+    set file [open $open.key w]
+    puts $file $key
     close $file
-    set file [open $scratch.freed w]
-    puts $file [join $freed "\n"]
-    close $file
-    set later {}
-    if {$round > 1} {
-      set file [open $scratch.redo w]
-      puts $file [join $redo "\n"]
+  }
+  puts [join [lsearch -all -inline -regexp [split [exec cat $open.log] "\n"] {ECO open|DRT-0199}] "\n"]
+
+  write_def $open.before.def
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $open.odb
+  set copy_block [[$copy getChip] getBlock]
+  set vias [lmap via [$block getVias] { $via getName }]
+  set copy_vias [lmap via [$copy_block getVias] { $via getName }]
+  if {$vias ne $copy_vias} {
+    utl::error FLW 969 "ECO: the open routing session's block vias differ ([llength $copy_vias] against [llength $vias])"
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    lappend names $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [[$copy_block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net] append $wire
+    }
+  }
+  odb::dbDatabase_destroy $copy
+  write_def $open.check.def
+  set before [def_nets $open.before.def $names]
+  set after [def_nets $open.check.def $names]
+  set session [def_nets $open.def $names]
+  set mismatched {}
+  set rerouted {}
+  foreach name [lmap name $names { string map {\\ ""} $name }] {
+    if {![dict exists $after $name] || ![dict exists $session $name] || [dict get $after $name] ne [dict get $session $name]} {
+      lappend mismatched $name
+    } elseif {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      lappend rerouted $name
+    }
+  }
+  if {[llength $mismatched]} {
+    utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the open routing session's: [lrange $mismatched 0 9]"
+  }
+  file delete $open.before.def
+  set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+} else {
+  # Detailed routing runs in a scratch session read from DEF (eco_scratch_route.tcl), with every
+  # unchanged net held as special wiring, and the changed nets' wires are copied back from it. On
+  # this database read back from .odb the router could not start from its own wiring: T19's routed
+  # database with nothing changed gave 98 violations in the first tenth of its first pass and
+  # stopped on a scan enable pin 560 um from any change (DRT-1231). A held net whose pin then has
+  # no access point is routed too, and the scratch session runs again.
+  #
+  # A held wire can leave the router stuck: in the first round a new cell that has its pin beside
+  # one moves clear of it. The router also checks no corner spacing between the wires that it
+  # routes and special wiring (E2 was left with 19 such misses), and it left shorts to a held clock
+  # net and between a held net and a new flop in E4's first build, so each round's result is
+  # checked in a session of its own (eco_route_check.tcl). Each miss of any kind between a routed
+  # net and a held one, or between a new cell and a held net, frees the held net: the next round
+  # starts from the last one's wiring, the freed nets stay ordinary nets with their wires, which the
+  # router then checks against and may move, and the routed net of each miss is routed again. At
+  # most six rounds.
+  set new_cells [lmap inst [concat $added $hold_buffers] { string map {\\ ""} [$inst getName] }]
+  set scratch $::env(OBJECTS_DIR)/eco_scratch
+  write_def $scratch.def
+  write_guides $scratch.guide
+  set script_dir [file dirname [file normalize [info script]]]
+  set to_route [lsort -unique $rerouted]
+  set freed {}
+  set redo {}
+  set route_start [clock seconds]
+  set input $scratch.def
+  set max_rounds 6
+  for {set round 1} {1} {incr round} {
+    set out ${scratch}_r$round
+    for {set attempt 1} {1} {incr attempt} {
+      set file [open $scratch.nets w]
+      puts $file [join $to_route "\n"]
       close $file
-      set later [list SCRATCH_REDO=$scratch.redo]
-    }
-    set failed [catch {exec env SCRATCH_DEF=$input SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
-      SCRATCH_FREED=$scratch.freed {*}$later SCRATCH_OUT=$out DETAILED_ROUTE_END_ITERATION=24 $::env(OPENROAD_EXE) \
-      -no_init -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_scratch_route.tcl > $out.log 2>@1} message]
-    set lines [split [exec cat $out.log] "\n"]
-    puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0199|ERROR|Error}] "\n"]
-    if {!$failed} {
-      break
-    }
-    set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
-    set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
-    if {[llength $nets]} {
-      if {$attempt == 3} {
+      set file [open $scratch.freed w]
+      puts $file [join $freed "\n"]
+      close $file
+      set later {}
+      if {$round > 1} {
+        set file [open $scratch.redo w]
+        puts $file [join $redo "\n"]
+        close $file
+        set later [list SCRATCH_REDO=$scratch.redo]
+      }
+      set failed [catch {exec env SCRATCH_DEF=$input SCRATCH_GUIDES=$scratch.guide SCRATCH_NETS=$scratch.nets \
+        SCRATCH_FREED=$scratch.freed {*}$later SCRATCH_OUT=$out DETAILED_ROUTE_END_ITERATION=24 $::env(OPENROAD_EXE) \
+        -no_init -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_scratch_route.tcl > $out.log 2>@1} message]
+      set lines [split [exec cat $out.log] "\n"]
+      puts [join [lsearch -all -inline -regexp $lines {ECO scratch|DRT-0199|ERROR|Error}] "\n"]
+      if {!$failed} {
+        break
+      }
+      set errors [lsearch -all -inline -regexp $lines {\[ERROR DRT-1231\]}]
+      set nets [expr {[llength $errors] ? [nets_in_message [lindex $errors end]] : {}}]
+      if {[llength $nets]} {
+        if {$attempt == 3} {
+          utl::error FLW 965 "ECO: scratch routing failed in round $round: $message"
+        }
+        foreach net $nets {
+          puts "ECO: [$net getName] routed too after DRT-1231"
+          lappend to_route [$net getName]
+        }
+        set to_route [lsort -unique $to_route]
+        continue
+      }
+      if {![file exists $out.odb] || ![file exists ${out}_drc.rpt]} {
         utl::error FLW 965 "ECO: scratch routing failed in round $round: $message"
       }
-      foreach net $nets {
-        puts "ECO: [$net getName] routed too after DRT-1231"
-        lappend to_route [$net getName]
+      set moves [expr {$round == 1 ? [cells_at_held_wires ${out}_drc.rpt $to_route] : {}}]
+      if {[llength $moves] && $attempt < 3} {
+        move_new_cells $moves
+        write_def $scratch.def
+        write_guides $scratch.guide
+        continue
       }
-      set to_route [lsort -unique $to_route]
-      continue
-    }
-    if {![file exists $out.odb] || ![file exists ${out}_drc.rpt]} {
-      utl::error FLW 965 "ECO: scratch routing failed in round $round: $message"
-    }
-    set moves [expr {$round == 1 ? [cells_at_held_wires ${out}_drc.rpt $to_route] : {}}]
-    if {[llength $moves] && $attempt < 3} {
-      move_new_cells $moves
-      write_def $scratch.def
-      write_guides $scratch.guide
-      continue
-    }
-    break
-  }
-
-  set routed [concat $to_route $freed]
-  set misses {}
-  if {$failed} {
-    set misses [held_misses ${out}_drc.rpt $routed 0]
-    puts "ECO: round $round, the router left [llength $misses] violations between routed and held nets"
-  } else {
-    set box [nets_box $routed]
-    if {[catch {exec env CHECK_DB=$out.odb CHECK_BOX=$box CHECK_OUT=$out.check.rpt $::env(OPENROAD_EXE) -no_init \
-        -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_route_check.tcl > $out.check.log 2>@1} message]
-        || ![file exists $out.check.rpt]} {
-      utl::error FLW 976 "ECO: the routing check of round $round did not run: $message"
-    }
-    set misses [held_misses $out.check.rpt $routed 0 $new_cells]
-    puts "ECO: round $round, the check found [llength $misses] misses between routed or new and held nets"
-    if {![llength $misses]} {
       break
     }
-  }
-  if {![llength $misses] || $round == $max_rounds} {
-    utl::error FLW 973 "ECO: round $round left [llength $misses] misses between routed and held nets\
-      [expr {$failed ? "and the router failed: $message" : ""}]: [lrange $misses 0 4]"
-  }
-  set input $out.def
-  set redo {}
-  foreach miss $misses {
-    lassign $miss type name held layer x y
-    if {$name eq ""} {
-      puts "ECO: $type on $layer at ($x, $y) between a new cell and held $held: $held freed"
+
+    set routed [concat $to_route $freed]
+    set misses {}
+    if {$failed} {
+      set misses [held_misses ${out}_drc.rpt $routed 0]
+      puts "ECO: round $round, the router left [llength $misses] violations between routed and held nets"
     } else {
-      puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
-      lappend redo $name
+      set box [nets_box $routed]
+      if {[catch {exec env CHECK_DB=$out.odb CHECK_BOX=$box CHECK_OUT=$out.check.rpt $::env(OPENROAD_EXE) -no_init \
+          -no_splash -exit -threads $::env(NUM_CORES) $script_dir/eco_route_check.tcl > $out.check.log 2>@1} message]
+          || ![file exists $out.check.rpt]} {
+        utl::error FLW 976 "ECO: the routing check of round $round did not run: $message"
+      }
+      set misses [held_misses $out.check.rpt $routed 0 $new_cells]
+      puts "ECO: round $round, the check found [llength $misses] misses between routed or new and held nets"
+      if {![llength $misses]} {
+        break
+      }
     }
-    lappend freed $held
+    if {![llength $misses] || $round == $max_rounds} {
+      utl::error FLW 973 "ECO: round $round left [llength $misses] misses between routed and held nets\
+        [expr {$failed ? "and the router failed: $message" : ""}]: [lrange $misses 0 4]"
+    }
+    set input $out.def
+    set redo {}
+    foreach miss $misses {
+      lassign $miss type name held layer x y
+      if {$name eq ""} {
+        puts "ECO: $type on $layer at ($x, $y) between a new cell and held $held: $held freed"
+      } else {
+        puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
+        lappend redo $name
+      }
+      lappend freed $held
+    }
+    set freed [lsort -unique $freed]
+    set redo [lsort -unique $redo]
   }
-  set freed [lsort -unique $freed]
-  set redo [lsort -unique $redo]
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+  set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
-# The freed nets whose wiring the router changed are copied back with the changed nets.
-set moved_freed {}
-if {[llength $freed]} {
-  set before [def_nets $scratch.def $freed]
-  set after [def_nets $out.def $freed]
-  foreach name $freed {
-    set key [string map {\\ ""} $name]
-    if {![dict exists $before $key] || ![dict exists $after $key] || [dict get $before $key] ne [dict get $after $key]} {
-      lappend moved_freed $name
+  # The freed nets whose wiring the router changed are copied back with the changed nets.
+  set moved_freed {}
+  if {[llength $freed]} {
+    set before [def_nets $scratch.def $freed]
+    set after [def_nets $out.def $freed]
+    foreach name $freed {
+      set key [string map {\\ ""} $name]
+      if {![dict exists $before $key] || ![dict exists $after $key] || [dict get $before $key] ne [dict get $after $key]} {
+        lappend moved_freed $name
+      }
     }
   }
-}
-puts "ECO: [llength $freed] nets freed, [llength $moved_freed] of them moved by the router: $moved_freed"
-set to_copy [lsort -unique [concat $to_route $moved_freed]]
+  puts "ECO: [llength $freed] nets freed, [llength $moved_freed] of them moved by the router: $moved_freed"
+  set to_copy [lsort -unique [concat $to_route $moved_freed]]
 
-# wires of the routed nets back
-# The router writes no pin references into wires, so they copy between the two databases as long
-# as the block vias agree. The copy is checked against the scratch session's DEF.
-set copy [odb::dbDatabase_create]
-odb::read_db $copy $out.odb
-set copy_block [[$copy getChip] getBlock]
-set vias [lmap via [$block getVias] { $via getName }]
-set copy_vias [lmap via [$copy_block getVias] { $via getName }]
-if {$vias ne $copy_vias} {
-  utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
-}
-foreach name $to_copy {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # wires of the routed nets back
+  # The router writes no pin references into wires, so they copy between the two databases as long
+  # as the block vias agree. The copy is checked against the scratch session's DEF.
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $out.odb
+  set copy_block [[$copy getChip] getBlock]
+  set vias [lmap via [$block getVias] { $via getName }]
+  set copy_vias [lmap via [$copy_block getVias] { $via getName }]
+  if {$vias ne $copy_vias} {
+    utl::error FLW 969 "ECO: the scratch session's block vias differ ([llength $copy_vias] against [llength $vias])"
   }
-  [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
-}
-odb::dbDatabase_destroy $copy
+  foreach name $to_copy {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+  }
+  odb::dbDatabase_destroy $copy
 
-write_def $scratch.check.def
-set mismatched {}
-set scratch_entries [def_nets $out.def $to_copy]
-set entries [def_nets $scratch.check.def $to_copy]
-foreach name [lmap name $to_copy { string map {\\ ""} $name }] {
-  if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
-      || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
-    lappend mismatched $name
+  write_def $scratch.check.def
+  set mismatched {}
+  set scratch_entries [def_nets $out.def $to_copy]
+  set entries [def_nets $scratch.check.def $to_copy]
+  foreach name [lmap name $to_copy { string map {\\ ""} $name }] {
+    if {![dict exists $entries $name] || ![dict exists $scratch_entries $name]
+        || [dict get $entries $name] ne [dict get $scratch_entries $name]} {
+      lappend mismatched $name
+    }
   }
+  if {[llength $mismatched]} {
+    utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
+  }
+  set rerouted $to_copy
 }
-if {[llength $mismatched]} {
-  utl::error FLW 972 "ECO: wires of [llength $mismatched] nets differ from the scratch session's: [lrange $mismatched 0 9]"
-}
-set rerouted $to_copy
 
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts [format "ECO: detailed routing took %.1f min, %d antenna violations" $route_minutes $antennas]
