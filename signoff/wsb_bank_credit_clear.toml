@@ -87,3 +87,24 @@ except = ["_63131_", "_63133_", "_63134_", "_63135_", "_63136_", "_63137_", "_63
 # The removed cells are the gates of the credit counters' old cones that the change leaves
 # without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/bank/edits.json.
 reason = "the dead gates of the credit counters' old cones are removed"
+
+# Bounds of the patch: eco_patch.py copies 408 gates of the credit counters' new cones and
+# removes 40 dead gates, and no start cell moves. The stage's open routing lets the router move
+# other nets around the new cells (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so nets_rerouted
+# holds B11's figure from the stages of commit c8a10a3: 408 new nets, 40 removed and 910 whose
+# pins or wiring changed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 408
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1358
