@@ -71,10 +71,19 @@ CREDIT_BANK_ROUTE := ECO_OPEN_ROUTE=1 ECO_OPEN_ROUTE_ITERATIONS=24
 $(CREDIT_STAMPS)/bank_synth.sum: $(CREDIT_SRC)/applied credit-force
 	$(call credit_digest,$(CREDIT_BANK_RTL) flow/lib/synth.tcl flow/wsb_bank/flow.sdc constraints/wsb_bank_func.sdc,$(BANK_DONT_USE) $(call bank_settings,floorplan))
 
-$(CREDIT_BANK_WORK)/synth.v: $(CREDIT_STAMPS)/bank_synth.sum
+$(CREDIT_BANK_WORK)/yosys.v: $(CREDIT_STAMPS)/bank_synth.sum
 	$(CREDIT_BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$' $(CREDIT_BANK_WORK)/logs/asap7/wsb_bank/base/1_synth.log
 	cp $(CREDIT_BANK_BASE)/1_2_yosys.v $@
+
+# The change shifts Yosys's running count, which names the unnamed registers and the clock gates,
+# so they take the released synthesis's names, which the released layout and its ECO keep.
+$(CREDIT_STAMPS)/bank_names.sum: $(CREDIT_BANK_WORK)/yosys.v credit-force
+	$(call credit_digest,$(BANK_RESULTS)/1_2_yosys.v $(CREDIT_BANK_WORK)/yosys.v scripts/synth_names.py,)
+
+$(CREDIT_BANK_WORK)/synth.v: $(CREDIT_STAMPS)/bank_names.sum
+	$(PYTHON) scripts/synth_names.py $(BANK_RESULTS)/1_2_yosys.v $(CREDIT_BANK_WORK)/yosys.v $@.new
+	mv $@.new $@
 
 credit-bank-synth: $(CREDIT_BANK_WORK)/synth.v
 
@@ -101,13 +110,22 @@ $(CREDIT_BANK_WORK)/route.odb: $(CREDIT_STAMPS)/bank_route.sum
 
 credit-bank-route: $(CREDIT_BANK_WORK)/route.odb
 
+# The new cones come from synthesis with no repair of their own, so the routed partition gets
+# the released partition's flavour ECO (flow/lib/vt_swap.tcl, SLVT twins on failing paths, which
+# keep footprints and pins, so the routing stands) before its report and GDS, aiming at 10 ps of
+# setup slack.
+CREDIT_BANK_FLAVOUR := ECO_SETUP_TARGET=10
 $(CREDIT_STAMPS)/bank_final.sum: $(CREDIT_BANK_WORK)/route.odb credit-force
-	$(call credit_digest,$(CREDIT_BANK_WORK)/route.odb $(BANK_ECO_RESULTS)/6_1_fill.sdc scripts/gds_stamp.py,)
+	$(call credit_digest,$(CREDIT_BANK_WORK)/route.odb flow/lib/extract.tcl flow/lib/vt_swap.tcl flow/wsb_bank/flow.sdc \
+	  constraints/wsb_bank_func.sdc scripts/gds_stamp.py,$(CREDIT_BANK_FLAVOUR))
 
 $(CREDIT_BANK_WORK)/final.odb: $(CREDIT_STAMPS)/bank_final.sum
-	cp $(CREDIT_BANK_WORK)/route.odb $(CREDIT_BANK_RESULTS)/6_1_fill.odb
-	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_1_fill.sdc
-	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_final.sdc
+	$(CREDIT_BANK_ORFS) FLOW_VARIANT=credit_clear run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=6_0_extract \
+	  EXTRACT_DB=$(CREDIT_BANK_WORK)/route.odb EXTRACT_SPEF=$(CREDIT_BANK_RESULTS)/6_0_input.spef
+	$(CREDIT_BANK_ORFS) FLOW_VARIANT=credit_clear run RUN_SCRIPT=$(abspath flow/lib/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_vt_swap \
+	  ECO_DB=$(CREDIT_BANK_WORK)/route.odb ECO_SDC=$(abspath flow/wsb_bank/flow.sdc) \
+	  ECO_SPEF=$(CREDIT_BANK_RESULTS)/6_0_input.spef ECO_OUT=$(CREDIT_BANK_RESULTS)/6_1_fill $(CREDIT_BANK_FLAVOUR)
+	cp $(CREDIT_BANK_RESULTS)/6_1_fill.sdc $(CREDIT_BANK_RESULTS)/6_final.sdc
 	$(CREDIT_BANK_ORFS) FLOW_VARIANT=credit_clear do-6_report do-gds
 	$(PYTHON) scripts/gds_stamp.py $(CREDIT_BANK_RESULTS)/6_final.gds
 	cp $(CREDIT_BANK_RESULTS)/6_final.odb $@

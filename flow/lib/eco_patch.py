@@ -381,9 +381,12 @@ def main():
     if scope:
         new_points = {key: net for key, net in new_points.items() if key.startswith(tuple(scope))}
         old_points = {key: net for key, net in old_points.items() if key.startswith(tuple(scope))}
-    # With ECO_SIGNATURES, every data input in the scope takes its new cone, and a cone net is
-    # reused where an old net has the same random simulation signature. Signatures do not prove
-    # that two nets are equal, so sign-off's equivalence check of the result has the last word.
+    # With ECO_SIGNATURES, every data input in the scope takes its whole new cone, back to
+    # registers, ports, constants and macros. Signatures serve only to order the work: they do not
+    # prove two nets equal, and B11's first build, which reused an old net wherever one had the
+    # same 4096-bit signature as a cone net, failed the partition's gate-level runs (a child wrote
+    # rows with no credit), since two nets that differ only under a rare condition such as an
+    # underrun agree on every random pattern.
     if os.environ.get("ECO_SIGNATURES"):
         changed = sorted((key, net) for key, net in new_points.items() if key.endswith("/D"))
         new_values = new.signatures_of([net for _, net in changed], functions)
@@ -453,7 +456,7 @@ def main():
         if new.is_sequential(name):
             leaves[net] = ("reg", name, pin)
             continue
-        if new_values[net].index in available:
+        if new_values[net].index in available and not os.environ.get("ECO_SIGNATURES"):
             reused[net] = available[new_values[net].index]
             continue
         copies[name] = new.cells[name]
