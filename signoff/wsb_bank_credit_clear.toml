@@ -81,16 +81,15 @@ start = "build/wsb_bank/results/asap7/wsb_bank/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_63131_", "_63132_", "_63133_", "_63134_", "_63135_", "_63136_", "_63137_", "_63138_",
   "_63139_", "_63140_", "_63141_", "_63142_", "_63143_", "_63144_", "_63145_", "_63146_",
-  "_63147_", "_63148_", "_63149_", "_68355_", "_68356_", "_68357_", "_68358_", "_68359_",
-  "_68360_", "_68361_", "_68362_", "_68363_", "_68364_", "_68365_", "_68366_", "_68367_",
-  "_68368_", "_68369_", "_68370_", "_68371_", "_68372_", "_68373_", "_68374_", "_68375_",
+  "_63147_", "_63148_", "_63149_", "_68355_", "_68357_", "_68360_", "_68361_", "_68362_",
+  "_68365_", "_68366_", "_68367_", "_68370_", "_68371_", "_68372_", "_68373_", "_68375_",
   "_68376_", "_70332_", "_70333_", "_70334_", "_70335_", "_72420_", "_72421_", "_72422_", "_72423_"]
 # The removed cells are the gates of the credit counters' old cones that the change leaves
 # without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/bank/edits.json.
 reason = "the dead gates of the credit counters' old cones are removed"
 
-# Bounds of the patch: eco_patch.py copies the credit counters' whole new cones, 1365 gates, and
-# removes 49 dead gates, and no start cell moves. The stage's open routing lets the router move
+# Bounds of the patch: eco_patch.py copies 930 gates of the credit counters' new cones (154 old
+# nets reused, each proved equal) and removes 41 dead gates, and no start cell moves. The stage's open routing lets the router move
 # other nets around the new cells (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so nets_rerouted
 # holds B11's figure.
 [[goal]]
@@ -99,11 +98,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1365
+max = 930
 
 [[goal]]
 figure = "cells_removed"
-max = 49
+max = 41
 
 [[goal]]
 figure = "nets_rerouted"

@@ -368,6 +368,86 @@ class Netlist:
         return points
 
 
+def prove_equal(old, new, pairs, functions):
+    """The new nets of pairs (new net -> old net) whose function equals the old net's, proved by
+    Yosys's equiv_simple over registers, ports and macros of the same names."""
+    import subprocess
+    import tempfile
+    leaf_names = {}
+
+    def leaf(key):
+        return leaf_names.setdefault(key, f"l_{len(leaf_names)}")
+
+    def module(netlist, label, outputs):
+        lines, wires, done = [], {}, set()
+
+        def wire(net):
+            if net == "0":
+                return "1'b0"
+            if net == "1":
+                return "1'b1"
+            if net not in netlist.driver:
+                return leaf("port " + net)
+            name, pin = netlist.driver[net]
+            if netlist.is_sequential(name):
+                return leaf(f"reg {name} {pin}")
+            return wires.setdefault(net, f"{label[0]}_{len(wires)}")
+
+        stack = list(outputs.values())
+        while stack:
+            net = stack.pop()
+            if net in done or net in ("0", "1") or net not in netlist.driver:
+                continue
+            done.add(net)
+            name, pin = netlist.driver[net]
+            if netlist.is_sequential(name):
+                continue
+            master, pins = netlist.cells[name]
+            base = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_L", master)
+            function = functions.get(base, {}).get(pin)
+            if function is None:
+                return None
+            inputs = {p: n for p, n in pins.items() if netlist.directions[master][p] != "OUTPUT"}
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: wire(inputs[m.group(1)]) if m.group(1) in inputs else m.group(1), function)
+            lines.append(f"  assign {wire(net)} = {expression};")
+            stack.extend(inputs.values())
+        body = [f"  wire {name};" for name in wires.values()] + lines
+        body += [f"  assign c_{index} = {wire(net)};" for index, net in outputs.items()]
+        return label, body
+
+    keys = sorted(pairs)
+    old_module = module(old, "old_cones", {index: pairs[net] for index, net in enumerate(keys)})
+    new_module = module(new, "new_cones", {index: net for index, net in enumerate(keys)})
+    if old_module is None or new_module is None:
+        # a gate with no Liberty function: prove the pairs one by one
+        if len(keys) == 1:
+            return set()
+        good = set()
+        for net in keys:
+            good |= prove_equal(old, new, {net: pairs[net]}, functions)
+        return good
+    ports = sorted(leaf_names.values(), key=lambda name: int(name[2:]))
+    header = ", ".join([f"input {name}" for name in ports] + [f"output c_{index}" for index in range(len(keys))])
+    text = ""
+    for label, body in (old_module, new_module):
+        text += f"module {label}({header});\n" + "\n".join(body) + "\nendmodule\n"
+    with tempfile.TemporaryDirectory() as folder:
+        with open(f"{folder}/cones.v", "w") as out:
+            out.write(text)
+        script = "read_verilog cones.v; equiv_make old_cones new_cones equiv; hierarchy -top equiv; " \
+                 "equiv_simple; equiv_status"
+        result = subprocess.run(["yosys", "-p", script], cwd=folder, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        total = re.search(r"Found (\d+) \$equiv cells", output)
+        if result.returncode != 0 or total is None or int(total.group(1)) != len(keys):
+            finish(1, f"cannot run: yosys did not compare the cones: {output[-2000:]}")
+        unproven = {int(index) for index in re.findall(r"Unproven \$equiv \S+: \\?c_(\d+)_gold", output)}
+        proven_count = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", output)
+        if proven_count is None or int(proven_count.group(2)) != len(unproven):
+            finish(1, f"cannot run: unparsed equiv_status report: {output[-2000:]}")
+    return {net for index, net in enumerate(keys) if index not in unproven}
+
+
 def main():
     old_path, new_path, start, out, report_path, *views = sys.argv[1:]
     directions = lef_directions([path for path in views if path.endswith(".lef")])
@@ -381,12 +461,12 @@ def main():
     if scope:
         new_points = {key: net for key, net in new_points.items() if key.startswith(tuple(scope))}
         old_points = {key: net for key, net in old_points.items() if key.startswith(tuple(scope))}
-    # With ECO_SIGNATURES, every data input in the scope takes its whole new cone, back to
-    # registers, ports, constants and macros. Signatures serve only to order the work: they do not
-    # prove two nets equal, and B11's first build, which reused an old net wherever one had the
-    # same 4096-bit signature as a cone net, failed the partition's gate-level runs (a child wrote
-    # rows with no credit), since two nets that differ only under a rare condition such as an
-    # underrun agree on every random pattern.
+    # With ECO_SIGNATURES, every data input in the scope takes its new cone, and an old net with
+    # the same random simulation signature as a cone net is a candidate for reuse, which Yosys
+    # proves below. Signatures alone do not prove two nets equal: B11's first build, which reused
+    # every signature match, failed the partition's gate-level runs (a child wrote rows with no
+    # credit), since two nets that differ only under a rare condition such as an underrun agree on
+    # every random pattern.
     if os.environ.get("ECO_SIGNATURES"):
         changed = sorted((key, net) for key, net in new_points.items() if key.endswith("/D"))
         new_values = new.signatures_of([net for _, net in changed], functions)
@@ -436,34 +516,56 @@ def main():
             available.setdefault(old_values[net].index, net)
 
     # cells to copy, from each changed endpoint back to registers, ports, constants and reused nets
-    copies, leaves, reused = {}, {}, {}
-    stack = [net for _, net in changed]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in ("0", "1"):
-            leaves[net] = ("const", net)
-            continue
-        if net not in new.driver:
-            if net not in new.inputs:
-                finish(1, f"cannot run: {net} has no driver in {new_path}")
-            leaves[net] = ("port", net)
-            continue
-        name, pin = new.driver[net]
-        if new.is_sequential(name):
-            leaves[net] = ("reg", name, pin)
-            continue
-        if new_values[net].index in available and not os.environ.get("ECO_SIGNATURES"):
-            reused[net] = available[new_values[net].index]
-            continue
-        copies[name] = new.cells[name]
-        master, pins = new.cells[name]
-        for input_pin, input_net in pins.items():
-            if directions[master][input_pin] != "OUTPUT":
-                stack.append(input_net)
+    def cone_walk(allowed):
+        copies, leaves, reused = {}, {}, {}
+        stack = [net for _, net in changed]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ("0", "1"):
+                leaves[net] = ("const", net)
+                continue
+            if net not in new.driver:
+                if net not in new.inputs:
+                    finish(1, f"cannot run: {net} has no driver in {new_path}")
+                leaves[net] = ("port", net)
+                continue
+            name, pin = new.driver[net]
+            if new.is_sequential(name):
+                leaves[net] = ("reg", name, pin)
+                continue
+            if new_values[net].index in available and allowed(net):
+                reused[net] = available[new_values[net].index]
+                continue
+            copies[name] = new.cells[name]
+            master, pins = new.cells[name]
+            for input_pin, input_net in pins.items():
+                if directions[master][input_pin] != "OUTPUT":
+                    stack.append(input_net)
+        return copies, leaves, reused
+
+    if os.environ.get("ECO_SIGNATURES"):
+        # A signature match is only a candidate: each reuse is proved by Yosys (equiv_simple) on
+        # the two cones, back to registers, ports and macros of the same names, and a candidate
+        # that is not proved is copied, which may bring new candidates from further back.
+        proved, refused = set(), set()
+        for attempt in range(1, 11):
+            copies, leaves, reused = cone_walk(lambda net: net not in refused)
+            pending = {net: old_net for net, old_net in reused.items() if net not in proved}
+            if not pending:
+                break
+            good = prove_equal(old, new, pending, functions)
+            proved |= good
+            refused |= set(pending) - good
+            print(f"ECO: proof round {attempt}: {len(good)} of {len(pending)} reused nets proved equal")
+        else:
+            finish(1, "cannot run: the reused nets did not settle in 10 proof rounds")
+        print(f"ECO: {len(proved)} reused nets proved, {len(refused)} refused and copied")
+    else:
+        copies, leaves, reused = cone_walk(lambda net: True)
 
     # edits, made here to find the dead gates and written out as a Tcl script for the layout session
     commands = []
