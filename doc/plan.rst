@@ -598,7 +598,7 @@ activity reached the netlist, not the exact share of outputs. Earlier figures we
 59.5% (B9 and T9) and 4.2% and 60.4% (B10 and T14).
 
 Measured drop at full load (sign-off ``ir`` over the full-load window, see `IR drop`_):
-partition 0.367% (B10, and B11 has its grid), top 1.624% with release 1.2's grid (E4) and 2.27%
+partition 0.367% (B10, and B12 has its grid), top 1.624% with release 1.2's grid (E4) and 2.27%
 with the released one (T19), sum at 1.25 x full load 1.25 x (0.367 + 1.624) = 2.49%, against
 3%.
 

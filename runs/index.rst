@@ -543,7 +543,7 @@ routing. The record of each run is in the file named in the first column.
      - 77.5% of 1061.0 x 158.8 um
    * - `E4 (first) <release-1.2.rst>`_
      - tenby_wsb
-     - release 1.2 on T19: both register-port changes in one functional ECO (72 cells added, 44 removed), the check on corner spacing only, then the M8 and M9 grid mend; partial sign-off with B10 in place of B11: 3 M2 shorts against held wiring
+     - release 1.2 on T19: both register-port changes in one functional ECO (72 cells added, 44 removed), the check on corner spacing only, then the M8 and M9 grid mend; partial sign-off with B10 in place of B12: 3 M2 shorts against held wiring
      - routed (partial sign-off)
      - +29.0
      - 0
@@ -553,7 +553,7 @@ routing. The record of each run is in the file named in the first column.
      - 77.5% of 1061.0 x 158.8 um
    * - `E4 <release-1.2.rst>`_
      - tenby_wsb
-     - as E4 (first) with the check acting on every miss against held wiring (27 nets freed, 5 moved); partial sign-off with B10 in place of B11: routing, lvs, frozen, slack and ir pass (drop 1.624% at full load)
+     - as E4 (first) with the check acting on every miss against held wiring (27 nets freed, 5 moved); partial sign-off with B10 in place of B12: routing, lvs, frozen, slack and ir pass (drop 1.624% at full load)
      - routed (partial sign-off)
      - +29.0
      - 0
@@ -561,10 +561,20 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
-   * - `B11 <release-1.2.rst>`_
+   * - `B12 (first) <release-1.2.rst>`_
      - wsb_bank
-     - release 1.2 on B10: the credit counters' cones (408 cells added, 40 removed, 630 nets), scratch routing not converged in the session (46 to 190 violations a try)
-     - detailed route (stopped)
+     - release 1.2 on B10: the credit counters' cones with every signature match reused (408 cells added, 40 removed), open routing (0 violations); sign-off: gatesim fails (false matches), equiv pairs unlike registers, routing, drc, lvs and frozen pass
+     - routed (sign-off, stopped)
+     - -198
+     - -6930
+     - +0.2 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `B12 <release-1.2.rst>`_
+     - wsb_bank
+     - as B12 (first) with each reuse proved by Yosys (930 cells added, 41 removed) and released names for unnamed registers and clock gates; open routing not converged in the session
+     - detailed route (not converged)
      - n/a
      - n/a
      - n/a
@@ -596,5 +606,7 @@ routed figures come from the flow's own extraction before its flavour ECO; T17's
 sign-off run, and H's and T19's from their whole sign-off runs (T19's partition figures are
 B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E1's, E2's and E3's figures come from
 their whole sign-off runs (E2's DRC figure is the deck's count), and release 1.1 is recorded in `release-1.1.rst <release-1.1.rst>`_.
-E4's figures come from partial sign-off runs with B10's views in place of B11's (their DRC column is
-sign-off's routing count), and release 1.2 is recorded in `release-1.2.rst <release-1.2.rst>`_.
+E4's figures come from partial sign-off runs with B10's views in place of B12's (their DRC column is
+sign-off's routing count), B12 (first)'s from the func mode of its sign-off run, stopped after
+``gatesim`` failed (its DRC column is sign-off's routing count), and release 1.2 is recorded in
+`release-1.2.rst <release-1.2.rst>`_.

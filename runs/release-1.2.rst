@@ -5,9 +5,9 @@ Release 1.2 mends two faults of the released RTL and signs the drop off at full 
 and bench of release 1.0.1 stay as they are. Both mends are one patch in ``eco/credit_clear``
 (``rtl.patch``, with ``tb.patch`` for the bench), which make applies to a copy after release
 1.1's patches. The partition's change goes into the released partition's final database (B10)
-as a functional ECO, which gives B11, and both register-port changes (release 1.1's and this
+as a functional ECO, which gives B12, and both register-port changes (release 1.1's and this
 one's) go into the released top's final database (T19) as one functional ECO, followed by a
-metal-only mend of the top's M8 and M9 grid, which gives E4 on B11.
+metal-only mend of the top's M8 and M9 grid, which gives E4 on B12.
 
 Faults and mends
 ----------------
@@ -65,19 +65,60 @@ The partition's ECO
 ``eco_patch.py`` compares the changed registers' cones as BDDs. Over the children's whole scope
 that took over 34 GB and the run was stopped; with nets that keep their RTL name as cut points
 it still passed 16 GB. The partition's scope is therefore the credit counters alone, whose data
-inputs take their new cones, and a cone net is matched to an old net of the released netlist by
-a 4096-bit random simulation signature (``ECO_SIGNATURES``). Signatures do not prove equality,
-so sign-off's ``equiv`` check of the result has the last word. A structural match was tried
-first and reused almost nothing, because ABC maps the flattened partition differently after any
-change. The stage reports::
+inputs take their new cones. A cone net is a candidate for reuse where an old net of the released
+netlist has the same 4096-bit random simulation signature (``ECO_SIGNATURES``). A structural
+match was tried first and reused almost nothing, because ABC maps the flattened partition
+differently after any change.
+
+The first build (2026-12-25, stages of commit c8a10a3) reused every signature match::
 
     ECO: 8 endpoints changed, 0 new registers, 0 endpoints gone
     ECO: 408 cells added, 40 removed, 159 nets reused, 2316 edits
     ECO: 0 hold buffers added
 
-The scratch router's first session stopped on the partition's partial soft placement blockages,
-which the DEF writer gives both keywords and the DEF reader refuses (DEFPARS-6543); the scratch
-session now leaves them out, since placement blockages mean nothing to the router.
+It routed clean (below), but a whole sign-off run on it, stopped once these were seen, failed
+``gatesim`` in three runs at every seed, and ``slack``::
+
+    fail final/test=errors: ... ERROR: after an underrun by 8 bytes: child 0 wrote 5 rows of tile 41 on 7 credits held by its PE row (cycle 8228, 9677 ns)
+    fail final/test=credits: ... ERROR: child 6 wrote a row with no credit at 1352988
+    fail setup/func/SS: -0.19772 ns (at least 0), g_child[0].u_child.release_valid$_SDFF_PN0_/QN to g_child[1].u_child.credits[2]$_SDFFE_PN0P_/D; 227 of 11848 endpoints miss, by 6.93 ns in all
+
+Two nets that differ only under a rare condition, such as an underrun, agree on every random
+pattern, so a signature match does not make two nets equal. The reused nets also loaded the old
+logic that feeds them: 219 of the 227 setup misses lay on unchanged endpoints behind them
+(``u_alloc.link_table``, ``head_select``). Its ``equiv`` check paired unlike registers for a
+second reason: the change shifts Yosys's running count, so the new synthesis's 107 unnamed clock
+gates and 16 unnamed registers had names that the released layout gives to other cells
+(``differs registers _72799_`` to ``_72813_``). Its ``frozen``, ``routing``, ``lvs``, ``drc``,
+``bench`` and ``ir`` checks passed.
+
+Three changes followed:
+
+* ``scripts/synth_names.py`` gives the new synthesis's unnamed registers and clock gates the
+  released names, pairing clock gates by the named registers behind them and the registers in
+  count order, and stops where cells, gated registers or clocks disagree. Its first version
+  paired the gates in count order and stopped on two swapped gates; the final one stopped on a
+  copy with one register moved to another clock gate (``clock gate _72833_ gates registers that
+  no released clock gate gates alone``).
+* ``eco_patch.py`` proves each candidate reuse with Yosys (``equiv_simple`` on the two cones,
+  back to registers, ports and macros of the same names) and copies the cone of each candidate
+  that it does not prove. Its first round refused 27 of the first build's 159 matches::
+
+      ECO: proof round 1: 132 of 159 reused nets proved equal
+      ECO: proof round 2: 5 of 19 reused nets proved equal
+      ECO: proof round 3: 15 of 24 reused nets proved equal
+      ECO: proof round 4: 1 of 2 reused nets proved equal
+      ECO: proof round 5: 1 of 1 reused nets proved equal
+      ECO: 154 reused nets proved, 51 refused and copied
+      ECO: 930 cells added, 41 removed, 154 nets reused, 5746 edits
+
+* The final stage runs the released partition's flavour ECO (``flow/lib/vt_swap.tcl``, SLVT
+  twins on failing paths, setup target 10 ps) on the routed partition before its report and GDS.
+  A setup repair before routing, on global-route parasitics, read -31 ps on the first build's
+  placement where sign-off read -198 ps, and was dropped.
+
+Copying the counters' whole new cones (1365 cells, no reuse) reached 943 leaf registers all over
+the partition, and its routing did not converge (below).
 
 The top's ECO and grid mend
 ---------------------------
@@ -96,7 +137,7 @@ held wiring::
     ECO: detailed routing took 16.0 min, 0 antenna violations
 
 A partial sign-off run of that build (all checks but ``levels``, with B10's views and GDS in
-place of B11's, which did not exist yet) failed ``routing`` and ``lvs`` on three shorts that the
+place of B12's, which did not exist yet) failed ``routing`` and ``lvs`` on three shorts that the
 router had left against held wiring and neither it nor the stage's check had reported::
 
     fail rules/Short/M2: 3 in .../routing/violations.txt: _03745_ and clknet_leaf_19_clock_free_west at 15.540 47.097 um, _12012_ and inst:u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_ at 10.189 44.127 um, clknet_leaf_19_clock_free_west and eco._04695_ at 15.389 47.097 um
@@ -113,7 +154,7 @@ shorts in its check and freed both held nets, which the router moved::
     ECO: 27 nets freed, 5 of them moved by the router: _00323_ _00324_ _12012_ clknet_leaf_19_clock_free_west net10678
     ECO: detailed routing took 20.2 min, 0 antenna violations
 
-Partial sign-off runs on E4's two builds, with B10's views and GDS in place of B11's
+Partial sign-off runs on E4's two builds, with B10's views and GDS in place of B12's
 (``levels`` and ``record`` cannot pass that way, and the second run left out the function checks
 and ``drc``, which the first had passed with the same grid):
 
@@ -173,37 +214,54 @@ highlighted) is ``img/tenby_wsb_e4_region.png``.
 The partition's routing
 -----------------------
 
-B11's scratch routing of its 630 nets did not converge in the session. Each try of its first
-round ran to the router's 24-pass limit and left violations against held wiring, mostly shorts
-and end-of-line spacing around the new cells (``eco_scratch_r1_drc.rpt`` after the first try:
-112 Short, 54 Lef58EolKeepOut, 14 Lef58SpacingEndOfLine and 9 Metal Spacing)::
+B12's first build (408 cells, 630 nets) was first routed in scratch sessions with every other
+net held as special wiring, as E3 and E4 are. Each try of the first round ran to the router's
+24-pass limit with violations against held wiring around the new cells (189, then 103, then 61
+after the stage moved 107 and 43 new cells 2 um clear of held wires), and the second round, with
+36 held nets freed, ended with 15, 14 of them between routed nets themselves, which a later round
+routes again only where they meet a freed net. At 20 to 60 minutes a round it was stopped (the
+scratch session still leaves out the partial placement blockages that the DEF reader refuses,
+DEFPARS-6543).
 
-    ECO scratch: 45747 nets held as special wiring (84449 patches), 0 freed, 630 to route (all)
-    ECO scratch: 189 violations left
-    ECO scratch: 103 violations left
+The stage now has an open mode (``ECO_OPEN_ROUTE``, ``flow/lib/eco_open_route.tcl``): the
+router takes the database after the incremental global route as it stands, with every net an
+ordinary net that it may move, in a session of its own at 8 threads whose result is kept under a
+key of its input's and script's digests. On the first build it left no violation after 36.8
+minutes, with 1326 nets whose wiring differs from the global route's database::
 
-Between tries the stage moved 107 and then 43 of the new cells 2 um clear of held wires. The
-third try ended with 61 violations, 51 of them against held nets, which round 2 freed (36 nets);
-round 2 ended with 15 violations, only one of them against a held net, and round 3 was running
-when these records were written::
+    [INFO DRT-0199]   Number of violations = 2543.
+    [INFO DRT-0199]   Number of violations = 1049.
+    [INFO DRT-0199]   Number of violations = 35.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
 
-    ECO: round 1, the router left 51 violations between routed and held nets
-    ECO scratch: 45715 nets held as special wiring (84245 patches), 36 freed, 630 to route (42 nets taken up again, the others keep their wires)
-    ECO scratch: 15 violations left
-    ECO: round 2, the router left 1 violations between routed and held nets
+That routing passed sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` (1358 nets rerouted,
+no start cell moved) in the run above, whose views differed from B10's by at most 5.2 ps
+(SS), and whose LEF was B10's byte for byte. A picture of it is ``img/wsb_bank_b12_region.png``
+(4 um around the new cells, which are highlighted; they lie in both children's regions, so the
+picture covers most of the partition).
 
-The other 14 lie between the routed nets themselves, which a later round routes again only
-where they meet a freed net, so the stage may end on its six-round limit (FLW-0973) rather
-than converge. At about 25 minutes a round this did not fit in the session. B11 therefore has no final database, GDS
-or views, E4's final database and GDS (which merge B11's GDS) are not built, and neither level
-of release 1.2 has a whole sign-off run or own checks.
+The later patches did not route in the session:
+
+==========================================  ============================================================
+Patch                                       Router's count after each pass
+==========================================  ============================================================
+whole new cones, 1365 cells                 10390, 3139, 2620, 1107, 781, 610, 474, 422, 423 (stopped)
+the same, 2 sites of padding on new cells   9548 after the first pass (stopped)
+proved reuse, 930 cells                     8646, 2642, 2161, 710, 627, ...
+==========================================  ============================================================
+
+The whole cones' legalized new cells filled some 5 um bins to 98% of their area (85% at most
+with the padding), and the 930-cell patch reaches leaf registers all over the partition too.
 
 Not done
 --------
 
-* B11's routing, views and sign-off, E4's final stage and whole sign-off with B11, release 1.2's
+* B12's routing, views and sign-off, E4's final stage and whole sign-off with B12, release 1.2's
   own checks, and a one-command ``make signoff`` with the release 1.2 steps.
-* E3 has not been built again with the stage's wider check, so it is not shown that the stage
-  still makes E3's bytes.
+* E3 has not been built again since the stage changed (the wider check, the open mode), so it is
+  not shown that the stage still makes E3's bytes; E4's routing stage, rebuilt with the stage of
+  commit c8a10a3, gave the same bytes as before.
 * The drop figures count each SRAM at its model's power plus 2.5 mW (about 5 mW in the window),
   not the 2.5 mW of the analysis, since sign-off adds ``power.macro_mw`` to the model's figure.

@@ -91,7 +91,7 @@ reason = "the dead gates of the credit counters' old cones are removed"
 # Bounds of the patch: eco_patch.py copies 930 gates of the credit counters' new cones (154 old
 # nets reused, each proved equal) and removes 41 dead gates, and no start cell moves. The stage's open routing lets the router move
 # other nets around the new cells (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so nets_rerouted
-# holds B11's figure.
+# holds B12's figure.
 [[goal]]
 figure = "cells_moved"
 max = 0

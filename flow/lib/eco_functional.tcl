@@ -474,7 +474,7 @@ proc held_misses {report routed corner_only {new_cells {}}} {
 # Detailed routing. With ECO_OPEN_ROUTE = 1 the router takes this database as it stands, in a
 # session of its own (eco_open_route.tcl), and every net stays an ordinary net that it may move:
 # where the new cells stand close together, as the partition's credit counters do, held wiring
-# left the router no way round (B11's scratch routing kept 61 violations after its first round and
+# left the router no way round (B12's scratch routing kept 61 violations after its first round and
 # 15 after its second, most of them between two routed nets). The session's result is kept under
 # a key of its input's and script's digests and its settings, and a later run with the same key
 # takes it again. Every net's wires are then copied back, and the copy is checked against the

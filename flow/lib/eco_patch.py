@@ -463,7 +463,7 @@ def main():
         old_points = {key: net for key, net in old_points.items() if key.startswith(tuple(scope))}
     # With ECO_SIGNATURES, every data input in the scope takes its new cone, and an old net with
     # the same random simulation signature as a cone net is a candidate for reuse, which Yosys
-    # proves below. Signatures alone do not prove two nets equal: B11's first build, which reused
+    # proves below. Signatures alone do not prove two nets equal: B12's first build, which reused
     # every signature match, failed the partition's gate-level runs (a child wrote rows with no
     # credit), since two nets that differ only under a rare condition such as an underrun agree on
     # every random pattern.

@@ -24,20 +24,28 @@ patches, with bench checks that fail without the mends (the `errors` and `idle_i
 M9 straps (`eco/credit_clear/grid_mend.tcl`), which brings it to 1.62%. The partition (B10)
 drops 0.367%, within its 0.4%.
 
-The layout of release 1.2 is a functional ECO on each released level: B11 on B10 (the credit
+The layout of release 1.2 is a functional ECO on each released level: B12 on B10 (the credit
 counters' cones, `make credit-bank-views`) and E4 on T19 (both register-port changes in one ECO,
 then the grid mend, `make credit-eco`). E4's first build left three shorts against held wiring
 that the stage's check, then limited to corner spacing, did not act on; sign-off's `routing` and
-`lvs` found them in a partial run with B10 in place of B11. The check now acts on any miss
+`lvs` found them in a partial run with B10 in place of B12. The check now acts on any miss
 between routed or new cells and held nets, and the second build freed and moved both held nets
-(a clock leaf net among them). B11's routing had not converged when these records were written:
-its 408 new cells and 630 nets in the dense partition left 61 to 189 router violations in each
-try of its first round and 15 after its second (one against a held net), with its third round
-running. So neither level of release 1.2 has a sign-off run, and E4's final
-database waits for B11's GDS.
+(a clock leaf net among them).
+
+B12 is not done. Its first build reused an old net wherever one had the same random simulation
+signature as a cone net (408 cells added); with the partition's changed nets routed by the
+router on the whole database (`ECO_OPEN_ROUTE`, since scratch routing with every other net held
+did not converge around the new cells) it routed clean, but a sign-off run failed `gatesim` (a
+child wrote rows with no credit) and `slack` (-198 ps at SS). Signatures do not prove equality:
+`flow/lib/eco_patch.py` now proves each reuse with Yosys and copies what it cannot prove (27 of
+the 159 matches were false), which gives 930 cells; `scripts/synth_names.py` gives the new
+synthesis's unnamed registers and clock gates their released names, so that `equiv` pairs like
+registers; and the final stage adds the released flavour ECO for setup. The router had not
+cleared the 930-cell patch when these records were written (see `runs/release-1.2.rst`), so
+neither level of release 1.2 has a sign-off run, and E4's final database waits for B12's GDS.
 
 A partial sign-off run of E4's second build (the stages of commit 2747ccc) with B10's views and
-GDS in place of B11's passed `routing`, `lvs`, `frozen`, `equiv`, `slack`, `clocks` and `ir`:
+GDS in place of B12's passed `routing`, `lvs`, `frozen`, `equiv`, `slack`, `clocks` and `ir`:
 setup +29.0 ps at SS, hold +6.1 ps at FF, port skew 18.9 ps, clock slew 43.1 ps, drop 1.624% at
 full load, 72 cells added, 44 removed, none moved, 198 nets rerouted (the bound). Its first
 build's run passed `drc` with the same grid, and `bench`, `gatesim` and `mutants` on the copy.
@@ -223,20 +231,25 @@ Open for release 1.1:
 
 Open for release 1.2:
 
-* B11, the partition's functional ECO, has not converged (the scratch router left 61 to 189
-  violations around the 408 new cells in its first round's tries and 15 after its second), so B11 has no GDS or views yet, E4's final database
-  and GDS wait for them, and neither level of release 1.2 has a sign-off run;
-* the partition's ECO copies 408 cells for a two-line change, because the counters' cones share
-  almost no net with the released netlist (130 of 345 cone gates have a match by signature);
-  a new run of the partition from the patched copy is the alternative;
-* release 1.2's own checks (`make credit-own-checks`) have not been run.
+* B12, the partition's functional ECO, is not routed: its 930-cell patch (each reused net proved
+  equal) left the router with hundreds of violations (`runs/release-1.2.rst`), so B12 has no GDS
+  or views, E4's final database and GDS wait for them, and neither level of release 1.2 has a
+  sign-off run;
+* the patch is large for a two-line change, because the counters' new cones share few nets with
+  the released netlist that can be proved equal (154 of the 159 signature matches near the
+  endpoints, and few further back); a new run of the partition from the patched copy is the
+  alternative, and one was started from the same flow (`make bank-views bank-gds` with the copy's
+  RTL under `build/bank_fresh`) but is not part of any record;
+* release 1.2's own checks (`make credit-own-checks`) have not been run;
+* E3 has not been rebuilt since the ECO stage changed (the wider check, the open routing mode);
+  E4's routing stage was rebuilt with the stage of commit c8a10a3 (open routing mode added) and
+  gave the same bytes.
 
-Known weaknesses of release 1.2: the partition's ECO matches cone nets to old nets by random
-simulation signatures, which do not prove equality (sign-off's `equiv` check of B11 is the
-proof, not yet run); the drop figures count each SRAM at its model's power plus 2.5 mW, about
-5 mW in the window, because sign-off adds `power.macro_mw` to the model's figure, so they are
-higher than the analysis asks; the bench's `partial` run fails on a 16-lane copy (517 rows per
-1000 cycles against its 0.8 bar), a configuration that is not built.
+Known weaknesses of release 1.2: the drop figures count each SRAM at its model's power plus
+2.5 mW, about 5 mW in the window, because sign-off adds `power.macro_mw` to the model's figure,
+so they are higher than the analysis asks; the bench's `partial` run fails on a 16-lane copy (517
+rows per 1000 cycles against its 0.8 bar), a configuration that is not built; `scripts/synth_names.py`
+pairs unnamed registers by their count order, which only `equiv` confirms.
 
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
