@@ -371,6 +371,22 @@ class Netlist:
 def prove_equal(old, new, pairs, functions):
     """The new nets of pairs (new net -> old net) whose function equals the old net's, proved by
     Yosys's equiv_simple over registers, ports and macros of the same names."""
+    # equiv_simple proves each pair with the other pairs' equalities as assumptions, so a pair is
+    # proved only in a run in which every pair is proved: the pairs that a run leaves unproven are
+    # dropped and the rest are run again. The cones are acyclic, so the proofs of such a run hold.
+    keys = sorted(pairs)
+    while keys:
+        good = prove_together(old, new, {net: pairs[net] for net in keys}, functions)
+        if good is None:
+            return set()
+        if len(good) == len(keys):
+            return good
+        keys = sorted(good)
+    return set()
+
+
+def prove_together(old, new, pairs, functions):
+    """The new nets of pairs that one equiv_simple run proves, None where a gate has no function."""
     import subprocess
     import tempfile
     leaf_names = {}
@@ -419,13 +435,7 @@ def prove_equal(old, new, pairs, functions):
     old_module = module(old, "old_cones", {index: pairs[net] for index, net in enumerate(keys)})
     new_module = module(new, "new_cones", {index: net for index, net in enumerate(keys)})
     if old_module is None or new_module is None:
-        # a gate with no Liberty function: prove the pairs one by one
-        if len(keys) == 1:
-            return set()
-        good = set()
-        for net in keys:
-            good |= prove_equal(old, new, {net: pairs[net]}, functions)
-        return good
+        return None
     ports = sorted(leaf_names.values(), key=lambda name: int(name[2:]))
     header = ", ".join([f"input {name}" for name in ports] + [f"output c_{index}" for index in range(len(keys))])
     text = ""
