@@ -88,17 +88,19 @@ except = ["_63131_", "_63132_", "_63133_", "_63134_", "_63135_", "_63136_", "_63
 # without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/bank/edits.json.
 reason = "the dead gates of the credit counters' old cones are removed"
 
-# Bounds of the patch: eco_patch.py copies 930 gates of the credit counters' new cones (154 old
-# nets reused, each proved equal) and removes 41 dead gates, and no start cell moves. The stage's open routing lets the router move
-# other nets around the new cells (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so nets_rerouted
-# holds B12's figure.
+# Bounds of the patch: eco_patch.py copies 931 gates of the credit counters' new cones (153 old
+# nets reused, each proved equal) and removes 41 dead gates, and no start cell moves. The final
+# stage's flavour ECO swaps cells for their SLVT or RVT twins in place. The stage's open routing
+# lets the router move other nets (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so
+# nets_rerouted holds the figure of B12's build on commit b6bd22f (930 new nets, 41 removed and
+# the rest with other pins or wiring); the build with the patch above sets it again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 930
+max = 931
 
 [[goal]]
 figure = "cells_removed"
@@ -106,4 +108,4 @@ max = 41
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1358
+max = 3436

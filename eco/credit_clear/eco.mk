@@ -63,8 +63,10 @@ CREDIT_BANK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.
 # hold target at FF on the changed registers, as for the top's ECO
 CREDIT_HOLD := ECO_HOLD_TARGET=6 ECO_PORT_HOLD_UNCERTAINTY=20 ECO_HOLD_CELL=HB2xp67_ASAP7_75t_R
 # The 408 new cells stand close together beside the SRAMs' read data pins, and scratch routing
-# with every other net held did not converge there, so the router may move the other nets.
+# with every other net held did not converge there, so the router may move the other nets, at 14
+# threads (80 minutes at 8 for B12's build on commit b6bd22f).
 CREDIT_BANK_ROUTE := ECO_OPEN_ROUTE=1 ECO_OPEN_ROUTE_ITERATIONS=24
+CREDIT_BANK_ROUTE_THREADS := 14
 
 .PHONY: credit-bank-synth credit-bank-edits credit-bank-route credit-bank credit-bank-views
 
@@ -99,11 +101,11 @@ credit-bank-edits: $(CREDIT_BANK_WORK)/edits.tcl
 
 $(CREDIT_STAMPS)/bank_route.sum: $(CREDIT_BANK_WORK)/edits.tcl credit-force
 	$(call credit_digest,$(CREDIT_BANK_WORK)/edits.tcl $(CREDIT_BANK_START) flow/lib/eco_functional.tcl \
-	  flow/lib/eco_open_route.tcl $(CREDIT_BANK_SDC),$(CREDIT_HOLD) $(CREDIT_BANK_ROUTE) $(BANK_THREADS))
+	  flow/lib/eco_open_route.tcl $(CREDIT_BANK_SDC),$(CREDIT_HOLD) $(CREDIT_BANK_ROUTE) $(CREDIT_BANK_ROUTE_THREADS))
 
 $(CREDIT_BANK_WORK)/route.odb: $(CREDIT_STAMPS)/bank_route.sum
 	mkdir -p $(CREDIT_BANK_RESULTS)
-	$(CREDIT_BANK_ORFS) FLOW_VARIANT=credit_clear run RUN_SCRIPT=$(abspath flow/lib/eco_functional.tcl) \
+	$(CREDIT_BANK_ORFS) NUM_CORES=$(CREDIT_BANK_ROUTE_THREADS) FLOW_VARIANT=credit_clear run RUN_SCRIPT=$(abspath flow/lib/eco_functional.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_functional_eco ECO_START=$(CREDIT_BANK_START) ECO_EDITS=$(CREDIT_BANK_WORK)/edits.tcl \
 	  ECO_SDC=$(CREDIT_BANK_SDC) $(CREDIT_HOLD) $(CREDIT_BANK_ROUTE) ECO_OUT=$(CREDIT_BANK_RESULTS)/6_0_route
 	cp $(CREDIT_BANK_RESULTS)/6_0_route.odb $@

@@ -33,16 +33,20 @@ between routed or new cells and held nets, and the second build freed and moved 
 (a clock leaf net among them).
 
 B12 is not done. Its first build reused an old net wherever one had the same random simulation
-signature as a cone net (408 cells added); with the partition's changed nets routed by the
-router on the whole database (`ECO_OPEN_ROUTE`, since scratch routing with every other net held
-did not converge around the new cells) it routed clean, but a sign-off run failed `gatesim` (a
-child wrote rows with no credit) and `slack` (-198 ps at SS). Signatures do not prove equality:
-`flow/lib/eco_patch.py` now proves each reuse with Yosys and copies what it cannot prove (27 of
-the 159 matches were false), which gives 930 cells; `scripts/synth_names.py` gives the new
-synthesis's unnamed registers and clock gates their released names, so that `equiv` pairs like
-registers; and the final stage adds the released flavour ECO for setup. The router had not
-cleared the 930-cell patch when these records were written (see `runs/release-1.2.rst`), so
-neither level of release 1.2 has a sign-off run, and E4's final database waits for B12's GDS.
+signature as a cone net (408 cells added); routed by the router on the whole database
+(`ECO_OPEN_ROUTE`, since scratch routing with every other net held did not converge around the
+new cells), it routed clean, but its sign-off run failed `gatesim` (a child wrote rows with no
+credit) and `slack` (-198 ps at SS). Signatures do not prove equality: `flow/lib/eco_patch.py`
+now proves each reuse with Yosys and copies what it cannot prove (27 of the 159 matches were
+false); `scripts/synth_names.py` gives the new synthesis's unnamed registers and clock gates
+their released names, so that `equiv` pairs like registers; and the final stage adds the
+released flavour ECO for setup. That build (930 cells added, stages of commit b6bd22f) routed
+clean in 80 minutes and passed `slack` (+9.6 ps at SS, +0.6 ps hold at FF), `routing`, `drc`,
+`lvs`, `frozen` and `bench`, but failed `equiv` on child 0's four credit registers and `gatesim`
+in one of 24 runs: one of its 154 proofs had leaned on another pair's unproven equality. The
+prover now accepts only a Yosys run that proves every pair it holds (commit b9c7d8d: 153 reuses,
+931 cells, each pair also proved alone), and B12 has to be built again with it. So neither level
+of release 1.2 is signed off, and E4's final database waits for B12's GDS.
 
 A partial sign-off run of E4's second build (the stages of commit 2747ccc) with B10's views and
 GDS in place of B12's passed `routing`, `lvs`, `frozen`, `equiv`, `slack`, `clocks` and `ir`:
@@ -231,15 +235,16 @@ Open for release 1.1:
 
 Open for release 1.2:
 
-* B12, the partition's functional ECO, is not routed: its 930-cell patch (each reused net proved
-  equal) left the router with hundreds of violations (`runs/release-1.2.rst`), so B12 has no GDS
-  or views, E4's final database and GDS wait for them, and neither level of release 1.2 has a
-  sign-off run;
+* B12, the partition's functional ECO, has to be built again with the prover of commit b9c7d8d
+  (its build on commit b6bd22f failed `equiv` and `gatesim` on one falsely proved reuse; about
+  80 minutes of routing and 20 of final stage and views), then signed off, and E4's final
+  database and GDS and the top's sign-off follow;
 * the patch is large for a two-line change, because the counters' new cones share few nets with
-  the released netlist that can be proved equal (154 of the 159 signature matches near the
-  endpoints, and few further back); a new run of the partition from the patched copy is the
-  alternative, and one was started from the same flow (`make bank-views bank-gds` with the copy's
-  RTL under `build/bank_fresh`) but is not part of any record;
+  the released netlist that can be proved equal (153 of the 205 signature matches, near the
+  endpoints and further back); a new run of the partition from the patched copy is the
+  alternative; one was started with the partition's own flow and the copy's RTL
+  (`make bank-views bank-gds BANK_WORK=build/bank_fresh BANK_RTL=...`) and stopped in detailed
+  routing to free the machine for B12's sign-off run, so it gave no result;
 * release 1.2's own checks (`make credit-own-checks`) have not been run;
 * E3 has not been rebuilt since the ECO stage changed (the wider check, the open routing mode);
   E4's routing stage was rebuilt with the stage of commit c8a10a3 (open routing mode added) and
