@@ -571,15 +571,15 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - n/a
-   * - `B12 <release-1.2.rst>`_
+   * - `B12 (second) <release-1.2.rst>`_
      - wsb_bank
-     - as B12 (first) with each reuse proved by Yosys (930 cells added, 41 removed) and released names for unnamed registers and clock gates; open routing not converged in the session
-     - detailed route (not converged)
+     - as B12 (first) with each reuse proved by Yosys in batches (930 cells added, 41 removed), released names for unnamed registers and clock gates, and the flavour ECO; sign-off: equiv fails on child 0's credits (one reuse proved on an unproven pair), gatesim fails one run
+     - routed (sign-off)
+     - +9.6
+     - 0
+     - +0.6 (FF)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 0
      - n/a
    * - `T3 <top_clock_tree.rst>`_
      - tenby_wsb
@@ -608,5 +608,6 @@ B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E
 their whole sign-off runs (E2's DRC figure is the deck's count), and release 1.1 is recorded in `release-1.1.rst <release-1.1.rst>`_.
 E4's figures come from partial sign-off runs with B10's views in place of B12's (their DRC column is
 sign-off's routing count), B12 (first)'s from the func mode of its sign-off run, stopped after
-``gatesim`` failed (its DRC column is sign-off's routing count), and release 1.2 is recorded in
+``gatesim`` failed, and B12 (second)'s from the func mode of its whole sign-off run (their DRC
+column is sign-off's routing count), and release 1.2 is recorded in
 `release-1.2.rst <release-1.2.rst>`_.

@@ -238,28 +238,76 @@ minutes, with 1326 nets whose wiring differs from the global route's database::
 
 That routing passed sign-off's ``routing``, ``drc``, ``lvs`` and ``frozen`` (1358 nets rerouted,
 no start cell moved) in the run above, whose views differed from B10's by at most 5.2 ps
-(SS), and whose LEF was B10's byte for byte. A picture of it is ``img/wsb_bank_b12_region.png``
-(4 um around the new cells, which are highlighted; they lie in both children's regions, so the
-picture covers most of the partition).
+(SS), and whose LEF was B10's byte for byte.
 
-The later patches did not route in the session:
+The later patches:
 
 ==========================================  ============================================================
 Patch                                       Router's count after each pass
 ==========================================  ============================================================
 whole new cones, 1365 cells                 10390, 3139, 2620, 1107, 781, 610, 474, 422, 423 (stopped)
 the same, 2 sites of padding on new cells   9548 after the first pass (stopped)
-proved reuse, 930 cells                     8646, 2642, 2161, 710, 627, ...
+proved reuse, 930 cells (B12)               8646, 2642, 2161, 710, 627, 452, 410, 379, 351, 316, 129,
+                                            69, 22, 22, 2, 1, 1, 1, 1, 1, 1, 0 (79.9 min)
 ==========================================  ============================================================
 
 The whole cones' legalized new cells filled some 5 um bins to 98% of their area (85% at most
-with the padding), and the 930-cell patch reaches leaf registers all over the partition too.
+with the padding). B12's stage (the stages of commit b6bd22f, 8 threads) reports::
+
+    ECO: 154 reused nets proved, 51 refused and copied
+    ECO: 930 cells added, 41 removed, 154 nets reused, 5746 edits
+    ECO: 0 hold buffers added
+    ECO: detailed routing took 82.4 min, 0 antenna violations
+    ECO: 3435 nets routed
+    ECO: fill: 54547 of 55856 start cells back in place (69 with their start flavour restored), 907 placed anew
+
+and a rerun of the stage took the open routing's result from its key and gave the same database
+byte for byte. The final stage's flavour ECO on its own extraction::
+
+    ECO input  slow setup WNS  -121.4 ps TNS   -3022.8 ps, hold WNS    19.8 ps
+    ECO input  fast setup WNS   222.4 ps TNS       0.0 ps, hold WNS    -0.5 ps
+    ECO output slow setup WNS    11.4 ps TNS       0.0 ps, hold WNS    19.8 ps
+    ECO output fast setup WNS   233.9 ps TNS       0.0 ps, hold WNS     0.6 ps
+    ECO: 301 cells swapped (296 to SLVT, 5 to RVT)
+
+B12's LEF is B10's byte for byte, and its registers' mean clock arrival is 492.8 ps at SS, 365.8
+at TT and 293.8 at FF (B10: 489.3, 363.1, 291.6). A picture of its changed region is
+``img/wsb_bank_b12_region.png`` (4 um around the 930 new cells, which are highlighted; they lie
+in both children's regions, so the picture covers most of the partition).
+
+B12's sign-off
+--------------
+
+A whole sign-off run of B12 (the stages of commit b6bd22f; ``signoff run
+signoff/wsb_bank_credit_clear.toml -j 10``, its own ``--out``, from 10:44) passed ``slack``
+(setup +9.6 ps at SS, hold +0.6 ps at FF, func mode), ``routing``, ``drc``, ``lvs``, ``frozen``
+(930 cells added, 41 removed, none moved, 250 resized by the flavour ECO, 3436 nets rerouted),
+``bench``, ``coverage``, ``power``, ``ir``, ``mutants``, ``goals`` and the structural checks, and
+ended **SIGNOFF FAIL** on ``equiv``, ``gatesim``, ``rtl`` and ``record`` (no row in
+``runs/signoff.csv``, which only a passing run with ``--record`` writes)::
+
+    fail registers: 4 of 5727 registers' next states differ from the synthesised netlist: g_child[0].u_child.credits[0], g_child[0].u_child.credits[1], g_child[0].u_child.credits[2], g_child[0].u_child.credits[3]
+    fail final/test=random: fails from seed3: BENCH FAIL: 1 errors in run random, after: ERROR: child 8 wrote a row with no credit at 5040924
+    fail registers: 200 of 5585 registers' next states differ from the RTL: g_child[0].u_child.head_select, g_child[1].u_child.head_select, g_child[0].u_child.align_done, g_child[0].u_child.credits[0], g_child[0].u_child.credits[1] and 195 more
+    fail macros: 24 of 300 macro inputs differ from the RTL: u_store.g_macro[3].u_sram.u_macro/addr_in[2], ...
+
+The ``rtl`` failure has not been traced to the same cause; its list starts with child 0's credit
+registers, and its random runs carry a wrong credit count into the registers that follow it.
+
+The register names now matched, and the difference was in one reuse. Yosys's ``equiv_simple``
+proves each pair of a run with the other pairs' equalities as assumptions, so one run had proved
+``_07272_`` as ``_37729_`` (193 leaf registers against 30) on a pair that it did not prove. Alone,
+that pair is not proved; each of the other 153 is. The prover now drops a run's unproven pairs
+and runs the rest again until a run proves every pair it holds (commit b9c7d8d), which refuses
+``_07272_`` and gives 931 cells added, 41 removed and 153 nets reused, each pair also proved
+alone. B12 is being built again with it; the partition's routing now runs at 14 threads.
 
 Not done
 --------
 
-* B12's routing, views and sign-off, E4's final stage and whole sign-off with B12, release 1.2's
-  own checks, and a one-command ``make signoff`` with the release 1.2 steps.
+* B12's build with the prover of commit b9c7d8d and its sign-off, E4's final stage and whole
+  sign-off with B12, release 1.2's own checks, and a one-command ``make signoff`` with the
+  release 1.2 steps.
 * E3 has not been built again since the stage changed (the wider check, the open mode), so it is
   not shown that the stage still makes E3's bytes; E4's routing stage, rebuilt with the stage of
   commit c8a10a3, gave the same bytes as before.
