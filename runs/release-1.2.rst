@@ -291,8 +291,9 @@ ended **SIGNOFF FAIL** on ``equiv``, ``gatesim``, ``rtl`` and ``record`` (no row
     fail registers: 200 of 5585 registers' next states differ from the RTL: g_child[0].u_child.head_select, g_child[1].u_child.head_select, g_child[0].u_child.align_done, g_child[0].u_child.credits[0], g_child[0].u_child.credits[1] and 195 more
     fail macros: 24 of 300 macro inputs differ from the RTL: u_store.g_macro[3].u_sram.u_macro/addr_in[2], ...
 
-The ``rtl`` failure has not been traced to the same cause; its list starts with child 0's credit
-registers, and its random runs carry a wrong credit count into the registers that follow it.
+The ``rtl`` failure has not been traced. Its list includes child 0's credit registers; whether
+the rest follow from them (its random runs would carry a wrong credit count into later states)
+has not been checked, and the rebuilt B12's run will show it.
 
 The register names now matched, and the difference was in one reuse. Yosys's ``equiv_simple``
 proves each pair of a run with the other pairs' equalities as assumptions, so one run had proved
