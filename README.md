@@ -42,8 +42,9 @@ false); `scripts/synth_names.py` gives the new synthesis's unnamed registers and
 their released names, so that `equiv` pairs like registers; and the final stage adds the
 released flavour ECO for setup. That build (930 cells added, stages of commit b6bd22f) routed
 clean in 80 minutes and passed `slack` (+9.6 ps at SS, +0.6 ps hold at FF), `routing`, `drc`,
-`lvs`, `frozen` and `bench`, but failed `equiv` on child 0's four credit registers and `gatesim`
-in one of 24 runs: one of its 154 proofs had leaned on another pair's unproven equality. The
+`lvs`, `frozen`, `bench`, `ir` and `mutants`, but failed `equiv` on child 0's four credit
+registers, `gatesim` in one of 24 runs and `rtl` (200 registers, not yet traced): one of its 154
+proofs had leaned on another pair's unproven equality. The
 prover now accepts only a Yosys run that proves every pair it holds (commit b9c7d8d: 153 reuses,
 931 cells, each pair also proved alone), and B12 has to be built again with it. So neither level
 of release 1.2 is signed off, and E4's final database waits for B12's GDS.
@@ -236,8 +237,8 @@ Open for release 1.1:
 Open for release 1.2:
 
 * B12, the partition's functional ECO, has to be built again with the prover of commit b9c7d8d
-  (its build on commit b6bd22f failed `equiv` and `gatesim` on one falsely proved reuse; about
-  80 minutes of routing and 20 of final stage and views), then signed off, and E4's final
+  (its build on commit b6bd22f failed `equiv` and `gatesim` on one falsely proved reuse, and
+  `rtl`; about 80 minutes of routing at 8 threads and 20 of final stage and views), then signed off, and E4's final
   database and GDS and the top's sign-off follow;
 * the patch is large for a two-line change, because the counters' new cones share few nets with
   the released netlist that can be proved equal (153 of the 205 signature matches, near the
