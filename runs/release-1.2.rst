@@ -301,7 +301,9 @@ proves each pair of a run with the other pairs' equalities as assumptions, so on
 that pair is not proved; each of the other 153 is. The prover now drops a run's unproven pairs
 and runs the rest again until a run proves every pair it holds (commit b9c7d8d), which refuses
 ``_07272_`` and gives 931 cells added, 41 removed and 153 nets reused, each pair also proved
-alone. B12 is being built again with it; the partition's routing now runs at 14 threads.
+alone. B12's build with it (routing now at 14 threads) had reached 8904, 2575, 2086, 768, 684,
+532, 461, 448, 410 and 397 violations after its first ten passes when these records were
+written, and stopped with the session.
 
 Not done
 --------
