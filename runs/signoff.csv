@@ -72,3 +72,26 @@ wsb_bank,setup_slack_ns,0.004197
 wsb_bank,synth_cells,40401
 wsb_bank,timed_endpoints,24316
 wsb_bank,wire_length_um,407985
+wsb_bank-credit_clear,bench_child_rows_per_kcycle,499
+wsb_bank-credit_clear,bench_cycles,3750
+wsb_bank-credit_clear,bench_dense_rows_per_kcycle,358
+wsb_bank-credit_clear,bench_idle_end_ns,2179
+wsb_bank-credit_clear,bench_idle_start_ns,96
+wsb_bank-credit_clear,bench_lanes,8
+wsb_bank-credit_clear,bench_partial_end_ns,3006
+wsb_bank-credit_clear,bench_partial_start_ns,2427
+wsb_bank-credit_clear,bench_rle_rows_per_kcycle,349
+wsb_bank-credit_clear,bench_window_end_ns,3004
+wsb_bank-credit_clear,bench_window_start_ns,2428
+wsb_bank-credit_clear,cell_area_um2,6230.62
+wsb_bank-credit_clear,core_area_um2,15775.8
+wsb_bank-credit_clear,die_area_um2,15910.6
+wsb_bank-credit_clear,excepted_endpoints,0
+wsb_bank-credit_clear,exceptions,4
+wsb_bank-credit_clear,hold_slack_ns,8.6e-05
+wsb_bank-credit_clear,period_ns,1.176
+wsb_bank-credit_clear,power_mw,30.7224
+wsb_bank-credit_clear,setup_slack_ns,0.01049
+wsb_bank-credit_clear,synth_cells,40419
+wsb_bank-credit_clear,timed_endpoints,24316
+wsb_bank-credit_clear,wire_length_um,419884

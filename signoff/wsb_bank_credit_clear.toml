@@ -92,8 +92,8 @@ reason = "the dead gates of the credit counters' old cones are removed"
 # nets reused, each proved equal) and removes 41 dead gates, and no start cell moves. The final
 # stage's flavour ECO swaps cells for their SLVT or RVT twins in place. The stage's open routing
 # lets the router move other nets (flow/lib/eco_functional.tcl, ECO_OPEN_ROUTE), so
-# nets_rerouted holds the figure of B12's build on commit b6bd22f (930 new nets, 41 removed and
-# the rest with other pins or wiring); the build with the patch above sets it again.
+# nets_rerouted holds the figure of B12's build with this patch (3405: the new nets, the removed
+# ones and the rest with other pins or wiring).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -108,4 +108,4 @@ max = 41
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3436
+max = 3405
