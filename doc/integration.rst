@@ -7,9 +7,10 @@ with the spine band between them, and the global buffer, register and test ports
 west end. The behaviour at every port is specified in the interface document, and the sizes and
 budgets are derived in the plan.
 
-Both levels are signed off: the partition in run B10 and the top in run T15, on B10's views (see
-`Status`_). Release 1.0 is made from this pair. Figures name the run they come from, as recorded under ``runs/``; those of B9, T9
-and T11 are earlier runs.
+Release 1.2 is made from the partition B12 and the top E4 on B12's views, functional ECOs of the
+released partition B10 and top T19, and both are signed off (see `Status`_). Release 1.0 was made
+from B10 and T15. Figures name the run they come from, as recorded under ``runs/``; those of B9,
+T9 and T11 are earlier runs.
 
 Outline and pin edges
 ---------------------
@@ -265,16 +266,17 @@ drop and the top's add, so the limit is shared out between the levels:
 Level        Share at full    Share at 1.25 x     Measured at full load               Run
              load             full load
 ===========  ===============  ==================  ==================================  ==============
-partition    0.4%             0.5%                VSS 0.367%, VDD 0.304%              B10
-top          2.0%             2.5%                VSS 1.624%, VDD 1.590%              E4
-sum          2.4%             3.0%                2.49% at 1.25 x full load           B10 and E4
+partition    0.4%             0.5%                VSS 0.367%, VDD 0.304%              B12
+top          2.0%             2.5%                VSS 1.630%, VDD 1.596%              E4 on B12
+sum          2.4%             3.0%                2.50% at 1.25 x full load           B12 and E4
 ===========  ===============  ==================  ==================================  ==============
 
 Full load is the workload's full-load window (2428 to 3004 ns), with each partition at its own
-full-load power (30.6 mW) at the top. Each SRAM counts its model's power plus 2.5 mW, about
+full-load power (30.7 mW for B12) at the top. Each SRAM counts its model's power plus 2.5 mW, about
 5 mW, so the figures are on the safe side. The SRAM power is an estimate from a typical-only
-model. The top's figure is that of release 1.2's grid, whose M8 and M9 straps are 2.0 um wide
-with two more M8 straps in each gap; the released top's grid (T19) drops 2.27% at full load.
+model. The figures are those of release 1.2's whole sign-off runs (2026-12-25). The top's grid
+is release 1.2's, whose M8 and M9 straps are 2.0 um wide with two more M8 straps in each gap; the
+released top's grid (T19) drops 2.27% at full load, and B10 drops 0.367% as B12 does.
 The drop in the chip's grid and package above the bumps is not part of these figures.
 
 Hand-off views
@@ -327,23 +329,26 @@ otherwise those that the top's ``levels`` check read.
 Status
 ------
 
-The partition run B10 ended SIGNOFF PASS in its whole sign-off run and in its release run; its
-views (LEF, and Liberty at SS, TT and FF, each written in a session of its own from the
-extracted routed database) give a mean register clock arrival of 489.3, 363.1 and 291.6 ps at
-SS, TT and FF from the partition's clock pin. Views written before commit 2de9eaa (those of B9
-and B10's first) were timed without wire parasitics and must not be used. These items bear on
-integration:
+B12 and E4 on B12 ended SIGNOFF PASS in whole sign-off runs on 2026-12-25 (``runs/release-1.2.rst``).
+B12's LEF is B10's byte for byte, and its Liberty views (SS, TT and FF) are written as B10's
+were, each in a session of its own from the extracted routed database. The partition run B10
+ended SIGNOFF PASS in its whole sign-off run and in its release run; its views give a mean
+register clock arrival of 489.3, 363.1 and 291.6 ps at SS, TT and FF from the partition's clock
+pin, and B12's sign-off run reads 485.3, 357.3 and 285.7 ps. Views written before commit 2de9eaa
+(those of B9 and B10's first) were timed without wire parasitics and must not be used. These
+items bear on integration:
 
-* the routed top T15 ended SIGNOFF PASS on B10's run, in its recorded run and in its release run
-  (setup +14.4 ps at SS, hold +2.9 ps at FF, worst clock pin slew 36.6 ps at TT, port skew
-  27.2 ps),
-* flat timing across both levels (``make flat-timing`` on T15 and B10) passes in both modes at
-  every corner; its thinnest margins are hold +0.1 ps at FF in func, inside each partition (the
-  partition's own margin), and +1.8 ps at FF in shift,
-* the PE-edge pin order has not been confirmed by the PE-array owner; the routed T15 matches the
+* E4 on B12: setup +29.0 ps at SS, hold +6.1 ps at FF, worst clock pin slew 43.1 ps at TT, port
+  skew 18.9 ps, drop 1.630% at full load; B12: setup +10.5 ps at SS, hold +0.1 ps at FF, drop
+  0.367%,
+* flat timing across both levels (``make credit-own-checks`` on E4 and B12) passes in both modes
+  at every corner; its thinnest margins are hold +0.1 ps at FF in func, inside each partition
+  (the partition's own margin), and +1.5 ps at FF in shift,
+* the PE-edge pin order has not been confirmed by the PE-array owner; the routed E4 matches the
   table (``make pin-order-check``),
 * the clock-entry and insertion figures in the tables above are those of T9 and B9 and have not
-  been rewritten for T15: T15 balanced its registers to 818.1 ps at SS (mean 827.4 ps), and its
-  sign-off run reads a mean core-clock arrival of 764.9 ps at SS.
+  been rewritten for later runs: T15 balanced its registers to 818.1 ps at SS (mean 827.4 ps),
+  and E4's sign-off run reads a mean core-clock arrival of 778.3 ps at SS.
 
-``signoff/pending`` is empty.
+``signoff/pending`` holds the full-load drop of T19 and E3 (releases 1.0.1 and 1.1), whose grid
+is not release 1.2's.

@@ -598,9 +598,10 @@ activity reached the netlist, not the exact share of outputs. Earlier figures we
 59.5% (B9 and T9) and 4.2% and 60.4% (B10 and T14).
 
 Measured drop at full load (sign-off ``ir`` over the full-load window, see `IR drop`_):
-partition 0.367% (B10, and B12 has its grid), top 1.624% with release 1.2's grid (E4) and 2.27%
-with the released one (T19), sum at 1.25 x full load 1.25 x (0.367 + 1.624) = 2.49%, against
-3%.
+partition 0.367% (B12, release 1.2's partition, and B10 alike), top 1.630% with release 1.2's
+grid (E4 on B12) and 2.27% with the released one (T19), sum at 1.25 x full load
+1.25 x (0.367 + 1.630) = 2.50%, against 3%, from the whole sign-off runs of B12 and E4
+(2026-12-25).
 
 The idle budget rests on the root gates. With every partition idle its gate is closed, and
 what still switches is the trunk up to the gates, the few ungated flops of each partition, the
@@ -633,7 +634,7 @@ workload's full-load window only, 2428 to 3004 ns (the bench prints it as ``FIGU
 window_start_ns`` and ``window_end_ns``), and the partition's configuration adds 2.5 mW to
 each SRAM. Sign-off adds that figure to the SRAM model's own power, which is about 2.55 mW in
 the window, so each SRAM counts about 5 mW and the drops are on the safe side. At the top each
-partition draws its own run's full-load power (30.6 mW for B10). ``make ir-sum`` refuses a
+partition draws its own run's full-load power (30.7 mW for B12, 30.6 mW for B10). ``make ir-sum`` refuses a
 report whose power covers anything but the 576 ns window.
 
 The released top's grid (T19, with 1.6 um M8 and M9 straps) drops 2.27% at full load, over its

@@ -561,6 +561,16 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `E4 on B12 <release-1.2.rst>`_
+     - tenby_wsb
+     - release 1.2's top: E4's stages rebuilt with B12's views and GDS (same rounds, 27 nets freed, 5 moved); SIGNOFF PASS (30 checks, levels on B12's run), drop 1.630% at full load
+     - routed (sign-off)
+     - +29.0
+     - 0
+     - +6.1 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
    * - `B12 (first) <release-1.2.rst>`_
      - wsb_bank
      - release 1.2 on B10: the credit counters' cones with every signature match reused (408 cells added, 40 removed), open routing (0 violations); sign-off: gatesim fails (false matches), equiv pairs unlike registers, routing, drc, lvs and frozen pass
@@ -578,6 +588,16 @@ routing. The record of each run is in the file named in the first column.
      - +9.6
      - 0
      - +0.6 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - `B12 <release-1.2.rst>`_
+     - wsb_bank
+     - release 1.2's partition: as B12 (second) with only reuses that each prove alone (931 cells added, 41 removed, 153 nets reused), routing at 14 threads; SIGNOFF PASS (29 checks)
+     - routed (sign-off)
+     - +10.5
+     - 0
+     - +0.1 (FF)
      - n/a
      - 0
      - n/a
@@ -606,8 +626,9 @@ routed figures come from the flow's own extraction before its flavour ECO; T17's
 sign-off run, and H's and T19's from their whole sign-off runs (T19's partition figures are
 B10's). Release 1.0.1 is recorded in `release-1.0.1.rst <release-1.0.1.rst>`_. E1's, E2's and E3's figures come from
 their whole sign-off runs (E2's DRC figure is the deck's count), and release 1.1 is recorded in `release-1.1.rst <release-1.1.rst>`_.
-E4's figures come from partial sign-off runs with B10's views in place of B12's (their DRC column is
-sign-off's routing count), B12 (first)'s from the func mode of its sign-off run, stopped after
-``gatesim`` failed, and B12 (second)'s from the func mode of its whole sign-off run (their DRC
-column is sign-off's routing count), and release 1.2 is recorded in
+E4 (first)'s and E4's figures come from partial sign-off runs with B10's views in place of B12's
+(their DRC column is sign-off's routing count), E4 on B12's from its whole sign-off run (the same
+column), B12 (first)'s from the func mode of its sign-off run, stopped after
+``gatesim`` failed, and B12 (second)'s and B12's from the func mode of their whole sign-off runs
+(their DRC column is sign-off's routing count), and release 1.2 is recorded in
 `release-1.2.rst <release-1.2.rst>`_.

@@ -203,10 +203,13 @@ Database                                   VSS        VDD        Run
 B10 (partition, share 0.4%)                0.367%     0.304%     power and ir only
 T19 (top, share 2.0%)                      2.265%     2.173%     power and ir only
 E4's routed top after the grid mend        1.624%     1.590%     power and ir only
+B12 (partition, share 0.4%)                0.367%     0.304%     whole run
+E4 on B12 (top, share 2.0%)                1.630%     1.596%     whole run
 =========================================  =========  =========  ================
 
-The power figures of those runs are 30.62 mW for the partition (20.19 mW of it the four SRAMs)
-and 253.1 mW for the top (244.9 mW of it the eight partitions).
+The power figures of the first three runs are 30.62 mW for the partition (20.19 mW of it the four
+SRAMs) and 253.1 mW for the top (244.9 mW of it the eight partitions); those of the whole runs
+are 30.72 mW for B12 and 253.9 mW for E4 on B12 (245.8 mW of it the partitions).
 
 A picture of E4's changed region (second build, 4 um around the new cells, which are
 highlighted) is ``img/tenby_wsb_e4_region.png``.
@@ -247,12 +250,14 @@ Patch                                       Router's count after each pass
 ==========================================  ============================================================
 whole new cones, 1365 cells                 10390, 3139, 2620, 1107, 781, 610, 474, 422, 423 (stopped)
 the same, 2 sites of padding on new cells   9548 after the first pass (stopped)
-proved reuse, 930 cells (B12)               8646, 2642, 2161, 710, 627, 452, 410, 379, 351, 316, 129,
-                                            69, 22, 22, 2, 1, 1, 1, 1, 1, 1, 0 (79.9 min)
+proved reuse, 930 cells (B12, second)       8646, 2642, 2161, 710, 627, 452, 410, 379, 351, 316, 129,
+                                            69, 22, 22, 2, 1, 1, 1, 1, 1, 1, 0 (79.9 min, 8 threads)
+each reuse proved alone, 931 cells (B12)    8904, 2575, 2086, 768, 684, 532, 461, 448, 410, 397, 135,
+                                            65, 44, 20, 3, 2, 2, 2, 2, 1, 1, 0 (58.3 min, 14 threads)
 ==========================================  ============================================================
 
 The whole cones' legalized new cells filled some 5 um bins to 98% of their area (85% at most
-with the padding). B12's stage (the stages of commit b6bd22f, 8 threads) reports::
+with the padding). B12's second build (the stages of commit b6bd22f, 8 threads) reported::
 
     ECO: 154 reused nets proved, 51 refused and copied
     ECO: 930 cells added, 41 removed, 154 nets reused, 5746 edits
@@ -270,15 +275,13 @@ byte for byte. The final stage's flavour ECO on its own extraction::
     ECO output fast setup WNS   233.9 ps TNS       0.0 ps, hold WNS     0.6 ps
     ECO: 301 cells swapped (296 to SLVT, 5 to RVT)
 
-B12's LEF is B10's byte for byte, and its registers' mean clock arrival is 492.8 ps at SS, 365.8
-at TT and 293.8 at FF (B10: 489.3, 363.1, 291.6). A picture of its changed region is
-``img/wsb_bank_b12_region.png`` (4 um around the 930 new cells, which are highlighted; they lie
-in both children's regions, so the picture covers most of the partition).
+Its LEF was B10's byte for byte, and its registers' mean clock arrival in its views was 492.8 ps
+at SS, 365.8 at TT and 293.8 at FF (B10: 489.3, 363.1, 291.6).
 
 B12's sign-off
 --------------
 
-A whole sign-off run of B12 (the stages of commit b6bd22f; ``signoff run
+A whole sign-off run of B12's second build (the stages of commit b6bd22f; ``signoff run
 signoff/wsb_bank_credit_clear.toml -j 10``, its own ``--out``, from 10:44) passed ``slack``
 (setup +9.6 ps at SS, hold +0.6 ps at FF, func mode), ``routing``, ``drc``, ``lvs``, ``frozen``
 (930 cells added, 41 removed, none moved, 250 resized by the flavour ECO, 3436 nets rerouted),
@@ -291,9 +294,10 @@ ended **SIGNOFF FAIL** on ``equiv``, ``gatesim``, ``rtl`` and ``record`` (no row
     fail registers: 200 of 5585 registers' next states differ from the RTL: g_child[0].u_child.head_select, g_child[1].u_child.head_select, g_child[0].u_child.align_done, g_child[0].u_child.credits[0], g_child[0].u_child.credits[1] and 195 more
     fail macros: 24 of 300 macro inputs differ from the RTL: u_store.g_macro[3].u_sram.u_macro/addr_in[2], ...
 
-The ``rtl`` failure has not been traced. Its list includes child 0's credit registers; whether
-the rest follow from them (its random runs would carry a wrong credit count into later states)
-has not been checked, and the rebuilt B12's run will show it.
+Its list included child 0's credit registers. The rebuilt B12 below passes ``rtl`` with the same
+flows and only the one reuse refused, so the other 196 registers and the 24 macro inputs followed
+from that reuse; how (the check's random cycles carrying a wrong credit count into later states,
+or its register pairing) was not traced further.
 
 The register names now matched, and the difference was in one reuse. Yosys's ``equiv_simple``
 proves each pair of a run with the other pairs' equalities as assumptions, so one run had proved
@@ -301,18 +305,118 @@ proves each pair of a run with the other pairs' equalities as assumptions, so on
 that pair is not proved; each of the other 153 is. The prover now drops a run's unproven pairs
 and runs the rest again until a run proves every pair it holds (commit b9c7d8d), which refuses
 ``_07272_`` and gives 931 cells added, 41 removed and 153 nets reused, each pair also proved
-alone. B12's build with it (routing now at 14 threads) had reached 8904, 2575, 2086, 768, 684,
-532, 461, 448, 410 and 397 violations after its first ten passes when these records were
-written, and stopped with the session.
+alone.
+
+B12 is the build with that prover (2026-12-25, the stages of commit e8ac8bc, routing at 14
+threads)::
+
+    ECO: 931 cells added, 41 removed, 153 nets reused, 5752 edits
+    ECO: 0 hold buffers added
+    ECO open: 0 violations left
+    ECO: detailed routing took 58.3 min, 0 antenna violations
+    ECO: 3400 nets routed
+    ECO: fill: 54551 of 55856 start cells back in place (68 with their start flavour restored), 907 placed anew
+
+and the final stage's flavour ECO::
+
+    ECO input  slow setup WNS  -122.7 ps TNS   -3310.6 ps, hold WNS    17.4 ps
+    ECO input  fast setup WNS   220.4 ps TNS       0.0 ps, hold WNS    -1.1 ps
+    ECO output slow setup WNS    11.8 ps TNS       0.0 ps, hold WNS    17.4 ps
+    ECO output fast setup WNS   232.6 ps TNS       0.0 ps, hold WNS     0.1 ps
+    ECO: 282 cells swapped (277 to SLVT, 5 to RVT)
+
+Its LEF is B10's byte for byte (the top's final stage compares them). A picture of its changed
+region is ``img/wsb_bank_b12_region.png`` (4 um around the 931 new cells, which are highlighted;
+they lie in both children's regions, so the picture covers most of the partition).
+
+The whole sign-off run of B12 (``signoff run signoff/wsb_bank_credit_clear.toml -j 10``, its own
+``--out``, 13:59 to 14:15) passed every check but ``record``, which had no row yet; the nets
+rerouted bound was set to the build's 3405 before it. The run with ``--record`` that followed
+(14:15 to 14:32) ended **SIGNOFF PASS**, 29 checks passed (``antenna``, ``rebuilt``, ``levels``,
+``faults`` and ``record`` not applicable), with these figures:
+
+==================================  ====================================================
+Check or figure                     B12
+==================================  ====================================================
+equiv, rtl                          pass (5727 of 5727 registers each)
+gatesim, bench                      24 of 24, 15 of 15
+mutants                             26 of 30, 18 of 20 in control logic
+coverage                            99.7% of lines, 99.6% of branches
+routing, drc, lvs                   pass
+setup, hold (func)                  +10.5 ps at SS, +0.1 ps at FF (B10: +4.2, +0.09)
+port skew, clock slew at TT         33.4 ps, 36.9 ps
+clock arrival (mean)                485.3 ps at SS, 357.3 at TT, 285.7 at FF
+power at full load                  30.72 mW (20.20 mW of it the four SRAMs)
+drop at full load                   0.367% (share 0.4%)
+cells added, removed, moved         931, 41, 0 (236 resized by the flavour ECO)
+nets rerouted                       3405
+cell area, wire length              6230.6 um2, 419,884 um (B10: 6128.7, 407,985)
+==================================  ====================================================
+
+E4 on B12
+---------
+
+With B12's views and GDS, ``make credit-eco`` rebuilt E4's stages (2026-12-25, the stages of
+commit e8ac8bc; the routing stage ran again because a comment in the stage's script had
+changed). The routing stage gave the same rounds, the same 27 freed and 5 moved nets and the same
+figures as the second build above (17.4 minutes of detailed routing), the final stage found B12's
+LEF equal to B10's byte for byte, and merged B12's GDS.
+
+Its whole sign-off run (``signoff run signoff/tenby_wsb_credit_clear.toml -j 10``, its own
+``--out``, 14:32 to 15:10, after B12's run) passed every check but ``record``, which had no row
+yet; the run with ``--record`` that followed (its own ``--out``, 15:23 to 16:03) ended
+**SIGNOFF PASS**, 30 checks passed (``antenna``, ``rebuilt``, ``faults`` and ``record`` not
+applicable):
+
+==================================  ====================================================
+Check or figure                     E4 on B12
+==================================  ====================================================
+levels                              B12's run says PASS
+equiv, rtl, frozen                  pass
+gatesim, bench                      24 of 24, 16 of 16
+mutants                             27 of 30, 18 of 20 in control logic
+coverage                            99.6% of lines, 99.1% of branches
+routing, drc, lvs                   pass (0 router violations, 258 deck rules)
+setup, hold (func)                  +29.0 ps at SS, +6.1 ps at FF
+port skew, clock slew at TT         18.9 ps (ahb_hclk at SS), 43.1 ps
+power at full load                  253.9 mW (245.8 mW of it the eight partitions)
+drop at full load                   VSS 1.630%, VDD 1.596% (share 2.0%)
+cells added, removed, moved         72, 44, 0
+nets rerouted                       198 (the bound)
+==================================  ====================================================
+
+Release 1.2's own checks (``make credit-own-checks``, on the netlists, parasitics and reports of
+the two first whole runs, which the ``--record`` runs repeat) pass:
+
+* four-state reset: no control output unknown on the patched RTL and on both routed netlists;
+* scan shift: both chains of B12 (Icarus) and all 19 chains of the cluster (Verilator, from all
+  zeros, all ones and a random start; chain 18 has 171 flops);
+* flat timing of E4 with eight B12s: func setup +17.1, +199.6 and +280.5 ps and hold +18.7,
+  +11.3 and +0.1 ps at SS, TT and FF; shift hold +31.6, +17.6 and +1.5 ps;
+* pin order (2305 PE-edge pins), channels (8.64 um), partition utilisation 57.8% and aspect
+  3.95:1;
+* drop sum 1.25 x (0.367 + 1.630) = 2.496% (at most 3%);
+* SLVT share 0.97% of 396,408 cells (B12 0.98%, 455 cells; E4 0.87%).
+
+The power ratios (``make power-check`` inside the same target; its first try was killed while
+Verilator built the trace, with two sign-off runs and E3's rebuild beside it, exit status 137,
+and it passed when run again alone): idle 4.3% (6.22 mW) and partial load 60.4% (88.14 mW) of
+145.95 mW of standard cells at full load, at most 15% and 70% (TT, bench activity on the routed
+B12 and E4 netlists with extracted parasitics; SRAMs left out).
+
+E3 with the changed stage
+-------------------------
+
+``make idle-eco`` rebuilt E3 with the stage of commit e8ac8bc (the wider check, the open mode,
+which E3 does not use), on the same T19 and B10, from its synthesis on (2026-12-25). Its rounds
+were release 1.1's (4 router violations in round 1, then 15, 4, 1 and 0 misses, 19 nets freed,
+the same 5 moved), and its final database and GDS equal release 1.1's E3 byte for byte (SHA-256
+``0097e531d95ef4d7`` and ``7469ce487786e4f5``, first 16 digits, as in ``release-1.1.rst``).
 
 Not done
 --------
 
-* B12's build with the prover of commit b9c7d8d and its sign-off, E4's final stage and whole
-  sign-off with B12, release 1.2's own checks, and a one-command ``make signoff`` with the
-  release 1.2 steps.
-* E3 has not been built again since the stage changed (the wider check, the open mode), so it is
-  not shown that the stage still makes E3's bytes; E4's routing stage, rebuilt with the stage of
-  commit c8a10a3, gave the same bytes as before.
+* ``make signoff`` with the release 1.2 steps has not been run as one command from a fresh
+  clone; each release 1.2 target was run on its own in a build that held B10 and T19.
 * The drop figures count each SRAM at its model's power plus 2.5 mW (about 5 mW in the window),
   not the 2.5 mW of the analysis, since sign-off adds ``power.macro_mw`` to the model's figure.

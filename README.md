@@ -11,7 +11,7 @@ sixteen child decompressors write into the register files of their PE rows. The 
 
 ![Routed top of run T19: two rows of four partitions facing the spine band](runs/img/tenby_wsb_t19.png)
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 mends two faults and signs the drop off at full load (`runs/release-1.2.rst`). A
 run-length underrun whose partial row had 8 to 15 bytes lost the PE credit of that row, and two
@@ -21,40 +21,36 @@ patches, with bench checks that fail without the mends (the `errors` and `idle_i
 `power` and `ir` checks of every configuration now take the workload's full-load window (2428 to
 3004 ns) with each SRAM at its model's power plus 2.5 mW. The released top's grid (T19) drops
 2.27% there, over its 2.0% share, so release 1.2's top carries a metal-only mend of its M8 and
-M9 straps (`eco/credit_clear/grid_mend.tcl`), which brings it to 1.62%. The partition (B10)
-drops 0.367%, within its 0.4%.
+M9 straps (`eco/credit_clear/grid_mend.tcl`).
 
-The layout of release 1.2 is a functional ECO on each released level: B12 on B10 (the credit
-counters' cones, `make credit-bank-views`) and E4 on T19 (both register-port changes in one ECO,
-then the grid mend, `make credit-eco`). E4's first build left three shorts against held wiring
-that the stage's check, then limited to corner spacing, did not act on; sign-off's `routing` and
-`lvs` found them in a partial run with B10 in place of B12. The check now acts on any miss
-between routed or new cells and held nets, and the second build freed and moved both held nets
-(a clock leaf net among them).
+The layout of release 1.2 is a functional ECO on each released level: B12 on B10
+(`make credit-bank-views`) and E4 on T19 (`make credit-eco`, both register-port changes in one
+ECO, then the grid mend, with B12's GDS merged in). For the partition,
+`flow/lib/eco_patch.py` copies the credit counters' new cones from the copy's synthesis and
+reuses a released net only where Yosys proves it equal (931 cells added, 41 removed, 153 nets
+reused); `scripts/synth_names.py` gives the new synthesis's unnamed registers and clock gates
+their released names; the router takes the whole database (`ECO_OPEN_ROUTE`, 58 minutes at 14
+threads, 0 violations); and the released flavour ECO mends setup on the routed partition. B12's
+LEF is B10's byte for byte, so the top's ECO reads B10's views up to the grid mend. The top's
+changed nets are routed with every other net held, and each round is checked for misses against
+held wiring.
 
-B12 is not done. Its first build reused an old net wherever one had the same random simulation
-signature as a cone net (408 cells added); routed by the router on the whole database
-(`ECO_OPEN_ROUTE`, since scratch routing with every other net held did not converge around the
-new cells), it routed clean, but its sign-off run failed `gatesim` (a child wrote rows with no
-credit) and `slack` (-198 ps at SS). Signatures do not prove equality: `flow/lib/eco_patch.py`
-now proves each reuse with Yosys and copies what it cannot prove (27 of the 159 matches were
-false); `scripts/synth_names.py` gives the new synthesis's unnamed registers and clock gates
-their released names, so that `equiv` pairs like registers; and the final stage adds the
-released flavour ECO for setup. That build (930 cells added, stages of commit b6bd22f) routed
-clean in 80 minutes and passed `slack` (+9.6 ps at SS, +0.6 ps hold at FF), `routing`, `drc`,
-`lvs`, `frozen`, `bench`, `ir` and `mutants`, but failed `equiv` on child 0's four credit
-registers, `gatesim` in one of 24 runs and `rtl` (200 registers, not yet traced): one of its 154
-proofs had leaned on another pair's unproven equality. The
-prover now accepts only a Yosys run that proves every pair it holds (commit b9c7d8d: 153 reuses,
-931 cells, each pair also proved alone), and B12 has to be built again with it. So neither level
-of release 1.2 is signed off, and E4's final database waits for B12's GDS.
+Both levels of release 1.2 are **SIGNOFF PASS** (2026-12-25, the stages of commit e8ac8bc):
 
-A partial sign-off run of E4's second build (the stages of commit 2747ccc) with B10's views and
-GDS in place of B12's passed `routing`, `lvs`, `frozen`, `equiv`, `slack`, `clocks` and `ir`:
-setup +29.0 ps at SS, hold +6.1 ps at FF, port skew 18.9 ps, clock slew 43.1 ps, drop 1.624% at
-full load, 72 cells added, 44 removed, none moved, 198 nets rerouted (the bound). Its first
-build's run passed `drc` with the same grid, and `bench`, `gatesim` and `mutants` on the copy.
-The bench on the copy passes at both levels in CI.
+| Level | Run | Checks | Setup at SS, hold at FF | Drop at full load | Patch |
+|---|---|---|---|---|---|
+| partition | B12 (`signoff/wsb_bank_credit_clear.toml`) | 29 passed | +10.5 ps, +0.1 ps | 0.367% (share 0.4%) | 931 cells added, 41 removed, none moved, 3405 nets rerouted |
+| top | E4 on B12 (`signoff/tenby_wsb_credit_clear.toml`) | 30 passed, `levels` on B12's run | +29.0 ps, +6.1 ps | 1.630% (share 2.0%) | 72 cells added, 44 removed, none moved, 198 nets rerouted |
+
+`equiv`, `rtl`, `gatesim` (24 of 24 at each level), `routing`, `drc` and `lvs` pass at both
+levels. The top's port skew is 18.9 ps and its clock slew 43.1 ps; the drop sum at 1.25 x full
+load is 1.25 x (0.367 + 1.630) = 2.50%, against 3%. Each level's first whole run failed only
+`record` (no row yet) and the run with `--record` that followed passed. Release 1.2's own checks
+(`make credit-own-checks`) pass on E4 and B12: four-state reset on the patched RTL and both
+netlists, scan shift of both partition chains and all 19 of the cluster, flat timing in func
+and shift at SS, TT and FF (func: setup +17.1 ps at SS, hold +0.1 ps at FF; shift: hold +1.5 ps
+at FF), pin order, channels, drop sum, SLVT share (0.97%), and the idle and partial-load power
+ratios (4.3% and 60.4% of 145.95 mW of standard cells).
 
 ## Release 1.1
 
@@ -183,7 +179,7 @@ PASS, and the own checks in the same command all passed. The worst remaining pat
 | Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.7 um die (3.92:1), 15,911 um2, 57.1% used (B10) | sign-off `size`, `placement`; `make channel-check` | met |
 | Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T19 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
 | Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T19) | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load | at full load (the workload's full-load window, SRAMs at their model's power plus 2.5 mW): partition 0.367% (B10, share 0.4%); top 2.27% on T19 (share 2.0%), 1.62% with release 1.2's M8 and M9 mend on E4's routed top; sum at 1.25 x full load 3.29% with T19 (over 3%), 2.49% with the mend | sign-off `power` and `ir` (runs of those two checks), `make ir-sum` | not met by T19 and E3 (top over its share, `signoff/pending`); met with release 1.2's grid, not yet signed off |
+| Static IR drop at most 3% per rail at 1.25 x full load | at full load (the workload's full-load window, SRAMs at their model's power plus 2.5 mW): partition 0.367% (B10, share 0.4%); top 2.27% on T19 (share 2.0%), 1.630% with release 1.2's M8 and M9 mend (E4 on B12, partition 0.367%); sum at 1.25 x full load 3.29% with T19 (over 3%), 2.50% with release 1.2 | sign-off `power` and `ir` (T19: runs of those two checks; B12 and E4: whole runs), `make ir-sum` | met by release 1.2 (B12 and E4, signed off); not met by T19 and E3 (top over its share, `signoff/pending`) |
 | Idle power at most 15% of full load | 4.3% (6.16 of 144.89 mW of standard cells, TT, bench activity on the routed B10 and T19 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
 | Partial-load power at most 70% of full load | 60.4% (87.51 mW) | `make power-check` | met |
 | No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T19 netlists | `make xcheck` | met |
@@ -234,28 +230,31 @@ Open for release 1.1:
 * the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
   ECO's own session and has not been moved to the scratch session.
 
+Closed for release 1.2: both mends with bench checks that fail without them, the drop checked at
+full load at every level, the top's grid mend, B12 and E4 on B12 each SIGNOFF PASS in a whole run
+with its figures recorded, release 1.2's own checks on the pair, and E3 rebuilt with the changed
+ECO stage (the wider check, the open mode), which gave release 1.1's final database and GDS byte
+for byte.
+
 Open for release 1.2:
 
-* B12, the partition's functional ECO, has to be built again with the prover of commit b9c7d8d
-  (its build on commit b6bd22f failed `equiv` and `gatesim` on one falsely proved reuse, and
-  `rtl`; about 80 minutes of routing at 8 threads and 20 of final stage and views), then signed off, and E4's final
-  database and GDS and the top's sign-off follow;
-* the patch is large for a two-line change, because the counters' new cones share few nets with
-  the released netlist that can be proved equal (153 of the 205 signature matches, near the
-  endpoints and further back); a new run of the partition from the patched copy is the
-  alternative; one was started with the partition's own flow and the copy's RTL
+* `make signoff` with the release 1.2 steps has not been run as one command from a fresh clone;
+  each release 1.2 target was run on its own in a build that already held B10 and T19;
+* the patch is large for a two-line change (931 cells), because the counters' new cones share few
+  nets with the released netlist that can be proved equal (153 of the 205 signature matches); a
+  new run of the partition from the patched copy was started once
   (`make bank-views bank-gds BANK_WORK=build/bank_fresh BANK_RTL=...`) and stopped in detailed
-  routing to free the machine for B12's sign-off run, so it gave no result;
-* release 1.2's own checks (`make credit-own-checks`) have not been run;
-* E3 has not been rebuilt since the ECO stage changed (the wider check, the open routing mode);
-  E4's routing stage was rebuilt with the stage of commit c8a10a3 (open routing mode added) and
-  gave the same bytes.
+  routing, so it gave no result.
 
 Known weaknesses of release 1.2: the drop figures count each SRAM at its model's power plus
 2.5 mW, about 5 mW in the window, because sign-off adds `power.macro_mw` to the model's figure,
 so they are higher than the analysis asks; the bench's `partial` run fails on a 16-lane copy (517
 rows per 1000 cycles against its 0.8 bar), a configuration that is not built; `scripts/synth_names.py`
-pairs unnamed registers by their count order, which only `equiv` confirms.
+pairs unnamed registers by their count order, which only `equiv` confirms. B12's open routing
+lets the router move any net, so its 3405 rerouted nets are mostly the router's choice and the
+configuration's bound is that build's figure; the stage is pinned at 14 threads, and another
+thread count routes differently. B12's hold margin at FF is +0.1 ps, as B10's (+0.09 ps) was, and
+flat timing of the pair reads the same +0.1 ps.
 
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
@@ -275,8 +274,8 @@ builds its trace with Verilator's hidden option `-ftaskify-all-forked`, which a 
 may drop (the build would then fail). The ECO stage's own routing check covers the box of the
 routed and freed nets' cells, 5 um wider; a miss outside it would reach sign-off. In release 1.1
 the check acted on corner spacing alone. Release 1.2 made it act on every miss between routed or
-new cells and held nets, after E4's first build kept three shorts, and E3 has not been built
-again with that check, so it is not shown that the stage still makes E3's bytes. Freeing a held net lets the router move it, so the
+new cells and held nets, after E4's first build kept three shorts; E3, rebuilt with that stage
+(commit e8ac8bc), gave its released final database and GDS byte for byte. Freeing a held net lets the router move it, so the
 count of rerouted nets (118) is the patch's 113 and what the router chose; a different router or
 thread count may free and move others. The first try of the first round runs until its pass limit
 (24) before the stuck new cell is moved.
