@@ -350,8 +350,8 @@ Return path
 ``ret_gran``, ``ret_slot``, ``ret_done`` and ``ret_err`` are one-cycle pulses, one for each
 event, and ``ret_err_over`` and ``ret_err_tag`` are read only with ``ret_err``. A child releases at most one granule a
 cycle, and it releases every granule of a segment once the segment's last word has been read
-(or, for an aborted segment, without reading it once the child reaches it, after the segments
-queued ahead of it). ``ret_done`` or ``ret_err`` comes in the same cycle as the segment's
+(or, for an aborted segment, without reading it, once the child has read the segment directly
+ahead of it and is expanding that one). ``ret_done`` or ``ret_err`` comes in the same cycle as the segment's
 ``ret_slot``, and an aborted segment has neither. The order of a segment's
 ``ret_gran`` pulses against its ``ret_slot`` is free, because the dispatcher counts granules
 and slots apart.
@@ -496,8 +496,9 @@ its tile's beats are taken from the stream and discarded, up to and including th
 ``spine_abort``, and the dispatcher gives back at once the granule credits never used,
 ceil(beats / 4) - ceil(k / 4). For a long tile, beat number ``beats`` goes down with
 ``spine_last`` and ``spine_abort``, and later beats are discarded up to and including the one
-with ``gbuf_tile_last``. The child releases an aborted segment's granules without reading them,
-and gives back its slot when it reaches the segment. The partition reports nothing for it.
+with ``gbuf_tile_last``. The child releases an aborted segment's granules without reading them
+(see `Return path`_), and gives back its slot once it has finished the segment ahead of it and
+released the granules. The partition reports nothing for it.
 
 Kinds 4 and 5 are content errors, found by the child as it parses the tile and reported on
 ``ret_err``. In an underrun the partial row is not written. In an overrun by a run-length pair,
