@@ -416,6 +416,13 @@ the same 5 moved), and its final database and GDS equal release 1.1's E3 byte fo
 Not done
 --------
 
+* The pending clear is late: a clear written while ``clear_confirmed`` is 0 waits until a status
+  snapshot taken after the core applied the previous clear has been copied, then for the next
+  control handshake, so the second of two close clears reaches the core up to about 12 fabric
+  cycles after its write (the interface allows 8) and clears an error that the core records in
+  between. E4 and its sign-off above are of the patch with this fault, and are to be made again
+  once it is mended.
+
 * ``make signoff`` with the release 1.2 steps has not been run as one command from a fresh
   clone; each release 1.2 target was run on its own in a build that held B10 and T19.
 * The drop figures count each SRAM at its model's power plus 2.5 mW (about 5 mW in the window),

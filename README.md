@@ -240,6 +240,12 @@ Open for release 1.2:
 
 * `make signoff` with the release 1.2 steps has not been run as one command from a fresh clone;
   each release 1.2 target was run on its own in a build that already held B10 and T19;
+* the pending `ERROR_INFO` clear of release 1.2's mend is late: a clear written while the
+  previous one is not yet confirmed by a status snapshot waits a control round and a status
+  round, so the second of two close clears reaches the core up to about 12 fabric cycles after
+  its write, not within the documented 8, and clears an error that the core records in between;
+  the mend belongs in `eco/credit_clear` with a bench case that fails before it, and E4 and its
+  sign-off must then be made again from the mended patch;
 * the patch is large for a two-line change (931 cells), because the counters' new cones share few
   nets with the released netlist that can be proved equal (153 of the 205 signature matches); a
   new run of the partition from the patched copy was started once
