@@ -34,9 +34,9 @@
       "rtl/wsb_dispatch.sv",
       "rtl/wsb_spine.sv",
       "rtl/wsb_reset.sv",
-      "rtl/wsb_status.sv",
+      "build/eco_credit_clear/src/rtl/wsb_status.sv",
       "build/eco_credit_clear/src/rtl/wsb_regs.sv",
-      "rtl/tenby_wsb.sv",
+      "build/eco_credit_clear/src/rtl/tenby_wsb.sv",
       "build/eco_credit_clear/src/tb/pe_row_model.sv",
       "build/eco_credit_clear/src/tb/tenby_wsb_tb.sv"
     ],

@@ -7,9 +7,10 @@ with the spine band between them, and the global buffer, register and test ports
 west end. The behaviour at every port is specified in the interface document, and the sizes and
 budgets are derived in the plan.
 
-Release 1.2 is made from the partition B12 and the top E4 on B12's views, functional ECOs of the
-released partition B10 and top T19, and both are signed off (see `Status`_). Release 1.0 was made
-from B10 and T15. Figures name the run they come from, as recorded under ``runs/``; those of B9,
+Release 1.2's partition is B12, a functional ECO of the released partition B10, signed off. Its
+top is a functional ECO of the released top T19 on B12's views: E4, signed off, was built with an
+earlier mend of the ``ERROR_INFO`` clear, and the top is to be laid out again with the current
+one (see `Status`_). Release 1.0 was made from B10 and T15. Figures name the run they come from, as recorded under ``runs/``; those of B9,
 T9 and T11 are earlier runs.
 
 Outline and pin edges
@@ -329,7 +330,10 @@ otherwise those that the top's ``levels`` check read.
 Status
 ------
 
-B12 and E4 on B12 ended SIGNOFF PASS in whole sign-off runs on 2026-12-25 (``runs/release-1.2.rst``).
+B12 and E4 on B12 ended SIGNOFF PASS in whole sign-off runs on 2026-12-25 (``runs/release-1.2.rst``);
+E4 holds the earlier ``ERROR_INFO`` clear mend, and its figures stand for the top until the top
+is laid out again with the current one, which changes only the register port and the status
+block's clear count.
 B12's LEF is B10's byte for byte, and its Liberty views (SS, TT and FF) are written as B10's
 were, each in a session of its own from the extracted routed database. The partition run B10
 ended SIGNOFF PASS in its whole sign-off run and in its release run; its views give a mean

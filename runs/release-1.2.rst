@@ -21,10 +21,19 @@ back in the cycle of the underrun when the row is open (``refund``), through the
 **Old record after two close clears** (``wsb_regs``). Each ``ERROR_INFO`` clear flipped a toggle
 that the control handshake samples about every 4 fabric cycles, so two clears between samples
 cancelled, and a second flip brought the toggle back to the value of snapshots taken before the
-core saw either clear, which then read as current. The mend holds a clear as pending until a
-snapshot shows that the core has taken the previous one, and only then flips the toggle. A clear
-written after an earlier one has gone to the core therefore still reaches the core, and every
-snapshot taken before the core saw the last clear carries the other toggle value.
+core saw either clear, which then read as current. The mend sends the clear as a 2-bit count in
+place of the toggle (``wsb_regs`` and ``wsb_status``): every clear written since the last control
+handshake is taken at the next one as one step of the count, so two clears never cancel and each
+reaches the core at the first handshake after its write, within 8 fabric cycles as a single clear
+does. A snapshot reads as current only when it carries the count last sent and no clear waits;
+the count moves at most one step a handshake, so a snapshot taken before the core applied the
+last step cannot carry it.
+
+The first mend (on which E4 below was built and signed off) held a clear as pending until a
+snapshot showed that the core had taken the previous one, and only then flipped the toggle. It
+stopped the cancelling and the old record, but the second of two close clears then waited a
+control round and a status round, reached the core up to about 12 fabric cycles after its write,
+and cleared an error that the core recorded in between.
 
 **Drop below full load**. The ``ir`` checks took the power of the whole workload run with the
 SRAMs at their model's figure (13.97 mW for the partition, 121.62 mW for the top). Every
@@ -51,7 +60,19 @@ and failed, and pass with it:
 
       ERROR: two clears 0 cycles apart at offset 0, tag 42: register 004 reads 00000006 in fabric cycle 3360, 5 cycles after the first clear, expected 00000002
 
-With the mend the bench passes at both levels (16 of 16 and 15 of 15 items), every other run
+* ``idle_irq`` then ends with 48 trials, each after a core reset of 20, 24 or 28 core cycles that
+  sets the phase of the control handshake against the status copies: ``ERROR_INFO`` cleared twice,
+  0 to 3 fabric cycles apart, and an illegal descriptor offered 9 to 12 fabric cycles after the
+  second clear, whose record ``ERROR_INFO`` must show within 60 reads. With the first mend it
+  failed at its first trial::
+
+      ERROR: two clears 0 cycles apart, an error 9 cycles after the second, core reset of 20 cycles, tag 81: ERROR_INFO reads 00000000 in fabric cycle 8289, 129 cycles after the second clear, expected 80008101 (cycle 28196, 33158 ns)
+
+  and it passes with the 2-bit count (``idle_irq: 48 trials of two close clears and a later
+  error``, 36,488 core cycles in the run against 27,643 before). The bench's table of injected
+  descriptors grows from 64 to 160 entries for these trials.
+
+With the mends the bench passes at both levels (16 of 16 and 15 of 15 items), every other run
 with the same cycle counts and figures as before. Before the mend, gap 0 failed at every offset,
 gaps 1 and 2 at some, and gaps of 3 or more never.
 
@@ -416,12 +437,15 @@ the same 5 moved), and its final database and GDS equal release 1.1's E3 byte fo
 Not done
 --------
 
-* The pending clear is late: a clear written while ``clear_confirmed`` is 0 waits until a status
-  snapshot taken after the core applied the previous clear has been copied, then for the next
-  control handshake, so the second of two close clears reaches the core up to about 12 fabric
-  cycles after its write (the interface allows 8) and clears an error that the core records in
-  between. E4 and its sign-off above are of the patch with this fault, and are to be made again
-  once it is mended.
+* The top with the 2-bit clear count. ``make credit-eco`` on it stopped at the patch stage::
+
+      ECO: 52 endpoints changed, 12 new registers, 10 endpoints gone
+      cannot run: registers removed by the change are not handled: ['u_regs.clear_sequence$_SDFFE_PN0P_/CLK', 'u_regs.clear_sequence$_SDFFE_PN0P_/D', 'u_regs.clear_toggle$_SDFFE_PN0P_/CLK', 'u_regs.clear_toggle$_SDFFE_PN0P_/D', 'u_regs.hold_clear$_SDFFE_PN0P_/CLK']
+
+  (the stage's scope now takes ``u_status.`` as well as ``u_regs.``). ``eco_patch.py`` has to
+  remove the dropped and widened registers and mend the scan chains through them; then the
+  top's ECO, grid mend, whole sign-off and own checks follow. E4 and its sign-off above are of
+  the first clear mend; they are rebuilt from commit a3077db.
 
 * ``make signoff`` with the release 1.2 steps has not been run as one command from a fresh
   clone; each release 1.2 target was run on its own in a build that held B10 and T19.

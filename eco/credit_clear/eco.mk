@@ -150,8 +150,9 @@ $(CREDIT_BANK_VIEWS)/done: $(CREDIT_STAMPS)/bank_views.sum
 
 credit-bank-views: $(CREDIT_BANK_VIEWS)/done
 
-# Top: the copy's synthesis, the changed cones of the register port (release 1.1's and release
-# 1.2's changes together) on the released top's final database, incremental routing, the grid
+# Top: the copy's synthesis, the changed cones of the register port and of the status block's
+# clear count (release 1.1's and release 1.2's changes together) on the released top's final
+# database, incremental routing, the grid
 # mend, and the GDS with the changed partition merged in. The partition's ECO leaves its ports
 # and abstract as they were, so the top's stages up to the grid mend read the released partition's
 # views, and the final stage checks that the two LEFs are the same.
@@ -163,7 +164,7 @@ CREDIT_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=credit_clear,$(CREDIT_O
 CREDIT_ORFS_FINAL = $(CREDIT_ORFS_ECO) WSB_BANK_GDS=$(CREDIT_BANK_RESULTS)/6_final.gds
 CREDIT_ECO_RESULTS := $(CREDIT_WORK)/results/asap7/tenby_wsb/credit_clear
 CREDIT_START := $(TOP_ECO_RESULTS)/6_final.odb
-CREDIT_SCOPE := u_regs.
+CREDIT_SCOPE := u_regs. u_status.
 CREDIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(WSB_BANK_LEF) \

@@ -2,7 +2,10 @@ Release 1.2 testbench. The errors run ends with run-length underruns on child 0 
 holds every credit (partial rows of 8, 15, 7 and 0 bytes and a bitmap underrun), and each 16-row
 tile after them must write exactly the rows that the credits left allow. The idle_irq run ends
 with pairs of ERROR_INFO clears 0 to 7 fabric cycles apart at four offsets, and then single
-clears, each followed by a read in every fabric cycle that must show no error.
+clears, each followed by a read in every fabric cycle that must show no error, and then with 48
+trials, each after a core reset of 20, 24 or 28 core cycles that sets the phase of the
+handshakes, of two clears 0 to 3 fabric cycles apart and an illegal descriptor offered 9 to 12
+fabric cycles after the second, which ERROR_INFO must show.
 
 --- a/tb/tenby_wsb_tb.sv
 +++ b/tb/tenby_wsb_tb.sv
@@ -10,7 +13,7 @@ clears, each followed by a read in every fabric cycle that must show no error.
  
    localparam int IDLE_IRQ_TILES = 54;
  
-+  localparam int INJECTED_CAPACITY = 64;
++  localparam int INJECTED_CAPACITY = 160;
 +
 +  // reads after the clears of ERROR_INFO in the idle_irq run, one a fabric cycle
 +  localparam int CLEAR_READS = 120;
@@ -242,7 +245,7 @@ clears, each followed by a read in every fabric cycle that must show no error.
      final_checks("errors end");
    endtask
  
-@@ -3135,6 +3306,70 @@
+@@ -3135,6 +3306,118 @@
      expect_irq(cycle + 2, cycle + 4, 1'b0, what);
    endtask
  
@@ -310,10 +313,58 @@ clears, each followed by a read in every fabric cycle that must show no error.
 +             last_cycle - first_clear, wrong);
 +  endtask
 +
++  // Two ERROR_INFO clears gap cycles apart, then an illegal descriptor offered delay fabric cycles
++  // after the second clear's data phase. The core records it after both clears have reached it
++  // (each within 8 fabric cycles of its write), so ERROR_INFO must show it. A core reset of
++  // reset_cycles before the trial sets the phase of the control handshake against the status
++  // copies.
++  task automatic late_error_trial(input logic [7:0] tag, input int gap, input int delay, input int reset_cycles);
++    string what = $sformatf("two clears %0d cycles apart, an error %0d cycles after the second, core reset of %0d cycles, tag %h",
++                            gap, delay, reset_cycles, tag + 8'd1);
++    logic [31:0] first = {1'b1, 15'd0, tag, 5'd0, 3'd1};
++    logic [31:0] second = {1'b1, 15'd0, tag + 8'd1, 5'd0, 3'd1};
++    logic [31:0] data;
++    longint cycle;
++    longint second_clear;
++    bit seen = 1'b0;
++
++    assert_core_reset();
++    wait_core_cycles(reset_cycles);
++    release_core_reset();
++    wait_cluster_ready(2000);
++    wait_status(3'b010, 400, what);
++    inject_descriptor({11'd0, tag, 16'hFFFF, 10'd0, 8'd1, 9'd0, 1'b0, 1'b0}, 3'd1);
++    wait_status(3'b110, 200, what);
++    bus_expect(wsb_pkg::REG_ERROR_INFO, first, what);
++
++    // the two clears, with gap reads between their data phases
++    for (int index = 0; index < gap + 2; index++) begin
++      bit clear = index == 0 || index == gap + 1;
++      bus_push(clear, wsb_pkg::REG_ERROR_INFO, clear ? 32'h8000_0000 : 32'd0);
++    end
++    for (int index = 0; index < gap + 2; index++) begin
++      bus_result(data, cycle);
++    end
++    second_clear = cycle;
++    wait_fabric(second_clear + delay);
++    inject_descriptor({11'd0, tag + 8'd1, 16'hFFFF, 10'd0, 8'd1, 9'd0, 1'b0, 1'b0}, 3'd1);
++
++    // the new error must show within 60 fabric cycles
++    for (int tries = 0; tries < 60 && !seen; tries++) begin
++      bus_push(1'b0, wsb_pkg::REG_ERROR_INFO, 32'd0);
++      bus_result(data, cycle);
++      seen = data == second;
++    end
++    if (!seen) begin
++      report_error($sformatf("%s: ERROR_INFO reads %h in fabric cycle %0d, %0d cycles after the second clear, expected %h", what, data,
++                             cycle, cycle - second_clear, second));
++    end
++  endtask
++
    task automatic run_idle_irq();
      int next_tile = 0;
      int first_tile;
-@@ -3379,6 +3614,19 @@
+@@ -3379,12 +3662,39 @@
      open_streams(tile_count);
      wait_rows_done(tile_count, 20000, 1'b0);
      expect_irq(last_row_fabric_cycle + IRQ_RISE_LIMIT, last_row_fabric_cycle + IRQ_RISE_LIMIT + 8, 1'b1, "drained at the end");
@@ -333,7 +384,27 @@ clears, each followed by a read in every fabric cycle that must show no error.
      wait_status(3'b010, 200, "idle_irq end");
      if (!all_tiles_done()) begin
        report_error("idle_irq end: some tiles never completed");
-@@ -3449,7 +3697,7 @@
+       list_open_tiles();
+     end
+     check_dispatch_order("idle_irq end");
++
++    // Two close clears and an error soon after them, at several phases of the handshakes.
++    begin
++      int trial = 0;
++      for (int reset_cycles = 20; reset_cycles <= 28; reset_cycles += 4) begin
++        for (int gap = 0; gap <= 3; gap++) begin
++          for (int delay = 9; delay <= 12; delay++) begin
++            late_error_trial(8'(8'h80 + 2 * trial), gap, delay, reset_cycles);
++            trial++;
++          end
++        end
++      end
++      $display("idle_irq: %0d trials of two close clears and a later error", trial);
++    end
+     $display("idle_irq: ahb_irq checked against the model in %0d fabric cycles, %0d of them high", irq_checked_high + irq_checked_low,
+              irq_checked_high);
+   endtask
+@@ -3449,7 +3759,7 @@
          run_stream(20, 1'b1, tile_count);
        end
        "idle_irq": begin
