@@ -259,7 +259,8 @@ Open for release 1.2:
   registers that the change drops or widens (and mend the scan chains through them), and the
   top's ECO, its grid mend, its whole sign-off and release 1.2's own checks have to be made
   again; until then `make credit-eco`, `make layout` and `make signoff` stop at the top's patch
-  stage;
+  stage; a change to `eco_patch.py` also changes the partition's patch stage's digest, so B12 is
+  built again (about 80 minutes) and must give the same bytes;
 * the patch is large for a two-line change (931 cells), because the counters' new cones share few
   nets with the released netlist that can be proved equal (153 of the 205 signature matches); a
   new run of the partition from the patched copy was started once
