@@ -431,6 +431,19 @@ proc nets_box {names} {
 # {type routed held layer x y}, the point in um. With corner_only, only corner spacing counts.
 # Otherwise a miss between a held net and one of new_cells counts too, with no routed net.
 # Every line of the report must parse.
+# The routing reports give net names without escapes; the database keeps a synthesized bus bit's
+# brackets escaped (desc_data\[8\]).
+proc block_net_name {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 977 "ECO: no net $name in the database"
+  }
+  return [$net getName]
+}
+
 proc held_misses {report routed corner_only {new_cells {}}} {
   set routed_set [dict create]
   foreach name $routed {
@@ -654,9 +667,9 @@ if {[env_var_equals ECO_OPEN_ROUTE 1]} {
         puts "ECO: $type on $layer at ($x, $y) between a new cell and held $held: $held freed"
       } else {
         puts "ECO: $type on $layer at ($x, $y) between routed $name and held $held: $held freed"
-        lappend redo $name
+        lappend redo [block_net_name $name]
       }
-      lappend freed $held
+      lappend freed [block_net_name $held]
     }
     set freed [lsort -unique $freed]
     set redo [lsort -unique $redo]

@@ -496,8 +496,16 @@ def main():
           f"{len(removed_points)} endpoints gone")
     for key, _ in changed:
         print(f"ECO changed: {key}")
-    if removed_points and not os.environ.get("ECO_DRY"):
-        finish(1, f"cannot run: registers removed by the change are not handled: {removed_points[:5]}")
+    # Registers that the change drops (or widens, so that synthesis names them anew) leave the
+    # database once their loads are mended: see the removal step below.
+    removed_registers = sorted({key.split("/")[0] for key in removed_points if not key.startswith("port ")})
+    for key in removed_points:
+        if key.startswith("port "):
+            finish(1, f"cannot run: output {key} removed by the change")
+    for name in removed_registers:
+        if name in new.cells:
+            finish(1, f"cannot run: register {name} lost an input but is still in {new_path}")
+        print(f"ECO removed: {name}")
 
     # Names from an escaped Verilog identifier keep their brackets escaped in the database.
     def find(finder, name):
@@ -682,8 +690,56 @@ def main():
             commands.append(f"eco_disconnect {braced(inst.getName())} {pin}")
         connect(inst, pin, database_net(net))
 
-    # gates left without a load
+    # Removed registers: a scan flop's successor in its chain takes the flop's scan input, so the
+    # chain closes around it (with one inversion fewer, as SDFH chains invert on each flop); its
+    # data input's cone and the gates that read its output go with the dead gates below.
+    # A chain load is a scan input, or a buffer (a hold buffer of the shift path) whose only
+    # load is one; the run of buffers stays in front of the successor.
+    def chain_load(iterm, depth=0):
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if iterm.getMTerm().getName() == "SI" and SEQUENTIAL.match(master):
+            return True
+        if not re.match(r"(BUF|HB)", master) or depth > 8:
+            return False
+        outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+        if len(outputs) != 1 or outputs[0] is None or outputs[0].getBTerms():
+            return False
+        loads = [term for term in outputs[0].getITerms() if not term.isOutputSignal()]
+        return len(loads) == 1 and chain_load(loads[0], depth + 1)
+
     removed = []
+    removed_outputs = []
+    for name in removed_registers:
+        inst = find(block.findInst, name)
+        if inst is None:
+            finish(1, f"cannot run: no register {name} in {start}")
+        terms = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        scan_in = terms["SI"].getNet() if "SI" in terms else None
+        for net in outputs:
+            if net.getBTerms():
+                finish(1, f"cannot run: removed register {name} drives port {net.getBTerms()[0].getName()}")
+            for iterm in list(net.getITerms()):
+                if iterm.isOutputSignal() or not chain_load(iterm):
+                    continue
+                if scan_in is None:
+                    finish(1, f"cannot run: removed register {name} has a chain successor and no scan input")
+                successor, pin = iterm.getInst(), iterm.getMTerm().getName()
+                iterm.disconnect()
+                commands.append(f"eco_disconnect {braced(successor.getName())} {pin}")
+                connect(successor, pin, scan_in)
+                print(f"ECO: {successor.getName()}/{pin} takes the scan input of {name}")
+        removed_outputs.extend(net.getName() for net in outputs)
+        inputs = [iterm.getNet().getName() for iterm in inst.getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None
+                  and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
+        removed.append(inst.getName())
+        commands.append(f"eco_remove_inst {braced(inst.getName())}")
+        odb.dbInst_destroy(inst)
+        old_nets.extend(inputs + [net.getName() for net in outputs])
+
+    # gates left without a load
     queue = list(old_nets)
     while queue:
         net = block.findNet(queue.pop())
@@ -705,9 +761,17 @@ def main():
         commands.append(f"eco_remove_net {braced(net.getName())}")
         odb.dbNet_destroy(net)
 
+    # Every gate that read a removed register must have gone with the old cones.
+    for name in removed_outputs:
+        net = block.findNet(name)
+        if net is not None and [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]:
+            loads = [iterm.getInst().getName() for iterm in net.getITerms() if not iterm.isOutputSignal()]
+            finish(1, f"cannot run: {name}, the output of a removed register, still has loads: {loads[:5]}")
+
     report = {
         "changed_endpoints": [key for key, _ in changed],
         "new_registers": new_registers,
+        "removed_registers": removed_registers,
         "cells_added": added,
         "cells_removed": removed,
         "nets_reused": dict(sorted(reused.items())),
