@@ -193,15 +193,19 @@ $(CREDIT_WORK)/edits.tcl: $(CREDIT_STAMPS)/edits.sum
 
 credit-edits: $(CREDIT_WORK)/edits.tcl
 
+# The copied cones of the status block reach record registers along the spine, so their nets
+# are buffered (repair_design on the changed nets only, flow/lib/eco_functional.tcl).
+CREDIT_REPAIR := ECO_REPAIR_DESIGN=1 ECO_REPAIR_MARGIN=30
+
 $(CREDIT_STAMPS)/route.sum: $(CREDIT_WORK)/edits.tcl credit-force
 	$(call credit_digest,$(CREDIT_WORK)/edits.tcl $(CREDIT_START) $(TOP_ROOT)/flow/lib/eco_functional.tcl \
 	  $(TOP_ROOT)/flow/lib/eco_scratch_route.tcl $(TOP_ROOT)/flow/lib/eco_route_check.tcl $(TOP_SDC) \
-	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(IDLE_HOLD) $(TOP_THREADS))
+	  $(WSB_BANK_LIB_SS) $(WSB_BANK_LIB_FF),$(IDLE_HOLD) $(CREDIT_REPAIR) $(TOP_THREADS))
 
 $(CREDIT_WORK)/route.odb: $(CREDIT_STAMPS)/route.sum
 	mkdir -p $(CREDIT_ECO_RESULTS)
 	$(CREDIT_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
-	  ECO_START=$(CREDIT_START) ECO_EDITS=$(CREDIT_WORK)/edits.tcl ECO_SDC=$(TOP_SDC) $(IDLE_HOLD) \
+	  ECO_START=$(CREDIT_START) ECO_EDITS=$(CREDIT_WORK)/edits.tcl ECO_SDC=$(TOP_SDC) $(IDLE_HOLD) $(CREDIT_REPAIR) \
 	  ECO_OUT=$(CREDIT_ECO_RESULTS)/6_0_route
 	cp $(CREDIT_ECO_RESULTS)/6_0_route.odb $@
 

@@ -32,6 +32,12 @@ proc net_pins {} {
 
 set start_places [cell_places]
 set start_pins [net_pins]
+set start_wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set start_wired [$net getName] 1
+  }
+}
 
 # netlist edits
 proc eco_net {name} {
@@ -190,6 +196,83 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# With ECO_REPAIR_DESIGN = 1, slew, capacitance and fanout are repaired on the nets that the
+# edits made or changed, on placement estimates: the copied cones come from synthesis with no
+# buffering, and where they reach registers far apart (the status block's record registers lie
+# along the spine) their nets broke the slew limit by up to 0.6 ns in E5's first build. Every
+# unchanged net is held by dont_touch, so repair_design only buffers the
+# changed nets and sizes the new cells; its buffers are legalized with every other cell held.
+set repair_buffers {}
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  set touched 0
+  set held_nets {}
+  set now_pins [net_pins]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [dict get $now_pins $name]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      continue
+    }
+    incr touched
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  puts "ECO: repair_design on $touched changed nets, [llength $held_nets] nets held"
+  # The flow's cells that may not be used stay out (its scan flops among them), and the margins
+  # allow for routing: E5's second build, repaired without margins on placement estimates, kept 6
+  # pins up to 0.39 ns against the 0.32 ns slew limit once routed.
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend repair_buffers $inst
+    }
+  }
+  # A start cell that repair_design resized gets its start master back: the start cells keep
+  # their masters, and a dont_touch on them stops repair_design from buffering ahead of them
+  # (RSZ-3006). Its nets lost their wires in the resize (E5's second build: 5 nets of two
+  # scan flops unrouted), so they are routed again below.
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [[$inst getMaster] getName] ne [lindex [dict get $start_places $name] 0]} {
+      puts "ECO: [$inst getName] resized by repair_design to [[$inst getMaster] getName], its start master restored"
+      $inst swapMaster [$db findMaster [lindex [dict get $start_places $name] 0]]
+      incr restored
+    }
+  }
+  puts "ECO: $restored start cells restored to their start masters"
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  if {[llength $repair_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $repair_buffers && $inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+  }
+  estimate_parasitics -placement
+  puts "ECO: [llength $repair_buffers] buffers added by repair_design"
+  report_worst_slack -max
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
 set endpoints {}
 foreach line [split [exec cat $::env(ECO_EDITS)] "\n"] {
   if {[lindex $line 0] eq "eco_connect" && [lindex $line 2] eq "D"
@@ -266,12 +349,15 @@ if {$moved} {
 
 set rerouted {}
 dict for {name net_pin_names} [net_pins] {
+  set net [$block findNet $name]
   if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $net_pin_names} {
-    set net [$block findNet $name]
     lappend rerouted $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  } elseif {[dict exists $start_wired $name] && [$net getWire] eq "NULL"} {
+    puts "ECO: $name lost its wires in the stage and is routed again"
+    lappend rerouted $name
   }
 }
 puts "ECO: [llength $rerouted] nets to route: [lsort $rerouted]"

@@ -665,14 +665,17 @@ def main():
         master, pins = new.cells[name]
         if not master.startswith("DFFHQN"):
             finish(1, f"cannot run: new register {name} is a {master}, not a DFFHQN")
-        inst = create(scan_master, name)
-        added.append(name)
+        # The flow's registers keep a bus bit's brackets escaped in the database, as the netlist
+        # writers expect: with plain brackets a new register's pins lost their parasitics in
+        # sign-off's SPEF (E5's first build, 44 nets).
+        inst = create(scan_master, name.replace("[", "\\[").replace("]", "\\]"))
+        added.append(inst.getName())
         connect(inst, "QN", database_net(pins["QN"]))
         clock = pins["CLK"]
         siblings = sorted(find(block.findInst, other).getName() for other, (_, other_pins) in new.cells.items()
                           if new.is_register(other) and other not in new_registers
                           and other_pins.get("CLK") == clock and find(block.findInst, other) is not None)
-        commands.append(f"eco_register {braced(name)} {{{' '.join(braced(sibling) for sibling in siblings)}}}")
+        commands.append(f"eco_register {braced(inst.getName())} {{{' '.join(braced(sibling) for sibling in siblings)}}}")
 
     # changed endpoints onto their new cones; the old nets keep their other loads
     old_nets = []
