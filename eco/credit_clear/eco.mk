@@ -195,7 +195,7 @@ credit-edits: $(CREDIT_WORK)/edits.tcl
 
 # The copied cones of the status block reach record registers along the spine, so their nets
 # are buffered (repair_design on the changed nets only, flow/lib/eco_functional.tcl).
-CREDIT_REPAIR := ECO_REPAIR_DESIGN=1 ECO_REPAIR_MARGIN=30
+CREDIT_REPAIR := ECO_REPAIR_DESIGN=1 ECO_REPAIR_MARGIN=30 ECO_MAX_ROUNDS=10
 
 $(CREDIT_STAMPS)/route.sum: $(CREDIT_WORK)/edits.tcl credit-force
 	$(call credit_digest,$(CREDIT_WORK)/edits.tcl $(CREDIT_START) $(TOP_ROOT)/flow/lib/eco_functional.tcl \

@@ -661,7 +661,8 @@ if {[env_var_equals ECO_OPEN_ROUTE 1]} {
   # net and a held one, or between a new cell and a held net, frees the held net: the next round
   # starts from the last one's wiring, the freed nets stay ordinary nets with their wires, which the
   # router then checks against and may move, and the routed net of each miss is routed again. At
-  # most six rounds.
+  # most six rounds, or ECO_MAX_ROUNDS (E5, whose repair buffers gave 419 nets to route, still had
+  # three corner spacing misses after its sixth round).
   set new_cells [lmap inst [concat $added $hold_buffers] { string map {\\ ""} [$inst getName] }]
   set scratch $::env(OBJECTS_DIR)/eco_scratch
   write_def $scratch.def
@@ -672,7 +673,7 @@ if {[env_var_equals ECO_OPEN_ROUTE 1]} {
   set redo {}
   set route_start [clock seconds]
   set input $scratch.def
-  set max_rounds 6
+  set max_rounds [expr {[info exists ::env(ECO_MAX_ROUNDS)] ? $::env(ECO_MAX_ROUNDS) : 6}]
   for {set round 1} {1} {incr round} {
     set out ${scratch}_r$round
     for {set attempt 1} {1} {incr attempt} {
