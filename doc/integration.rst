@@ -7,11 +7,10 @@ with the spine band between them, and the global buffer, register and test ports
 west end. The behaviour at every port is specified in the interface document, and the sizes and
 budgets are derived in the plan.
 
-Release 1.2's partition is B12, a functional ECO of the released partition B10, signed off. Its
-top is a functional ECO of the released top T19 on B12's views: E4, signed off, was built with an
-earlier mend of the ``ERROR_INFO`` clear, and the top is to be laid out again with the current
-one (see `Status`_). Release 1.0 was made from B10 and T15. Figures name the run they come from, as recorded under ``runs/``; those of B9,
-T9 and T11 are earlier runs.
+Release 1.2's partition is B12, a functional ECO of the released partition B10, and its top is
+E5, a functional ECO of the released top T19 on B12's views, both signed off (see `Status`_).
+Release 1.0 was made from B10 and T15. Figures name the run they come from, as recorded under
+``runs/``; those of B9, T9 and T11 are earlier runs.
 
 Outline and pin edges
 ---------------------
@@ -268,8 +267,8 @@ Level        Share at full    Share at 1.25 x     Measured at full load         
              load             full load
 ===========  ===============  ==================  ==================================  ==============
 partition    0.4%             0.5%                VSS 0.367%, VDD 0.304%              B12
-top          2.0%             2.5%                VSS 1.630%, VDD 1.596%              E4 on B12
-sum          2.4%             3.0%                2.50% at 1.25 x full load           B12 and E4
+top          2.0%             2.5%                VSS 1.630%, VDD 1.596%              E5 on B12
+sum          2.4%             3.0%                2.50% at 1.25 x full load           B12 and E5
 ===========  ===============  ==================  ==================================  ==============
 
 Full load is the workload's full-load window (2428 to 3004 ns), with each partition at its own
@@ -330,10 +329,7 @@ otherwise those that the top's ``levels`` check read.
 Status
 ------
 
-B12 and E4 on B12 ended SIGNOFF PASS in whole sign-off runs on 2026-12-25 (``runs/release-1.2.rst``);
-E4 holds the earlier ``ERROR_INFO`` clear mend, and its figures stand for the top until the top
-is laid out again with the current one, which changes only the register port and the status
-block's clear count.
+B12 and E5 on B12 ended SIGNOFF PASS in whole sign-off runs on 2026-12-25 (``runs/release-1.2.rst``).
 B12's LEF is B10's byte for byte, and its Liberty views (SS, TT and FF) are written as B10's
 were, each in a session of its own from the extracted routed database. The partition run B10
 ended SIGNOFF PASS in its whole sign-off run and in its release run; its views give a mean
@@ -342,17 +338,17 @@ pin, and B12's sign-off run reads 485.3, 357.3 and 285.7 ps. Views written befor
 (those of B9 and B10's first) were timed without wire parasitics and must not be used. These
 items bear on integration:
 
-* E4 on B12: setup +29.0 ps at SS, hold +6.1 ps at FF, worst clock pin slew 43.1 ps at TT, port
-  skew 18.9 ps, drop 1.630% at full load; B12: setup +10.5 ps at SS, hold +0.1 ps at FF, drop
+* E5 on B12: setup +26.8 ps at SS, hold +6.6 ps at FF, worst clock pin slew 43.1 ps at TT, port
+  skew 18.7 ps, drop 1.630% at full load; B12: setup +10.5 ps at SS, hold +0.1 ps at FF, drop
   0.367%,
-* flat timing across both levels (``make credit-own-checks`` on E4 and B12) passes in both modes
+* flat timing across both levels (``make credit-own-checks`` on E5 and B12) passes in both modes
   at every corner; its thinnest margins are hold +0.1 ps at FF in func, inside each partition
   (the partition's own margin), and +1.5 ps at FF in shift,
-* the PE-edge pin order has not been confirmed by the PE-array owner; the routed E4 matches the
+* the PE-edge pin order has not been confirmed by the PE-array owner; the routed E5 matches the
   table (``make pin-order-check``),
 * the clock-entry and insertion figures in the tables above are those of T9 and B9 and have not
   been rewritten for later runs: T15 balanced its registers to 818.1 ps at SS (mean 827.4 ps),
-  and E4's sign-off run reads a mean core-clock arrival of 778.3 ps at SS.
+  and E5's sign-off run reads a mean core-clock arrival of 779.2 ps at SS.
 
 ``signoff/pending`` holds the full-load drop of T19 and E3 (releases 1.0.1 and 1.1), whose grid
 is not release 1.2's.

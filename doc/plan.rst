@@ -599,8 +599,8 @@ activity reached the netlist, not the exact share of outputs. Earlier figures we
 
 Measured drop at full load (sign-off ``ir`` over the full-load window, see `IR drop`_):
 partition 0.367% (B12, release 1.2's partition, and B10 alike), top 1.630% with release 1.2's
-grid (E4 on B12) and 2.27% with the released one (T19), sum at 1.25 x full load
-1.25 x (0.367 + 1.630) = 2.50%, against 3%, from the whole sign-off runs of B12 and E4
+grid (E5 on B12) and 2.27% with the released one (T19), sum at 1.25 x full load
+1.25 x (0.367 + 1.630) = 2.50%, against 3%, from the whole sign-off runs of B12 and E5
 (2026-12-25).
 
 The idle budget rests on the root gates. With every partition idle its gate is closed, and

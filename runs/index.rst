@@ -571,6 +571,46 @@ routing. The record of each run is in the file named in the first column.
      - n/a
      - 0
      - 77.5% of 1061.0 x 158.8 um
+   * - `E5 (first) <release-1.2.rst>`_
+     - tenby_wsb
+     - release 1.2 on T19 with the 2-bit clear count: 5 replaced registers removed and their chains closed (153 cells added, 132 removed), six routing rounds (81 nets freed, 31 moved), then the grid mend; sign-off: 44 nets of the new registers without parasitics, 57 slew misses on the unbuffered record logic
+     - routed (sign-off, stopped)
+     - -3.8
+     - -3.8
+     - +10.3 (FF)
+     - n/a
+     - 0
+     - 77.5% of 1061.0 x 158.8 um
+   * - `E5 (second) <release-1.2.rst>`_
+     - tenby_wsb
+     - as E5 (first) with the new registers' names escaped and repair_design on the changed nets (54 buffers); partial sign-off: 6 slew misses, 5 nets of two resized and restored flops without wires
+     - routed (partial sign-off)
+     - +31.9
+     - 0
+     - +6.2 (FF)
+     - n/a
+     - n/a
+     - 77.5% of 1061.0 x 158.8 um
+   * - `E5 (third) <release-1.2.rst>`_
+     - tenby_wsb
+     - as E5 (second) with the flow's dont-use cells kept out of the repair, a 30% margin (125 buffers on 31 nets) and lost wires routed again; the routing stage stopped with 3 corner spacing misses after its sixth round
+     - routing (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - 77.5% of 1061.0 x 158.8 um
+   * - `E5 <release-1.2.rst>`_
+     - tenby_wsb
+     - release 1.2's top: as E5 (third) with up to ten routing rounds (seven taken, 90 nets freed, 37 moved; 279 cells added, 132 removed); SIGNOFF PASS (30 checks, levels on B12's run), drop 1.630% at full load
+     - routed (sign-off)
+     - +26.8
+     - 0
+     - +6.6 (FF)
+     - n/a
+     - 0
+     - 77.6% of 1061.0 x 158.8 um
    * - `B12 (first) <release-1.2.rst>`_
      - wsb_bank
      - release 1.2 on B10: the credit counters' cones with every signature match reused (408 cells added, 40 removed), open routing (0 violations); sign-off: gatesim fails (false matches), equiv pairs unlike registers, routing, drc, lvs and frozen pass
@@ -630,5 +670,8 @@ E4 (first)'s and E4's figures come from partial sign-off runs with B10's views i
 (their DRC column is sign-off's routing count), E4 on B12's from its whole sign-off run (the same
 column), B12 (first)'s from the func mode of its sign-off run, stopped after
 ``gatesim`` failed, and B12 (second)'s and B12's from the func mode of their whole sign-off runs
-(their DRC column is sign-off's routing count), and release 1.2 is recorded in
+(their DRC column is sign-off's routing count), E5 (first)'s from its whole sign-off run, stopped
+after the checks named in the record, E5 (second)'s from a partial run (``frozen``,
+``parasitics``, ``electrical`` and ``slack``) and E5's from its whole sign-off run (the DRC
+column of both whole runs is sign-off's routing count), and release 1.2 is recorded in
 `release-1.2.rst <release-1.2.rst>`_.

@@ -35,20 +35,20 @@ tenby_wsb-credit_clear,bench_partial_start_ns,2427
 tenby_wsb-credit_clear,bench_rle_rows_per_kcycle,349
 tenby_wsb-credit_clear,bench_window_end_ns,3004
 tenby_wsb-credit_clear,bench_window_start_ns,2428
-tenby_wsb-credit_clear,cell_area_um2,3244.44
+tenby_wsb-credit_clear,cell_area_um2,3259.78
 tenby_wsb-credit_clear,core_area_um2,168443
 tenby_wsb-credit_clear,die_area_um2,171082
 tenby_wsb-credit_clear,excepted_endpoints,475
 tenby_wsb-credit_clear,exceptions,16
-tenby_wsb-credit_clear,hold_slack_ns,0.00606
+tenby_wsb-credit_clear,hold_slack_ns,0.006581
 tenby_wsb-credit_clear,max_delays_ns,14.352
 tenby_wsb-credit_clear,period_ns,1.176
-tenby_wsb-credit_clear,power_mw,253.948
+tenby_wsb-credit_clear,power_mw,253.953
 tenby_wsb-credit_clear,row_rate_per_child,0.998
-tenby_wsb-credit_clear,setup_slack_ns,0.028991
-tenby_wsb-credit_clear,synth_cells,13706
-tenby_wsb-credit_clear,timed_endpoints,24046
-tenby_wsb-credit_clear,wire_length_um,450098
+tenby_wsb-credit_clear,setup_slack_ns,0.026762
+tenby_wsb-credit_clear,synth_cells,14131
+tenby_wsb-credit_clear,timed_endpoints,24062
+tenby_wsb-credit_clear,wire_length_um,453580
 tenby_wsb-idle_irq,bench_child_rows_per_kcycle,499
 tenby_wsb-idle_irq,bench_cycles,3750
 tenby_wsb-idle_irq,bench_dense_rows_per_kcycle,358

@@ -92,38 +92,59 @@ reason = "word-wide register port: no byte offset, SEQ taken as NONSEQ, only wri
 [frozen]
 start = "build/tenby_wsb/results/asap7/tenby_wsb/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The removed cells are the gates of the old cones of the register port that the change leaves
-# without a load, as flow/lib/eco_patch.py lists them in build/eco_credit_clear/edits.json.
-except = ["u_regs.clear_confirmed$_SDFFE_PN1P_", "u_regs.clear_pending$_SDFFE_PN0P_",
-  "u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_", "_16491_", "_16492_", "_16496_", "_16497_",
+# The added registers join the register port's and the status block's clock trees. The removed
+# cells are the five registers that the change drops or widens (clear_toggle, and the 1-bit
+# clear_sequence, hold_clear, snapshot_clear_done and clear_done) and the gates and buffers of the
+# old cones that the change leaves without a load, as flow/lib/eco_patch.py lists them in
+# build/eco_credit_clear/edits.json.
+except = ["u_regs.clear_count[0]$_DFF_P_", "u_regs.clear_count[1]$_DFF_P_",
+  "u_regs.clear_pending$_SDFFE_PP0P_", "u_regs.clear_sequence[0]$_SDFFE_PN0P_",
+  "u_regs.clear_sequence[1]$_SDFFE_PN0P_", "u_regs.ctrl_idle_irq_enable$_SDFFE_PN0P_",
+  "u_regs.hold_clear[0]$_SDFFE_PN0P_", "u_regs.hold_clear[1]$_SDFFE_PN0P_",
+  "u_regs.snapshot_clear_done[0]$_DFFE_PP_", "u_regs.snapshot_clear_done[1]$_DFFE_PP_",
+  "u_status.clear_done[0]$_SDFFE_PN0P_", "u_status.clear_done[1]$_SDFFE_PN0P_",
+  "u_regs.clear_sequence$_SDFFE_PN0P_", "u_regs.clear_toggle$_SDFFE_PN0P_",
+  "u_regs.hold_clear$_SDFFE_PN0P_", "u_regs.snapshot_clear_done$_DFFE_PP_",
+  "u_status.clear_done$_SDFFE_PN0P_", "_12236_", "_16491_", "_16492_", "_16496_", "_16497_",
   "_16498_", "_16499_", "_16500_", "_16501_", "_16502_", "_16503_", "_16504_", "_16505_",
-  "_16506_", "_16507_", "_16508_", "_16509_", "_16607_", "_16608_", "_16609_", "_16613_",
-  "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_", "_16624_",
-  "_16625_", "_16626_", "_19493_", "_19494_", "_19495_", "_19496_", "_21119_", "_21120_",
-  "_21132_", "_21133_", "_21914_", "_21915_", "_22274_", "_22275_", "_22308_", "place9264"]
-reason = "the three new flops of the register port join the ahb_hclk tree, and the dead gates of the old cones are removed"
+  "_16506_", "_16507_", "_16508_", "_16509_", "_16606_", "_16607_", "_16608_", "_16609_",
+  "_16613_", "_16614_", "_16615_", "_16616_", "_16617_", "_16618_", "_16620_", "_16621_",
+  "_16624_", "_16625_", "_16626_", "_18958_", "_18959_", "_18962_", "_18964_", "_18965_",
+  "_18966_", "_18967_", "_18968_", "_18969_", "_18970_", "_18971_", "_18972_", "_18973_",
+  "_18974_", "_18975_", "_18976_", "_18977_", "_18978_", "_18979_", "_18980_", "_18981_",
+  "_18982_", "_18983_", "_18984_", "_18985_", "_18986_", "_18987_", "_18988_", "_18989_",
+  "_18990_", "_19493_", "_19494_", "_19495_", "_19496_", "_21059_", "_21060_", "_21061_",
+  "_21099_", "_21100_", "_21119_", "_21120_", "_21132_", "_21133_", "_21673_", "_21674_",
+  "_21675_", "_21676_", "_21678_", "_21679_", "_21680_", "_21704_", "_21914_", "_21915_",
+  "_22274_", "_22275_", "_22308_", "hold14484", "hold14485", "place11585", "place11586",
+  "place11587", "place11588", "place11589", "place11590", "place11591", "place11592", "place11593",
+  "place11594", "place11595", "place11596", "place11597", "place11598", "place11599", "place11600",
+  "place11601", "place11602", "place11603", "place11604", "place11605", "place11606", "place11607",
+  "place11608", "place11609", "place11610", "place11611", "place11612", "place11613", "place11614",
+  "place9264", "wire13865", "wire13866", "wire13867", "wire13868", "wire13869", "wire13870"]
+reason = "the twelve new flops of the register port and the status block join their clock trees, and the five replaced flops and the dead gates of the old cones are removed"
 
-# Bounds from the patch (runs/release-1.2.rst): eco_patch.py copies 68 gates and the 3 new flops
-# of both register-port changes, the hold step adds one delay cell, and 44 dead gates go. Of the
-# nets, 72 are new, 44 go, and 80 change their pins or wiring (5 of them held nets that the
-# router moved after the stage freed them: _00323_, _00324_, _12012_,
-# clknet_leaf_19_clock_free_west and net10678, and one renamed where it shared an instance's
-# name), and the grid mend redraws VDD and VSS, so 198 nets differ.
+# Bounds from the patch (runs/release-1.2.rst): eco_patch.py copies 141 gates and the 12 new
+# flops of both register-port changes, repair_design adds 125 buffers on the changed nets, the
+# hold step adds one delay cell, and the 5 replaced flops and 127 dead gates and buffers go. Of
+# the nets, 279 are new, 132 go, 177 change their pins or wiring (37 of them held nets that the
+# router moved after the stage freed them), and the grid mend redraws VDD and VSS, so 590 nets
+# differ.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 72
+max = 279
 
 [[goal]]
 figure = "cells_removed"
-max = 44
+max = 132
 
 [[goal]]
 figure = "nets_rerouted"
-max = 198
+max = 590
 
 # Full load for the drop: the workload's full-load window (its FIGURE window_start_ns and
 # window_end_ns), with each partition at its own run's power, which counts its SRAMs at 2.5 mW.
