@@ -7,7 +7,8 @@ and bench of release 1.0.1 stay as they are. Both mends are one patch in ``eco/c
 1.1's patches. The partition's change goes into the released partition's final database (B10)
 as a functional ECO, which gives B12, and both register-port changes (release 1.1's and this
 one's) go into the released top's final database (T19) as one functional ECO, followed by a
-metal-only mend of the top's M8 and M9 grid, which gives E4 on B12.
+metal-only mend of the top's M8 and M9 grid. E4 on B12 was built and signed off with the first
+mend of the clear; E5 on B12, with the current one, is release 1.2's top.
 
 Faults and mends
 ----------------
@@ -226,11 +227,13 @@ T19 (top, share 2.0%)                      2.265%     2.173%     power and ir on
 E4's routed top after the grid mend        1.624%     1.590%     power and ir only
 B12 (partition, share 0.4%)                0.367%     0.304%     whole run
 E4 on B12 (top, share 2.0%)                1.630%     1.596%     whole run
+E5 on B12 (top, share 2.0%)                1.630%     1.596%     whole run
 =========================================  =========  =========  ================
 
 The power figures of the first three runs are 30.62 mW for the partition (20.19 mW of it the four
 SRAMs) and 253.1 mW for the top (244.9 mW of it the eight partitions); those of the whole runs
-are 30.72 mW for B12 and 253.9 mW for E4 on B12 (245.8 mW of it the partitions).
+are 30.72 mW for B12, 253.9 mW for E4 on B12 and 254.0 mW for E5 on B12 (245.8 mW of it the
+partitions in both).
 
 A picture of E4's changed region (second build, 4 um around the new cells, which are
 highlighted) is ``img/tenby_wsb_e4_region.png``.
@@ -374,8 +377,8 @@ nets rerouted                       3405
 cell area, wire length              6230.6 um2, 419,884 um (B10: 6128.7, 407,985)
 ==================================  ====================================================
 
-E4 on B12
----------
+E4 on B12 (the first clear mend)
+--------------------------------
 
 With B12's views and GDS, ``make credit-eco`` rebuilt E4's stages (2026-12-25, the stages of
 commit e8ac8bc; the routing stage ran again because a comment in the stage's script had
@@ -425,6 +428,147 @@ and it passed when run again alone): idle 4.3% (6.22 mW) and partial load 60.4% 
 145.95 mW of standard cells at full load, at most 15% and 70% (TT, bench activity on the routed
 B12 and E4 netlists with extracted parasitics; SRAMs left out).
 
+E5: the top with the 2-bit clear count
+--------------------------------------
+
+The 2-bit clear count came after E4 had been signed off. E5 is the top's ECO built again with
+it, on the same T19 and B12, with both register-port changes in one ECO as before (2026-12-25).
+The change drops the clear toggle and widens four 1-bit clear registers to 2 bits, which
+synthesis names anew, so five of T19's registers go. ``eco_patch.py`` had stopped on them; it now
+removes each one after the changed endpoints have their new cones. The flop's successor in its
+scan chain (its scan input, or the run of hold buffers ahead of it) takes the flop's scan input,
+so the chain closes around it with one inversion fewer, and the cones that fed and read the flop
+go with the dead gates. A removed register whose output keeps a load stops the stage. The first
+try stopped so, since one chain ran through a hold buffer::
+
+    cannot run: _03710_, the output of a removed register, still has loads: ['hold14835']
+
+and a chain load is now a scan input or a buffer whose only load leads to one. The patch::
+
+    ECO: 52 endpoints changed, 12 new registers, 10 endpoints gone
+    ECO removed: u_regs.clear_sequence$_SDFFE_PN0P_
+    ECO removed: u_regs.clear_toggle$_SDFFE_PN0P_
+    ECO removed: u_regs.hold_clear$_SDFFE_PN0P_
+    ECO removed: u_regs.snapshot_clear_done$_DFFE_PP_
+    ECO removed: u_status.clear_done$_SDFFE_PN0P_
+    ECO: u_regs.u_control_request_sync.meta$_DFF_P_/SI takes the scan input of u_regs.clear_sequence$_SDFFE_PN0P_
+    ECO: u_regs.copy_record_kind\[0\]$_SDFFE_PN0P_/SI takes the scan input of u_regs.clear_toggle$_SDFFE_PN0P_
+    ECO: u_regs.control_request$_SDFFE_PN0P_/SI takes the scan input of u_regs.hold_clear$_SDFFE_PN0P_
+    ECO: hold14835/A takes the scan input of u_regs.snapshot_clear_done$_DFFE_PP_
+    ECO: u_status.record_tag\[4\]$_SDFFE_PN0P_/SI takes the scan input of u_status.clear_done$_SDFFE_PN0P_
+    ECO: 153 cells added, 132 removed, 32 nets reused, 1174 edits
+
+The 132 removed cells are the five registers, 88 gates, 37 placement and wire buffers of the
+old logic (``place9264``, ``place11585`` to ``place11614``, ``wire13865`` to ``wire13870``) and
+two hold buffers. The changed endpoints now include the status block's record registers, whose copied
+logic reaches registers along the spine up to 358 um east of the register port.
+
+Three builds followed, each with B12 unchanged (its stages ran again with the same edits and
+took the cached open routing, and its final database stayed byte for byte the same):
+
+* The first build's routing stage stopped in its second round (``invalid command name
+  "NULL"``): the routing check names nets without escapes (``desc_data[8]``) and the database
+  keeps a bus bit's brackets escaped, so a freed net was not found. The stage now maps each name
+  back to the database's (commit d1ad1c1). E5 (first) then routed in six rounds (81 nets freed,
+  31 moved, 33.0 minutes). Its sign-off run, stopped once these were seen, failed::
+
+      fail SS: 44 of 26703 loaded nets have no or partial parasitics (unrouted or open?): _00072_, _00731_, _00784_, _00787_, _03689_ and 39 more
+      fail slew/func/SS: 57 pins over; worst eco._18771_/B 0.9313 ns (at most 0.32), eco._18777_/B 0.9156 ns (at most 0.32)
+      fail capacitance/func/SS: 1 pins over; worst eco._22054_/Y 26.57 fF (at most 23.04)
+      fail setup/func/SS: -0.003756 ns (at least 0), u_reset.u_core_rst_sync.q$_DFF_P_/QN to u_status.record_valid$_SDFFE_PN0P_/D; 1 of 9721 endpoints miss, by 0.003756 ns in all
+
+  and passed ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``, ``coverage``, ``routing``
+  and ``lvs``. The 44 nets were those of the ten new registers with a bracket in their names,
+  which the stage had created with plain brackets, unlike the flow's registers, so sign-off's
+  SPEF did not name their pins as its netlist did. The slew misses were on the copied record
+  logic, which comes from synthesis unbuffered and now drove wires across the spine.
+* E5 (second): new registers keep their brackets escaped, and with ``ECO_REPAIR_DESIGN`` the
+  stage runs ``repair_design`` with every unchanged net held by dont_touch (54 buffers on 19
+  nets). It resized two start scan flops, whose start masters the stage restored. Partial
+  sign-off (``frozen``, ``parasitics``, ``electrical``, ``slack``): setup +31.9 ps at SS, hold
+  +6.2 ps at FF, but 6 pins still over the slew limit (``eco._18776_/B`` 0.39 ns) and five nets
+  of the two restored flops without wires, lost in the resize::
+
+      fail SS: 5 of 26757 loaded nets have no or partial parasitics (unrouted or open?): _00054_, _04613_, net9250, clknet_leaf_11_clock_free_west, net11813
+
+* E5 (third), commit cfafa48: the repair keeps the flow's dont-use cells (scan flops among them) out
+  and works to a 30% slew and capacitance margin, and a start net that lost its wires is routed
+  again (125 buffers on 31 nets). Its stage stopped with three corner spacing misses after its
+  sixth round, so the top's stage now allows ten rounds (``ECO_MAX_ROUNDS``, commit f385eed). E5,
+  the build of that commit (21:05)::
+
+      ECO: repair_design on 293 changed nets, 26440 nets held
+      [INFO RSZ-0034] Found 31 slew violations.
+      [INFO RSZ-0036] Found 15 capacitance violations.
+      [INFO RSZ-0039] Resized 2 instances.
+      [INFO RSZ-0038] Inserted 125 buffers in 31 nets.
+      ECO: 0 start cells restored to their start masters
+      ECO: 1 hold buffers added
+      ECO: round 1, the router left 2 violations between routed and held nets
+      ECO: round 2, the check found 75 misses between routed or new and held nets
+      ECO: round 3, the check found 18 misses between routed or new and held nets
+      ECO: round 4, the check found 5 misses between routed or new and held nets
+      ECO: round 5, the check found 2 misses between routed or new and held nets
+      ECO: round 6, the check found 3 misses between routed or new and held nets
+      ECO: round 7, the check found 0 misses between routed or new and held nets
+      ECO: 90 nets freed, 37 of them moved by the router: ...
+      ECO: detailed routing took 41.2 min, 0 antenna violations
+
+  (the two resized instances are new cells). 419 nets were routed. A partial sign-off run
+  (``frozen``, ``parasitics``, ``electrical``, ``slack``) passed, with setup +26.8 ps at SS and
+  hold +6.6 ps at FF, 279 cells added, 132 removed, none moved and 590 nets rerouted; the
+  configuration's bounds were set to these figures (279 new nets, 132 gone, 177 with other pins
+  or wiring, 37 of them moved held nets, and the two supply nets that the grid mend redraws).
+
+E5's whole sign-off run (``signoff run signoff/tenby_wsb_credit_clear.toml -j 10 --record``, its
+own ``--out``, 21:07 to 21:43, after B12's run below) ended **SIGNOFF PASS**, 30 checks passed
+(``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable; its figures are in
+``runs/signoff.csv``):
+
+==================================  ====================================================
+Check or figure                     E5 on B12
+==================================  ====================================================
+levels                              B12's run says PASS
+equiv, rtl, frozen                  pass
+gatesim, bench                      24 of 24, 16 of 16
+mutants                             27 of 30, 18 of 20 in control logic
+coverage                            99.6% of lines, 99.1% of branches
+routing, drc, lvs                   pass (0 router violations, 0 deck violations)
+setup, hold (func)                  +26.8 ps at SS, +6.6 ps at FF (+16.6 at TT, +28.6 at SS)
+port skew, clock slew at TT         18.7 ps, 43.1 ps
+power at full load                  254.0 mW (245.8 mW of it the eight partitions)
+drop at full load                   VSS 1.630%, VDD 1.596% (share 2.0%)
+cells added, removed, moved         279, 132, 0
+nets rerouted                       590 (the bound)
+cells, cell area                    24,223, 3259.8 um2 (E4: 24,104, 3244.4)
+==================================  ====================================================
+
+B12's sign-off was run again before it (``signoff run signoff/wsb_bank_credit_clear.toml -j 6
+--record``, its own ``--out``, 18:19 to 18:36), since its bench and gate-level runs take the
+top's RTL, which the 2-bit count changed: **SIGNOFF PASS**, 29 checks, with the same figures as
+its first record (setup +10.5 ps at SS, hold +0.1 ps at FF, drop 0.367%, 3405 nets rerouted).
+
+Release 1.2's own checks on E5 and B12 (``make credit-own-checks``, on the netlists and
+parasitics of the two runs above; the power check and the drop sum were run on their own after
+the top's run, the power check because its first try was killed, out of memory, while
+Verilator built the trace beside the sign-off run):
+
+* four-state reset: no control output unknown on the patched RTL and on both routed netlists;
+* scan shift: both chains of B12 (Icarus) and all 19 chains of the cluster (Verilator, from all
+  zeros, all ones and a random start; chain 18 has 172 flops);
+* flat timing of E5 with eight B12s: func setup +17.1, +174.6 and +253.8 ps and hold +18.7,
+  +11.3 and +0.1 ps at SS, TT and FF; shift hold +32.3, +19.0 and +1.5 ps;
+* pin order (2305 PE-edge pins), channels (8.64 um);
+* drop sum 1.25 x (0.367 + 1.630) = 2.496% (at most 3%);
+* SLVT share 0.97% of 396,527 cells (B12 0.98%, E5 0.87%);
+* power ratios: idle 4.3% (6.23 mW) and partial load 60.4% (88.15 mW) of 145.95 mW of standard cells at
+  full load, at most 15% and 70% (TT, bench activity on the routed B12 and E5 netlists with
+  extracted parasitics; SRAMs left out).
+
+A picture of E5's register-port region (4 um around the 11 new cells there, highlighted) is
+``img/tenby_wsb_e5_region.png``, and one of the spine band from the register port to the
+easternmost new cell is ``img/tenby_wsb_e5_spine.png``.
+
 E3 with the changed stage
 -------------------------
 
@@ -437,17 +581,11 @@ the same 5 moved), and its final database and GDS equal release 1.1's E3 byte fo
 Not done
 --------
 
-* The top with the 2-bit clear count. ``make credit-eco`` on it stopped at the patch stage::
-
-      ECO: 52 endpoints changed, 12 new registers, 10 endpoints gone
-      cannot run: registers removed by the change are not handled: ['u_regs.clear_sequence$_SDFFE_PN0P_/CLK', 'u_regs.clear_sequence$_SDFFE_PN0P_/D', 'u_regs.clear_toggle$_SDFFE_PN0P_/CLK', 'u_regs.clear_toggle$_SDFFE_PN0P_/D', 'u_regs.hold_clear$_SDFFE_PN0P_/CLK']
-
-  (the stage's scope now takes ``u_status.`` as well as ``u_regs.``). ``eco_patch.py`` has to
-  remove the dropped and widened registers and mend the scan chains through them; then the
-  top's ECO, grid mend, whole sign-off and own checks follow. E4 and its sign-off above are of
-  the first clear mend; they are rebuilt from commit a3077db.
-
 * ``make signoff`` with the release 1.2 steps has not been run as one command from a fresh
-  clone; each release 1.2 target was run on its own in a build that held B10 and T19.
+  clone; each release 1.2 target was run on its own in a build that held B10 and T19. E4 (the
+  first clear mend) is no longer built at this commit; its stages run at commit a3077db.
+* E5's repair works on placement estimates to a 30% margin, chosen because E5 (second)'s routed
+  slew came out up to 22% above the limit that its repair had met on estimates; the margin was
+  not tuned further, and it gave 125 buffers, which made the routing take seven rounds.
 * The drop figures count each SRAM at its model's power plus 2.5 mW (about 5 mW in the window),
   not the 2.5 mW of the analysis, since sign-off adds ``power.macro_mw`` to the model's figure.

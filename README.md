@@ -27,45 +27,40 @@ plus 2.5 mW. The released top's grid (T19) drops 2.27% there, over its 2.0% shar
 1.2's top carries a metal-only mend of its M8 and M9 straps (`eco/credit_clear/grid_mend.tcl`).
 
 The layout of release 1.2 is a functional ECO on each released level: B12 on B10
-(`make credit-bank-views`) and, for the top, an ECO on T19 (`make credit-eco`, both
-register-port changes in one ECO, then the grid mend, with B12's GDS merged in). For the
-partition, `flow/lib/eco_patch.py` copies the credit counters' new cones from the copy's
-synthesis and reuses a released net only where Yosys proves it equal (931 cells added, 41
-removed, 153 nets reused); `scripts/synth_names.py` gives the new synthesis's unnamed registers
-and clock gates their released names; the router takes the whole database (`ECO_OPEN_ROUTE`, 58
-minutes at 14 threads, 0 violations); and the released flavour ECO mends setup on the routed
-partition. B12's LEF is B10's byte for byte, so the top's ECO reads B10's views up to the grid
-mend. The top's changed nets are routed with every other net held, and each round is checked
-for misses against held wiring.
+(`make credit-bank-views`) and, for the top, E5 on T19 (`make credit-eco`, both register-port
+changes in one ECO, then the grid mend, with B12's GDS merged in). For the partition,
+`flow/lib/eco_patch.py` copies the credit counters' new cones from the copy's synthesis and
+reuses a released net only where Yosys proves it equal (931 cells added, 41 removed, 153 nets
+reused); `scripts/synth_names.py` gives the new synthesis's unnamed registers and clock gates
+their released names; the router takes the whole database (`ECO_OPEN_ROUTE`, 58 minutes at 14
+threads, 0 violations); and the released flavour ECO mends setup on the routed partition. B12's
+LEF is B10's byte for byte, so the top's ECO reads B10's views up to the grid mend. At the top
+the 2-bit clear count replaces five registers: `eco_patch.py` removes them, closes each scan
+chain around the removed flop and sweeps their cones (153 cells copied, 132 removed), the stage
+buffers the changed nets with `repair_design` while every other net is held (125 buffers), and
+the changed nets are routed with every other net held, each round checked for misses against
+held wiring.
 
-**The top of release 1.2 is not laid out with the current patch.** The 2-bit clear count came
-after the top's ECO E4 had been built and signed off with the earlier mend, in which a second
-close clear waited for a status snapshot and reached the core up to about 12 fabric cycles after
-its write. At this commit `make credit-eco` stops at its patch stage, because
-`flow/lib/eco_patch.py` cannot remove registers (`cannot run: registers removed by the change are
-not handled`: the clear toggle, the confirmation register and the 1-bit clear registers that
-become 2-bit counts), so `make layout` and `make signoff` stop there too. E4 is rebuilt from
-commit a3077db.
-
-Sign-off of release 1.2 so far (2026-12-25, the stages of commit e8ac8bc):
+Sign-off of release 1.2 (2026-12-25; B12 the stages of commit e8ac8bc, run again unchanged;
+E5 the stages of commit f385eed):
 
 | Level | Run | Checks | Setup at SS, hold at FF | Drop at full load | Patch |
 |---|---|---|---|---|---|
 | partition | B12 (`signoff/wsb_bank_credit_clear.toml`) | SIGNOFF PASS, 29 passed | +10.5 ps, +0.1 ps | 0.367% (share 0.4%) | 931 cells added, 41 removed, none moved, 3405 nets rerouted |
-| top | E4 on B12, earlier clear mend (`signoff/tenby_wsb_credit_clear.toml`) | SIGNOFF PASS, 30 passed, `levels` on B12's run | +29.0 ps, +6.1 ps | 1.630% (share 2.0%) | 72 cells added, 44 removed, none moved, 198 nets rerouted |
+| top | E5 on B12 (`signoff/tenby_wsb_credit_clear.toml`) | SIGNOFF PASS, 30 passed, `levels` on B12's run | +26.8 ps, +6.6 ps | 1.630% (share 2.0%) | 279 cells added, 132 removed, none moved, 590 nets rerouted |
 
-B12's partition RTL is the current patch's; its run's bench and gate-level runs took the top's
-RTL with the earlier clear mend. `equiv`, `rtl`, `gatesim` (24 of 24 at each level), `routing`,
-`drc` and `lvs` passed at both levels. The top's port skew was 18.9 ps and its clock slew 43.1
-ps; the drop sum at 1.25 x full load is 1.25 x (0.367 + 1.630) = 2.50%, against 3%. Each level's
-first whole run failed only `record` (no row yet) and the run with `--record` that followed
-passed. Release 1.2's own checks (`make credit-own-checks`) passed on E4 and B12: four-state
-reset on the patched RTL and both netlists, scan shift of both partition chains and all 19 of the
-cluster, flat timing in func and shift at SS, TT and FF (func: setup +17.1 ps at SS, hold +0.1
-ps at FF; shift: hold +1.5 ps at FF), pin order, channels, drop sum, SLVT share (0.97%), and the
-idle and partial-load power ratios (4.3% and 60.4% of 145.95 mW of standard cells). With the
-current patch the bench (`make credit-bench`, `make credit-bank-bench`) and the four-state check
-on the RTL (`make credit-xcheck`) pass.
+B12's run was made again before E5's, since its bench and gate-level runs take the top's RTL,
+and gave its first record's figures. `equiv`, `rtl`, `gatesim` (24 of 24 at each level),
+`routing`, `drc` and `lvs` passed at both levels. The top's port skew was 18.7 ps and its clock
+slew 43.1 ps; the drop sum at 1.25 x full load is 1.25 x (0.367 + 1.630) = 2.50%, against 3%.
+Release 1.2's own checks (`make credit-own-checks`) passed on E5 and B12: four-state reset on
+the patched RTL and both netlists, scan shift of both partition chains and all 19 of the cluster
+(chain 18 now 172 flops), flat timing in func and shift at SS, TT and FF (func: setup +17.1 ps
+at SS, hold +0.1 ps at FF; shift: hold +1.5 ps at FF), pin order, channels, drop sum and SLVT
+share (0.97%), and the idle and partial-load power ratios (4.3% and 60.4% of 145.95 mW of
+standard cells; the power check ran on its own after its first try was killed, out of memory,
+beside the sign-off run). E4, built and signed off with the first mend of the clear, is
+recorded in `runs/release-1.2.rst`; its stages run at commit a3077db.
 
 ## Release 1.1
 
@@ -194,7 +189,7 @@ PASS, and the own checks in the same command all passed. The worst remaining pat
 | Partition about 4:1 at 53% (outline 15,000 to 16,600 um2) | 249.7 x 63.7 um die (3.92:1), 15,911 um2, 57.1% used (B10) | sign-off `size`, `placement`; `make channel-check` | met |
 | Partition signals M1 to M6, top to M7, M8 and M9 power | routed so; LVS passes at both levels, DRC passes for B10 (on the command's sample of windows) and for T19 (0 violations on 364 of its 1,819 windows) | sign-off `routing`, `drc`, `lvs` | met |
 | Top channels at most 12 um | six channels of 8.64 um in a 1061.0 x 158.8 um core (T19) | `make channel-check` | met |
-| Static IR drop at most 3% per rail at 1.25 x full load | at full load (the workload's full-load window, SRAMs at their model's power plus 2.5 mW): partition 0.367% (B10, share 0.4%); top 2.27% on T19 (share 2.0%), 1.630% with release 1.2's M8 and M9 mend (E4 on B12, partition 0.367%); sum at 1.25 x full load 3.29% with T19 (over 3%), 2.50% with release 1.2 | sign-off `power` and `ir` (T19: runs of those two checks; B12 and E4: whole runs), `make ir-sum` | met by B12 and E4 (signed off; E4 with the earlier clear mend, the grid is the same); not met by T19 and E3 (top over its share, `signoff/pending`) |
+| Static IR drop at most 3% per rail at 1.25 x full load | at full load (the workload's full-load window, SRAMs at their model's power plus 2.5 mW): partition 0.367% (B10, share 0.4%); top 2.27% on T19 (share 2.0%), 1.630% with release 1.2's M8 and M9 mend (E5 on B12, partition 0.367%); sum at 1.25 x full load 3.29% with T19 (over 3%), 2.50% with release 1.2 | sign-off `power` and `ir` (T19: runs of those two checks; B12 and E5: whole runs), `make ir-sum` | met by B12 and E5 (signed off); not met by T19 and E3 (top over its share, `signoff/pending`) |
 | Idle power at most 15% of full load | 4.3% (6.16 of 144.89 mW of standard cells, TT, bench activity on the routed B10 and T19 netlists with extracted parasitics; SRAMs left out, estimates from a typical-only model) | `make power-check` | met |
 | Partial-load power at most 70% of full load | 60.4% (87.51 mW) | `make power-check` | met |
 | No control output unknown after reset (four-state) | none on the RTL (CI); none on the routed B10 and T19 netlists | `make xcheck` | met |
@@ -245,22 +240,18 @@ Open for release 1.1:
 * the old timing ECO stage (`make top-eco-route`, `flow/lib/eco_route.tcl`) still routes in the
   ECO's own session and has not been moved to the scratch session.
 
-Closed for release 1.2: both mends with bench checks that fail without them (the clear mend now
-a 2-bit count that reaches the core within 8 fabric cycles of each write), the drop checked at
-full load at every level, the top's grid mend, B12 SIGNOFF PASS in a whole run with its figures
-recorded, and E3 rebuilt with the changed ECO stage (the wider check, the open mode), which gave
-release 1.1's final database and GDS byte for byte.
+Closed for release 1.2: both mends with bench checks that fail without them (the clear mend a
+2-bit count that reaches the core within 8 fabric cycles of each write), the drop checked at
+full load at every level, the top's grid mend, B12 and E5 each SIGNOFF PASS in a whole run with
+its figures recorded, release 1.2's own checks on E5 and B12, the ECO stage's removal of
+registers that a change drops or widens (with their scan chains closed), and E3 rebuilt with the
+changed ECO stage (the wider check, the open mode), which gave release 1.1's final database and
+GDS byte for byte.
 
 Open for release 1.2:
 
 * `make signoff` with the release 1.2 steps has not been run as one command from a fresh clone;
   each release 1.2 target was run on its own in a build that already held B10 and T19;
-* the top of release 1.2 with the 2-bit clear count: `flow/lib/eco_patch.py` has to remove the
-  registers that the change drops or widens (and mend the scan chains through them), and the
-  top's ECO, its grid mend, its whole sign-off and release 1.2's own checks have to be made
-  again; until then `make credit-eco`, `make layout` and `make signoff` stop at the top's patch
-  stage; a change to `eco_patch.py` also changes the partition's patch stage's digest, so B12 is
-  built again (about 80 minutes) and must give the same bytes;
 * the patch is large for a two-line change (931 cells), because the counters' new cones share few
   nets with the released netlist that can be proved equal (153 of the 205 signature matches); a
   new run of the partition from the patched copy was started once
@@ -279,7 +270,13 @@ flat timing of the pair reads the same +0.1 ps. That a snapshot taken before the
 the last clear can never carry the current 2-bit count rests on reasoning (the count moves at
 most one step a handshake, and a snapshot is copied within a handshake of being taken), not on a
 proof; the bench's late-error trials cover three phases of the handshakes, set by core resets of
-20, 24 and 28 core cycles.
+20, 24 and 28 core cycles. E5's stage repairs the changed nets on placement estimates to a 30%
+margin, chosen because the routed slew of its second build came out up to 22% above what its
+repair had met, and not tuned further; its 125 buffers made the routing take seven rounds, and
+the stage now allows ten (`ECO_MAX_ROUNDS`). The stage's last changes (register removal, escaped
+names, the repair, the rounds) were run on B12, whose stages gave the same bytes, and not on E3,
+which was last rebuilt with the stage of commit e8ac8bc. A removed register's chain is closed
+only through scan inputs and buffers; any other load on its output stops the stage.
 
 Known weaknesses of release 1.1 (review findings R16 to R20 in `doc/design_review.rst`): the idle
 term follows the fabric's copy of IDLE, so it can rise before work starts (a write of 0x5 with a
