@@ -561,8 +561,8 @@ Verilator built the trace beside the sign-off run):
 * pin order (2305 PE-edge pins), channels (8.64 um);
 * drop sum 1.25 x (0.367 + 1.630) = 2.496% (at most 3%);
 * SLVT share 0.97% of 396,527 cells (B12 0.98%, E5 0.87%);
-* power ratios: idle 4.3% (6.23 mW) and partial load 60.4% (88.15 mW) of 145.95 mW of standard cells at
-  full load, at most 15% and 70% (TT, bench activity on the routed B12 and E5 netlists with
+* power ratios: idle 4.3% (6.23 mW) and partial load 60.4% (88.15 mW) of 145.95 mW of
+  standard cells at full load, at most 15% and 70% (TT, bench activity on the routed B12 and E5 netlists with
   extracted parasitics; SRAMs left out).
 
 A picture of E5's register-port region (4 um around the 11 new cells there, highlighted) is
